@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Every fault below
-was shown with a failing case and fixed in the plan. The last column names the bench run (``tb/README.rst``) or the run record
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. R12 to R15 came
+from a second pass of the same kind after the first full layout, and were fixed in the plan, the model and the RTL. Every fault
+below was shown with a failing case and fixed. The last column names the bench run (``tb/README.rst``) or the run record
 (``runs/``) that covers the fix.
 
 .. list-table::
@@ -84,3 +85,31 @@ was shown with a failing case and fixed in the plan. The last column names the b
      - With ``scan_en`` held by case analysis in both modes, its tree to every scan and clock-gate enable was never timed.
      - In ``shift``, ``scan_en`` is free and held to a 2.0 ns input budget at 200 MHz.
      - ``shift`` mode timing in the sign-off run and in ``signoff run --early`` in CI
+   * - R12
+     - high
+     - The carrier NCO restarted at phase 0 at each SOP with the programmed frequency, while the taps held the carrier phase
+       of the time they were measured. At 300 kHz the carrier turns 108 degrees in 1 us, and the phase detector is stable
+       at 0 and 180 degrees. With taps measured 2 us before the SOP the model decoded a wrong ``LEN`` and lost the packet.
+     - Each estimate carries its carrier offset and a reference phase in the side fields of beats 0 and 1. A phase
+       accumulator follows the carrier from the estimate's reference sample, and the SOP loads the NCO's phase and frequency
+       from the taken set's.
+     - bench run ``cfo_lag``: taps 2 us old at +300 kHz, then a packet at -300 kHz
+   * - R13
+     - medium
+     - The delay line had 64 rows, but a finger at delay 63 needs delay 64 while a forward wrap's mark lies in its span. It
+       was clamped to 63 and read the wrong grid point for up to 63 rows after the wrap.
+     - The delay line has 65 rows and the write pointer counts modulo 65. The 65th row is the one written in the next cycle.
+     - bench run ``window``: a finger at delay 63 across a forward wrap two rows after its SOP row
+   * - R14
+     - medium
+     - With ``fab_out_ready`` low over several packets, the core held five status words, and a sixth was dropped without a
+       trace.
+     - A status word that finds no room is counted, and the count goes into the next status word that is written.
+     - bench run ``stall_many``: eight short packets behind a full FIFO, three status words lost and counted
+   * - R15
+     - high
+     - An estimate always ended after 128 beats. An engine that resumed an estimate after a core reset misaligned that bank,
+       the next estimate and every one after it.
+     - An estimate completes only with ``chest_last`` on its 128th beat. A short or unterminated estimate is dropped up to its
+       ``chest_last`` and counted as a framing error.
+     - bench runs ``errors`` (a resumed tail and an unterminated head) and ``core_reset`` (a reset in mid-estimate, resumed)

@@ -52,7 +52,8 @@ Configuration at start-up
 
 After both resets, the output stream starts with a reset report (``0x40000003, 0, 0``). Write registers 0x01 to 0x07 with one
 write packet before the first estimate. The defaults track and decode a clean channel at two pulses per coded bit, but the
-carrier and timing frequency registers should carry the offsets that the ranging engine has measured. A configuration written
+timing frequency register should carry the drift that the ranging engine has measured, while the carrier offset comes with
+each estimate. A configuration written
 during a packet takes effect at the next packet.
 
 Ranging engine rules
@@ -62,9 +63,14 @@ Ranging engine rules
   beat, and a SOP earlier than that finds no set and is skipped.
 * Assert ``sample_sop`` with the sample at which the first PHR pulse arrives through the latest tap that the allocator keeps.
   The allocation is a fixed function of the estimate (``doc/plan.rst``, Allocation of the fingers).
-* Keep the spread of the strong taps short. The carrier phase restarts at the SOP, so paths earlier than the latest kept one
-  bring the first PHR pulses in with the previous packet's phase. A spread of 27 samples cost the first seven coded bits in the
-  model.
+* Send the carrier offset that you measured and the phase reference of your taps in the side fields of beats 0 and 1
+  (``doc/interface.rst``, Channel estimate port). The block starts each packet's carrier NCO from them, however long ago
+  the taps were measured. Leave ``CARRIER_FREQ`` at 0 unless your offset leaves out a known part.
+* Keep the spread of the strong taps short where you can. The carrier phase is set at the SOP, so paths earlier than the
+  latest kept one bring the first PHR pulses in with the phase that the NCO had before it. A spread of 27 samples cost the
+  first seven coded bits in the model, and a spread of 41 samples with the strongest path first decoded clean.
+* End every estimate with ``chest_last`` on its 128th beat. After a core reset you may resume an estimate or start it again:
+  resumed beats are dropped up to their ``chest_last``, with a framing error in the next status word.
 * Do not send a second estimate for the same packet: a newly staged set replaces an unused one, and the replacement is counted
   in the next status word.
 

@@ -89,7 +89,8 @@ requirement are 0 ps.
      - core
      - north
      - in 450 ps
-     - taps ``2k`` (bits 31:0) and ``2k+1`` (bits 63:32), each with I in 11:0 and Q in 27:16
+     - taps ``2k`` (bits 31:0) and ``2k+1`` (bits 63:32), each with I in 11:0 and Q in 27:16, and a side field in the
+       remaining bits
    * - ``chest_ready``
      - out
      - 1
@@ -188,9 +189,34 @@ An estimate is 128 beats. ``chest_ready`` comes from a flop, and it is low in th
 a beat at most every second cycle. It is high when the core is out of reset and a bank is free or filling. The port fills one
 bank while the other is scanned by the allocator. Bank 0 is taken first when both are free.
 
-The estimate completes with its 128th beat. ``chest_last`` is expected on that beat. A ``chest_last`` on another beat, or a 128th
-beat without it, is a framing error: it is counted in the next status word (``chest_framing``) and does not change where the
-estimate ends.
+The estimate completes with its 128th beat, which must carry ``chest_last``. A ``chest_last`` on an earlier beat ends the
+estimate there, and a 128th beat without ``chest_last`` ends it too, after which the port drops every beat up to and including
+the next ``chest_last``. Both are framing errors: the estimate is dropped, its bank is free again, the error is counted in the
+next status word (``chest_framing``), and the next beat starts a new estimate. The port stays ready while it drops beats.
+
+Each beat also carries a 16-bit side field, made of the four spare bits above each tap's I and Q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side field bits
+     - Beat bits
+   * - 3:0
+     - 15:12
+   * - 7:4
+     - 31:28
+   * - 11:8
+     - 47:44
+   * - 15:12
+     - 63:60
+
+The side field of beat 0 is ``cfo``, the carrier frequency offset that the engine has measured, signed, in steps of the
+carrier phase a sample (a turn is 2^24, so 5041 is 300 kHz). The side field of beat 1 is ``ref_phase``, bits 23:8 of the
+phase that the carrier turns from the sample at which the taps were measured to the estimate's reference sample, the first
+valid sample that enters the input register at or after the edge at which the last beat is accepted. Send 0 if your taps are
+already referred to that sample. The side fields of the other beats are reserved, and the block ignores them. The packet that
+takes the estimate's set starts its carrier NCO with that frequency, plus ``carrier_freq``, and with the phase that the carrier
+has turned since the taps were measured (``doc/plan.rst``, Carrier phase reference).
 
 Fabric input stream
 -------------------
@@ -240,7 +266,7 @@ All registers are 32 bits in the fabric domain. Fields not listed read as 0.
      - ``CARRIER_FREQ``
      - 23:0
      - 0
-     - ``carrier_freq``, signed, phase step per sample (a turn is 2^24)
+     - ``carrier_freq``, signed, phase step per sample (a turn is 2^24), added to the ``cfo`` of every estimate
    * - 0x02
      - ``TIMING_FREQ``
      - 15:0
@@ -360,8 +386,11 @@ holds four PSDU octets, the first in bits 7:0, and the last word is padded with 
      - ``capture``: the packet is a capture
    * - 7
      - ``chest_framing``: an estimate framing error since the last status word
-   * - 15:8
-     - finger sets replaced since the last status word (saturating at 255)
+   * - 11:8
+     - finger sets replaced since the last status word (saturating at 15)
+   * - 15:12
+     - status words lost since the last status word was written, for lack of room while the output was stalled (saturating
+       at 15)
    * - 26:16
      - PSDU octets delivered in this packet
    * - 31:27
@@ -410,7 +439,10 @@ Where requests meet
    * - estimate arrives while the allocator scans the other bank
      - it fills the free bank, and its scan starts when the allocator is free
    * - both banks busy
-     - ``chest_ready`` stays low
+     - ``chest_ready`` stays low, unless the port is dropping the beats of a broken estimate
+   * - core reset in the middle of an estimate
+     - the bank is cleared. If the engine resumes with the remaining beats, they end with ``chest_last`` before the 128th
+       beat and are dropped as a framing error, and the next estimate is taken whole
    * - configuration write during a packet
      - the fabric register changes at once, and the core applies it at the next packet boundary
    * - ``capture_arm`` with data queued in the FIFO
@@ -418,14 +450,18 @@ Where requests meet
    * - ``fab_out_ready`` held low
      - the FIFO fills. A data word that finds 63 words in the FIFO is lost, the status word gets ``overflow``, and the octet
        count covers the words written. The last place is kept for the status word. With the output idle before the stall,
-       66 words are held: 64 in the FIFO, one in its read register and one in the stream output register.
+       66 words are held: 64 in the FIFO, one in its read register and one in the stream output register. A packet whose PHR
+       word is lost loses all its words and ends as a status packet with ``overflow``. Status words that find the FIFO full
+       wait in the core, which holds five of them. A further status word is lost, and the count of lost ones goes into the
+       next status word that is written. Packet numbers show which packets they were.
    * - read command while a response is waiting
      - ``fab_in_ready`` is low until the response has been sent
    * - core reset in mid-traffic
      - see ``doc/plan.rst``, Resets. The output packet in progress is closed with ``flushed``, then a reset report is sent.
    * - fabric reset in mid-traffic
-     - the output packet is cut, the FIFO is flushed on both sides, and a reset report follows. The input packet in progress is
-       dropped.
+     - the output packet is cut without ``fab_out_last`` or a trailer, and you should discard it when the reset report
+       follows. The FIFO is flushed on both sides, and the core writes nothing more of the packet that it was receiving. The
+       input packet in progress is dropped.
    * - first cycle after a reset ends
      - a port that is ready in that cycle takes the transfer. A sample with ``sample_sop`` in the first cycle after a core reset
        finds no staged set.

@@ -101,10 +101,35 @@ timing closure may split. The RTL has a parameter for each allowance and an asse
 Carrier NCO and derotator
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The carrier NCO has a 24-bit phase register ``P`` (unsigned, a full turn is 2^24) and a 24-bit signed control register
-``carrier_ctrl``. The phase used for the sample held in S0 in cycle ``t`` is ``P(t)``. At the end of a cycle in which S0 holds
-a valid sample, ``P <= P + carrier_freq + carrier_ctrl(t)`` (modulo 2^24). When a SOP is accepted at the port (see Packets),
-``P`` is loaded with 0 at the same clock edge at which the SOP sample enters S0, so the SOP sample is derotated with phase 0.
+The carrier NCO has a 24-bit phase register ``P`` (unsigned, a full turn is 2^24), a 24-bit packet frequency register
+``f_pkt`` and a 24-bit signed control register ``carrier_ctrl``. The phase used for the sample held in S0 in cycle ``t`` is
+``P(t)``. At the end of a cycle in which S0 holds a valid sample, ``P <= P + f_pkt + carrier_ctrl(t)`` (modulo 2^24). When a SOP
+is accepted at the port (see Packets), ``P`` and ``f_pkt`` are loaded from the taken set's phase reference (below) at the same
+clock edge at which the SOP sample enters S0. After reset both are 0.
+
+Carrier phase reference
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The taps of an estimate hold the carrier phase of the time at which they were measured, and the SOP that uses them comes
+hundreds of samples later, after the estimate's transfer, its allocation and the rest of the preamble. Each estimate
+therefore carries its carrier frequency offset ``cfo`` (16 bits signed, in steps of ``P`` a sample) and a reference phase
+``ref_phase`` (16 bits, the upper bits of a 24-bit phase) in its side fields (``doc/interface.rst``). The reference sample
+of an estimate is the first valid sample that enters S0 at or after the clock edge at which its last beat is accepted, and
+``ref_phase`` is the phase that the carrier turns from the sample at which the taps were measured to the reference sample. An
+engine that refers its taps to the reference sample sends 0.
+
+Each estimate has a 24-bit phase accumulator ``R`` that follows the carrier from its reference sample on:
+
+* At the edge at which the estimate's last beat is accepted, ``R <= ref_phase * 2^8``.
+* At the end of every later cycle in which S0 holds a valid sample, ``R <= R + carrier_freq + cfo`` (modulo 2^24, with
+  ``carrier_freq`` the core's copy of the register in that cycle).
+* ``R`` and ``cfo`` travel with the finger set when it is staged, and keep advancing the same way.
+* At an accepted SOP, ``f_pkt <= carrier_freq + cfo`` and ``P <= R + f_pkt`` of the taken set if S0 holds a valid sample
+  in that cycle, or ``P <= R`` if it does not. This is the value that ``R`` takes at that edge, so the SOP sample is derotated
+  with the phase that the carrier has turned since the taps were measured, at the estimate's frequency.
+
+With a 300 kHz offset (5041 steps a sample) the carrier turns 108 degrees in 1 us, so without the reference the loop would
+start from that error, and the phase detector, which is stable at 0 and 180 degrees, could lock inverted.
 
 The phasor is ``c = cos(2 pi P / 2^24) + j sin(2 pi P / 2^24)`` to 10 bits, from a quarter-wave table of 128 entries:
 
@@ -164,25 +189,27 @@ row.
 Delay line and fingers
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The delay line has 64 rows of 20 bits (row I in bits 9:0, Q in bits 19:10), written in turn by a 6-bit write pointer that
-advances on every valid row. Each row is written behind its own clock gate. The wrap mark records the row index ``m`` of the
-last row that carried a wrap and its direction, and it stays valid for the 64 rows from ``m`` on.
+The delay line has 65 rows of 20 bits (row I in bits 9:0, Q in bits 19:10), written in turn by a write pointer that counts
+modulo 65 and advances on every valid row. Each row is written behind its own clock gate. The wrap mark records the row index
+``m`` of the last row that carried a wrap and its direction, and it stays valid for the 64 rows from ``m`` on.
 
 The number of fingers is the top-level parameter ``NUM_FINGERS``. It is 7, chosen from the trial synthesis
 (``runs/trial-synthesis.rst``) as the count that comes nearest 51,000 placed cells, and the plan allows 6 to 10. Each finger
 ``f`` holds a 6-bit delay ``d_f`` and a 12-bit complex tap ``h_f = hi_f + j hq_f``. For the row ``n`` just written,
-finger ``f`` selects row ``n - e_f`` (modulo 64), where the effective delay ``e_f`` is:
+finger ``f`` selects row ``n - e_f`` (modulo 65), where the effective delay ``e_f`` is:
 
-* ``d_f``, unless the mark is valid and ``(n - m) mod 64 < d_f``;
-* in that case ``min(d_f + 1, 63)`` for a forward wrap and ``d_f - 1`` for a backward wrap.
+* ``d_f``, unless the mark is valid and ``n - m < d_f``;
+* in that case ``d_f + 1`` for a forward wrap and ``d_f - 1`` for a backward wrap.
 
-A finger at delay 0 is never adjusted, so the newest finger always reads the row just written. Each finger computes the
+A finger at delay 0 is never adjusted, so the newest finger always reads the row just written. A finger at delay 63 reads at
+delay 64 while a forward wrap's mark lies in its span, which is why the line has a 65th row. That row is the one written in
+the next cycle, and the one-cycle select reads it before it is overwritten. Each finger computes the
 conjugate product with full precision (23 bits):
 
 * ``prod_i = xi * hi + xq * hq``
 * ``prod_q = xq * hi - xi * hq``
 
-The select is one cycle because each finger's one-hot row select is decoded a cycle ahead, from the write pointer less its
+The select is one cycle because each finger's one-hot 65-row select is decoded a cycle ahead, from the write pointer less its
 effective delay. The finger set (delays and taps) changes only at an accepted SOP, and rows from the SOP row on use the new set.
 
 Combiner
@@ -333,7 +360,11 @@ Allocation of the fingers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A channel estimate is 256 taps, tap ``i`` being the path of delay ``i`` samples. It arrives as 128 beats of two taps, and a bank
-stores one tap a word. When an estimate completes, the allocator scans its bank:
+stores one tap a word. An estimate completes only with ``chest_last`` on its 128th beat. A ``chest_last`` on an earlier beat
+ends a short estimate, and a 128th beat without ``chest_last`` ends an unterminated one, whose further beats up to the next
+``chest_last`` are dropped too. Either is a framing error: the bank is freed, the error is counted in the next status word, and
+the next beat starts a new estimate. An engine that resumes an estimate cut by a core reset therefore costs that estimate and
+nothing after it. When an estimate completes, the allocator scans its bank:
 
 1. It computes ``m_i = hi_i^2 + hq_i^2`` for every tap and finds the strongest ``p`` (the lowest index on a tie).
 2. It places the 64-tap window at ``w = min(max(p - 16, 0), 192)``, so the window holds taps ``w .. w + 63``.
@@ -407,9 +438,11 @@ drop counters live in the fabric domain, so a core reset does not clear them. Af
 current configuration to the core again.
 
 A fabric reset alone clears the fabric domain: the registers return to their defaults, the counters clear, and the stream ports
-drop any packet in progress. The core side of the FIFO is flushed with it, and the core stops writing the output of the packet
-in progress, so the FIFO never holds a partial packet. The core takes the default configuration at the next packet boundary.
-After the reset the fabric side sends a reset report.
+drop any packet in progress. An output packet that the reset cuts ends without ``fab_out_last`` and without a trailer, and
+the receiver of the stream discards it when it sees the reset report. The core side of the FIFO is flushed with it, and the
+core writes nothing more of the packet in progress, neither its later words nor its status word, so the rest of a PSDU never
+appears as a new packet. The core takes the default configuration at the next packet boundary. After the reset the fabric side
+sends a reset report.
 
 Feedthrough
 ~~~~~~~~~~~
@@ -420,10 +453,11 @@ beside the east edge. A core reset clears both.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* The carrier phase restarts at the SOP, but paths earlier than the latest kept one carry the first PHR pulses into the delay
-  line before the SOP, derotated with the phase of the previous packet. With a kept spread of 27 samples the first seven coded
-  bits were wrong in the model and the PHR needed its correction. The generated cases keep the kept spread to 11 samples. A
-  ranging engine that sees a wider spread should lower ``finger_count`` or move the SOP to the earliest kept path's arrival.
+* The carrier phase is set at the SOP, but paths earlier than the latest kept one carry the first PHR pulses into the delay
+  line before the SOP, derotated with the phase that the NCO had before it. With a kept spread of 27 samples the first seven
+  coded bits were wrong in the model and the PHR needed its correction. The ``spread`` case, with the strongest path 41
+  samples before the latest kept one, decodes clean. The other data cases keep the spread to 11 samples. A ranging engine that
+  sees a wide spread with a strong early path can lower ``finger_count``.
 * The Farrow filter of the SOP row also reads the three samples before it, derotated with the previous phase. The error is
   small and is included in the model.
 * The model stops tracking a packet that ends with its PHR at pulse ``2 * B * 25 - 1``, because it does not model the
@@ -431,8 +465,11 @@ Known weaknesses
   combined values of pre-SOP rows of the next packet. Decoded octets have not been seen to differ, and capture records after
   such a packet are not compared.
 * Two SOPs within about four cycles of each other can swap the order of their status words, and a ``no_set`` event that
-  arrives while another is held is dropped. Accepted SOPs are at least 256 cycles apart, because a finger set is staged at
-  most once in that time, so only skipped SOPs can come that close.
+  arrives while another is held is lost and counted. Accepted SOPs are at least 256 cycles apart, because a finger set is
+  staged at most once in that time, so only skipped SOPs can come that close.
+* After a long ``fab_out_ready`` stall, a packet that closes while older status words still wait in the core's queue takes the
+  hold, which goes out before the queue, so its status word can overtake theirs. Its packet wrote no word, since words wait
+  behind the queue, so the stream stays framed and only the order of status packets changes.
 
 Test
 ----

@@ -21,7 +21,8 @@ DATA_GAINS = (5, 13, 9, 15)
 DATA_SCALING = (8, 7, 2, model.NUM_FINGERS)
 CAPTURE_GAINS = (0, 14, 16, 24)
 CARRIER_STEP = 4369
-CARRIER_FREQ = 4300
+ENGINE_CFO = 4300
+CARRIER_300KHZ = 5041
 PPM_40 = 40e-6
 
 
@@ -44,7 +45,7 @@ def read_command(address, count):
     return [(1, 0x02000000 | (count << 8) | address)]
 
 
-def data_registers(ctrl=0x1, gains=DATA_GAINS, scaling=DATA_SCALING, carrier_freq=CARRIER_FREQ, timing_freq=3,
+def data_registers(ctrl=0x1, gains=DATA_GAINS, scaling=DATA_SCALING, carrier_freq=0, timing_freq=3,
                    mu_init=0x8000, seed=0x7FFF, trigger=0):
     return [ctrl, carrier_freq & 0xFFFFFF, timing_freq & 0xFFFF, mu_init, gains_word(*gains), scaling_word(*scaling),
             seed, trigger]
@@ -100,10 +101,29 @@ class CaseBuilder:
     def add_sop(self, sample):
         self.sops.append(sample)
 
-    def add_estimate(self, cycle, taps, framing_error_beat=None):
+    def add_estimate(self, cycle, taps, cfo=0, ref_phase=0):
+        return self.add_beats(cycle, tx.estimate_beats(taps, cfo, ref_phase))
+
+    def add_beats(self, cycle, beats):
+        # A chest_start sends the beats up to and including the next one with chest_last
+        if not beats or beats[-1][0] != 1 or any(last for last, _ in beats[:-1]):
+            raise model.ModelError("%s: an estimate group must end with its only chest_last" % self.name)
         self.chest_starts.append(cycle)
-        self.chest += tx.estimate_beats(taps, framing_error_beat)
-        return cycle + 254
+        self.chest += beats
+        return cycle + 2 * (len(beats) - 1)
+
+    def burst_estimate(self, cycle, burst, lag=0, cfo=None):
+        """Send the estimate of a burst, its last beat accepted 254 cycles after `cycle`.
+
+        The taps carry the carrier phase of the sample `lag` samples before the estimate's reference sample, the first
+        valid sample at the port in or after the cycle of the last beat, and `ref_phase` carries what the carrier turns
+        at the engine's frequency estimate `cfo` over that lag.
+        """
+        if cfo is None:
+            cfo = ENGINE_CFO
+        reference = self.sample_at(cycle + 254)
+        ref_phase = int(round(cfo * lag / 256.0)) & 0xFFFF
+        return self.add_estimate(cycle, burst.estimate_taps(reference - lag), cfo, ref_phase)
 
     def stimulus(self):
         noise = self.noise * (self.rng.standard_normal(self.samples) + 1j * self.rng.standard_normal(self.samples))
@@ -231,9 +251,11 @@ def random_psdu(rng, length):
     return [int(value) for value in rng.integers(0, 256, size=length)]
 
 
-def data_burst(builder, sop_cycle, length, drift=PPM_40, carrier_step=CARRIER_STEP, mu_init=0x8000,
+def data_burst(builder, sop_cycle, length, drift=PPM_40, carrier_step=None, mu_init=0x8000,
                first_tap=30, noise=4.0, amplitude=38.0, seed=0x7FFF, phr_flips=(), coded_limit=None, channel=None):
     rng = builder.rng
+    if carrier_step is None:
+        carrier_step = CARRIER_STEP
     psdu = random_psdu(rng, length)
     phr = tx.phr_bits(length)
     for index in phr_flips:
@@ -281,11 +303,11 @@ def case_workload(seed=1):
 
     # Two data packets over multipath with carrier offset, drift and noise
     first = data_burst(builder, 4000, 150)
-    builder.add_estimate(2700, first.estimate_taps())
+    builder.burst_estimate(2700, first)
     # Send 121 octets in the second packet, so that its last data word holds a single octet
     second_sop = 4000 + 8 * (31 + 8 * 150) + 1500
     second = data_burst(builder, second_sop, 121)
-    builder.add_estimate(second_sop - 1200, second.estimate_taps())
+    builder.burst_estimate(second_sop - 1200, second)
 
     builder.build()
     check_clean(builder, [None, first.expected_psdu, second.expected_psdu])
@@ -317,10 +339,10 @@ def case_bubbles(seed=2):
 
     # Two data packets as in the workload
     first = data_burst(builder, 4000, 150)
-    builder.add_estimate(2700, first.estimate_taps())
+    builder.burst_estimate(2700, first)
     second_sop = 4000 + packet_samples(150) * 1.03 + 1500
     second = data_burst(builder, int(second_sop), 120)
-    builder.add_estimate(int(second_sop) - 1200, second.estimate_taps())
+    builder.burst_estimate(int(second_sop) - 1200, second)
 
     builder.build()
     check_clean(builder, [None, first.expected_psdu, second.expected_psdu])
@@ -337,14 +359,14 @@ def case_lead(seed=3):
     # An estimate whose last beat is accepted exactly 400 cycles before its SOP
     first_last = 100 + 254
     first = data_burst(builder, first_last + 400, 40, noise=3.0)
-    builder.add_estimate(100, first.estimate_taps())
+    builder.burst_estimate(100, first)
 
     # An estimate accepted 399 cycles before the SOP of a short burst, which is skipped
     first_end = first_last + 400 + packet_samples(40)
     second_last = first_end + 1200 + 254
     channel = data_channel(builder.rng)
     skipped = data_burst(builder, second_last + 399, 4, noise=3.0, channel=channel)
-    builder.add_estimate(second_last - 254, skipped.estimate_taps())
+    builder.burst_estimate(second_last - 254, skipped)
 
     # A later SOP of the same transmitter takes the set
     later_sop = second_last + 399 + packet_samples(4) + 600
@@ -369,7 +391,7 @@ def case_pairing(seed=4):
     second_start = first_last + 2
     sop = first_last + 800 + 600
     packet = data_burst(builder, sop, 40, noise=3.0)
-    builder.add_estimate(second_start, packet.estimate_taps())
+    builder.burst_estimate(second_start, packet)
 
     builder.build()
     check_stage(builder, [(first_last, first_last + 400), (second_start + 254, first_last + 800)])
@@ -420,14 +442,14 @@ def case_wraps(seed=6):
 
     # A long packet at +40 ppm starting close to a forward wrap
     fast = data_burst(builder, 1000, length, drift=PPM_40, mu_init=0xF000)
-    builder.add_estimate(100, fast.estimate_taps())
+    builder.burst_estimate(100, fast)
 
     # A long packet at -40 ppm starting close to a backward wrap
     second_sop = 1000 + span + 2000
     builder.late_cycle = 1000 + span + 1000
     builder.config_late = write_command(0x00, data_registers(timing_freq=-3, mu_init=0x1000))
     slow = data_burst(builder, second_sop, length, drift=-PPM_40, mu_init=0x1000)
-    builder.add_estimate(second_sop - 1500, slow.estimate_taps())
+    builder.burst_estimate(second_sop - 1500, slow)
 
     builder.build()
     check_clean(builder, [fast.expected_psdu, slow.expected_psdu])
@@ -443,52 +465,69 @@ def case_wraps(seed=6):
 
 
 def case_errors(seed=7):
-    builder = CaseBuilder("errors", 19000, seed)
+    builder = CaseBuilder("errors", 23000, seed)
     builder.config = write_command(0x00, data_registers())
     psdus = []
 
     # PHR with one error, corrected
     one = data_burst(builder, 1000, 20, noise=3.0, phr_flips=(7,))
-    builder.add_estimate(100, one.estimate_taps())
+    builder.burst_estimate(100, one)
     psdus.append(one.expected_psdu)
 
     # PHR with two errors: only the PHR is sent and the packet ends with phr_error
     two_sop = 1000 + packet_samples(20) + 1000
     two = data_burst(builder, two_sop, 20, noise=3.0, phr_flips=(2, 11), coded_limit=50)
-    builder.add_estimate(two_sop - 700, two.estimate_taps())
+    builder.burst_estimate(two_sop - 700, two)
 
     # A packet aborted by the SOP of the next one in its PSDU
     three_sop = two_sop + 1500
     abort_sop = three_sop + 2 * (2 * 2 * (25 + 256)) + 14 + model.CHUNK_LATENCY + 800
     three_pulses = (abort_sop - three_sop - 80) // 2
     three = data_burst(builder, three_sop, 100, noise=3.0, coded_limit=three_pulses // 2)
-    builder.add_estimate(three_sop - 700, three.estimate_taps())
+    builder.burst_estimate(three_sop - 700, three)
     four = data_burst(builder, abort_sop, 20, noise=3.0)
-    builder.add_estimate(abort_sop - 1200, four.estimate_taps())
+    builder.burst_estimate(abort_sop - 1200, four)
     psdus.append(four.expected_psdu)
 
     # A SOP with no staged set, in a quiet stretch
     no_set_cycle = abort_sop + packet_samples(20) + 1200
     builder.add_sop(builder.sample_at(no_set_cycle))
 
-    # An estimate with chest_last on beat 100, then its packet
+    # The last 68 beats of an estimate, as an engine resumes after a core reset, then a whole estimate and its packet
+    # The tail ends with chest_last on its 68th beat, so the block drops it and fills a bank again from beat 0.
     five_sop = no_set_cycle + 2000
     five = data_burst(builder, five_sop, 20, noise=3.0)
-    builder.add_estimate(five_sop - 1000, five.estimate_taps(), framing_error_beat=100)
+    tail = tx.estimate_beats(five.estimate_taps(builder.sample_at(five_sop - 1600)), ENGINE_CFO)[60:]
+    builder.add_beats(five_sop - 1500, tail)
+    builder.burst_estimate(five_sop - 1000, five)
     psdus.append(five.expected_psdu)
 
+    # The first 60 beats of an estimate without its end, sent with a whole estimate behind them
+    # The 128th beat of the bank comes without chest_last, so the block drops the bank and every beat up to the
+    # whole estimate's chest_last, and the packet takes the set of the estimate after it.
+    six_sop = five_sop + packet_samples(20) + 3000
+    six = data_burst(builder, six_sop, 20, noise=3.0)
+    head = tx.estimate_beats(six.estimate_taps(builder.sample_at(six_sop - 2000)), ENGINE_CFO)[:60]
+    lost = tx.estimate_beats(six.estimate_taps(builder.sample_at(six_sop - 2000)), ENGINE_CFO)
+    builder.add_beats(six_sop - 2100, [(0, data) for _, data in head] + lost)
+    builder.burst_estimate(six_sop - 1000, six)
+    psdus.append(six.expected_psdu)
+
     builder.build()
-    check_clean(builder, [psdus[0], None, None, psdus[1], psdus[2]])
+    check_clean(builder, [psdus[0], None, None, psdus[1], psdus[2], psdus[3]])
     check_margins(builder)
+    framing = [cycle for cycle, kind in builder.receiver.status_events if kind == "framing"]
+    if len(framing) != 2 or len(builder.receiver.stage_cycles) != 6:
+        raise model.ModelError("errors: framing events %s, stages %s" % (framing, builder.receiver.stage_cycles))
     flags = [packet.flags for packet in builder.receiver.packets]
-    wanted = [model.STATUS_PHR_CORRECTED, model.STATUS_PHR_ERROR, model.STATUS_ABORTED, 0, 0]
+    wanted = [model.STATUS_PHR_CORRECTED, model.STATUS_PHR_ERROR, model.STATUS_ABORTED, 0, 0, 0]
     if flags != wanted:
         raise model.ModelError("errors: packet flags %s, expected %s" % (flags, wanted))
     return builder
 
 
 def case_config(seed=8):
-    builder = CaseBuilder("config", 32400, seed)
+    builder = CaseBuilder("config", 68500, seed)
 
     # Register writes, a malformed write, an unknown opcode and reads
     builder.config = write_command(0x00, data_registers(trigger=0x55))
@@ -502,27 +541,35 @@ def case_config(seed=8):
 
     # A packet during which the scrambler seed is changed for the next packet
     first = data_burst(builder, 1000, 30, noise=3.0)
-    builder.add_estimate(100, first.estimate_taps())
+    builder.burst_estimate(100, first)
     builder.late_cycle = 1000 + packet_samples(30) // 2
     builder.config_late = write_command(0x06, [0x1ACE])
     second_sop = 1000 + packet_samples(30) + 1500
     second = data_burst(builder, second_sop, 30, noise=3.0, seed=0x1ACE)
-    builder.add_estimate(second_sop - 1000, second.estimate_taps())
+    builder.burst_estimate(second_sop - 1000, second)
 
     # A long packet with fab_out_ready held low from before its SOP to after its end
     third_sop = second_sop + packet_samples(30) + 1500
     third = data_burst(builder, third_sop, 280, noise=3.0, seed=0x1ACE)
-    builder.add_estimate(third_sop - 1000, third.estimate_taps())
+    builder.burst_estimate(third_sop - 1000, third)
     stall_end = third_sop + packet_samples(280) + 2000
     builder.stall[third_sop - 500:stall_end] = True
 
     # A packet after the FIFO has drained
     fourth_sop = stall_end + 1500
     fourth = data_burst(builder, fourth_sop, 20, noise=3.0, seed=0x1ACE)
-    builder.add_estimate(fourth_sop - 1000, fourth.estimate_taps())
+    builder.burst_estimate(fourth_sop - 1000, fourth)
+
+    # A stall over nine packets, then a packet after it
+    stalled, many_end = stall_many(builder, fourth_sop + packet_samples(20) + 1500)
+    last_sop = many_end + 1500
+    last = data_burst(builder, last_sop, 20, noise=3.0, seed=0x1ACE)
+    builder.burst_estimate(last_sop - 1000, last)
 
     builder.build()
-    check_clean(builder, [first.expected_psdu, second.expected_psdu, None, fourth.expected_psdu])
+    check_clean(builder, [first.expected_psdu, second.expected_psdu, None, fourth.expected_psdu] +
+                [burst.expected_psdu for burst in stalled] + [last.expected_psdu])
+    check_stall_many(builder, builder.receiver.packets[4:13])
     third_packet = builder.receiver.packets[2]
     if not third_packet.flags & model.STATUS_OVERFLOW:
         raise model.ModelError("config: the stalled packet did not overflow")
@@ -538,13 +585,13 @@ def case_capture_stall(seed=9):
 
     # A capture whose records meet fab_out_ready held low
     first = data_burst(builder, 1000, 20, noise=3.0)
-    builder.add_estimate(100, first.estimate_taps())
+    builder.burst_estimate(100, first)
     builder.stall[900:1000 + packet_samples(20) + 600] = True
 
     # A data packet left queued by a stall, and a capture armed while it waits
     second_sop = 1000 + packet_samples(20) + 1500
     second = data_burst(builder, second_sop, 40, noise=3.0)
-    builder.add_estimate(second_sop - 1000, second.estimate_taps())
+    builder.burst_estimate(second_sop - 1000, second)
     stall_end = second_sop + packet_samples(40) + 1200
     builder.stall[second_sop - 200:stall_end] = True
     builder.late_cycle = second_sop + packet_samples(40) // 2
@@ -553,7 +600,7 @@ def case_capture_stall(seed=9):
     # The armed capture, triggered after the FIFO has drained
     third_sop = stall_end + 700
     third = data_burst(builder, third_sop, 20, noise=3.0)
-    builder.add_estimate(third_sop - 1000, third.estimate_taps())
+    builder.burst_estimate(third_sop - 1000, third)
 
     builder.build()
     check_clean(builder, [None, second.expected_psdu, None])
@@ -571,7 +618,7 @@ def case_core_reset(seed=10):
     # A SOP and an estimate beat in cycle 0, the first cycle of the traffic
     builder.add_sop(builder.sample_at(0))
     first = data_burst(builder, 1000, 30, noise=3.0)
-    builder.add_estimate(0, first.estimate_taps())
+    builder.burst_estimate(0, first)
 
     # Arm a capture in mid-packet for the second packet
     # Before the first core reset the arm is the core's, and the reset clears it, so the first packet of the case
@@ -580,7 +627,7 @@ def case_core_reset(seed=10):
     builder.config_late = write_command(0x00, [0x3])
     second_sop = 1000 + packet_samples(30) + 1200
     second = data_burst(builder, second_sop, 30, noise=3.0)
-    builder.add_estimate(second_sop - 1000, second.estimate_taps())
+    builder.burst_estimate(second_sop - 1000, second)
 
     builder.build()
     check_clean(builder, [first.expected_psdu, None])
@@ -597,7 +644,7 @@ def case_fabric_reset(seed=11):
     # A SOP and an estimate beat in cycle 0, the first cycle of the traffic
     builder.add_sop(builder.sample_at(0))
     packet = data_burst(builder, 1000, 60, noise=3.0)
-    builder.add_estimate(0, packet.estimate_taps())
+    builder.burst_estimate(0, packet)
 
     # Arm a capture in mid-packet, to be applied at the packet boundary
     # The packet sends its first decoded block while it is still in progress, so the fabric reset falls before that
@@ -615,6 +662,64 @@ def case_fabric_reset(seed=11):
     return builder
 
 
+def case_channel(seed=12):
+    builder = CaseBuilder("channel", 16500, seed)
+    builder.config = write_command(0x00, data_registers())
+
+    # A transmitter 300 kHz off, with taps measured 998 samples before the estimate's reference sample
+    # The SOP comes 1000 cycles after the estimate's last beat, so the taps are 2 us old and the carrier has turned
+    # by about 217 degrees since they were measured.
+    first = data_burst(builder, 1500, 40, carrier_step=CARRIER_300KHZ, noise=3.0)
+    builder.burst_estimate(1500 - 1254, first, lag=998, cfo=CARRIER_300KHZ - 41)
+
+    # The strongest path at tap 100 and the latest kept path at tap 141, 41 samples later
+    # The SOP marks the first pulse's arrival through tap 141, so the strongest path brings the first 20 pulses in
+    # before the SOP.
+    spread_sop = 1500 + packet_samples(40) + 2500
+    channel = tx.multipath_taps(builder.rng, (100, 141, 105, 112, 120, 130), 0.75)
+    spread = data_burst(builder, spread_sop, 40, noise=3.0, channel=channel)
+    builder.burst_estimate(spread_sop - 1254, spread)
+
+    # The next transmitter 300 kHz off the other way, so that nothing of the first packet's frequency may remain
+    third_sop = spread_sop + packet_samples(40) + 2500
+    third = data_burst(builder, third_sop, 40, carrier_step=-CARRIER_300KHZ, noise=3.0)
+    builder.burst_estimate(third_sop - 1254, third, lag=0, cfo=-CARRIER_300KHZ + 41)
+
+    builder.build()
+    check_clean(builder, [first.expected_psdu, spread.expected_psdu, third.expected_psdu])
+    check_margins(builder)
+    fingers = builder.receiver.packets[1].config.fingers
+    if max(delay for delay, tap_i, tap_q in fingers if tap_i or tap_q) != 41 or \
+            tx.allocation_latest(spread.estimate_taps(), model.NUM_FINGERS) != 141:
+        raise model.ModelError("channel: the kept span is not taps 100 to 141")
+    return builder
+
+
+def stall_many(builder, start):
+    """Fill the FIFO with a long packet and stall the output over eight short ones, from cycle `start`."""
+    first = data_burst(builder, start, 260, noise=3.0, seed=0x1ACE)
+    builder.burst_estimate(start - 900, first)
+
+    # The core holds five status words and loses the last three, which the first of those counts
+    shorts = []
+    for index in range(8):
+        sop = start + 18000 + 1500 * index
+        burst = data_burst(builder, sop, 8, noise=3.0, seed=0x1ACE)
+        builder.burst_estimate(sop - 1254, burst)
+        shorts.append(burst)
+    stall_end = start + 30500
+    builder.stall[start - 100:stall_end] = True
+    return [first] + shorts, stall_end
+
+
+def check_stall_many(builder, packets):
+    statuses = [entry for entry in builder.receiver.fifo if entry[0] == "status" and entry[3] in packets]
+    lost = [entry for entry in builder.receiver.fifo if entry[0] == "lost" and len(entry) == 6]
+    if len(statuses) != 6 or len(lost) != 3 or sorted(builder.receiver.lost_statuses.values()) != [3]:
+        raise model.ModelError("%s: %d status words of the stalled packets written and %d lost"
+                               % (builder.name, len(statuses), len(lost)))
+
+
 def check_stage(builder, expected):
     if builder.receiver.stage_cycles != expected:
         raise model.ModelError("%s: estimates staged at %s, expected %s" % (builder.name, builder.receiver.stage_cycles,
@@ -629,11 +734,10 @@ def check_window(builder):
     if not any(delay == 63 and (tap_i or tap_q) for delay, tap_i, tap_q in second.config.fingers):
         raise model.ModelError("window: the second capture has no finger at delay 63")
     sop_row = builder.sample_at(second.sop_cycle)
-    if sop_row % 64 != 35:
-        raise model.ModelError("window: the SOP row of the second capture is in delay-line row %d, not 35"
-                               % (sop_row % 64))
-    if not any(sop_row < row < sop_row + 16 for _, row, _, _ in builder.receiver.wraps):
-        raise model.ModelError("window: no wrap within 16 rows after the SOP row of the second capture")
+    if not any(sop_row < row < sop_row + 16 and direction > 0 for _, row, direction, _ in builder.receiver.wraps):
+        raise model.ModelError("window: no forward wrap within 16 rows after the SOP row of the second capture")
+    if builder.receiver.longest_delay != 64:
+        raise model.ModelError("window: no finger reads at delay 64")
 
 
 CASES = {
@@ -648,6 +752,7 @@ CASES = {
     "capture_stall": case_capture_stall,
     "core_reset": case_core_reset,
     "fabric_reset": case_fabric_reset,
+    "channel": case_channel,
 }
 
 
@@ -655,7 +760,14 @@ def main():
     parser = argparse.ArgumentParser(description="Generate the bench cases from the model.")
     parser.add_argument("cases", nargs="*", help="cases to generate (all when none is named)")
     parser.add_argument("--out", default=CASES_DIR, help="folder that receives the case folders")
+    parser.add_argument("--no-carrier-offset", action="store_true",
+                        help="send the default data packets without a carrier offset and their estimates without a "
+                             "frequency, for a block that starts every packet at phase 0")
     arguments = parser.parse_args()
+    if arguments.no_carrier_offset:
+        global CARRIER_STEP, ENGINE_CFO
+        CARRIER_STEP = 0
+        ENGINE_CFO = 0
     names = arguments.cases or list(CASES)
     failures = 0
     for name in names:

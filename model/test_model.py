@@ -153,7 +153,7 @@ def small_case(seed=30):
     builder = gen_cases.CaseBuilder("small", 4000, seed)
     builder.config = gen_cases.write_command(0x00, gen_cases.data_registers())
     burst = gen_cases.data_burst(builder, 1000, 24, noise=3.0)
-    builder.add_estimate(100, burst.estimate_taps())
+    builder.burst_estimate(100, burst)
     builder.build()
     return builder, burst
 
@@ -212,3 +212,66 @@ def test_model_reads_case_folder():
     receiver = model.run_case(model.load_case(folder))
     expected = model.read_hex(os.path.join(folder, "expected.hex"))
     assert expected == [(last << 32) | data for last, data in receiver.stream]
+
+
+def lagged_case(cfo, lag=998, seed=31):
+    builder = gen_cases.CaseBuilder("lagged", 5000, seed)
+    builder.config = gen_cases.write_command(0x00, gen_cases.data_registers())
+    burst = gen_cases.data_burst(builder, 1500, 24, carrier_step=gen_cases.CARRIER_300KHZ, noise=3.0)
+    builder.burst_estimate(1500 - 1254, burst, lag=lag, cfo=cfo)
+    receiver = model.Receiver(model.CaseInput(builder.config, builder.stimulus(), builder.chest))
+    try:
+        receiver.run()
+    except model.ModelError:
+        pass
+    return receiver.packets[0], burst
+
+
+def test_estimate_phase_reference_starts_the_carrier():
+    packet, burst = lagged_case(cfo=gen_cases.CARRIER_300KHZ)
+    assert packet.flags == 0
+    assert packet.octets == burst.expected_psdu
+
+
+def test_estimate_without_its_offset_loses_the_packet():
+    packet, burst = lagged_case(cfo=0)
+    assert packet.octets != burst.expected_psdu
+
+
+def framing_case(beats_before):
+    builder = gen_cases.CaseBuilder("framing", 5000, 32)
+    builder.config = gen_cases.write_command(0x00, gen_cases.data_registers())
+    burst = gen_cases.data_burst(builder, 2500, 24, noise=3.0)
+    taps = burst.estimate_taps(builder.sample_at(100))
+    builder.add_beats(100, beats_before(tx.estimate_beats(taps, gen_cases.ENGINE_CFO)))
+    builder.burst_estimate(1000, burst)
+    builder.build()
+    framing = [kind for _, kind in builder.receiver.status_events if kind == "framing"]
+    return builder, burst, framing
+
+
+def test_resumed_estimate_is_dropped():
+    builder, burst, framing = framing_case(lambda beats: beats[60:])
+    assert len(framing) == 1
+    assert len(builder.receiver.stage_cycles) == 1
+    assert builder.receiver.packets[0].octets == burst.expected_psdu
+    assert builder.receiver.stream[-1][1] & model.STATUS_CHEST_FRAMING
+
+
+def test_unterminated_estimate_drops_beats_to_chest_last():
+    builder, burst, framing = framing_case(lambda beats: [(0, data) for _, data in beats[:60]] + beats)
+    assert len(framing) == 1
+    assert len(builder.receiver.stage_cycles) == 1
+    assert builder.receiver.packets[0].octets == burst.expected_psdu
+
+
+def test_finger_reads_at_delay_64_across_a_forward_wrap():
+    builder = gen_cases.case_window()
+    assert builder.receiver.longest_delay == 64
+
+
+def test_lost_status_words_are_counted():
+    builder = gen_cases.case_config()
+    counts = [(data >> 12) & 15 for last, data in builder.receiver.stream if last]
+    assert counts.count(3) == 1
+    assert sum(counts) == 3

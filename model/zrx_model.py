@@ -15,6 +15,8 @@ CONTROL_DELAY = LOOP_LATENCY - COMBINER_DELAY
 STAGE_DELAY = 400
 RECORD_COUNT = 48
 FIFO_DEPTH = 64
+LINE_ROWS = 65
+STATUS_QUEUE = 5
 ID_VALUE = 0x5A520000 | NUM_FINGERS
 
 # Estimated latencies of the decoder outputs, used only to order events and to check case margins
@@ -214,6 +216,14 @@ def allocate(taps, finger_count):
     return fingers
 
 
+def beat_side(data):
+    # Spare bits 15:12 and 31:28 of each tap, the first tap's low nibble first
+    side = 0
+    for nibble, bit in enumerate((12, 28, 44, 60)):
+        side |= ((data >> bit) & 0xF) << (4 * nibble)
+    return side
+
+
 def beat_taps(data):
     taps = []
     for half in range(2):
@@ -389,6 +399,7 @@ class Receiver:
         self.read_responses = []
         self.packets = []
         self.config_applied = []
+        self.longest_delay = 0
 
     # Configuration timeline
 
@@ -430,8 +441,17 @@ class Receiver:
         # Estimate port state
         chest = self.case.chest
         chest_next = 0
-        chest_remaining = 0
+        chest_sending = False
         chest_ready = True
+        discarding = False
+        side_cfo = 0
+        side_ref = 0
+        bank_phase = [0, 0]
+        bank_cfo = [0, 0]
+        staged_phase = 0
+        staged_cfo = 0
+        packet_freq = 0
+        phase_load = {}
         bank_state = ["free", "free"]
         bank_taps = [[None] * 256, [None] * 256]
         fill_bank = 0
@@ -463,7 +483,7 @@ class Receiver:
         pending_wrap = 0
         mark_row = None
         mark_direction = 0
-        delay_line = [(0, 0)] * 64
+        delay_line = [(0, 0)] * LINE_ROWS
         fingers = [(0, 0, 0)] * NUM_FINGERS
         row_packet = None
         row_pulse = 0
@@ -496,6 +516,9 @@ class Receiver:
             sample_i = signed(word >> 8, 8)
             sample_q = signed(word, 8)
 
+            config_now = config
+            s0_valid_now = s0_item is not None
+
             # Update the control registers and clear the loops for a SOP entering S0
             if cycle in control_updates:
                 carrier_ctrl, timing_ctrl = control_updates.pop(cycle)
@@ -504,7 +527,7 @@ class Receiver:
                 timing_ctrl = 0
                 carrier_acc = carrier_out = timing_acc = timing_out = 0
                 control_updates.clear()
-                phase = 0
+                phase, packet_freq = phase_load.pop(cycle)
 
             # Load the timing NCO for a SOP row reaching the Farrow stage
             farrow_item = derot_items.pop(cycle - DEROTATOR_DELAY, None)
@@ -572,7 +595,7 @@ class Receiver:
                 s0_i, s0_q, s0_packet = s0_item
                 derot_i, derot_q = derotate(s0_i, s0_q, phase)
                 derot_items[cycle] = (derot_i, derot_q, s0_packet)
-                phase = (phase + config.carrier_freq + carrier_ctrl) & 0xFFFFFF
+                phase = (phase + packet_freq + carrier_ctrl) & 0xFFFFFF
 
             # Form the row at the Farrow stage
             trace_row = None
@@ -621,7 +644,7 @@ class Receiver:
                     fraction = step_sum
 
                 # Write the delay line and combine the fingers
-                delay_line[n & 63] = (value_i, value_q)
+                delay_line[n % LINE_ROWS] = (value_i, value_q)
                 if row_sop:
                     fingers = row_sop_packet.config.fingers
                     row_packet = row_sop_packet
@@ -635,9 +658,10 @@ class Receiver:
                 for delay, tap_i, tap_q in fingers:
                     used = delay
                     if mark_valid and n - mark_row < delay:
-                        used = min(delay + 1, 63) if mark_direction > 0 else delay - 1
+                        used = delay + 1 if mark_direction > 0 else delay - 1
+                    self.longest_delay = max(self.longest_delay, used)
                     effective.append(used)
-                    xi, xq = delay_line[(n - used) & 63]
+                    xi, xq = delay_line[(n - used) % LINE_ROWS]
                     sum_i += xi * tap_i + xq * tap_q
                     sum_q += xq * tap_i - xi * tap_q
                 shift = config.combine_shift
@@ -645,41 +669,55 @@ class Receiver:
                     sat(rnd(sum_i, shift), 16), sat(rnd(sum_q, shift), 16), type_on, row_sop, row_packet,
                     row_pulse if type_on else -1)
                 row_count += 1
-                trace_row = (mu, type_on, wrap, n & 63, effective)
+                trace_row = (mu, type_on, wrap, n % LINE_ROWS, effective)
 
-            # Take an estimate beat at the port
+            # Take an estimate beat at the port; a chest_start sends the beats up to the next chest_last
             if cycle < cycles and (word >> 18) & 1:
-                if chest_remaining:
+                if chest_sending:
                     raise ModelError("chest_start at cycle %d while an estimate is being sent" % cycle)
-                chest_remaining = 128
+                chest_sending = True
             accept = False
-            if chest_remaining and chest_ready:
+            estimate_end = None
+            if chest_sending and chest_ready:
                 if chest_next >= len(chest):
                     raise ModelError("chest.hex has too few beats")
                 accept = True
                 last, data = chest[chest_next]
                 chest_next += 1
-                chest_remaining -= 1
+                chest_sending = not last
                 self.chest_accepts.append(cycle)
-                if not filling:
-                    fill_bank = 0 if bank_state[0] == "free" else 1
-                    bank_state[fill_bank] = "filling"
-                    filling = True
-                    beat_count = 0
-                taps = beat_taps(data)
-                bank_taps[fill_bank][2 * beat_count] = taps[0]
-                bank_taps[fill_bank][2 * beat_count + 1] = taps[1]
-                final = beat_count == 127
-                if last != final:
-                    self.status_events.append((cycle, "framing"))
-                if final:
-                    bank_state[fill_bank] = "full"
-                    filling = False
-                    stage_cycle = max(cycle, allocator_free) + STAGE_DELAY
-                    allocator_free = stage_cycle
-                    staging.append((stage_cycle, fill_bank, list(bank_taps[fill_bank])))
-                    self.stage_cycles.append((cycle, stage_cycle))
-                beat_count = (beat_count + 1) & 127
+                if discarding:
+                    # Drop the beats of a broken estimate up to its chest_last
+                    discarding = not last
+                else:
+                    if not filling:
+                        fill_bank = 0 if bank_state[0] == "free" else 1
+                        bank_state[fill_bank] = "filling"
+                        filling = True
+                        beat_count = 0
+                    taps = beat_taps(data)
+                    bank_taps[fill_bank][2 * beat_count] = taps[0]
+                    bank_taps[fill_bank][2 * beat_count + 1] = taps[1]
+                    if beat_count == 0:
+                        side_cfo = signed(beat_side(data), 16)
+                    if beat_count == 1:
+                        side_ref = beat_side(data)
+                    final = beat_count == 127
+                    if last and final:
+                        bank_state[fill_bank] = "full"
+                        filling = False
+                        estimate_end = fill_bank
+                        stage_cycle = max(cycle, allocator_free) + STAGE_DELAY
+                        allocator_free = stage_cycle
+                        staging.append((stage_cycle, fill_bank, list(bank_taps[fill_bank])))
+                        self.stage_cycles.append((cycle, stage_cycle))
+                    elif last or final:
+                        # A short or an unterminated estimate is dropped and its bank freed
+                        self.status_events.append((cycle, "framing"))
+                        bank_state[fill_bank] = "free"
+                        filling = False
+                        discarding = not last
+                    beat_count = (beat_count + 1) & 127
 
             # Stage finger sets from the start of their staging cycle
             released = []
@@ -692,7 +730,7 @@ class Receiver:
             staged_now = staged
             for stage_cycle, bank, taps in released:
                 bank_state[bank] = "free"
-            chest_ready_next = (not accept) and any(state in ("free", "filling") for state in bank_state)
+            chest_ready_next = (not accept) and (discarding or any(state in ("free", "filling") for state in bank_state))
 
             # Accept a SOP at the port
             sop_accepted = False
@@ -738,15 +776,35 @@ class Receiver:
                     arm_pending = False
                 sop_s0[cycle + 1] = packet
                 sop_packet = packet
+
+                # Start the carrier NCO at the estimate's phase and frequency
+                start_freq = (config_now.carrier_freq + staged_cfo) & 0xFFFFFF
+                start_phase = (staged_phase + (start_freq if s0_valid_now else 0)) & 0xFFFFFF
+                phase_load[cycle + 1] = (start_phase, start_freq)
             if pending_no_set is not None and packet is not None and packet.ended:
                 self.write_status(packet.end_cycle, STATUS_NO_SET, pending_no_set)
                 pending_no_set = None
+
+            # Advance the phase references of both banks and of the staged set
+            bank_next = list(bank_phase)
+            staged_next = staged_phase
+            if s0_valid_now:
+                for bank in range(2):
+                    bank_next[bank] = (bank_phase[bank] + config_now.carrier_freq + bank_cfo[bank]) & 0xFFFFFF
+                staged_next = (staged_phase + config_now.carrier_freq + staged_cfo) & 0xFFFFFF
 
             # Register a newly staged set; a set staged in this cycle replaces an untaken one
             for stage_cycle, bank, taps in released:
                 if staged is not None:
                     self.status_events.append((stage_cycle, "replaced"))
                 staged = (taps, stage_cycle)
+                staged_next = bank_next[bank]
+                staged_cfo = bank_cfo[bank]
+            if estimate_end is not None:
+                bank_next[estimate_end] = side_ref << 8
+                bank_cfo[estimate_end] = side_cfo
+            bank_phase = bank_next
+            staged_phase = staged_next
             chest_ready = chest_ready_next
 
             # Register the port sample into S0
@@ -764,7 +822,7 @@ class Receiver:
             raise ModelError("packet %d still open at the end of the stimulus" % packet.number)
         if pending_no_set is not None:
             self.write_status(packet.end_cycle, STATUS_NO_SET, pending_no_set)
-        if chest_next != len(chest):
+        if chest_next != len(chest) or chest_sending:
             raise ModelError("%d estimate beats were not sent" % (len(chest) - chest_next))
         self.cycles = cycles
         if trace_rows is not None:
@@ -915,7 +973,9 @@ class Receiver:
             octets = 0
             if packet is not None and not packet.capture:
                 octets = packet.delivered_octets()
-            value = flags | (min(replaced, 255) << 8) | ((octets & 0x7FF) << 16) | ((entry[5] & 31) << 27)
+            lost = self.lost_statuses.get(id(entry), 0)
+            value = flags | (min(replaced, 15) << 8) | (min(lost, 15) << 12) | ((octets & 0x7FF) << 16)
+            value |= (entry[5] & 31) << 27
             entry[2] = value
 
         # Build the stream packets from the FIFO words
@@ -963,31 +1023,60 @@ class Receiver:
     def apply_overflow(self, stall):
         # Follow the words held on the fabric side while fab_out_ready is low
         held = []
+        waiting = []
         drain_time = 0.0
-        for entry in self.fifo:
-            cycle = entry[1]
-            while held and drain_time <= cycle:
+        headless = set()
+        self.lost_statuses = {}
+
+        def level():
+            # The stream output register and the FIFO's read register hold two words outside the FIFO
+            return max(len(held) - 2, 0)
+
+        def advance(until):
+            nonlocal drain_time
+            while held and drain_time <= until:
                 held_cycle, words = held[0]
                 ready_cycle = max(drain_time, held_cycle + DRAIN_LATENCY)
                 ready_cycle = next_unstalled(stall, ready_cycle)
-                if ready_cycle > cycle:
+                if ready_cycle > until:
                     break
                 held.pop(0)
                 drain_time = ready_cycle + words * FABRIC_PERIOD
+                # Status words held in the core for lack of room go first when a place frees
+                while waiting and level() < FIFO_DEPTH:
+                    waiting.pop(0)
+                    held.append((ready_cycle, 2))
+
+        for entry in self.fifo:
+            cycle = entry[1]
+            advance(cycle)
             kind = entry[0]
-            # The stream output register and the FIFO's read register hold two words outside the FIFO
-            level = max(len(held) - 2, 0)
-            if kind in ("phr", "data", "record") and level >= FIFO_DEPTH - 1:
-                entry[0] = "lost"
+            if kind in ("phr", "data", "record"):
                 packet = entry[3]
-                packet.flags |= STATUS_OVERFLOW
-                packet.lost_octets += entry[4]
+                if waiting or level() >= FIFO_DEPTH - 1 or (kind == "data" and id(packet) in headless):
+                    entry[0] = "lost"
+                    packet.flags |= STATUS_OVERFLOW
+                    packet.lost_octets += entry[4] if kind == "data" else 0
+                    if kind == "phr":
+                        headless.add(id(packet))
+                    self.margins.append(("overflow", cycle))
+                    continue
+                held.append((cycle, 1 if kind != "record" else 2))
+                continue
+            if waiting or level() >= FIFO_DEPTH:
+                # The core holds up to five status words; one more is lost and counted in the next one written
+                if len(waiting) < STATUS_QUEUE:
+                    waiting.append(entry)
+                else:
+                    entry[0] = "lost"
+                    first = id(waiting[0])
+                    self.lost_statuses[first] = self.lost_statuses.get(first, 0) + 1
                 self.margins.append(("overflow", cycle))
                 continue
-            if kind == "status" and level >= FIFO_DEPTH:
-                raise ModelError("status word finds the FIFO full at cycle %d" % cycle)
-            words = 1 if kind != "record" else 2
-            held.append((cycle, words + (1 if kind == "status" else 0)))
+            held.append((cycle, 2))
+        advance(float("inf"))
+        if waiting:
+            raise ModelError("status words still wait at the end of the stimulus")
 
 
 class CorePacketConfig:

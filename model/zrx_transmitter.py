@@ -154,9 +154,9 @@ class Burst:
     def carrier_phase(self, sample):
         return self.phase + 2.0 * math.pi * self.carrier_step * sample / float(1 << 24)
 
-    def estimate_taps(self):
-        # Scale the channel to 12-bit taps and rotate them by the carrier phase at the SOP sample
-        rotation = np.exp(1j * self.carrier_phase(self.sop_sample))
+    def estimate_taps(self, measured_sample=None):
+        # Scale the channel to 12-bit taps and rotate them by the carrier phase of the sample they were measured at
+        rotation = 1.0 if measured_sample is None else np.exp(1j * self.carrier_phase(measured_sample))
         peak = max(abs(tap) for tap in self.taps.values())
         taps = [0j] * 256
         for delay, tap in self.taps.items():
@@ -179,17 +179,26 @@ def allocation_latest(taps, finger_count):
     return max(order[:finger_count])
 
 
-def estimate_beats(taps, framing_error_beat=None):
+def side_bits(value):
+    # Spread a 16-bit side field over the spare bits 15:12 and 31:28 of both taps
+    bits = 0
+    for nibble, position in enumerate((12, 28, 44, 60)):
+        bits |= ((value >> (4 * nibble)) & 0xF) << position
+    return bits
+
+
+def estimate_beats(taps, cfo=0, ref_phase=0):
     beats = []
     for beat in range(128):
         words = []
         for tap_i, tap_q in taps[2 * beat:2 * beat + 2]:
             words.append((tap_i & 0xFFF) | ((tap_q & 0xFFF) << 16))
         data = words[0] | (words[1] << 32)
-        last = 1 if beat == 127 else 0
-        if framing_error_beat is not None:
-            last = 1 if beat == framing_error_beat else 0
-        beats.append((last, data))
+        if beat == 0:
+            data |= side_bits(cfo & 0xFFFF)
+        if beat == 1:
+            data |= side_bits(ref_phase & 0xFFFF)
+        beats.append((1 if beat == 127 else 0, data))
     return beats
 
 
