@@ -100,6 +100,14 @@ module zeravshan_rx #(
   logic [NUM_FINGERS-1:0][5:0]  set_delay;
   logic [NUM_FINGERS-1:0][11:0] set_tap_i;
   logic [NUM_FINGERS-1:0][11:0] set_tap_q;
+  logic                         set_stage;
+  logic                         stage_bank;
+  logic                         estimate_end;
+  logic                         end_bank;
+  logic [15:0]                  side_cfo;
+  logic [15:0]                  side_ref;
+  logic [23:0]                  start_phase;
+  logic [23:0]                  start_freq;
 
   // Fabric side
   logic         fifo_read_valid;
@@ -148,7 +156,8 @@ module zeravshan_rx #(
     .set_delay         (set_delay),
     .set_tap_i         (set_tap_i),
     .set_tap_q         (set_tap_q),
-    .cfg_carrier_freq  (cfg_carrier_freq),
+    .start_phase       (start_phase),
+    .start_freq        (start_freq),
     .cfg_timing_freq   (cfg_timing_freq),
     .cfg_mu_init       (cfg_mu_init),
     .cfg_carrier_kp    (cfg_carrier_kp),
@@ -209,6 +218,10 @@ module zeravshan_rx #(
     .chest_ready       (chest_ready),
     .chest_frame_error (chest_frame_error),
     .estimate_done     (estimate_done),
+    .estimate_end      (estimate_end),
+    .end_bank          (end_bank),
+    .side_cfo          (side_cfo),
+    .side_ref          (side_ref),
     .bank_full         (bank_full),
     .scan_take         (scan_take),
     .take_bank         (take_bank),
@@ -259,9 +272,27 @@ module zeravshan_rx #(
     .set_take         (set_take),
     .set_staged       (set_staged),
     .set_replaced     (set_replaced),
+    .set_stage        (set_stage),
+    .stage_bank       (stage_bank),
     .set_delay        (set_delay),
     .set_tap_i        (set_tap_i),
     .set_tap_q        (set_tap_q)
+  );
+
+  // Carrier phase reference of the estimates and of the staged set
+  zrx_phase_ref u_phase_ref (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .in_valid         (in_valid),
+    .cfg_carrier_freq (cfg_carrier_freq),
+    .estimate_end     (estimate_end),
+    .end_bank         (end_bank),
+    .side_cfo         (side_cfo),
+    .side_ref         (side_ref),
+    .set_stage        (set_stage),
+    .stage_bank       (stage_bank),
+    .start_phase      (start_phase),
+    .start_freq       (start_freq)
   );
 
   zrx_out_fifo u_out_fifo (

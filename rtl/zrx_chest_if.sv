@@ -5,12 +5,14 @@ module zrx_chest_if (
   input  logic             rst,
   input  logic             chest_valid,
   input  logic             chest_last,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]      chest_data,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic             chest_ready,
   output logic             chest_frame_error,
   output logic             estimate_done,
+  output logic             estimate_end,
+  output logic             end_bank,
+  output logic [15:0]      side_cfo,
+  output logic [15:0]      side_ref,
   output logic [1:0]       bank_full,
   input  logic             scan_take,
   input  logic             take_bank,
@@ -35,11 +37,19 @@ module zrx_chest_if (
   bank_state_t [1:0] bank_state_next;
 
   logic        accept;
+  logic        take_beat;
   logic        final_beat;
+  logic        early_last;
+  logic        missing_last;
+  logic        frame_error;
   logic        filling;
   logic        fill_bank;
   logic        start_bank;
+  logic        beat_bank;
   logic [6:0]  beat_count;
+  logic        discarding;
+  logic        discarding_next;
+  logic [15:0] side_field;
   logic [23:0] tap_even;
   logic [23:0] tap_odd;
   logic        write_even;
@@ -52,18 +62,29 @@ module zrx_chest_if (
   // Close the port in the first cycle of a reset, before the flop has cleared
   assign chest_ready = ready & ~rst;
 
-  assign accept     = chest_valid & chest_ready;
-  assign final_beat = (beat_count == 7'd127);
-  assign start_bank = (bank_state[0] == BANK_FREE) ? 1'b0 : 1'b1;
+  // Classify the accepted beat
+  assign accept       = chest_valid & chest_ready;
+  assign take_beat    = accept & ~discarding;
+  assign final_beat   = (beat_count == 7'd127);
+  assign start_bank   = (bank_state[0] == BANK_FREE) ? 1'b0 : 1'b1;
+  assign beat_bank    = filling ? fill_bank : start_bank;
+  assign estimate_end = take_beat & final_beat & chest_last;
+  assign early_last   = take_beat & ~final_beat & chest_last;
+  assign missing_last = take_beat & final_beat & ~chest_last;
+  assign frame_error  = early_last | missing_last;
+  assign end_bank     = fill_bank;
 
   // Advance the bank states
   always_comb begin
     bank_state_next = bank_state;
-    if (accept & ~filling) begin
+    if (take_beat & ~filling) begin
       bank_state_next[start_bank] = BANK_FILLING;
     end
-    if (accept & final_beat) begin
+    if (estimate_end) begin
       bank_state_next[fill_bank] = BANK_FULL;
+    end
+    if (frame_error) begin
+      bank_state_next[beat_bank] = BANK_FREE;
     end
     if (scan_take) begin
       bank_state_next[take_bank] = BANK_SCANNING;
@@ -73,9 +94,19 @@ module zrx_chest_if (
     end
   end
 
-  // Offer the port while a bank is free or filling, never twice in a row
+  // Discard the beats after a missing last beat up to the next chest_last
   always_comb begin
-    ready_next = 1'b0;
+    discarding_next = discarding;
+    if (missing_last) begin
+      discarding_next = 1'b1;
+    end else if (accept & chest_last) begin
+      discarding_next = 1'b0;
+    end
+  end
+
+  // Offer the port while a bank is free or filling or beats are discarded, never twice in a row
+  always_comb begin
+    ready_next = discarding_next;
     for (int bank = 0; bank < 2; bank++) begin
       if ((bank_state_next[bank] == BANK_FREE) || (bank_state_next[bank] == BANK_FILLING)) begin
         ready_next = 1'b1;
@@ -89,9 +120,11 @@ module zrx_chest_if (
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_state <= {BANK_FREE, BANK_FREE};
+      discarding <= 1'b0;
       ready      <= 1'b0;
     end else begin
       bank_state <= bank_state_next;
+      discarding <= discarding_next;
       ready      <= ready_next;
     end
   end
@@ -105,19 +138,36 @@ module zrx_chest_if (
       estimate_done     <= 1'b0;
       chest_frame_error <= 1'b0;
     end else begin
-      estimate_done     <= accept & final_beat;
-      chest_frame_error <= accept & (chest_last ^ final_beat);
-      if (accept) begin
-        beat_count <= beat_count + 7'd1;
-        filling    <= ~final_beat;
-        if (~filling) begin
-          fill_bank <= start_bank;
-        end
+      estimate_done     <= estimate_end;
+      chest_frame_error <= frame_error;
+      if (take_beat) begin
+        filling    <= ~(final_beat | chest_last);
+        fill_bank  <= beat_bank;
+        beat_count <= chest_last ? 7'd0 : beat_count + 7'd1;
+      end
+    end
+  end
+
+  // Hold the side fields of beats 0 and 1
+  assign side_field = {chest_data[63:60], chest_data[47:44], chest_data[31:28], chest_data[15:12]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      side_cfo <= '0;
+      side_ref <= '0;
+    end else begin
+      if (take_beat & (beat_count == 7'd0)) begin
+        side_cfo <= side_field;
+      end
+      if (take_beat & (beat_count == 7'd1)) begin
+        side_ref <= side_field;
       end
     end
   end
 
   // Write the two taps of a beat in the next two cycles
+  // A beat that ends an estimate in error is still written into its freed bank. That is harmless because the next
+  // estimate in that bank writes every word before the bank completes.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_even <= 1'b0;
@@ -127,10 +177,10 @@ module zrx_chest_if (
       tap_even   <= '0;
       tap_odd    <= '0;
     end else begin
-      write_even <= accept;
+      write_even <= take_beat;
       write_odd  <= write_even;
-      if (accept) begin
-        write_bank <= filling ? fill_bank : start_bank;
+      if (take_beat) begin
+        write_bank <= beat_bank;
         write_beat <= beat_count;
         tap_even   <= {chest_data[27:16], chest_data[11:0]};
         tap_odd    <= {chest_data[59:48], chest_data[43:32]};

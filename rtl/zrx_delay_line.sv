@@ -11,25 +11,25 @@ module zrx_delay_line (
   input  logic               farrow_wrap_forward,
   input  logic [9:0]         farrow_i,
   input  logic [9:0]         farrow_q,
-  output logic [5:0]         write_row,
+  output logic [6:0]         write_row,
   output logic               mark_active,
   output logic [5:0]         mark_age,
   output logic               mark_forward,
   // Each row has its own gated clock, so the rows are driven from separate blocks by design
   /* verilator lint_off MULTIDRIVEN */
-  output logic [63:0][19:0]  row_data,
+  output logic [64:0][19:0]  row_data,
   /* verilator lint_on MULTIDRIVEN */
   output logic               line_valid,
   output logic               line_sop,
   output logic               line_on_time
 );
 
-  logic [5:0]  write_pointer;
+  logic [6:0]  write_pointer;
   logic        mark_valid;
   logic [5:0]  mark_count;
   logic        mark_direction;
-  logic [63:0] row_enable;
-  logic [63:0] row_clock;
+  logic [64:0] row_enable;
+  logic [64:0] row_clock;
 
   // Describe the row about to be written
   // A wrap row marks itself, and the SOP row starts without a mark.
@@ -38,7 +38,8 @@ module zrx_delay_line (
   assign mark_age = farrow_wrap ? 6'd0 : mark_count;
   assign mark_forward = farrow_wrap ? farrow_wrap_forward : mark_direction;
 
-  // Advance the write pointer and age the wrap mark on valid rows
+  // Advance the write pointer modulo 65 and age the wrap mark on valid rows
+  // The line has one row more than a delay reaches, so that a finger at delay 63 can step back one row over a forward wrap.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer  <= '0;
@@ -46,7 +47,11 @@ module zrx_delay_line (
       mark_count     <= '0;
       mark_direction <= 1'b0;
     end else if (farrow_valid) begin
-      write_pointer <= write_pointer + 6'd1;
+      if (write_pointer == 7'd64) begin
+        write_pointer <= '0;
+      end else begin
+        write_pointer <= write_pointer + 7'd1;
+      end
       if (farrow_sop) begin
         mark_valid <= 1'b0;
       end else if (farrow_wrap) begin
@@ -75,8 +80,8 @@ module zrx_delay_line (
 
   // Write each row behind its own clock gate
   // The gates open during reset as well, so that every row clears.
-  for (genvar r = 0; r < 64; r++) begin : g_row
-    assign row_enable[r] = rst | (farrow_valid & (write_pointer == 6'(r)));
+  for (genvar r = 0; r < 65; r++) begin : g_row
+    assign row_enable[r] = rst | (farrow_valid & (write_pointer == 7'(r)));
 
     zrx_clock_gate u_row_gate (
       .clk         (clk),

@@ -8,11 +8,11 @@ module zrx_finger (
   input  logic [11:0]        set_tap_i,
   input  logic [11:0]        set_tap_q,
   input  logic               farrow_sop,
-  input  logic [5:0]         write_row,
+  input  logic [6:0]         write_row,
   input  logic               mark_active,
   input  logic [5:0]         mark_age,
   input  logic               mark_forward,
-  input  logic [63:0][19:0]  row_data,
+  input  logic [64:0][19:0]  row_data,
   output logic [22:0]        product_i,
   output logic [22:0]        product_q
 );
@@ -25,8 +25,10 @@ module zrx_finger (
   logic [11:0]        tap_q;
   logic [5:0]         delay_now;
   logic               adjust;
-  logic [5:0]         select_row;
-  logic [63:0]        select_onehot;
+  logic [6:0]         effective_delay;
+  logic [7:0]         row_difference;
+  logic [6:0]         select_row;
+  logic [64:0]        select_onehot;
   logic               select_sop;
   logic [19:0]        selected;
   logic [19:0]        select_data;
@@ -70,13 +72,17 @@ module zrx_finger (
   assign adjust = mark_active & (mark_age < delay_now);
 
   always_comb begin
-    select_row = write_row - delay_now;
-    if (adjust & mark_forward & (delay_now != 6'd63)) begin
-      select_row = write_row - delay_now - 6'd1;
+    effective_delay = {1'b0, delay_now};
+    if (adjust & mark_forward) begin
+      effective_delay = {1'b0, delay_now} + 7'd1;
     end else if (adjust & ~mark_forward) begin
-      select_row = write_row - delay_now + 6'd1;
+      effective_delay = {1'b0, delay_now} - 7'd1;
     end
   end
+
+  // Step back the effective delay modulo 65
+  assign row_difference = {1'b0, write_row} - {1'b0, effective_delay};
+  assign select_row = row_difference[7] ? 7'(row_difference + 8'd65) : row_difference[6:0];
 
   // Decode the row select a cycle ahead
   always_ff @(posedge clk) begin
@@ -84,7 +90,7 @@ module zrx_finger (
       select_onehot <= '0;
       select_sop    <= 1'b0;
     end else begin
-      select_onehot <= 64'd1 << select_row;
+      select_onehot <= 65'd1 << select_row;
       select_sop    <= farrow_sop;
     end
   end
@@ -103,7 +109,7 @@ module zrx_finger (
   // Select the row
   always_comb begin
     selected = '0;
-    for (int r = 0; r < 64; r++) begin
+    for (int r = 0; r < 65; r++) begin
       selected = selected | (row_data[r] & {20{select_onehot[r]}});
     end
   end

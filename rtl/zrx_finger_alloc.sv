@@ -19,6 +19,8 @@ module zrx_finger_alloc #(
   input  logic                         set_take,
   output logic                         set_staged,
   output logic                         set_replaced,
+  output logic                         set_stage,
+  output logic                         stage_bank,
   output logic [NUM_FINGERS-1:0][5:0]  set_delay,
   output logic [NUM_FINGERS-1:0][11:0] set_tap_i,
   output logic [NUM_FINGERS-1:0][11:0] set_tap_q
@@ -106,6 +108,8 @@ module zrx_finger_alloc #(
   assign scan_take    = restart | start_idle;
   assign take_bank    = restart ? ~scan_bank : ~bank_full[0];
   assign scan_release = stage;
+  assign set_stage    = stage;
+  assign stage_bank   = scan_bank;
 
   // Count the cycles since the reference cycle. A scan that follows a busy
   // allocator counts from the first free cycle, one that follows a beat from

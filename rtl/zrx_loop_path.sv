@@ -15,7 +15,8 @@ module zrx_loop_path #(
   input  logic [NUM_FINGERS-1:0][5:0]  set_delay,
   input  logic [NUM_FINGERS-1:0][11:0] set_tap_i,
   input  logic [NUM_FINGERS-1:0][11:0] set_tap_q,
-  input  logic [23:0]                  cfg_carrier_freq,
+  input  logic [23:0]                  start_phase,
+  input  logic [23:0]                  start_freq,
   input  logic [15:0]                  cfg_timing_freq,
   input  logic [15:0]                  cfg_mu_init,
   input  logic [4:0]                   cfg_carrier_kp,
@@ -72,11 +73,11 @@ module zrx_loop_path #(
   logic                         farrow_wrap_forward;
   logic [9:0]                   farrow_i;
   logic [9:0]                   farrow_q;
-  logic [5:0]                   write_row;
+  logic [6:0]                   write_row;
   logic                         mark_active;
   logic [5:0]                   mark_age;
   logic                         mark_forward;
-  logic [63:0][19:0]            row_data;
+  logic [64:0][19:0]            row_data;
   logic                         line_valid;
   logic                         line_sop;
   logic                         line_on_time;
@@ -111,7 +112,8 @@ module zrx_loop_path #(
     .rst              (rst),
     .in_valid         (in_valid),
     .sop_accept       (sop_accept),
-    .cfg_carrier_freq (cfg_carrier_freq),
+    .start_phase      (start_phase),
+    .start_freq       (start_freq),
     .filter_out       (carrier_filter_out),
     .carrier_phase    (carrier_phase),
     .phasor_cos       (phasor_cos),

@@ -107,6 +107,9 @@ module zrx_psdu_out (
   logic        lose_word;
   logic        word_blocked;
   logic [31:0] status_extra;
+  logic        status_lost;
+  logic [3:0]  lost_count;
+  logic [3:0]  replaced_field;
   logic [63:0] record_word;
 
   // Keep one FIFO slot for a status word
@@ -166,7 +169,8 @@ module zrx_psdu_out (
   assign send_word    = word_valid & ~word_blocked & room_data & ~fifo_flush & (word_is_phr | ~owner_headless);
   assign lose_word    = word_valid & ~fifo_flush & (~room_data | (~word_is_phr & owner_headless));
   assign status_taken = send_hold | send_queue;
-  assign status_extra = {16'd0, replaced_count, frame_error_seen, 7'd0};
+  assign replaced_field = (replaced_count > 8'd15) ? 4'd15 : replaced_count[3:0];
+  assign status_extra   = {16'd0, lost_count, replaced_field, frame_error_seen, 7'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -325,6 +329,20 @@ module zrx_psdu_out (
     end else if (send_hold | (fifo_flush & hold_open)) begin
       hold_valid <= 1'b0;
       hold_open  <= 1'b0;
+    end
+  end
+
+  // Count the status words that find the hold and the queue full, for the next status word written
+  // A no_set word that replaces one still held is lost as well.
+  assign status_lost = (push_close & queue_full) | (no_set_valid & no_set_held & ~(push_no_set & ~queue_full));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_count <= '0;
+    end else if (status_taken) begin
+      lost_count <= {3'd0, status_lost};
+    end else if (status_lost & (lost_count != 4'd15)) begin
+      lost_count <= lost_count + 4'd1;
     end
   end
 

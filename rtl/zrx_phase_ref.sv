@@ -1,0 +1,69 @@
+// Carrier phase reference of each estimate
+
+module zrx_phase_ref (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        in_valid,
+  input  logic [23:0] cfg_carrier_freq,
+  input  logic        estimate_end,
+  input  logic        end_bank,
+  input  logic [15:0] side_cfo,
+  input  logic [15:0] side_ref,
+  input  logic        set_stage,
+  input  logic        stage_bank,
+  output logic [23:0] start_phase,
+  output logic [23:0] start_freq
+);
+
+  logic [1:0][23:0] phase;
+  logic [1:0][15:0] cfo;
+  logic [1:0][23:0] step;
+  logic [1:0][23:0] phase_next;
+  logic [23:0]      staged_phase;
+  logic [15:0]      staged_cfo;
+  logic [23:0]      staged_step;
+
+  // Add each offset to the programmed carrier frequency
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      step[bank] = cfg_carrier_freq + {{8{cfo[bank][15]}}, cfo[bank]};
+      phase_next[bank] = in_valid ? phase[bank] + step[bank] : phase[bank];
+    end
+  end
+
+  assign staged_step = cfg_carrier_freq + {{8{staged_cfo[15]}}, staged_cfo};
+
+  // Load a bank's reference at the end of its estimate, advance it on valid samples otherwise
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= '0;
+      cfo   <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (estimate_end & (end_bank == bank[0])) begin
+          phase[bank] <= {side_ref, 8'h00};
+          cfo[bank]   <= side_cfo;
+        end else begin
+          phase[bank] <= phase_next[bank];
+        end
+      end
+    end
+  end
+
+  // Take the reference of the bank whose set is staged, then advance it on valid samples
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_phase <= '0;
+      staged_cfo   <= '0;
+    end else if (set_stage) begin
+      staged_phase <= phase_next[stage_bank];
+      staged_cfo   <= cfo[stage_bank];
+    end else if (in_valid) begin
+      staged_phase <= staged_phase + staged_step;
+    end
+  end
+
+  assign start_phase = staged_phase;
+  assign start_freq  = staged_step;
+
+endmodule
