@@ -22,6 +22,8 @@
     "rtl/zrx_loop_path.sv",
     "rtl/zrx_out_fifo.sv",
     "rtl/zrx_phase_detector.sv",
+    "rtl/zrx_phase_ref.sv",
+    "rtl/zrx_phasor.sv",
     "rtl/zrx_phr_check.sv",
     "rtl/zrx_psdu_out.sv",
     "rtl/zrx_ram_256x32.sv",
@@ -84,7 +86,8 @@
       "+test=config",
       "+test=capture_stall",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=channel"
     ],
     "timescale": "1ns/1ps"
   },

@@ -148,11 +148,3 @@ scheme = "qualified"
 from = ["u_config_cdc.send_settings", "u_config_cdc.send_toggle"]
 reason = "configuration words and the arm toggle, held while the request is up and taken only after its synchroniser"
 
-# Unused bits of the estimate beats
-[[allow]]
-what = "unread_input"
-names = ["chest_data[12]", "chest_data[13]", "chest_data[14]", "chest_data[15]", "chest_data[28]", "chest_data[29]",
-         "chest_data[30]", "chest_data[31]", "chest_data[44]", "chest_data[45]", "chest_data[46]", "chest_data[47]",
-         "chest_data[60]", "chest_data[61]", "chest_data[62]", "chest_data[63]"]
-reason = "each tap's 32 bits carry I in bits 11:0 and Q in 27:16, and the four bits above each are unused"
-

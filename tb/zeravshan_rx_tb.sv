@@ -129,6 +129,9 @@ module zeravshan_rx_tb;
   int     chest_left;
   int     chest_accepted;
   bit     chest_abort;
+  bit     chest_resume;
+  bit     framing_due;
+  bit     cut_quiet;
   bit     chest_taken;
   bit     chest_taken_prev;
   bit     sop_on_ready;
@@ -399,6 +402,9 @@ module zeravshan_rx_tb;
     chest_left          = 0;
     chest_accepted      = 0;
     chest_abort         = 1'b0;
+    chest_resume        = 1'b0;
+    framing_due         = 1'b0;
+    cut_quiet           = 1'b0;
     chest_taken         = 1'b0;
     chest_taken_prev    = 1'b0;
     sop_on_ready        = 1'b0;
@@ -543,6 +549,19 @@ module zeravshan_rx_tb;
                      rng_history[(core_cycle - 2) % 4]));
   endtask
 
+  // Count the beats from a given one up to and including the next with chest_last
+  function automatic int group_length(input int first);
+    int index;
+    index = first;
+    while (index < chest_count && !chest_beats[index][64])
+      index++;
+    if (index >= chest_count) begin
+      fail($sformatf("chest.hex has no chest_last after beat %0d", first));
+      return 0;
+    end
+    return index - first + 1;
+  endfunction
+
   task automatic core_drive();
     logic [23:0] word;
 
@@ -580,7 +599,7 @@ module zeravshan_rx_tb;
           late_requests++;
         cur_stall = word[20];
         if (word[18])
-          chest_left += 128;
+          chest_left += group_length(chest_ptr + chest_left);
         sample_valid = word[17];
         sample_sop   = word[16];
         sample_i     = word[15:8];
@@ -743,6 +762,12 @@ module zeravshan_rx_tb;
     end
     want = expected[exp_idx][32:0];
 
+    // An estimate cut by a core reset and resumed after it is dropped and counted in the next status word
+    if (framing_due && is_status) begin
+      want[7]     = 1'b1;
+      framing_due = 1'b0;
+    end
+
     // Compare status words modulo a fixed packet number offset after a fabric reset
     if (pn_relaxed && is_status) begin
       offset = (int'(word[31:27]) - int'(want[31:27]) + 32) % 32;
@@ -809,6 +834,9 @@ module zeravshan_rx_tb;
                      data));
     if (fabric_reports_due > 0 && frame_type != 4)
       fail($sformatf("%s packet %08h came before the fabric reset report", type_name(frame_type), data));
+    if (cut_quiet && frame_type >= 1 && frame_type <= 3)
+      fail($sformatf("%s packet %08h came after the fabric reset that cut its packet, with no SOP since",
+                     type_name(frame_type), data));
 
     // Decide how to judge the packet
     if (frame_type == 4 && fabric_reports_due > 0) begin
@@ -1256,7 +1284,7 @@ module zeravshan_rx_tb;
     core_fall_edges  = core_edges;
     core_waiting     = 1'b1;
     core_quiet       = 0;
-    chest_abort      = 1'b1;
+    chest_abort      = !chest_resume;
     sop_on_ready     = 1'b0;
     core_reports_due++;
     note($sformatf("core reset %0d asserted %0.2f ns after a fabric_clk edge", core_resets, phase));
@@ -1271,7 +1299,7 @@ module zeravshan_rx_tb;
   task automatic access_after_core_reset();
     chest_ptr      = 0;
     chest_accepted = 0;
-    chest_left     = chest_count >= 128 ? 128 : 0;
+    chest_left     = chest_count >= 128 ? group_length(0) : 0;
     sop_on_ready   = 1'b1;
     no_set_due++;
   endtask
@@ -1326,15 +1354,22 @@ module zeravshan_rx_tb;
     access_after_core_reset();
     wait_specials("core reset 2");
 
-    // Reset in the middle of an estimate, then send the configuration from the first cycle
+    // Reset in the middle of an estimate, which the engine resumes after the reset with its last beats
+    // The block drops the resumed beats, up to their chest_last, and counts a framing error.
     while (chest_accepted < 40 && chest_count >= 128)
       @(core_tick);
     noise_active = 1'b0;
+    chest_resume = 1'b1;
     pulse_core_reset(1.60, 1'b0);
+    chest_resume = 1'b0;
+    framing_due  = chest_left > 0;
+    note($sformatf("core reset 3: the engine resumes with %0d beats", chest_left));
     new_epoch();
     exp_idx  = expected_base;
     exact_on = 1'b1;
     configure();
+    while (chest_left > 0)
+      @(core_tick);
     wait_specials("core reset 3");
 
     // The case again, which must match exactly
@@ -1360,8 +1395,9 @@ module zeravshan_rx_tb;
     fabric_waiting     = 1'b1;
     fabric_window_seen = 1'b0;
     fabric_reports_due++;
-    exact_on = 1'b0;
-    loose_on = 1'b1;
+    exact_on  = 1'b0;
+    loose_on  = 1'b1;
+    cut_quiet = 1'b1;
     fab_queue.delete();
     note("fabric reset asserted in mid-packet");
     #(2.0 * FABRIC_PERIOD);
@@ -1382,6 +1418,7 @@ module zeravshan_rx_tb;
 
     // The case again, which must match exactly apart from the packet numbers that the core kept counting
     note("fresh case after the fabric reset");
+    cut_quiet  = 1'b0;
     loose_on   = 1'b0;
     exact_on   = 1'b1;
     exp_idx    = expected_base;
