@@ -13,7 +13,7 @@ COMBINER_X = (0.65, 0.74)
 BAND_CLEARANCE = 22.0
 TOP_CLEARANCE = 7.0
 DATA_BITS = 20
-ROWS = 64
+ROWS = 65
 
 DELAY_LINE = re.compile(r"u_delay_line\.row_data")
 FINGER = re.compile(r"g_finger\[(\d+)\]\.u_finger\.(select_data|partial_\w+?|product_i|product_q)\b")

@@ -10,6 +10,10 @@ from layout_reader import Def, ReadError
 # DEF names of the database orientations that the slice script writes
 ORIENTATIONS = {"R0": "N", "MX": "FS", "R180": "S", "MY": "FN"}
 
+DELAY_LINE = re.compile(r"u_delay_line\.row_data\[")
+DELAY_LINE_ROWS = 65
+DATA_BITS = 20
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -40,12 +44,21 @@ def main():
             problems.append(f"{name} is {component.orient}, scripted {orientation}")
         elif component.status != "FIXED":
             problems.append(f"{name} is {component.status}, not FIXED")
+
+    # Find every delay line register of the layout among the scripted ones
+    names = {name for name, _, _, _ in scripted}
+    line = [name for name in layout.components if DELAY_LINE.search(name)]
+    if len(line) != DELAY_LINE_ROWS * DATA_BITS:
+        problems.append(f"the layout has {len(line)} delay line registers, not {DELAY_LINE_ROWS} rows of {DATA_BITS} bits")
+    problems.extend(f"{name} is not scripted" for name in sorted(set(line) - names))
+
     for problem in problems[:10]:
         print(f"check_slices: {problem}")
     if problems:
-        print(f"check_slices: FAIL {len(problems)} of {len(scripted)} registers are off their sites or not fixed")
+        print(f"check_slices: FAIL registers are off their sites, not fixed or not scripted ({len(problems)} found)")
         return 1
-    print(f"check_slices: PASS {len(scripted)} registers FIXED on their scripted sites")
+    print(f"check_slices: PASS {len(scripted)} registers FIXED on their scripted sites, "
+          f"{len(line)} of them in the delay line's {DELAY_LINE_ROWS} rows")
     return 0
 
 
