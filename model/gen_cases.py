@@ -77,6 +77,7 @@ class CaseBuilder:
         self.config = []
         self.config_late = []
         self.late_cycle = None
+        self.late_cycles = []
         self.stall = np.zeros(cycles, dtype=bool)
         self.figures = []
 
@@ -135,8 +136,8 @@ class CaseBuilder:
             words[self.cycle_of(sample)] |= 1 << 16
         for cycle in self.chest_starts:
             words[cycle] |= 1 << 18
-        if self.late_cycle is not None:
-            words[self.late_cycle] |= 1 << 21
+        for cycle in ([self.late_cycle] if self.late_cycle is not None else []) + self.late_cycles:
+            words[cycle] |= 1 << 21
         words[self.stall] |= 1 << 20
         self.peak = int(max(np.abs(sample_i).max(), np.abs(sample_q).max()))
         self.clipped = int(np.sum((np.abs(sample_i) >= 127) | (np.abs(sample_q) >= 127)))
@@ -401,7 +402,7 @@ def case_pairing(seed=4):
 
 
 def case_window(seed=5):
-    builder = CaseBuilder("window", 6000, seed)
+    builder = CaseBuilder("window", 7000, seed)
 
     # Set TIMING_FREQ before the stimulus, so that F before each SOP does not depend on when a later copy is applied
     timing_freq = 0x40
@@ -410,9 +411,11 @@ def case_window(seed=5):
 
     # Strongest path at the start of the window, with fewer paths than fingers
     # The weaker paths stay below tap 6, so the latest kept tap is the zero tap 6.
+    # The SOP at cycle 1039 puts the rows of the impulse through tap 0 in delay-line rows 51 to 64 and 0, so that the
+    # last row and the wrap of the write pointer carry it.
     start_taps = {0: 1.0, 3: 0.5 * cmath.exp(0.7j), 5: 0.35 * cmath.exp(-1.2j)}
     builder.add_estimate(100, capture_estimate(start_taps))
-    capture_burst(builder, 1000, start_taps)
+    capture_burst(builder, 1039, start_taps)
 
     # Re-arm between the packets, with a MU_INIT that gives a forward wrap two rows after the next SOP
     end_mu_init = 0xFFC0
@@ -420,12 +423,20 @@ def case_window(seed=5):
     builder.config_late = write_command(0x00, [0x3, 0, timing_freq, end_mu_init])
 
     # Strongest path at the end of the window, and a weak path at its start for a finger at delay 63
-    # The SOP at cycle 3491 puts the SOP row in delay-line row 35, so the delay-63 finger reads row 36 while the
-    # next row is written there.
+    # The SOP at cycle 3475 puts the SOP row in delay-line row 30. After the wrap the delay-63 finger reads at delay
+    # 64, the row written in the next cycle, and the rows of the impulse through tap 192 come by row 36 then.
+    # The estimate's reference phase starts P at 0x0E8000, whose bit 15 is set and whose cosine has bit 5 clear.
     end_taps = {192: 0.3 * cmath.exp(-2.2j), 240: 0.3 * cmath.exp(1.9j), 245: 0.4 * cmath.exp(-0.4j),
                 250: 0.5 * cmath.exp(2.8j), 255: 1.0}
-    builder.add_estimate(2500, capture_estimate(end_taps))
-    capture_burst(builder, 3491, end_taps, mu_init=end_mu_init)
+    builder.add_estimate(2500, capture_estimate(end_taps), ref_phase=0x0E80)
+    capture_burst(builder, 3475, end_taps, mu_init=end_mu_init)
+
+    # The same capture again, armed by the same late configuration, with the SOP row in delay-line row 60
+    # Its finger at delay 64 then reads row 0 in the cycle after row 64 is written, while the impulse through tap 255
+    # is in the newest rows and the one through tap 192 in row 0.
+    builder.late_cycles.append(4500)
+    builder.add_estimate(4600, capture_estimate(end_taps))
+    capture_burst(builder, 5455, end_taps, mu_init=end_mu_init)
 
     builder.build()
     check_margins(builder)
@@ -728,14 +739,19 @@ def check_stage(builder, expected):
 
 def check_window(builder):
     """Check the finger and wrap corners that the window captures are placed for."""
-    first, second = builder.receiver.packets
+    first, second, third = builder.receiver.packets
     if not any(delay == 0 and tap_i == 0 and tap_q == 0 for delay, tap_i, tap_q in first.config.fingers):
         raise model.ModelError("window: the latest kept tap of the first capture is not a zero tap")
     if not any(delay == 63 and (tap_i or tap_q) for delay, tap_i, tap_q in second.config.fingers):
         raise model.ModelError("window: the second capture has no finger at delay 63")
-    sop_row = builder.sample_at(second.sop_cycle)
-    if not any(sop_row < row < sop_row + 16 and direction > 0 for _, row, direction, _ in builder.receiver.wraps):
-        raise model.ModelError("window: no forward wrap within 16 rows after the SOP row of the second capture")
+    for packet, line_row in ((second, 30), (third, 60)):
+        sop_row = builder.sample_at(packet.sop_cycle)
+        if not any(sop_row < row < sop_row + 16 and direction > 0 for _, row, direction, _ in builder.receiver.wraps):
+            raise model.ModelError("window: no forward wrap within 16 rows after the SOP row at cycle %d"
+                                   % packet.sop_cycle)
+        if sop_row % model.LINE_ROWS != line_row:
+            raise model.ModelError("window: the SOP row at cycle %d is in delay-line row %d, not %d"
+                                   % (packet.sop_cycle, sop_row % model.LINE_ROWS, line_row))
     if builder.receiver.longest_delay != 64:
         raise model.ModelError("window: no finger reads at delay 64")
 

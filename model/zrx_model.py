@@ -414,8 +414,6 @@ class Receiver:
         self.initial_arms = fabric.arms
         self.late_updates = []
         late_cycles = [cycle for cycle, word in enumerate(self.case.stimulus) if (word >> 21) & 1]
-        if len(late_cycles) > 1:
-            raise ModelError("more than one late_config cycle")
         for cycle in late_cycles:
             arms_before = fabric.arms
             for packet in split_packets(self.case.config_late):

@@ -1079,6 +1079,7 @@ module zeravshan_rx_tb;
     int          delay;
     int          latency;
     logic [31:0] gains;
+    longint      start_phase;
 
     if (k >= sop_count) begin
       fail($sformatf("loop latency: capture packet %0d has no SOP in the stimulus", k));
@@ -1098,6 +1099,14 @@ module zeravshan_rx_tb;
       return;
     end
     t_first = hist_cycle[j0 + trigger] + records[0][5:0];
+
+    // Start from the SOP sample's phase, which the first record shows when the capture starts at the SOP
+    // The estimate's reference phase sets it, and the capture cases keep it a multiple of 2^11.
+    if (t_first != t_sop) begin
+      fail($sformatf("loop latency: capture packet %0d starts %0d cycles after its SOP sample", k, t_first - t_sop));
+      return;
+    end
+    start_phase = longint'(records[0][61:49]) << 11;
 
     // Find the SOP row
     pulse = -1;
@@ -1119,7 +1128,7 @@ module zeravshan_rx_tb;
     fits  = 0;
     delay = 0;
     for (int d = 1; d <= 40; d++)
-      if (phase_fits(j0, t_sop, t_first, pulse, d, freq, gains)) begin
+      if (phase_fits(j0, t_sop, t_first, pulse, d, freq, gains, start_phase)) begin
         fits++;
         delay = d;
       end
@@ -1151,7 +1160,8 @@ module zeravshan_rx_tb;
 
   // Replay the carrier loop for one delay and compare P[23:11] with every record
   function automatic bit phase_fits(input int j0, input longint t_sop, input longint t_first, input int pulse,
-                                    input int delay, input longint freq, input logic [31:0] gains);
+                                    input int delay, input longint freq, input logic [31:0] gains,
+                                    input longint start_phase);
     longint phase;
     longint acc;
     longint ctrl;
@@ -1160,7 +1170,7 @@ module zeravshan_rx_tb;
     longint cycle;
     int     r;
 
-    phase = 0;
+    phase = start_phase;
     acc   = 0;
     ctrl  = 0;
     for (cycle = t_sop; cycle < t_first + record_count; cycle++) begin
