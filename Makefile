@@ -19,7 +19,7 @@ FLOW_SCRIPTS = flow/setup.tcl $(wildcard flow/constraints/*.sdc)
 LEF_ARGS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: synth outline floorplan global-place place checks test-checks check-floorplan test-check-floorplan equivalence picture ci-flow clean-flow signoff-ci signoff-early placed-checks check views
+.PHONY: synth outline floorplan global-place place checks test-checks check-floorplan test-check-floorplan equivalence picture routed-picture ci-flow clean-flow signoff-ci signoff-early placed-checks check views
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -97,6 +97,7 @@ picture: $(FLOW_DIR)/placed.odb flow/picture.tcl
 	  $(FLOW_DIR)/placed.def > $(FLOW_DIR)/picture.def
 	PICTURE_DEF=$(FLOW_DIR)/picture.def PICTURE_PNG=$(FLOW_DIR)/placed.png $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@echo "picture: $(FLOW_DIR)/placed.png"
+
 
 # Flow through placement with every check
 ci-flow: checks test-checks check-floorplan test-check-floorplan equivalence
@@ -180,6 +181,14 @@ $(FINAL).gds: $(FINAL).odb flow/gds.py
 layout-picture: $(FINAL).odb flow/picture.tcl
 	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$(FINAL).png $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1
 	@echo "picture: $(FINAL).png"
+
+# Picture of the routed layout, without the supply wiring and pins
+routed-picture: $(FINAL).odb flow/picture.tcl
+	sed -e '/^SPECIALNETS/,/^END SPECIALNETS/d' -e '/^    - VDD + NET VDD/,/;$$/d' -e '/^    - VSS + NET VSS/,/;$$/d' \
+	  $(FINAL).def > $(FLOW_DIR)/final/picture.def
+	PICTURE_DEF=$(FLOW_DIR)/final/picture.def PICTURE_PNG=$(FLOW_DIR)/final/routed.png $(PICTURE) flow/picture.tcl \
+	  > $(FLOW_DIR)/final/picture.log 2>&1
+	@echo "picture: $(FLOW_DIR)/final/routed.png"
 
 # Whole sign-off of the final layout, then the own checks on the routed outputs; both run before the verdict
 ROUTED_CHECKS = CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_CLOCK_DESIGN=$(FINAL).odb \

@@ -77,7 +77,7 @@ Ranging engine rules
 Scan
 ----
 
-The block has 16 scan chains, 14 on ``core_clk`` of 629 or 630 flops and 2 on ``fabric_clk`` of 258 flops, from ``scan_in[i]``
+The block has 16 scan chains, 14 on ``core_clk`` of 621 or 622 flops and 2 on ``fabric_clk`` of 258 flops, from ``scan_in[i]``
 to ``scan_out[i]``. The ASAP7 scan flop has only an inverted output, so a chain returns its pattern inverted or true depending
 on the number of inversions along it. ``scripts/scan_shift_sim`` lists the polarity of each chain. Shift at 200 MHz with
 ``scan_en`` high, and leave one slow cycle between the last shift and the capture, which runs at the functional clocks.
