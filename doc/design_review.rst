@@ -93,7 +93,7 @@ below was shown with a failing case and fixed. The last column names the bench r
      - Each estimate carries its carrier offset and a reference phase in the side fields of beats 0 and 1. A phase
        accumulator follows the carrier from the estimate's reference sample, and the SOP loads the NCO's phase and frequency
        from the taken set's.
-     - bench run ``cfo_lag``: taps 2 us old at +300 kHz, then a packet at -300 kHz
+     - bench run ``channel``: taps 2 us old at +300 kHz, then packets with a 41-sample spread and at -300 kHz
    * - R13
      - medium
      - The delay line had 64 rows, but a finger at delay 63 needs delay 64 while a forward wrap's mark lies in its span. It
@@ -105,7 +105,7 @@ below was shown with a failing case and fixed. The last column names the bench r
      - With ``fab_out_ready`` low over several packets, the core held five status words, and a sixth was dropped without a
        trace.
      - A status word that finds no room is counted, and the count goes into the next status word that is written.
-     - bench run ``stall_many``: eight short packets behind a full FIFO, three status words lost and counted
+     - bench run ``config``: eight short packets behind a full FIFO, three status words lost and counted
    * - R15
      - high
      - An estimate always ended after 128 beats. An engine that resumed an estimate after a core reset misaligned that bank,

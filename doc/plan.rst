@@ -455,8 +455,8 @@ Known weaknesses
 
 * The carrier phase is set at the SOP, but paths earlier than the latest kept one carry the first PHR pulses into the delay
   line before the SOP, derotated with the phase that the NCO had before it. With a kept spread of 27 samples the first seven
-  coded bits were wrong in the model and the PHR needed its correction. The ``spread`` case, with the strongest path 41
-  samples before the latest kept one, decodes clean. The other data cases keep the spread to 11 samples. A ranging engine that
+  coded bits were wrong in the model and the PHR needed its correction. The second packet of the ``channel`` case, with the
+  strongest path 41 samples before the latest kept one, decodes clean. The other data cases keep the spread to 11 samples. A ranging engine that
   sees a wide spread with a strong early path can lower ``finger_count``.
 * The Farrow filter of the SOP row also reads the three samples before it, derotated with the previous phase. The error is
   small and is included in the model.

@@ -78,11 +78,32 @@ area without taps or macros, in um2.
      - 0
      - 53,246
      - 7,978
+   * - Second review's fixes, sign-off runs 4 and 5
+     - 2982e5e
+     - GDS, whole sign-off (OPEN)
+     - +24.5
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 55,403
+     - 8,245
+   * - Mutant-reaching window captures, sign-off run 6
+     - 5babce7
+     - GDS (same layout), whole sign-off (OPEN)
+     - +24.5
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 55,403
+     - 8,245
 
 Setup in the sign-off rows is the worst of the ``func`` corners on extracted wires, and the cell count is sign-off's
 ``placed_cells`` (taps excluded). Overflow is that of global routing after its second pass. DRC counts the markers that
 sign-off fails on (0 in every run); the stock markers that every ASAP7 block shows are not counted there.
 
 The records that decided something are ``trial-synthesis.rst`` (the finger count and the outline), ``placement.rst``,
-``mutants.rst``, ``first-full-pass.rst`` and ``signoff-run3.rst``. ``signoff.csv`` holds the figures of sign-off run 3, which
+``mutants.rst``, ``first-full-pass.rst``, ``signoff-run3.rst``, ``review-cases.rst`` (the second review's cases on the frozen
+design) and ``signoff-run6.rst`` (runs 4 to 6 on the fixed design). ``signoff.csv`` holds the figures of sign-off run 6, which
 the sign-off's record check compares later runs with.

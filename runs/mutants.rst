@@ -49,3 +49,28 @@ The draw over all modules stays short, because five of its survivors change noth
 
 Mutant 10 (the ACS metric's start value) was proved equivalent in the first run and left undecided in the later ones, which ran
 while the machine was loaded. It is not a test gap. The item stays in ``signoff/pending``.
+
+Draw of the review fixes
+------------------------
+
+The RTL of the second review's fixes (``doc/design_review.rst``, R12 to R15) draws other mutants. Sign-off run 5 caught 22 of
+30 over all modules (``runs/signoff-run6.rst`` lists the eight survivors). The ``window`` case then gained the captures that
+reach the 65th row, the gate of row 36 at delay 64 and a start phase other than 0, and a run of the mutants check alone
+(``build/signoff/mut7``, ``-j 12``) caught 25:
+
+.. code-block:: text
+
+   all      fail  83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+   control  pass  19 of 20 caught
+
+The five survivors change nothing at the ports:
+
+* 8: the enable of delay-line row 6 compared without bit 6 of the write pointer. The two differ only at pointer 70, and the
+  pointer counts to 64. A hand-made copy of the same change on row 0, where it matters, fails the ``window`` run.
+* 20, 21 and 22: as above.
+* 25: the reset value of the wrap direction, the same finding as 24 above. Run 5 set it aside, and the loaded run could not
+  decide it.
+
+The control draw passes with 19 of 20. Its survivor, 93, holds bit 4 of the traceback's skip counter at 0, which shortens the
+64-step convergence run. On the cases' channels the shorter run reaches the same survivor path, so the decoded bits agree. A
+packet at a lower signal-to-noise ratio would show it, and none of the cases has one.
