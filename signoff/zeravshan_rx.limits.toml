@@ -92,3 +92,16 @@ min = 1.0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 22
+
+# Outline frozen at RTL freeze: 1.6 to 1, long side west to east, at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21641
+
+[[goal]]
+figure = "die_width_um"
+max = 184.7
+
+[[goal]]
+figure = "die_height_um"
+max = 117.2
