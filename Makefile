@@ -194,9 +194,12 @@ routed-picture: $(FINAL).odb flow/picture.tcl
 ROUTED_CHECKS = CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_CLOCK_DESIGN=$(FINAL).odb \
   CHECK_FLOW_DIR=$(FLOW_DIR) BENCH_FIGURES=build/signoff/zeravshan_rx/report.json
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
+
 signoff: $(FINAL).gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS) || status=1; \
 	exit $$status
 
@@ -220,3 +223,16 @@ views: $(FINAL).gds flow/views.tcl
 	cp $(FINAL).spef $(VIEW_DIR)/zeravshan_rx.spef
 	cp $(SDC_FUNC) $(SDC_SHIFT) flow/constraints/zeravshan_rx_ports.sdc $(VIEW_DIR)/
 	@ls $(VIEW_DIR)
+
+# Abstract and timing views kept in views/, which sign-off compares with the ones just built
+COMMITTED_VIEWS = zeravshan_rx.lef zeravshan_rx_ss.lib zeravshan_rx_ff.lib
+
+.PHONY: views-commit
+
+views-commit:
+	@for view in $(COMMITTED_VIEWS); do \
+	  test -f $(VIEW_DIR)/$$view || { echo "views-commit: $(VIEW_DIR)/$$view is missing, run make views first"; exit 1; }; \
+	done
+	@mkdir -p views
+	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) views/
+	@echo "views-commit: $(COMMITTED_VIEWS) copied to views/"

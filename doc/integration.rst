@@ -7,27 +7,119 @@ from its neighbours and what you get with it. The ports and registers are in ``d
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into ``build/views/``.
+``make views`` builds the hand-off views from the routed database into ``build/views/``. ``make views-commit`` then copies the
+abstract and the two timing views into ``views/``, where they are kept with the sources. Each of these three files begins with a
+comment that names its generator, and sign-off checks that the kept copies equal the ones that ``make views`` has just built.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Kept in ``views/``
    * - Layout
      - ``zeravshan_rx.gds``
+     - no
    * - Abstract
      - ``zeravshan_rx.lef``
+     - yes
    * - Timing, SS and FF
      - ``zeravshan_rx_ss.lib``, ``zeravshan_rx_ff.lib``, each written in a session with only its corner loaded
+     - yes
    * - Netlist
      - ``zeravshan_rx.v``, with the scan chains stitched
+     - no
    * - Parasitics
      - ``zeravshan_rx.spef``
+     - no
    * - Constraints
      - ``zeravshan_rx_func.sdc`` and ``zeravshan_rx_shift.sdc``
+     - no
 
-The SRAM views of the kit are typical only, so the Liberty views' figures that pass through a macro are estimates.
+The kit's SRAM views are typical only, and the Liberty views rest on them. Every arc of ``zeravshan_rx_ss.lib`` and
+``zeravshan_rx_ff.lib`` that passes through one of the five memories is therefore an estimate, and so are both Liberty views as
+a whole. The block's timing stands in for the missing memory corners with a derate of 10% on the memories' cell delays, early
+and late, which ``flow/constraints/zeravshan_rx_ports.sdc`` sets on top of the 5% on-chip variation of every cell and net. The
+Liberty views are written with both derates applied, so add none for the block at your top. The abstract, the layout and the
+netlist do not depend on the memories' timing.
+
+Reading the views
+-----------------
+
+``make check-views`` reads the views as your top level would. ``scripts/check_views.tcl`` runs in the router's timing engine, once
+for SS and then once for FF, each in a session of its own. A session reads the kit's RVT buffers at its corner for the port
+drivers, the abstract and the one timing view, and writes a top with a single instance of ``zeravshan_rx`` under
+``build/checks/views/``. It then sets the specification's clocks, drivers, loads and port budgets at the top's ports. The clocks
+stay ideal because the timing view carries the block's own clock insertion delay, which the script prints for each clock.
+A whole sign-off (``make signoff``) runs the check among the project's own checks. To read the kept copies instead of the built
+ones, run ``make check-views CHECK_VIEW_DIR=views``.
+
+The check fails, with a line that gives the reason, in any of these cases:
+
+* a port of ``rtl/zeravshan_rx.sv`` is missing from the LEF or from the Liberty view, or either view has a signal pin that the
+  RTL lacks,
+* a data input has no setup or no hold arc to its clock, or a data output has no clock-to-output arc from its clock,
+* a port has negative setup slack at SS or negative hold slack at FF,
+* an output's clock-to-output time, late or early, is not shorter at FF than at SS.
+
+The resets ``core_rst_n`` and ``fabric_rst_n`` are asynchronous and enter only their domains' reset synchronizers, which the
+block bounds to one core period. The views give each a setup arc from its clock, which the check lists but does not time.
+``scan_en`` is held at 0 in the functional mode in which the views are written, so it has no arc. Time the shift mode from the
+netlist and parasitics with ``zeravshan_rx_shift.sdc``. The scan inputs and outputs are timed as in functional mode, at 500 ps
+against their chain's clock.
+
+The table gives the worst port slack of each interface, from the views of the layout at commit 7e238e7. Every output's
+clock-to-output time was shorter at FF than at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - SS setup (ps)
+     - SS hold (ps)
+     - FF setup (ps)
+     - FF hold (ps)
+   * - sample
+     - 18
+     - 95.8
+     - 101.6
+     - 300.0
+     - 45.2
+   * - chest
+     - 67
+     - 97.8
+     - 100.8
+     - 292.3
+     - 46.2
+   * - rng_corr
+     - 384
+     - 214.9
+     - 112.5
+     - 323.0
+     - 40.3
+   * - fab in
+     - 35
+     - 793.6
+     - 55.3
+     - 1061.1
+     - 23.8
+   * - fab out
+     - 35
+     - 842.3
+     - 72.4
+     - 1079.4
+     - 27.9
+   * - scan
+     - 32
+     - 265.7
+     - 68.7
+     - 369.4
+     - 24.0
+
+Most of these figures are larger than the port slack in the block's own timing of the same layout, hold at SS the most. The
+block counts each budget from the register nearest the mean clock arrival, with that register's on-chip variation, whereas the
+ideal clock at this top carries none. Keep your own margin against the block's sign-off figures.
 
 Placement at the top
 --------------------

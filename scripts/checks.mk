@@ -22,7 +22,7 @@ CHECK_RTL ?= $(filter-out rtl/fake%,$(wildcard rtl/*.sv))
 CHECK_SDC ?= flow/constraints/zeravshan_rx_func.sdc
 BENCH_FIGURES ?= build/signoff/zeravshan_rx/report.json
 
-OWN_CHECKS = check-scan check-xprop check-vt check-slices check-clocks check-utilization check-bench-figures
+OWN_CHECKS = check-scan check-xprop check-vt check-slices check-clocks check-utilization check-bench-figures check-views
 
 CHECK_TARGETS = own-checks test-own-checks $(OWN_CHECKS) try-check-clocks $(addprefix test-,$(OWN_CHECKS))
 
@@ -30,7 +30,7 @@ CHECK_TARGETS = own-checks test-own-checks $(OWN_CHECKS) try-check-clocks $(addp
 
 $(CHECK_TARGETS): export PYTHONUNBUFFERED = 1
 $(CHECK_TARGETS): export PYTHONDONTWRITEBYTECODE = 1
-check-clocks try-check-clocks: PNR_THREADS = $(CHECK_THREADS)
+check-clocks try-check-clocks check-views: PNR_THREADS = $(CHECK_THREADS)
 check-scan check-xprop: SIM_THREADS = $(CHECK_THREADS)
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -93,6 +93,25 @@ check-utilization:
 # Throughput and loop latency of the bench
 check-bench-figures:
 	python3 scripts/check_bench_figures.py $(BENCH_FIGURES)
+
+# Hand-off views read at a top, each corner in a session of its own, SS first since FF is compared with it
+CHECK_VIEW_DIR ?= build/views
+CHECK_VIEW_LEF ?= $(CHECK_VIEW_DIR)/zeravshan_rx.lef
+CHECK_VIEW_RTL ?= rtl/zeravshan_rx.sv
+
+check-views:
+	@mkdir -p $(CHECK_OUT)/views
+	@status=0; \
+	for corner in SS FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  log=$(CHECK_OUT)/views/$$lower.log; \
+	  echo "check_views: reading $(CHECK_VIEW_LEF) and $(CHECK_VIEW_DIR)/zeravshan_rx_$$lower.lib"; \
+	  CHECK_VIEW_CORNER=$$corner CHECK_VIEW_LEF=$(CHECK_VIEW_LEF) CHECK_VIEW_LIB=$(CHECK_VIEW_DIR)/zeravshan_rx_$$lower.lib \
+	    CHECK_VIEW_RTL=$(CHECK_VIEW_RTL) CHECK_VIEW_OUT=$(CHECK_OUT)/views $(PNR) scripts/check_views.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^check_views:|^\[ERROR|^Error" $$log; \
+	  if ! grep -q "^check_views: $$corner PASS" $$log; then echo "check_views: $$corner FAIL, see $$log"; status=1; fi; \
+	done; \
+	exit $$status
 
 # Run every own check, go on after a failure, and list the verdicts
 own-checks:
@@ -163,6 +182,12 @@ test-check-bench-figures:
 	@mkdir -p $(BAD)
 	python3 tests/checks/bad_inputs.py figures $(BAD)/report.json
 	$(call expect_failure,check-bench-figures,a report with a figure missing and one over its bound,BENCH_FIGURES=$(BAD)/report.json,samples_per_cycle is missing)
+
+# The committed LEF with the pin of sample_valid removed
+test-check-views:
+	@mkdir -p $(BAD)
+	python3 tests/views/drop_pin.py views/zeravshan_rx.lef $(BAD)/missing_pin.lef sample_valid
+	$(call expect_failure,check-views,a LEF without the pin of sample_valid,CHECK_VIEW_DIR=views CHECK_VIEW_LEF=$(BAD)/missing_pin.lef,port sample_valid of the RTL is missing from the LEF)
 
 test-own-checks: $(addprefix test-,$(OWN_CHECKS))
 	@echo "test-own-checks: all $(words $(OWN_CHECKS)) checks fail on their bad inputs"

@@ -1,6 +1,9 @@
 include = "signoff/zeravshan_rx.limits.toml"
 design = "design.json"
 
+# The mutants check's proofs on a design of this size take several minutes each: give every tool four times its time-out
+patience = 4
+
 [files]
 synth = "build/flow/synth/zeravshan_rx.v"
 def = "build/flow/final/zeravshan_rx.def"
@@ -148,3 +151,15 @@ scheme = "qualified"
 from = ["u_config_cdc.send_settings", "u_config_cdc.send_toggle"]
 reason = "configuration words and the arm toggle, held while the request is up and taken only after its synchroniser"
 
+# Hand-off views kept in views/, written by make views from the routed layout
+[[rebuilt]]
+committed = "views/zeravshan_rx.lef"
+built = "build/views/zeravshan_rx.lef"
+
+[[rebuilt]]
+committed = "views/zeravshan_rx_ss.lib"
+built = "build/views/zeravshan_rx_ss.lib"
+
+[[rebuilt]]
+committed = "views/zeravshan_rx_ff.lib"
+built = "build/views/zeravshan_rx_ff.lib"
