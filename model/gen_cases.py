@@ -25,6 +25,10 @@ ENGINE_CFO = 4300
 CARRIER_300KHZ = 5041
 PPM_40 = 40e-6
 
+# Packet near the decoder's limit in the errors case
+NOISY_LENGTH = 64
+NOISY_NOISE = 43.0
+
 
 def gains_word(carrier_kp, carrier_ki, timing_kp, timing_ki):
     return carrier_kp | (carrier_ki << 8) | (timing_kp << 16) | (timing_ki << 24)
@@ -476,7 +480,7 @@ def case_wraps(seed=6):
 
 
 def case_errors(seed=7):
-    builder = CaseBuilder("errors", 23000, seed)
+    builder = CaseBuilder("errors", 26500, seed)
     builder.config = write_command(0x00, data_registers())
     psdus = []
 
@@ -524,16 +528,27 @@ def case_errors(seed=7):
     builder.burst_estimate(six_sop - 1000, six)
     psdus.append(six.expected_psdu)
 
+    # A packet near the decoder's limit, whose PHR decodes and whose PSDU keeps bit errors
+    # Its expected words are the model's octets with their errors, so check_clean skips it and the end checks its LEN.
+    noisy_sop = six_sop + packet_samples(20) + 1500
+    noisy = data_burst(builder, noisy_sop, NOISY_LENGTH, noise=NOISY_NOISE)
+    builder.burst_estimate(noisy_sop - 1000, noisy)
+
     builder.build()
-    check_clean(builder, [psdus[0], None, None, psdus[1], psdus[2], psdus[3]])
+    check_clean(builder, [psdus[0], None, None, psdus[1], psdus[2], psdus[3], None])
     check_margins(builder)
     framing = [cycle for cycle, kind in builder.receiver.status_events if kind == "framing"]
-    if len(framing) != 2 or len(builder.receiver.stage_cycles) != 6:
+    if len(framing) != 2 or len(builder.receiver.stage_cycles) != 7:
         raise model.ModelError("errors: framing events %s, stages %s" % (framing, builder.receiver.stage_cycles))
     flags = [packet.flags for packet in builder.receiver.packets]
-    wanted = [model.STATUS_PHR_CORRECTED, model.STATUS_PHR_ERROR, model.STATUS_ABORTED, 0, 0, 0]
+    wanted = [model.STATUS_PHR_CORRECTED, model.STATUS_PHR_ERROR, model.STATUS_ABORTED, 0, 0, 0, 0]
     if flags != wanted:
         raise model.ModelError("errors: packet flags %s, expected %s" % (flags, wanted))
+    last = builder.receiver.packets[-1]
+    wrong = sum(1 for a, b in zip(last.octets, noisy.expected_psdu) if a != b)
+    if last.length != NOISY_LENGTH or len(last.octets) != NOISY_LENGTH or wrong == 0:
+        raise model.ModelError("errors: the noisy packet decodes LEN %s with %d wrong octets" % (last.length, wrong))
+    builder.figures = [("noisy_octet_errors", wrong)]
     return builder
 
 
