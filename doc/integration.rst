@@ -127,8 +127,135 @@ Placement at the top
 Place the macro with its west edge towards the ADC interface and its east edge towards the ranging engine's back end. The
 correlator bus ``rng_corr_in`` enters on the west edge and leaves as ``rng_corr_out`` on the east, each bit at the same height,
 so that the bus passes straight through. The estimate port is on the north edge and the scan port and ``core_clk`` on the south.
-The block uses every layer up to M9, so route nothing of the top level over it. Its supply pins are its M9 straps, 1.6 um
-wide at a 5.4 um pitch, and your grid must feed them from above.
+
+The die is 184.68 x 117.18 um. The table gives every signal pin by edge and layer, as read from the PINS section of the routed
+DEF (``build/flow/final/zeravshan_rx.def``) of the layout at commit 50fc271. The span runs between the first and the last pin
+centre along the edge, from the die's south-west corner, so it is a height on the west and east edges and a distance from the
+west on the north and south edges. The west and east pins stand at a 0.192 um pitch, the north and south pins at 0.48 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Count
+     - Span (um)
+   * - ``rng_corr_in``, even bits
+     - west
+     - M4
+     - 96
+     - 4.140 to 22.380
+   * - ``rng_corr_in``, odd bits
+     - west
+     - M6
+     - 96
+     - 4.176 to 22.416
+   * - ``sample_valid``, ``sample_sop``, ``sample_i``, ``sample_q``
+     - west
+     - M4
+     - 18
+     - 56.844 to 60.108
+   * - ``chest_valid``, ``chest_last``, ``chest_ready``, ``chest_data``
+     - north
+     - M5
+     - 67
+     - 68.076 to 99.756
+   * - ``rng_corr_out``, even bits
+     - east
+     - M4
+     - 96
+     - 4.140 to 22.380
+   * - ``rng_corr_out``, odd bits
+     - east
+     - M6
+     - 96
+     - 4.176 to 22.416
+   * - ``fab_in_valid``, ``fab_in_last``, ``fab_in_ready``, ``fab_in_data``
+     - east
+     - M4
+     - 35
+     - 37.308 to 43.836
+   * - ``fabric_clk``, ``fabric_rst_n``
+     - east
+     - M4
+     - 2
+     - 44.028 to 44.220
+   * - ``fab_out_valid``, ``fab_out_last``, ``fab_out_ready``, ``fab_out_data``
+     - east
+     - M4
+     - 35
+     - 44.412 to 50.940
+   * - ``scan_in``
+     - south
+     - M5
+     - 16
+     - 83.916 to 91.116
+   * - ``scan_en``, ``core_clk``, ``core_rst_n``
+     - south
+     - M5
+     - 3
+     - 91.596 to 92.556
+   * - ``scan_out``
+     - south
+     - M5
+     - 16
+     - 93.036 to 100.236
+
+Bit ``2k`` of the correlator bus is on M4 and bit ``2k + 1`` on M6, 0.036 um above it, and the pair repeats every 0.192 um.
+
+The supply pins are the straps of the block's M8 and M9 mesh, read from the same DEF. VDD and VSS alternate, with their
+centres 2.6 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Direction
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres (um)
+     - Extent (um)
+   * - VDD
+     - M9
+     - vertical
+     - 33
+     - 1.6
+     - 5.4
+     - x = 5.76 to 178.56
+     - y = 2.151 to 115.029
+   * - VSS
+     - M9
+     - vertical
+     - 34
+     - 1.6
+     - 5.4
+     - x = 3.16 to 181.36
+     - y = 2.151 to 115.029
+   * - VDD
+     - M8
+     - horizontal
+     - 21
+     - 1.6
+     - 5.4
+     - y = 5.76 to 113.76
+     - x = 2.16 to 182.52
+   * - VSS
+     - M8
+     - horizontal
+     - 21
+     - 1.6
+     - 5.4
+     - y = 3.16 to 111.16
+     - x = 2.16 to 182.52
+
+Feed the M9 straps from above. The M8 straps lie under them and stop 2.16 um inside the die edge, so they give you no
+connection by abutment.
+
+The abstract obstructs M1 to M9 over the whole outline, because the block routes its signals on M1 to M7 and its grid on M1,
+M2 and M5 to M9. Route nothing of the top level over the block on these layers.
 
 Clocks and resets
 -----------------
@@ -138,6 +265,181 @@ mean arrival of the clock at the block's port registers, as the Liberty views st
 the clock pin of the macro. Both resets are asynchronous and active low. Hold each for at least two cycles of its own clock.
 Either domain may be reset alone. The block then flushes the output path and reports the reset on the output stream
 (``doc/plan.rst``, Resets).
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Your tree must reach the macro's clock pins early by the block's own insertion delay, so that your leaves and the block's flops
+see the same edge. Take the mean arrival at the flops as that delay, and the spread around it as skew that your top has to
+allow for. The SRAM clock pins hang on the same tree and are reached later, up to 13 ps beyond the latest flop at SS.
+
+The table gives the arrival at the flops and at the SRAM clock pins of the routed trees. Late arrivals carry the 5% late derate
+and early ones the 5% early derate, with the specification's driver (``BUFx4_ASAP7_75t_R``) at the clock port. The figures come
+from the layout at commit 50fc271, measured by
+``make check-clocks CHECK_CLOCK_DESIGN=build/flow/final/zeravshan_rx.odb CHECK_CLOCK_SPEF=build/flow/final/zeravshan_rx.spef``,
+which reads each corner in a session of its own. They are the lines that begin ``clocks:`` and name the insertion in
+``build/checks/clocks/SS.log`` and ``FF.log``. The ``core_clk`` SRAM clock pins are the clocks of the four single-port
+memories and the write clock of the output FIFO, and the ``fabric_clk`` one is the FIFO's read clock.
+
+.. list-table:: Insertion delay (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Late min
+     - Late mean
+     - Late max
+     - Early min
+     - Early mean
+     - Early max
+   * - ``core_clk``
+     - SS
+     - 8,698 flops
+     - 218.1
+     - 225.8
+     - 237.1
+     - 188.4
+     - 194.1
+     - 199.9
+   * - ``core_clk``
+     - SS
+     - 5 SRAM pins
+     - 222.7
+     - 236.9
+     - 250.2
+     - 194.4
+     - 207.3
+     - 219.6
+   * - ``core_clk``
+     - FF
+     - 8,698 flops
+     - 122.2
+     - 127.3
+     - 132.0
+     - 104.6
+     - 110.4
+     - 114.6
+   * - ``core_clk``
+     - FF
+     - 5 SRAM pins
+     - 125.4
+     - 132.7
+     - 138.1
+     - 110.1
+     - 116.7
+     - 121.7
+   * - ``fabric_clk``
+     - SS
+     - 516 flops
+     - 107.8
+     - 110.0
+     - 111.1
+     - 91.2
+     - 93.0
+     - 93.9
+   * - ``fabric_clk``
+     - SS
+     - 1 SRAM pin
+     - 111.5
+     - 111.5
+     - 111.5
+     - 96.9
+     - 96.9
+     - 96.9
+   * - ``fabric_clk``
+     - FF
+     - 516 flops
+     - 60.3
+     - 62.1
+     - 63.3
+     - 51.5
+     - 53.0
+     - 54.0
+   * - ``fabric_clk``
+     - FF
+     - 1 SRAM pin
+     - 62.6
+     - 62.6
+     - 62.6
+     - 54.7
+     - 54.7
+     - 54.7
+
+The timing views carry the insertion as clock tree path arcs, indexed by the transition at the clock pin. ``make check-views``
+prints them at zero transition. For a like comparison the trees were measured again without the port driver, by the same
+command with ``CHECK_SDC=build/views/constraints/zeravshan_rx_func.sdc``, the functional constraints that ``make views`` writes
+without driving cells.
+
+.. list-table:: Insertion at zero transition, views and routed trees (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - View, late
+     - Flops, late
+     - SRAM pins, late
+     - View, early
+     - Flops, early
+     - SRAM pins, early
+   * - ``core_clk``
+     - SS
+     - 209.7
+     - 188.0 to 207.0
+     - 192.6 to 220.2
+     - 170.2
+     - 161.7 to 173.3
+     - 167.8 to 192.9
+   * - ``core_clk``
+     - FF
+     - 120.7
+     - 110.8 to 120.6
+     - 114.0 to 126.7
+     - 99.4
+     - 94.4 to 104.5
+     - 100.0 to 111.6
+   * - ``fabric_clk``
+     - SS
+     - 88.4
+     - 89.1 to 92.5
+     - 92.8
+     - 79.0
+     - 75.1 to 77.7
+     - 80.8
+   * - ``fabric_clk``
+     - FF
+     - 53.3
+     - 52.9 to 55.9
+     - 55.1
+     - 47.4
+     - 45.0 to 47.5
+     - 48.2
+
+Each arc of the views falls within the range of the flops and SRAM pins together, except the late ``fabric_clk`` arc at SS,
+which is 0.7 ps below the earliest flop. An arc is a single value, so it carries neither the spread nor the later arrival at
+the SRAM pins. Take both from the first table. The port driver adds about 30 ps to the late ``core_clk`` insertion at SS and
+11 ps at FF, which the arcs give you for your own transition.
+
+Throughput and loop latency
+---------------------------
+
+The block takes one sample in every core cycle. The sample-to-NCO loop latency counts the cycles from the one in which the
+newest sample of a pulse is in the input register to the first in which the NCO control register holds the value computed from
+that pulse (``doc/plan.rst``, Detectors and loop filters). Its bound is 22 cycles. The testbench prints both figures, and
+sign-off's gate-level check runs the same testbench on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL
+     - Final netlist
+   * - Throughput
+     - 1 sample a cycle (sign-off run 6, bench run ``workload``)
+     - from the closure run's gate-level check, run ``workload``
+   * - Loop latency
+     - 18 cycles (sign-off run 6, bench runs ``workload``, ``bubbles`` and ``window``)
+     - from the closure run's gate-level check, runs ``workload``, ``bubbles`` and ``window``
 
 Configuration at start-up
 -------------------------
@@ -181,3 +483,97 @@ The specification's static IR-drop limit is 3% of the supply for each rail, from
 SRAMs at 1.2 mW (256 x 64), 0.8 mW (256 x 32) and 0.6 mW (64 x 64). The block's analysis feeds the grid at the bump points named
 in ``signoff/zeravshan_rx.toml``. The drop in your grid above the block adds to the block's own, so share the 3% between the two
 levels.
+
+The worst drop of the block in sign-off run 6 was 1.41% (9.9 mV), which leaves 1.59% (11.1 mV) of the 3% to the package and
+your grid. The record of that run does not say on which rail the worst drop lay. Each rail's figure will come from the closure
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop
+     - Left to the levels above
+   * - VDD
+     - closure run
+     - closure run
+   * - VSS
+     - closure run
+     - closure run
+   * - Worst of both, sign-off run 6
+     - 1.41% (9.9 mV)
+     - 1.59% (11.1 mV)
+
+Slice placement
+---------------
+
+You need this section only to harden the block again with another finger count or outline. ``flow/slice_place.py`` fixes the
+bit-sliced registers on computed sites before global placement, so that the delay line, the fingers and the combiner keep their
+bit order. It reads the floorplan DEF (``build/flow/floorplan.def``, with the macros, pins, taps and scan flops in place) and
+writes ``build/flow/slices.tcl``, which global placement sources. The registers are then fixed for the rest of the flow.
+
+The script picks its registers from the unplaced scan flops of the floorplan by their instance names. The delay line's row and
+bit come from the indexes after ``row_data`` (or from a flat index, row times 20 plus bit). Each target site is snapped to the
+site and row grid, and where taps or earlier registers hold it the register goes to the nearest free site. The array spans the
+core height from 22 um above the south edge, which clears the feedthrough band, to 7 um below the estimate banks. Widths are
+shares of the core width, so the array follows the outline. The counts are those of the layout at commit 50fc271, with seven
+fingers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Sites
+   * - Delay line, ``u_delay_line.row_data``, 65 rows of 20 bits
+     - 1,300
+     - 20 columns, one a bit, from 16% to 47% of the core width, row ``r`` at ``(r + 0.5) / 65`` of the array height
+   * - Finger selects, ``g_finger[f].u_finger.select_data``
+     - 140
+     - half a column east of their bit's column, finger ``f`` at ``(8f + 4.5) / 65`` of the array height
+   * - Finger partial products and products (``partial_*``, ``product_i``, ``product_q``)
+     - 812
+     - a column for each finger's word, from 48% to 64% of the width, bits rising northward
+   * - Combiner (``sum_stage_*``, ``sum_i``, ``sum_q``, ``comb_*``, ``out_*``)
+     - 187
+     - a column for each word, from 65% to 74% of the width, bits rising northward
+   * - Feedthrough, ``u_feedthrough.stage1`` and ``stage2``
+     - 384
+     - three staggered columns beside the west edge (first stage) and the east edge (second stage), each bit on the row of its
+       pin
+
+The script stops with a message if it finds other than 1,300 delay-line or 384 feedthrough registers, if no macro lies above
+the array, or if a register finds no free site.
+
+To change the finger count (the plan allows 6 to 10), set the default of ``NUM_FINGERS`` in ``rtl/zeravshan_rx.sv`` and pass the
+same count to make, which hands it to synthesis. Sign-off and the testbench read the RTL with its own default, so the two must
+agree. Then rebuild the outline and the placement, and check them:
+
+.. code-block:: sh
+
+   make synth NUM_FINGERS=9
+   make outline NUM_FINGERS=9
+   make place NUM_FINGERS=9
+   make check-floorplan check-slices check-utilization checks
+
+The selects of finger ``f`` are placed at row ``8f + 4.5`` of 65, which keeps fingers 0 to 7 inside the array. At 9 or 10
+fingers the selects of fingers 8 and 9 fall above its top row, in the 7 um clearance below the estimate banks or on the banks
+and their halo, and the script moves those that meet a macro to the nearest free site. Look at their sites in the placed
+picture (``make picture``) before you go on.
+
+For another outline, ``flow/outline.py`` sizes the core from the synthesized netlist, with every flop counted as its scan twin,
+at 48% utilization and 1.6 to 1, on whole row pairs and sites and with a 2.16 um margin. ``make outline`` writes the result to
+``flow/outline.tcl``, which is kept with the sources and stays frozen until you run it again. After ``make place``, run the same
+checks. ``make check-floorplan`` compares the core with ``flow/outline.tcl`` and holds the aspect to 1.55 to 1.65 and the
+floorplan's utilization to 46% to 50%, so an outline with another utilization or aspect fails it on purpose. It also checks
+the macros' faces, the pins' edges, the correlator pins in the south band and every slice register on its scripted site.
+``make check-slices`` compares the registers of the placed DEF with ``build/flow/slices.tcl`` and requires all 1,300
+delay-line registers among them. Sign-off holds the frozen outline as goals on die area (21,641 um2), width (184.7 um) and
+height (117.2 um), so a larger die misses them.
+
+State of sign-off
+-----------------
+
+The block is not signed off yet. The last whole sign-off, sign-off run 6 at commit 5babce7 (``runs/signoff-run6.rst``), ended
+SIGNOFF OPEN with 27 checks passing and only the mutants check open, at 25 of 30 mutants caught where 26 are needed. The
+closure run's verdict will replace it here.

@@ -74,7 +74,7 @@ foreach clock {core_clk fabric_clk} {
   set domain_pins($clock) $pins
 }
 
-# Extract a routed layout and estimate a placed one
+# Read a routed layout's SPEF where one is given, else extract it, and estimate a placed one
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -82,7 +82,10 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+if {$routed && [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "read from SPEF"
+} elseif {$routed} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   set parasitics extracted
 } else {
@@ -101,4 +104,39 @@ foreach clock {core_clk fabric_clk} {
   set arrivals [lsort -real $arrivals]
   puts [format "clocks: %s %s %s clocks, %s, %d flops, arrival min %.1f max %.1f ps" $clock $corner $mode $parasitics \
     [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+# Collect the SRAM clock pins that each clock reaches, the FIFO's write clock among them, which has no clock-to-output arc
+foreach clock {core_clk fabric_clk} {
+  set domain_macro_pins($clock) {}
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    foreach clock [get_property $pin clocks] {
+      lappend domain_macro_pins([get_full_name $clock]) $pin
+    }
+  }
+}
+
+# Report the insertion delay, late and early, at the flops and at the SRAM clock pins
+proc spread {pins property} {
+  set values [lsort -real [lmap pin $pins { get_property $pin $property }]]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  format "min %.1f mean %.1f max %.1f" [lindex $values 0] [expr {$total / [llength $values]}] [lindex $values end]
+}
+
+foreach clock {core_clk fabric_clk} {
+  foreach {kind pins} [list flop $domain_pins($clock) SRAM $domain_macro_pins($clock)] {
+    if {![llength $pins]} {
+      puts "clocks: $clock $corner insertion at no $kind clock pin"
+      continue
+    }
+    set plural [expr {[llength $pins] > 1 ? "s" : ""}]
+    puts [format "clocks: %s %s insertion at %d %s clock pin%s, late %s ps, early %s ps" $clock $corner [llength $pins] $kind \
+      $plural [spread $pins arrival_max_rise] [spread $pins arrival_min_rise]]
+  }
 }

@@ -14,6 +14,7 @@ CHECK_FLOW_DIR ?= build/flow
 CHECK_NETLIST ?= $(CHECK_FLOW_DIR)/placed.v
 CHECK_DEF ?= $(CHECK_FLOW_DIR)/placed.def
 CHECK_CLOCK_DESIGN ?= $(CHECK_FLOW_DIR)/placed.def
+CHECK_CLOCK_SPEF ?=
 CHECK_FLOORPLAN_DEF ?= $(CHECK_FLOW_DIR)/floorplan.def
 CHECK_SLICES ?= $(CHECK_FLOW_DIR)/slices.tcl
 CHECK_STITCH_LOG ?= $(CHECK_FLOW_DIR)/global_place.log
@@ -75,7 +76,8 @@ check-vt:
 check-slices:
 	python3 scripts/check_slices.py $(CHECK_DEF) --slices $(CHECK_SLICES)
 
-# Clock skew and insertion delay, which need a built tree
+# Clock skew and insertion delay, which need a built tree, on extracted wires unless CHECK_CLOCK_SPEF names a SPEF
+check-clocks: export CLOCK_SPEF = $(CHECK_CLOCK_SPEF)
 check-clocks:
 	scripts/check_clocks $(CHECK_CLOCK_DESIGN) --sdc $(CHECK_SDC) --timer "$(PNR)" --out $(CHECK_OUT)/clocks
 
