@@ -78,8 +78,10 @@ below was shown with a failing case and fixed. The last column names the bench r
      - The unit estimates summed to about 54,000 cells before buffering, above the 51,000 placed, and the outline assumed
        0.074 um2 for the average non-flop cell.
      - The ACS array is folded to 16 units over 4 cycles. The outline is sized from the floorplan's netlist with scan flops,
-       and ``NUM_FINGERS`` is set from the trial synthesis.
-     - ``runs/trial-synthesis.rst`` and the floorplan utilization in ``runs/``
+       and ``NUM_FINGERS`` is set from the trial synthesis. The fixes of R12 to R15 later added about 1,900 cells, so at 7
+       fingers the block measures 48,257 synthesized and 55,403 placed cells (sign-off run 6), 9% above the plan. The
+       finger count stays 7.
+     - ``runs/trial-synthesis.rst``, the floorplan utilization in ``runs/`` and ``runs/closure.rst``
    * - R11
      - medium
      - With ``scan_en`` held by case analysis in both modes, its tree to every scan and clock-gate enable was never timed.

@@ -435,11 +435,11 @@ sign-off's gate-level check runs the same testbench on the final netlist.
      - RTL
      - Final netlist
    * - Throughput
-     - 1 sample a cycle (sign-off run 6, bench run ``workload``)
-     - from the closure run's gate-level check, run ``workload``
+     - 1 sample a cycle (sign-off run 7, bench run ``workload``)
+     - 1 sample a cycle (sign-off run 7, gate-level run ``workload`` from every start)
    * - Loop latency
-     - 18 cycles (sign-off run 6, bench runs ``workload``, ``bubbles`` and ``window``)
-     - from the closure run's gate-level check, runs ``workload``, ``bubbles`` and ``window``
+     - 18 cycles (sign-off run 7, bench runs ``workload``, ``bubbles`` and ``window``)
+     - 18 cycles (sign-off run 7, gate-level runs ``workload``, ``bubbles`` and ``window`` from every start)
 
 Configuration at start-up
 -------------------------
@@ -484,9 +484,9 @@ SRAMs at 1.2 mW (256 x 64), 0.8 mW (256 x 32) and 0.6 mW (64 x 64). The block's 
 in ``signoff/zeravshan_rx.toml``. The drop in your grid above the block adds to the block's own, so share the 3% between the two
 levels.
 
-The worst drop of the block in sign-off run 6 was 1.41% (9.9 mV), which leaves 1.59% (11.1 mV) of the 3% to the package and
-your grid. The record of that run does not say on which rail the worst drop lay. Each rail's figure will come from the closure
-run.
+In sign-off run 7 the block's worst drop was 1.41% (9.87 mV) on VDD and 1.36% (9.51 mV) on VSS, both at the output FIFO's
+memory in the east, which leaves 1.59% of the 3% on VDD and 1.64% on VSS to the package and your grid. Both figures are
+estimates, since the memories' power is the specification's and not their own views'.
 
 .. list-table::
    :header-rows: 1
@@ -494,15 +494,12 @@ run.
    * - Rail
      - Block's drop
      - Left to the levels above
-   * - VDD
-     - closure run
-     - closure run
-   * - VSS
-     - closure run
-     - closure run
-   * - Worst of both, sign-off run 6
-     - 1.41% (9.9 mV)
+   * - VDD, sign-off run 7
+     - 1.41% (9.87 mV)
      - 1.59% (11.1 mV)
+   * - VSS, sign-off run 7
+     - 1.36% (9.51 mV)
+     - 1.64% (11.5 mV)
 
 Slice placement
 ---------------
@@ -574,6 +571,7 @@ height (117.2 um), so a larger die misses them.
 State of sign-off
 -----------------
 
-The block is not signed off yet. The last whole sign-off, sign-off run 6 at commit 5babce7 (``runs/signoff-run6.rst``), ended
-SIGNOFF OPEN with 27 checks passing and only the mutants check open, at 25 of 30 mutants caught where 26 are needed. The
-closure run's verdict will replace it here.
+The block is not signed off. The closure run, sign-off run 7 at commit 50fc271 (``runs/closure.rst``), rebuilt it from a clean
+checkout and ended SIGNOFF OPEN with 28 checks passing and every own check passing. Only the mutants check is open, at 25 of 30
+mutants caught where 26 are needed: its five survivors change no output, and the check's proofs stop at a fixed CPU limit
+before they can show it (``runs/mutants.rst``). No open item touches the views, the timing or the layout that you receive.

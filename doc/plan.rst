@@ -194,7 +194,11 @@ modulo 65 and advances on every valid row. Each row is written behind its own cl
 ``m`` of the last row that carried a wrap and its direction, and it stays valid for the 64 rows from ``m`` on.
 
 The number of fingers is the top-level parameter ``NUM_FINGERS``. It is 7, chosen from the trial synthesis
-(``runs/trial-synthesis.rst``) as the count that comes nearest 51,000 placed cells, and the plan allows 6 to 10. Each finger
+(``runs/trial-synthesis.rst``) as the count that came nearest 51,000 placed cells, and the plan allows 6 to 10. The fixes of
+the second review (R12 to R15 in ``doc/design_review.rst``: the phase reference of each estimate, the second phasor lookup,
+the 65th delay-line row with its 65-input selects, and the estimate framing) added about 1,900 cells, so at 7 fingers the
+block now measures 48,257 synthesized and 55,403 placed cells (sign-off run 6), 9% above the planned 51,000. The finger
+count stays 7, since it sets the multipath energy captured and not a size to be met. Each finger
 ``f`` holds a 6-bit delay ``d_f`` and a 12-bit complex tap ``h_f = hi_f + j hq_f``. For the row ``n`` just written,
 finger ``f`` selects row ``n - e_f`` (modulo 65), where the effective delay ``e_f`` is:
 
@@ -511,7 +515,7 @@ twin, before placement and buffering: 7,428.7 um2 of standard cells and 2,340.8 
      - sample pins in the middle of the edge, the input register, both NCOs, the derotator, the Farrow interpolator and the
        loop filters
    * - Centre-west
-     - the slice array: 20 bit-ordered columns, each with the 64 delay-line registers of its bit and the finger select
+     - the slice array: 20 bit-ordered columns, each with the 65 delay-line registers of its bit and the finger select
        registers of that bit beside them, placed and fixed by ``flow/slice_place.py``
    * - Centre
      - the finger multipliers east of the slice array, the combiner tree in bit-ordered columns east of them, and the
@@ -530,8 +534,8 @@ twin, before placement and buffering: 7,428.7 um2 of standard cells and 2,340.8 
 
 Each macro has a 2.16 um halo without rows and a soft blockage in front of its pins, which keeps room for the hold buffers
 that the macros' input pins need. The pins stand on the edges of their interfaces: 210 signal pins on the west edge, 262 on the
-east, 67 on the north and 33 on the south, with ``core_clk`` and ``core_rst_n`` in the middle of the south edge and
-``fabric_clk`` and ``fabric_rst_n`` on the east. The feedthrough pins alternate between M4 and M6, each bit at the same height
+east, 67 on the north and 33 on the south, and besides these the clock and reset pins, ``core_clk`` and ``core_rst_n`` in the
+middle of the south edge and ``fabric_clk`` and ``fabric_rst_n`` on the east. The feedthrough pins alternate between M4 and M6, each bit at the same height
 on both edges, so that the bus runs straight below the combiner's middle layers.
 
 Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch that reach every macro's
