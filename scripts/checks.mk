@@ -23,7 +23,7 @@ CHECK_RTL ?= $(filter-out rtl/fake%,$(wildcard rtl/*.sv))
 CHECK_SDC ?= flow/constraints/zeravshan_rx_func.sdc
 BENCH_FIGURES ?= build/signoff/zeravshan_rx/report.json
 
-OWN_CHECKS = check-scan check-xprop check-vt check-slices check-clocks check-utilization check-bench-figures check-views
+OWN_CHECKS = check-scan check-xprop check-vt check-slices check-clocks check-utilization check-bench-figures check-views check-mutant-proofs
 
 CHECK_TARGETS = own-checks test-own-checks $(OWN_CHECKS) try-check-clocks $(addprefix test-,$(OWN_CHECKS))
 
@@ -115,6 +115,12 @@ check-views:
 	done; \
 	exit $$status
 
+# Equivalence proofs for the mutants that survive sign-off, each against its unit in build copies of the RTL
+MUTANT_PROOF_ARGS ?=
+
+check-mutant-proofs:
+	python3 scripts/mutant_proofs/run_proofs.py --out $(CHECK_OUT)/mutant_proofs $(MUTANT_PROOF_ARGS)
+
 # Run every own check, go on after a failure, and list the verdicts
 own-checks:
 	@mkdir -p $(CHECK_DIR)
@@ -190,6 +196,15 @@ test-check-views:
 	@mkdir -p $(BAD)
 	python3 tests/views/drop_pin.py views/zeravshan_rx.lef $(BAD)/missing_pin.lef sample_valid
 	$(call expect_failure,check-views,a LEF without the pin of sample_valid,CHECK_VIEW_DIR=views CHECK_VIEW_LEF=$(BAD)/missing_pin.lef,port sample_valid of the RTL is missing from the LEF)
+
+# An observable change beside each survivor, which every proof must refute with a counterexample
+OBSERVABLE_PATCHES = $(wildcard scripts/mutant_proofs/observable_*.patch)
+OBSERVABLE_ARGS = $(foreach patch,$(OBSERVABLE_PATCHES),--patch $(word 2,$(subst _, ,$(notdir $(patch))))=$(patch))
+
+test-check-mutant-proofs:
+	$(call expect_failure,check-mutant-proofs,observable changes beside the survivors,MUTANT_PROOF_ARGS="$(OBSERVABLE_ARGS)",0 of 5 proofs passed)
+	@if [ "$$(grep -c 'FAIL outputs differ' $(BAD)/check-mutant-proofs.log)" -ne 5 ]; then \
+	  echo "test-own-checks: check-mutant-proofs refuted fewer than 5 observable changes"; exit 1; fi
 
 test-own-checks: $(addprefix test-,$(OWN_CHECKS))
 	@echo "test-own-checks: all $(words $(OWN_CHECKS)) checks fail on their bad inputs"

@@ -1,0 +1,102 @@
+// Miter harness for the configuration transfer
+
+module harness #(
+  parameter int CORE_RISES = 2
+) (
+  input logic core_clk,
+  input logic core_rst_n,
+  input logic fabric_clk,
+  input logic fabric_rst_n
+);
+
+  logic       core_rst;
+  logic       core_hold;
+  logic       core_peer_reset;
+  logic       fabric_rst;
+  logic       fabric_hold;
+  logic       fabric_core_reset;
+  logic       trigger;
+  logic       core_reset_done = 1'b0;
+  logic       fabric_reset_done = 1'b0;
+  logic       core_last = 1'b0;
+  logic       fabric_last = 1'b0;
+  logic       fabric_started = 1'b0;
+  logic [1:0] core_rises = 2'd0;
+  logic       core_rise;
+  logic       fabric_rise;
+
+  // One reset controller drives both copies, as in the top
+  zrx_reset_ctrl u_reset_ctrl (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .fabric_clk        (fabric_clk),
+    .fabric_rst_n      (fabric_rst_n),
+    .core_rst          (core_rst),
+    .core_hold         (core_hold),
+    .core_peer_reset   (core_peer_reset),
+    .fabric_rst        (fabric_rst),
+    .fabric_hold       (fabric_hold),
+    .fabric_core_reset (fabric_core_reset)
+  );
+
+  // The miter's other inputs stay open, so the solver drives them freely at every step
+  miter u_miter (
+    .in_fabric_clk      (fabric_clk),
+    .in_fabric_rst      (fabric_rst),
+    .in_fabric_hold     (fabric_hold),
+    .in_core_reset_seen (fabric_core_reset),
+    .in_core_clk        (core_clk),
+    .in_core_rst        (core_rst),
+    .in_core_hold       (core_hold),
+    .in_core_peer_reset (core_peer_reset),
+    .trigger            (trigger)
+  );
+
+  // Count the core rises in each fabric period, a rise that meets the fabric rise counting for the new period
+  assign core_rise = core_clk & ~core_last;
+  assign fabric_rise = fabric_clk & ~fabric_last;
+
+  always @($global_clock) begin
+    core_last <= core_clk;
+    fabric_last <= fabric_clk;
+    if (fabric_rise) begin
+      fabric_started <= 1'b1;
+      core_rises <= {1'b0, core_rise};
+    end else if (core_rise && core_rises != 2'd3) begin
+      core_rises <= core_rises + 2'd1;
+    end
+  end
+
+  // Note the first edge of each clock that finds its domain in reset
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      core_reset_done <= 1'b1;
+    end
+  end
+
+  always @(posedge fabric_clk) begin
+    if (fabric_rst) begin
+      fabric_reset_done <= 1'b1;
+    end
+  end
+
+  // Require CORE_RISES core rises in every fabric period, hold each reset port until its domain is reset, and compare
+  // every output once both are
+  // At 1.0 GHz and 400 MHz a fabric period holds two or three core rises. The clocks are otherwise free, so their edges
+  // come at any phase and may coincide.
+  always @* begin
+    if (fabric_rise && fabric_started) begin
+      assume (core_rises >= CORE_RISES);
+    end
+    if (!core_reset_done) begin
+      assume (!core_rst_n);
+    end
+    if (!fabric_reset_done) begin
+      assume (!fabric_rst_n);
+    end
+    if (core_reset_done && fabric_reset_done) begin
+      assert (!trigger);
+    end
+  end
+
+endmodule
