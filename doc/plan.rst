@@ -474,6 +474,11 @@ Known weaknesses
 * After a long ``fab_out_ready`` stall, a packet that closes while older status words still wait in the core's queue takes the
   hold, which goes out before the queue, so its status word can overtake theirs. Its packet wrote no word, since words wait
   behind the queue, so the stream stays framed and only the order of status packets changes.
+* The capture arm's handshake between the fabric and the core relies on ``core_clk`` rising at least twice in every
+  ``fabric_clk`` period, which the specified 1.0 GHz and 400 MHz give. With free clocks and core and fabric resets that overlap
+  or repeat, an arm written while the core is still in reset was seen to take effect in an exploratory proof, where Capture
+  mode above says that it is lost. Neither the bench nor the committed proofs reach that case, and it was not analysed
+  further.
 
 Test
 ----

@@ -143,3 +143,69 @@ Both runs gave each proof the same limit of 19 to 20 s of CPU time (``prlimit --
 ``mutants/proofs/proofN.log.cmd``), so ``patience`` does not reach the proofs, and the five proofs stopped with empty logs. The
 item therefore stays open in ``signoff/pending`` as a fault of the command, with 25 of 30 as the best figure. The
 configuration keeps ``patience = 4``.
+
+Own equivalence proofs
+----------------------
+
+Since the check's proofs cannot decide the five survivors, ``make check-mutant-proofs`` proves each of them again on the
+smallest unit around it, and a whole ``make signoff`` runs it among the own checks. It does not change the sign-off verdict.
+
+Each proof patches a copy of the RTL under ``build/`` with ``scripts/mutant_proofs/mutant_NN_*.patch`` and builds a miter of
+the original and the mutated unit with shared inputs. SymbiYosys (multiclock, ABC ``scorr`` then ``pdr``) then proves that no
+compared output differs after a reset in the first cycle. Inputs that the harness does not drive are free at every step. Both
+copies start from zeros so that the engine can pair their registers, and the first-cycle reset writes every register before
+the first comparison. Clock gates use the cell model in ``tb/cells``.
+
+.. list-table:: Proofs, with times from ``make check-mutant-proofs`` (125 to 147 s for all five, one thread)
+   :header-rows: 1
+
+   * - Mutant
+     - Unit proved
+     - Property
+     - Time
+   * - 8
+     - ``zrx_delay_line``
+     - every output equal in every cycle
+     - 5 s
+   * - 20
+     - ``zrx_config_cdc``, both copies driven by one ``zrx_reset_ctrl``
+     - every output equal once both domains have been reset, with ``core_clk`` rising at least twice in every
+       ``fabric_clk`` period
+     - 54 to 91 s
+   * - 21
+     - ``zrx_sample_in``
+     - ``early_sop``, ``in_valid`` and ``in_sop`` equal in every cycle, ``in_i`` and ``in_q`` equal whenever ``in_valid`` is
+       high
+     - 1 s
+   * - 22
+     - ``zrx_derotator``, phasors free
+     - every output equal in every cycle
+     - 1 s
+   * - 25
+     - ``zrx_timing_nco``, ``zrx_farrow`` and ``zrx_delay_line``, wired as in ``zrx_loop_path``, with the derotator outputs and
+       the timing filter free
+     - every output equal in every cycle
+     - 48 to 59 s
+
+For mutant 20 the reset ports are held until each domain has been reset and are free afterwards. The clocks are free apart from
+the ratio, so their edges come at any phase and may coincide. At 1.0 GHz and 400 MHz a fabric period holds two or three core
+rises. With ``run_proofs.py --only 20 --core-rises 1`` or ``--core-rises 0`` the proof returns a counterexample, so the mutant
+is observable with a core clock slower than that. Synchronizer metastability is not modelled. One exploratory run with free
+clocks also showed the original design taking an arm written while the core was in reset, which ``doc/plan.rst`` lists among
+its known weaknesses.
+
+For mutant 21 the qualified property at ``zrx_sample_in`` is enough because of three facts further down the path, which the
+proof does not cover.
+
+* The derotator registers its products and ``derot_i`` and ``derot_q`` in every cycle, with ``product_valid`` and
+  ``derot_valid`` beside them (``zrx_derotator.sv`` lines 41, 43 to 46, 80 and 82).
+* The Farrow filter loads its stored samples only when ``derot_valid`` is high (``zrx_farrow.sv`` line 92). It passes the
+  current sample (line 99) through ``d1`` to ``lane_out`` in four stages (lines 109, 124, 137 and 160), beside the
+  ``row_flags`` that give ``farrow_valid`` (lines 35 and 42).
+* The delay line enables a row only on reset or ``farrow_valid`` (``zrx_delay_line.sv`` line 84) and writes zeros under reset
+  (line 95).
+
+A wider unit from the input register to the delay line stayed undecided (``pdr`` after 300 s, ``dprove`` after 9 minutes).
+
+``make test-check-mutant-proofs`` applies an observable change beside each survivor
+(``scripts/mutant_proofs/observable_NN_*.patch``), and every proof returns a counterexample (67 to 74 s for all five).
