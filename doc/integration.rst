@@ -571,7 +571,8 @@ height (117.2 um), so a larger die misses them.
 State of sign-off
 -----------------
 
-The block is not signed off. The closure run, sign-off run 7 at commit 50fc271 (``runs/closure.rst``), rebuilt it from a clean
-checkout and ended SIGNOFF OPEN with 28 checks passing and every own check passing. Only the mutants check is open, at 25 of 30
-mutants caught where 26 are needed: its five survivors change no output, and the check's proofs stop at a fixed CPU limit
-before they can show it (``runs/mutants.rst``). No open item touches the views, the timing or the layout that you receive.
+The block is released as 1.0 from commit 07afda3 without being signed off (``runs/release-1.0.rst``). Its whole sign-off from a
+clean checkout, sign-off run 8, ended SIGNOFF OPEN with 29 checks and every own check passing, and the release bars failed on
+the one open item. That item is the mutants check, at 25 of 30 mutants caught where 26 are needed: its five survivors change no
+output, and the check's proofs stop at a fixed CPU limit before they can show it (``runs/mutants.rst``). No open item touches
+the views, the timing or the layout that you receive.

@@ -108,6 +108,16 @@ area without taps or macros, in um2.
      - 0
      - 55,403
      - 8,245
+   * - Release 1.0, sign-off run 8
+     - 07afda3
+     - GDS from a clean checkout, whole sign-off (OPEN), release bars (FAIL on mutants)
+     - +24.5
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 55,403
+     - 8,245
 
 Setup in the sign-off rows is the worst of the ``func`` corners on extracted wires, and the cell count is sign-off's
 ``placed_cells`` (taps excluded). Overflow is that of global routing after its second pass. DRC counts the markers that
@@ -115,5 +125,6 @@ sign-off fails on (0 in every run); the stock markers that every ASAP7 block sho
 
 The records that decided something are ``trial-synthesis.rst`` (the finger count and the outline), ``placement.rst``,
 ``mutants.rst``, ``first-full-pass.rst``, ``signoff-run3.rst``, ``review-cases.rst`` (the second review's cases on the frozen
-design) ``signoff-run6.rst`` (runs 4 to 6 on the fixed design) and ``closure.rst`` (run 7, the closure run). ``signoff.csv`` holds
+design) ``signoff-run6.rst`` (runs 4 to 6 on the fixed design), ``closure.rst`` (run 7, the closure run) and ``release-1.0.rst``
+(run 8 and the release bars). ``signoff.csv`` holds
 the figures of sign-off run 7, equal to run 6's, which the sign-off's record check compares later runs with.
