@@ -359,7 +359,13 @@ a read response, then a packet from the FIFO. The first word is a header, and it
 
 The reset at power-on, with both reset ports asserted, is reported too, so the stream always starts with a reset report with
 both flag bits set (``0x40000003``). A capture packet reports 0 octets and has no PHR word. A ``no_set`` status packet that
-arises during a packet follows that packet's status word.
+arises while a packet is being written follows that packet's status word.
+
+Status packets leave in the order of their packet numbers, modulo 32, after a long ``fab_out_ready`` stall too. A ``no_set``
+status word carries the number of the packet in progress at the skipped SOP, so it can also come before that packet's status
+word if it arose before the packet had written its first word. This order holds from release 1.1. In release 1.0, a packet
+that closed after a stall, while status words of earlier packets still waited in the core, could send its status word ahead
+of theirs.
 
 Header bits 27:0 are the 13 corrected PHR bits (12:0) for a data packet, bit 0 set after a core reset and bit 1 set after a
 fabric reset for a reset report, and the address (7:0) and count (12:8) for a read response. They are 0 otherwise. A data word
@@ -453,7 +459,8 @@ Where requests meet
        66 words are held: 64 in the FIFO, one in its read register and one in the stream output register. A packet whose PHR
        word is lost loses all its words and ends as a status packet with ``overflow``. Status words that find the FIFO full
        wait in the core, which holds five of them. A further status word is lost, and the count of lost ones goes into the
-       next status word that is written. Packet numbers show which packets they were.
+       next status word that is written. Packet numbers show which packets they were, and the words leave in their order
+       (release 1.1).
    * - read command while a response is waiting
      - ``fab_in_ready`` is low until the response has been sent
    * - core reset in mid-traffic

@@ -470,10 +470,15 @@ Known weaknesses
   such a packet are not compared.
 * Two SOPs within about four cycles of each other can swap the order of their status words, and a ``no_set`` event that
   arrives while another is held is lost and counted. Accepted SOPs are at least 256 cycles apart, because a finger set is
-  staged at most once in that time, so only skipped SOPs can come that close.
-* After a long ``fab_out_ready`` stall, a packet that closes while older status words still wait in the core's queue takes the
-  hold, which goes out before the queue, so its status word can overtake theirs. Its packet wrote no word, since words wait
-  behind the queue, so the stream stays framed and only the order of status packets changes.
+  staged at most once in that time, so only skipped SOPs can come that close. Reading the RTL, the swap needs a close that
+  waits for its packet's last word while a ``no_set`` word enters the queue behind it, and no packet owning the output, so
+  that the queue sends the ``no_set`` word before the close has formed. The cause lies in the order in which closes and
+  ``no_set`` words enter the hold and the queue, not in the choice between them that release 1.1 changed, so it is not
+  fixed there. No bench case reaches it.
+* Up to release 1.0, a packet that closed after a long ``fab_out_ready`` stall, while older status words still waited in the
+  core's queue, took the hold, which went out before the queue, so its status word overtook theirs. Release 1.1 sends queued
+  words of earlier packets first (Output stream in ``doc/interface.rst``), and the ``capture_stall`` case of its bench
+  reaches the case.
 * The capture arm's handshake between the fabric and the core relies on ``core_clk`` rising at least twice in every
   ``fabric_clk`` period, which the specified 1.0 GHz and 400 MHz give. With free clocks and core and fabric resets that overlap
   or repeat, an arm written while the core is still in reset was seen to take effect in an exploratory proof, where Capture
