@@ -197,10 +197,18 @@ ROUTED_CHECKS = CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_CLOCK_DESI
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL).gds views
+# The ECO of release 1.1 is signed off after the release it changes, each with its own checks
+ECO_ROUTED_CHECKS = CHECK_NETLIST=$(ECO_FINAL).v CHECK_DEF=$(ECO_FINAL).def CHECK_CLOCK_DESIGN=$(ECO_FINAL).odb \
+  CHECK_SYNTH_NETLIST=$(ECO_NETLIST) CHECK_RTL="$(ECO_RTL)" CHECK_VIEW_DIR=$(ECO_VIEW_DIR) CHECK_DIR=build/checks/eco1 \
+  BENCH_FIGURES=build/signoff/zeravshan_rx_eco1/report.json \
+  OWN_CHECKS="$(filter-out check-mutant-proofs,$(OWN_CHECKS))"
+
+signoff: $(FINAL).gds views $(ECO_FINAL).gds eco-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_ROUTED_CHECKS) || status=1; \
 	exit $$status
 
 # Timing groups alone, between layouts
@@ -236,3 +244,5 @@ views-commit:
 	@mkdir -p views
 	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) views/
 	@echo "views-commit: $(COMMITTED_VIEWS) copied to views/"
+
+include eco/eco.mk

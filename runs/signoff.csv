@@ -15,3 +15,19 @@ zeravshan_rx,setup_slack_ns,0.024469
 zeravshan_rx,synth_cells,48257
 zeravshan_rx,timed_endpoints,47327
 zeravshan_rx,wire_length_um,354983
+zeravshan_rx_eco1,bench_cycles,29274
+zeravshan_rx_eco1,bench_loop_latency_cycles,18
+zeravshan_rx_eco1,bench_samples_per_cycle,1
+zeravshan_rx_eco1,cell_area_um2,8256.04
+zeravshan_rx_eco1,core_area_um2,20355.4
+zeravshan_rx_eco1,die_area_um2,21640.8
+zeravshan_rx_eco1,excepted_endpoints,596
+zeravshan_rx_eco1,exceptions,9
+zeravshan_rx_eco1,hold_slack_ns,0.013265
+zeravshan_rx_eco1,max_delays_ns,1
+zeravshan_rx_eco1,period_ns,1
+zeravshan_rx_eco1,power_mw,40.8716
+zeravshan_rx_eco1,setup_slack_ns,0.024469
+zeravshan_rx_eco1,synth_cells,48671
+zeravshan_rx_eco1,timed_endpoints,47327
+zeravshan_rx_eco1,wire_length_um,364501

@@ -26,6 +26,8 @@ step() {
 step lock signoff lock
 step model-tests python3 -m pytest -q model/test_model.py
 step signoff-function make signoff-ci
+step eco-function make signoff-eco-ci
+step eco-fault make eco-fault
 step flow make ci-flow
 step signoff-early make signoff-early
 step placed-checks make placed-checks
