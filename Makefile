@@ -190,6 +190,9 @@ routed-picture: $(FINAL).odb flow/picture.tcl
 	  > $(FLOW_DIR)/final/picture.log 2>&1
 	@echo "picture: $(FLOW_DIR)/final/routed.png"
 
+# Functional ECO of release 1.1 on the routed layout
+include eco/eco.mk
+
 # Whole sign-off of the final layout, then the own checks on the routed outputs; both run before the verdict
 ROUTED_CHECKS = CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_CLOCK_DESIGN=$(FINAL).odb \
   CHECK_FLOW_DIR=$(FLOW_DIR) BENCH_FIGURES=build/signoff/zeravshan_rx/report.json
@@ -244,5 +247,3 @@ views-commit:
 	@mkdir -p views
 	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) views/
 	@echo "views-commit: $(COMMITTED_VIEWS) copied to views/"
-
-include eco/eco.mk
