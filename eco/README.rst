@@ -22,6 +22,9 @@ as a functional ECO on the routed 1.0 layout. The 1.0 sources stay as released: 
      - the ECO stage on the routed layout
    * - ``plan_toml.py``
      - the frozen table and count goals of ``signoff/zeravshan_rx_eco1.toml``, written from the plan
+   * - ``report_paths.tcl``, ``picture_def.py``
+     - the worst paths into the changed units before and after (``make eco-paths``), and the ECO's picture
+       (``make eco-picture``)
    * - ``design_json.py``, ``eco.mk``
      - the design description of the patched copy, and the make targets
 

@@ -13,7 +13,7 @@ ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-.PHONY: eco-source eco-synth eco-plan eco-layout eco-gds eco-views eco-views-commit eco-fault signoff-eco-ci eco-plan-toml eco-paths
+.PHONY: eco-source eco-synth eco-plan eco-layout eco-gds eco-views eco-views-commit eco-fault signoff-eco-ci eco-plan-toml eco-paths eco-picture
 
 eco-source: $(ECO_SRC)/patched
 eco-synth: $(ECO_NETLIST)
@@ -141,3 +141,11 @@ eco-paths: $(ECO_FINAL).odb eco/report_paths.tcl
 	    grep -h "^paths" $(ECO_DIR)/paths_$$(echo $$design | cut -d/ -f2)_$$corner.log; \
 	  done; \
 	done
+
+# Picture of the ECO: its new cells and the nets routed again, with the macros, from a cut copy of its DEF
+eco-picture: $(ECO_FINAL).odb eco/picture_def.py flow/picture.tcl
+	python3 eco/picture_def.py $(ECO_FINAL).def $(ECO_DIR)/eco_plan.json $(ECO_DIR)/picture_cut.def
+	sed -e '/^SPECIALNETS/,/^END SPECIALNETS/d' -e '/^    - VDD + NET VDD/,/;$$/d' -e '/^    - VSS + NET VSS/,/;$$/d' \
+	  $(ECO_DIR)/picture_cut.def > $(ECO_DIR)/picture.def
+	PICTURE_DEF=$(ECO_DIR)/picture.def PICTURE_PNG=$(ECO_DIR)/eco.png $(PICTURE) flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1
+	@echo "picture: $(ECO_DIR)/eco.png"
