@@ -568,10 +568,46 @@ the macros' faces, the pins' edges, the correlator pins in the south band and ev
 delay-line registers among them. Sign-off holds the frozen outline as goals on die area (21,641 um2), width (184.7 um) and
 height (117.2 um), so a larger die misses them.
 
+Release 1.1
+-----------
+
+Release 1.1 changes only the order of status words on the output stream (``doc/interface.rst``, Output stream), made as a
+functional ECO on the routed layout of release 1.0 (``runs/eco-status-order.rst``). What you have built around release 1.0
+stays valid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1
+   * - Abstract
+     - equal to ``views/zeravshan_rx.lef`` of release 1.0, which sign-off compares with the ECO's in every run
+   * - Timing, SS and FF
+     - ``views/1.1/zeravshan_rx_ss.lib`` and ``views/1.1/zeravshan_rx_ff.lib``, with the same ports and arcs
+   * - Layout, netlist, parasitics
+     - ``zeravshan_rx.gds``, ``zeravshan_rx.v`` and ``zeravshan_rx.spef`` in ``build/eco1/views/`` after ``make signoff``
+   * - Constraints
+     - those of release 1.0
+
+``make signoff`` writes the 1.1 views into ``build/eco1/views/``, and ``make eco-views-commit`` copies its timing views into
+``views/1.1/``. In sign-off run 10 the own checks read the trees and views of both releases. The router moved three ``core_clk`` nets beside the new wires, so that the clock's late
+insertion at the flops at SS moved from 218.1 / 225.8 / 237.1 ps (min, mean, max) in release 1.0 to 218.5 / 226.0 / 237.1 ps in
+release 1.1, and its early minimum from 188.4 to 188.8 ps. Every insertion figure of ``fabric_clk`` and of the FF corner moved
+by 0.1 ps or less, and every port slack that ``make check-views`` prints by 0.5 ps or less, so the insertion table above serves
+both releases to that margin.
+
 State of sign-off
 -----------------
 
-The block is released as 1.0 from commit 07afda3 without being signed off (``runs/release-1.0.rst``). Its whole sign-off from a
+The block is released as 1.1 from commit c38368c without being signed off (``runs/release-1.1.rst``). Its whole sign-off from
+a clean checkout, sign-off run 10, left two items open in the ECO's configuration: the mutants check below, and the goal on
+nets routed again, which the detailed router passed by 27 neighbouring nets. Neither touches the views, the timing or the
+layout that you receive. The drc check judges 46 of the die's 228 windows of about 10 um in a run. On the 1.1 layout three
+runs with different seeds judged 104 distinct windows, 46% of the die, and found no violation. Of the 124 windows that no
+run judged, 64 lie in the five northern rows over the estimate and survivor banks, and 8 hold cells of the ECO
+(``runs/eco-status-order.rst``, DRC and LVS).
+
+The block was released as 1.0 from commit 07afda3 without being signed off (``runs/release-1.0.rst``). Its whole sign-off from a
 clean checkout, sign-off run 8, ended SIGNOFF OPEN with 29 checks and every own check passing, and the release bars failed on
 the one open item. That item is the mutants check, at 25 of 30 mutants caught where 26 are needed: its five survivors change no
 output, and the check's proofs stop at a fixed CPU limit before they can show it (``runs/mutants.rst``). No open item touches

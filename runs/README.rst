@@ -118,6 +118,36 @@ area without taps or macros, in um2.
      - 0
      - 55,403
      - 8,245
+   * - Release 1.1 ECO, first whole sign-off of its configuration, sign-off run 9
+     - before b6ff1da
+     - ECO on the routed 1.0 database, GDS, whole sign-off (FAIL: mutants, nets routed again, not yet listed)
+     - +24.5
+     - 0
+     - +13.3 (FF)
+     - 
+     - 0
+     - 55,509
+     - 8,256
+   * - Release 1.0 in release 1.1's ``make signoff``, sign-off run 10
+     - c38368c
+     - GDS from a clean checkout, whole sign-off (OPEN)
+     - +24.5
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 55,403
+     - 8,245
+   * - Release 1.1, sign-off runs 10 and 11
+     - c38368c
+     - ECO on the routed 1.0 database from a clean checkout, whole sign-off (OPEN), release bars (FAIL on mutants and nets routed again)
+     - +24.5
+     - 0
+     - +13.3 (FF)
+     - 
+     - 0
+     - 55,509
+     - 8,256
 
 Setup in the sign-off rows is the worst of the ``func`` corners on extracted wires, and the cell count is sign-off's
 ``placed_cells`` (taps excluded). Overflow is that of global routing after its second pass. DRC counts the markers that
@@ -125,6 +155,8 @@ sign-off fails on (0 in every run); the stock markers that every ASAP7 block sho
 
 The records that decided something are ``trial-synthesis.rst`` (the finger count and the outline), ``placement.rst``,
 ``mutants.rst``, ``first-full-pass.rst``, ``signoff-run3.rst``, ``review-cases.rst`` (the second review's cases on the frozen
-design) ``signoff-run6.rst`` (runs 4 to 6 on the fixed design), ``closure.rst`` (run 7, the closure run) and ``release-1.0.rst``
-(run 8 and the release bars). ``signoff.csv`` holds
-the figures of sign-off run 7, equal to run 6's, which the sign-off's record check compares later runs with.
+design) ``signoff-run6.rst`` (runs 4 to 6 on the fixed design), ``closure.rst`` (run 7, the closure run), ``release-1.0.rst``
+(run 8 and the release bars), ``eco-status-order.rst`` (the release 1.1 ECO, runs 9 and 10) and ``release-1.1.rst`` (runs 10
+and 11). ``signoff.csv`` holds the figures of sign-off run 7 for release 1.0 and of run 9 for release 1.1
+(``zeravshan_rx_eco1``), which the sign-off's record check compares later runs with. The ECO's rows have no overflow, since its
+global routing was incremental. ``probes/drc_windows.py`` maps the windows that the drc check judged.
