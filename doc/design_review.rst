@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before any design work, by working concrete cases through it. R12 to R15 came
-from a second pass of the same kind after the first full layout, and were fixed in the plan, the model and the RTL. Every fault
+from a second pass of the same kind after the first full layout, and were fixed in the plan, the model and the RTL. R16 to
+R18 came from the review of the change for release 1.2, and were fixed before it was made. Every fault
 below was shown with a failing case and fixed. The last column names the bench run (``tb/README.rst``) or the run record
 (``runs/``) that covers the fix.
 
@@ -115,3 +116,29 @@ below was shown with a failing case and fixed. The last column names the bench r
      - An estimate completes only with ``chest_last`` on its 128th beat. A short or unterminated estimate is dropped up to its
        ``chest_last`` and counted as a framing error.
      - bench runs ``errors`` (a resumed tail and an unterminated head) and ``core_reset`` (a reset in mid-estimate, resumed)
+   * - R16
+     - medium
+     - Following only the staged set does nothing at the minimum lead that the interface allows: in the ``lead`` case the
+       last beat is taken in cycle 354, the set is staged in cycle 754 and the SOP comes in the same cycle, so the 67
+       samples before the SOP keep the free-running phase, as in release 1.1.
+     - Between packets the NCO follows the newest set: from two cycles after the estimate's last beat the ``R`` of the bank
+       that the allocator builds, then the staged set's ``R``, which continues it. ``P`` takes ``R`` as it stands in each
+       cycle, one sample's step behind the value that ``R`` takes at that edge, which the first form named. With the
+       bank's adders ahead of the phasor lookup, the ECO's placed paths into the phasor missed by 463 ps at SS.
+     - bench run ``channel``: early-path packets at the 400-cycle lead and at a longer one; ``make eco2-model-fault``
+   * - R17
+     - medium
+     - With the phase right, an early path's mid-pulse rows on the previous timing grid (offset 0.9 sample) give a timing
+       error of one sign for every pulse that reads them. At a 63-sample spread 32 pulses read those rows, and at a timing
+       ``kp`` of 9 the proportional term alone moves ``F`` by about 0.46 sample.
+     - Timing errors are not applied until the sample count of the row at the combiner output reaches 77, rows 0 to 63 at
+       full rate, or the PHR has been checked.
+     - bench run ``channel``: early-path packets at grid offsets of about 0, +0.9 and -0.9 samples, with ``mu`` checked
+       in their capture records; ``make eco2-model-fault``
+   * - R18
+     - low
+     - The first form also loaded ``f_pkt`` while following. That changes 24 more register inputs and has no visible
+       effect, since following ends only at a SOP, which loads ``f_pkt``, or at a reset.
+     - ``f_pkt`` loads only at an accepted SOP.
+     - the ECO's proof against the resynthesized RTL (``make eco2-plan``) and the sign-off's equivalence check of release
+       1.2

@@ -217,6 +217,11 @@ valid sample that enters the input register at or after the edge at which the la
 already referred to that sample. The side fields of the other beats are reserved, and the block ignores them. The packet that
 takes the estimate's set starts its carrier NCO with that frequency, plus ``carrier_freq``, and with the phase that the carrier
 has turned since the taps were measured (``doc/plan.rst``, Carrier phase reference).
+From release 1.2 the block follows the newest estimate's phase between packets, from two cycles after its last beat, so
+the samples before the SOP that the fingers and the interpolator read carry it too, and a strong path earlier than the
+latest kept one no longer costs the first coded bits. The timing loop applies no error for the first 64 rows of the
+packet, so ``F`` runs from ``mu_init`` at ``timing_freq`` alone until every finger reads rows of the packet's own grid
+(``doc/plan.rst``, Carrier NCO and Detectors and loop filters).
 
 Fabric input stream
 -------------------
@@ -276,7 +281,7 @@ All registers are 32 bits in the fabric domain. Fields not listed read as 0.
      - ``MU_INIT``
      - 15:0
      - 0x8000
-     - ``mu_init``, the timing fraction of the SOP row
+     - ``mu_init``, the timing fraction of the SOP row. From release 1.2 the timing loop applies no error for 64 rows
    * - 0x04
      - ``LOOP_GAINS``
      - 4:0 carrier ``kp``, 12:8 carrier ``ki``, 20:16 timing ``kp``, 28:24 timing ``ki``

@@ -107,6 +107,18 @@ The carrier NCO has a 24-bit phase register ``P`` (unsigned, a full turn is 2^24
 is accepted at the port (see Packets), ``P`` and ``f_pkt`` are loaded from the taken set's phase reference (below) at the same
 clock edge at which the SOP sample enters S0. After reset both are 0.
 
+From release 1.2 the NCO follows the newest finger set between packets. In every cycle in which no packet is tracking and a
+set is being built or staged, ``P`` and its phasor are loaded with the phase reference ``R`` (below) of that set as it
+stands in the cycle: while the allocator builds a set, the ``R`` of the bank that it scans, and otherwise the staged set's
+``R``, which continues that bank's ``R`` without a step. A packet is tracking from the edge at which its SOP is accepted
+until loop tracking ends for it (see Packets). ``f_pkt`` and ``carrier_ctrl`` change only as above. While it follows, ``P``
+lags ``R`` by one valid sample's step, about 0.1 degree at a 300 kHz offset, and the load at the SOP, which takes the value
+that ``R`` takes at that edge, closes the gap. Loading ``R`` as it stands keeps the bank's adders out of the path to the
+phasor lookup. The allocator starts to build a set two cycles after its estimate's last beat, or when it has staged the set
+before, and a SOP takes a set at least 400 cycles after that beat. Every row that the fingers and the Farrow filter of the
+SOP row read (the SOP sample and the 67 valid samples before it) therefore carries the packet's phase whenever 68 of those
+cycles hold a valid sample.
+
 Carrier phase reference
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -245,6 +257,14 @@ An error is applied only while loop tracking is enabled for the row (see Packets
 The NCO control register copies ``out`` one cycle later. Its value is used by every later sample until the next error, so a
 control value is applied on every valid sample. At an accepted SOP, ``acc``, ``out`` and the control register of both loops
 are cleared at the clock edge at which the SOP sample enters S0, and errors of rows older than the SOP row are discarded.
+
+From release 1.2 the timing loop waits until every finger reads rows from the SOP row on. A pulse's timing error is applied
+only if, in the cycle in which its row is in the combiner output register, the capture trigger's count of valid samples
+(the SOP sample is 0, see Capture mode) has reached 77 in the register that holds it, or the packet's PHR has been checked.
+At full rate the row is then 13 samples behind, so the errors of rows 0 to 63 (pulses 0 to 31) are held, and bubbles hold
+up to 12 rows more. The count wraps in a long packet, which the PHR check covers. The rows before the SOP lie on the timing
+NCO's previous grid, and an early path's mid-pulse rows there would otherwise pull ``F`` one way for 32 pulses. The carrier
+loop is not held.
 
 The loop latency is the number of cycles from the cycle in which the newest sample of a pulse (sample ``n`` of its row) is in S0
 to the first cycle in which the NCO control register holds the value computed from that pulse. It is 18 by the schedule above.
@@ -417,6 +437,7 @@ An arm is core-domain state once the core has applied the copy that carries it. 
 not used yet, and so does a fabric reset for an arm that the core has not yet applied, because the default configuration then
 replaces the copy. An arm written while the core is in reset is lost as well, since the core takes the first copy after its
 reset only as its reference for later arm writes.
+The block misses this for an arm taken in the last two ``fabric_clk`` cycles of the reset (Known weaknesses).
 
 Configuration and crossings
 ---------------------------
@@ -457,17 +478,25 @@ beside the east edge. A core reset clears both.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* The carrier phase is set at the SOP, but paths earlier than the latest kept one carry the first PHR pulses into the delay
-  line before the SOP, derotated with the phase that the NCO had before it. With a kept spread of 27 samples the first seven
-  coded bits were wrong in the model and the PHR needed its correction. The second packet of the ``channel`` case, with the
-  strongest path 41 samples before the latest kept one, decodes clean. The other data cases keep the spread to 11 samples. A ranging engine that
-  sees a wide spread with a strong early path can lower ``finger_count``.
-* The Farrow filter of the SOP row also reads the three samples before it, derotated with the previous phase. The error is
-  small and is included in the model.
+* Up to release 1.1 the carrier phase was set only at the SOP, so paths earlier than the latest kept one carried the first
+  PHR pulses into the delay line derotated with the phase that the NCO had before it, and the Farrow filter of the SOP row
+  read three such samples. With a kept spread of 27 samples the first seven coded bits were wrong in the model. Release
+  1.2 follows the newest set between packets (Carrier NCO). The early-path packets of the ``channel`` case, at spreads of
+  27 and 63 samples, leads of 400 and 1000 cycles and previous timing grids 0, +0.9 and -0.9 samples from ``mu_init``,
+  decode their first 16 coded bits right with every soft bit at least 2 towards the sent bit, where release 1.1 got up to
+  all 16 wrong (``runs/eco-follow-phase.rst``).
+* Rows older than the start of following keep the old phase: after a SOP in mid-packet, after a packet whose tracking
+  ended fewer than 68 valid samples before the next SOP, when a set is replaced within that span, and when a SOP takes an
+  older staged set while a newer one is being built. No bench case reaches these.
+* The rows before the SOP still lie on the timing NCO's previous grid, so early fingers read them with the amplitude loss
+  of that grid. At offsets of +0.9 and -0.9 samples and a spread of 63 the lowest soft bit of the first 16 coded bits fell to
+  2 to 5 of 15, and on one packet (spread 63, lead 1000, -0.9) the check's limit of 2 holds with no margin.
 * The model stops tracking a packet that ends with its PHR at pulse ``2 * B * 25 - 1``, because it does not model the
-  decoder's cycle timing. The loop state then differs from the RTL's until the next SOP clears it, which can change the
-  combined values of pre-SOP rows of the next packet. Decoded octets have not been seen to differ, and capture records after
-  such a packet are not compared.
+  decoder's cycle timing, while the RTL tracks it until the PHR check's result, a few tens of cycles later. In that gap
+  the RTL still steps ``P`` and applies errors where the model already follows the newest set. ``P`` agrees again once
+  the RTL follows, but the loop state differs until the next SOP clears it, which can change the combined values of
+  pre-SOP rows of the next packet. Decoded octets have not been seen to differ, and capture records after such a packet
+  are not compared.
 * Two SOPs within about four cycles of each other can swap the order of their status words, and a ``no_set`` event that
   arrives while another is held is lost and counted. Accepted SOPs are at least 256 cycles apart, because a finger set is
   staged at most once in that time, so only skipped SOPs can come that close. Reading the RTL, the swap needs a close that
@@ -479,11 +508,14 @@ Known weaknesses
   core's queue, took the hold, which went out before the queue, so its status word overtook theirs. Release 1.1 sends queued
   words of earlier packets first (Output stream in ``doc/interface.rst``), and the ``capture_stall`` case of its bench
   reaches the case.
-* The capture arm's handshake between the fabric and the core relies on ``core_clk`` rising at least twice in every
-  ``fabric_clk`` period, which the specified 1.0 GHz and 400 MHz give. With free clocks and core and fabric resets that overlap
-  or repeat, an arm written while the core is still in reset was seen to take effect in an exploratory proof, where Capture
-  mode above says that it is lost. Neither the bench nor the committed proofs reach that case, and it was not analysed
-  further.
+* An arm written while the core is in reset must be lost (Capture mode), but the block keeps an arm that the fabric takes
+  in the last two ``fabric_clk`` cycles before the core leaves reset, under the specified clocks. ``zrx_config_regs``
+  registers ``capture_arm``, so it reaches ``zrx_config_cdc`` one ``fabric_clk`` cycle after the write. When the reset
+  hold ends, the first copy carries only the arms already pending, and an arm that arrives at that edge goes into the
+  second copy, which the core applies as an arm, since it takes the first copy only as its reference. The ``core_reset``
+  run of the release 1.2 bench writes the arm 19 ``core_clk`` edges after ``core_rst_n`` falls and fails on it, and the
+  run is listed in ``signoff/pending``. Arms taken earlier in the reset are lost. The fix is not part of release 1.2.
+  With free clocks and overlapping core and fabric resets an exploratory proof also found arms in reset taking effect.
 
 Test
 ----
