@@ -192,6 +192,7 @@ routed-picture: $(FINAL).odb flow/picture.tcl
 
 # Functional ECO of release 1.1 on the routed layout
 include eco/eco.mk
+include eco/eco2.mk
 
 # Whole sign-off of the final layout, then the own checks on the routed outputs; both run before the verdict
 ROUTED_CHECKS = CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_CLOCK_DESIGN=$(FINAL).odb \
@@ -206,12 +207,20 @@ ECO_ROUTED_CHECKS = CHECK_NETLIST=$(ECO_FINAL).v CHECK_DEF=$(ECO_FINAL).def CHEC
   BENCH_FIGURES=build/signoff/zeravshan_rx_eco1/report.json \
   OWN_CHECKS="$(filter-out check-mutant-proofs,$(OWN_CHECKS))"
 
-signoff: $(FINAL).gds views $(ECO_FINAL).gds eco-views
+# Release 1.2 is signed off after 1.1, with its own checks
+ECO2_ROUTED_CHECKS = CHECK_NETLIST=$(ECO2_FINAL).v CHECK_DEF=$(ECO2_FINAL).def CHECK_CLOCK_DESIGN=$(ECO2_FINAL).odb \
+  CHECK_SYNTH_NETLIST=$(ECO2_NETLIST) CHECK_RTL="$(ECO2_RTL)" CHECK_VIEW_DIR=$(ECO2_VIEW_DIR) CHECK_DIR=build/checks/eco2 \
+  BENCH_FIGURES=build/signoff/zeravshan_rx_eco2/report.json \
+  OWN_CHECKS="$(filter-out check-mutant-proofs,$(OWN_CHECKS))"
+
+signoff: $(FINAL).gds views $(ECO_FINAL).gds eco-views $(ECO2_FINAL).gds eco2-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ECO_ROUTED_CHECKS) || status=1; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO2_ROUTED_CHECKS) || status=1; \
 	exit $$status
 
 # Timing groups alone, between layouts

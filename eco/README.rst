@@ -55,3 +55,46 @@ Each step is a make target, and ``make signoff`` runs them all after the release
    timing views into ``views/1.1/``. Its abstract is compared with ``views/zeravshan_rx.lef`` of release 1.0.
 
 ``make eco-fault`` runs the patched bench on the 1.0 RTL, and passes only if the ``capture_stall`` run alone fails.
+
+ECO of release 1.2
+==================
+
+Release 1.2 gives the rows before the SOP the packet's carrier phase and holds the timing loop until every finger reads
+rows from the SOP row on (``doc/plan.rst``, Carrier NCO and Detectors and loop filters). It is made on the routed 1.1
+layout, and ``build/eco2/src`` holds the sources with the patches of both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``follow_phase_rtl.patch``
+     - the RTL change: the follow condition, the newest set's reference, the NCO's load select and value, and the timing
+       loop's opening from the sample count
+   * - ``follow_phase_bench.patch``
+     - the model's rules, the early-path packets of the ``channel`` case with their checks, the fault script of those
+       checks, and the bench's check that a capture arm written in a core reset is lost
+   * - ``rectify.py``
+     - the rectification: the points that the change redefines, found by value in the routed netlist, the gates that
+       redefine them, and the proof of the patched netlist against the resynthesized one
+   * - ``eco2.mk``
+     - the make targets, named as those of release 1.1 with ``eco2`` in place of ``eco``
+
+The steps are those of release 1.1, with these differences:
+
+1. ``make eco2-source`` applies the four patches and generates again every case whose expected stream changes.
+2. ``make eco2-plan`` does not copy register inputs. It compares every register input and output of the routed 1.1
+   netlist with the resynthesized one by simulation, proves the 45 that change by SAT, and finds the rectification points
+   by value: the root of the buffer tree that holds the 44 carrier registers (the net that is 0 while the core is out of
+   reset, no SOP is accepted and S0 holds no valid sample), the nets that carry bits 15 to 23 of the NCO's next phase
+   (``P + f_pkt + carrier_ctrl``), which the next phasor's lookup reads, the register inputs of phase bits 0 to 14, and the
+   timing detector's apply register input. The gates that it adds read only registers and these points, and old nets of
+   the same value are reused. The patched netlist is proved against the resynthesized one before the change is written.
+3. ``make eco2-layout`` starts from the routed 1.1 database (``build/eco1/final``), and ``make eco2-views-commit`` copies
+   the timing views into ``views/1.2/``.
+4. ``make eco2-plan-toml`` takes the nets routed again from a trial of the ECO stage on a copy (``TRIAL_REROUTED``), so
+   that the goal includes the neighbours that the detailed router moves.
+
+``make eco2-fault`` runs the 1.2 bench on the 1.1 RTL and passes only if the failing runs are exactly the runs whose
+expected streams change. ``make eco2-model-fault`` runs the early-path checks on the 1.1 model and on the 1.2 model
+without the timing hold, each of which must fail.

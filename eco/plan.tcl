@@ -29,6 +29,11 @@ foreach inst [$block getInsts] {
 puts "eco plan: [llength $added] new cells to place"
 
 # Start each new cell at the mean place of the placed cells on its nets, a few rounds for cells that meet only new ones
+# Nets with more pins than ECO_NET_PINS, such as select trees, do not pull the cells.
+set net_pins 32
+if {[info exists ::env(ECO_NET_PINS)]} {
+  set net_pins $::env(ECO_NET_PINS)
+}
 set core [$block getCoreArea]
 foreach round {1 2 3} {
   foreach inst $added {
@@ -37,7 +42,7 @@ foreach round {1 2 3} {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $net_pins} {
         continue
       }
       foreach other [$net getITerms] {
