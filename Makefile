@@ -209,11 +209,11 @@ ECO_ROUTED_CHECKS = CHECK_NETLIST=$(ECO_FINAL).v CHECK_DEF=$(ECO_FINAL).def CHEC
 
 # Release 1.2 is signed off after 1.1, with its own checks
 ECO2_ROUTED_CHECKS = CHECK_NETLIST=$(ECO2_FINAL).v CHECK_DEF=$(ECO2_FINAL).def CHECK_CLOCK_DESIGN=$(ECO2_FINAL).odb \
-  CHECK_SYNTH_NETLIST=$(ECO2_NETLIST) CHECK_RTL="$(ECO2_RTL)" CHECK_VIEW_DIR=$(ECO2_VIEW_DIR) CHECK_DIR=build/checks/eco2 \
+  CHECK_SYNTH_NETLIST=$(ECO2_SYNTH_ECO) CHECK_RTL="$(ECO2_RTL)" CHECK_VIEW_DIR=$(ECO2_VIEW_DIR) CHECK_DIR=build/checks/eco2 \
   BENCH_FIGURES=build/signoff/zeravshan_rx_eco2/report.json \
   OWN_CHECKS="$(filter-out check-mutant-proofs,$(OWN_CHECKS))"
 
-signoff: $(FINAL).gds views $(ECO_FINAL).gds eco-views $(ECO2_FINAL).gds eco2-views
+signoff: $(FINAL).gds views $(ECO_FINAL).gds eco-views $(ECO2_FINAL).gds $(ECO2_SYNTH_ECO) eco2-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS) || status=1; \

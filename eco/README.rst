@@ -77,6 +77,8 @@ layout, and ``build/eco2/src`` holds the sources with the patches of both releas
    * - ``rectify.py``
      - the rectification: the points that the change redefines, found by value in the routed netlist, the gates that
        redefine them, and the proof of the patched netlist against the resynthesized one
+   * - ``synth_netlist.tcl``
+     - the synthesized netlist of release 1.2, release 1.1's with the same rectification
    * - ``eco2.mk``
      - the make targets, named as those of release 1.1 with ``eco2`` in place of ``eco``
 
@@ -92,7 +94,11 @@ The steps are those of release 1.1, with these differences:
    the same value are reused. The patched netlist is proved against the resynthesized one before the change is written.
 3. ``make eco2-layout`` starts from the routed 1.1 database (``build/eco1/final``), and ``make eco2-views-commit`` copies
    the timing views into ``views/1.2/``.
-4. ``make eco2-plan-toml`` takes the nets routed again from a trial of the ECO stage on a copy (``TRIAL_REROUTED``), so
+4. ``make eco2-gds`` also writes the synthesized netlist that sign-off's equivalence check compares with the routed one:
+   release 1.1's synthesized netlist with the same rectification, found there by the same queries and proved against the
+   resynthesized netlist (``eco/synth_netlist.tcl`` applies it). Flat synthesis of the twice-patched RTL rebuilt the
+   fingers' multipliers, and against it the check left 164 partial-product registers undecided (sign-off run 12).
+5. ``make eco2-plan-toml`` takes the nets routed again from a trial of the ECO stage on a copy (``TRIAL_REROUTED``), so
    that the goal includes the neighbours that the detailed router moves.
 
 ``make eco2-fault`` runs the 1.2 bench on the 1.1 RTL and passes only if the failing runs are exactly the runs whose

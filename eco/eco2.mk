@@ -16,7 +16,7 @@ eco2-source: $(ECO2_SRC)/patched
 eco2-synth: $(ECO2_NETLIST)
 eco2-plan: $(ECO2_DIR)/eco_change.tcl
 eco2-layout: $(ECO2_FINAL).odb
-eco2-gds: $(ECO2_FINAL).gds
+eco2-gds: $(ECO2_FINAL).gds $(ECO2_SYNTH_ECO)
 
 # Copy of the sources with the patches of releases 1.1 and 1.2, and every case generated again, since the model's rules
 # change the expected streams of most of them
@@ -47,6 +47,25 @@ $(ECO2_DIR)/netlist_change.tcl: $(ECO2_NETLIST) $(ECO_FINAL).odb eco/rectify.py 
 	python3 eco/rectify.py $(ECO2_RECTIFY_ARGS) --tcl $@ --plan $(ECO2_DIR)/netlist_plan.json \
 	  > $(ECO2_DIR)/rectify.log 2>&1 || (tail -20 $(ECO2_DIR)/rectify.log; exit 1)
 	@grep -v "^rectify: point " $(ECO2_DIR)/rectify.log
+
+# Synthesized netlist of release 1.2: release 1.1's synthesized netlist with the same rectification, which sign-off's
+# equivalence check compares with the routed one. Flat synthesis of the twice-patched RTL rebuilds the fingers'
+# multipliers, which that check's proofs cannot match with the routed netlist's; the resynthesized netlist stays the
+# rectification's reference.
+ECO2_SYNTH_ECO = $(ECO2_DIR)/synth_eco/zeravshan_rx.v
+
+$(ECO2_DIR)/synth_eco/netlist_change.tcl: $(ECO2_NETLIST) $(ECO_NETLIST) eco/rectify.py eco/netlist_patch.py
+	@mkdir -p $(ECO2_DIR)/synth_eco
+	python3 eco/rectify.py $(subst --old $(ECO_FINAL).v,--old $(ECO_NETLIST),$(ECO2_RECTIFY_ARGS)) --tcl $@ \
+	  --plan $(ECO2_DIR)/synth_eco/netlist_plan.json > $(ECO2_DIR)/synth_eco/rectify.log 2>&1 || \
+	  (tail -20 $(ECO2_DIR)/synth_eco/rectify.log; exit 1)
+	@grep -v "^rectify: point " $(ECO2_DIR)/synth_eco/rectify.log
+
+$(ECO2_SYNTH_ECO): $(ECO2_DIR)/synth_eco/netlist_change.tcl eco/synth_netlist.tcl $(ECO_NETLIST) $(FLOW_SCRIPTS)
+	FLOW_DIR=$(ECO2_DIR)/synth_eco ECO_SYNTH_START=$(ECO_NETLIST) ECO_CHANGE=$< ECO_SYNTH_OUT=$@ \
+	  $(PNR) eco/synth_netlist.tcl > $(ECO2_DIR)/synth_eco/synth_netlist.log 2>&1 || \
+	  (tail -20 $(ECO2_DIR)/synth_eco/synth_netlist.log; exit 1)
+	@grep -h "^eco synth" $(ECO2_DIR)/synth_eco/synth_netlist.log
 
 # Plan: the rectification placed and repaired on a copy of the routed 1.1 layout
 $(ECO2_DIR)/plan/planned.v: $(ECO2_DIR)/netlist_change.tcl eco/plan.tcl $(ECO_FINAL).odb $(FLOW_SCRIPTS)

@@ -7,7 +7,7 @@ design = "build/eco2/design.json"
 patience = 4
 
 [files]
-synth = "build/eco2/synth/zeravshan_rx.v"
+synth = "build/eco2/synth_eco/zeravshan_rx.v"
 def = "build/eco2/final/zeravshan_rx.def"
 gds = "build/eco2/final/zeravshan_rx.gds"
 
