@@ -460,9 +460,12 @@ Ranging engine rules
 * Send the carrier offset that you measured and the phase reference of your taps in the side fields of beats 0 and 1
   (``doc/interface.rst``, Channel estimate port). The block starts each packet's carrier NCO from them, however long ago
   the taps were measured. Leave ``CARRIER_FREQ`` at 0 unless your offset leaves out a known part.
-* Keep the spread of the strong taps short where you can. The carrier phase is set at the SOP, so paths earlier than the
-  latest kept one bring the first PHR pulses in with the phase that the NCO had before it. A spread of 27 samples cost the
-  first seven coded bits in the model, and a spread of 41 samples with the strongest path first decoded clean.
+* From release 1.2 a strong path earlier than the latest kept one costs nothing at the start of the packet: the block
+  follows the newest estimate's phase between packets, so the rows before the SOP carry it. Keep at least 68 valid
+  samples between the end of one packet and the next SOP, and do not send a newer estimate while an older staged set is
+  still to be used, since rows older than the start of following keep the old phase. Up to release 1.1 a spread of 27
+  samples cost the first seven coded bits in the model, so with those releases keep the spread short or lower
+  ``finger_count``.
 * End every estimate with ``chest_last`` on its 128th beat. After a core reset you may resume an estimate or start it again:
   resumed beats are dropped up to their ``chest_last``, with a framing error in the next status word.
 * Do not send a second estimate for the same packet: a newly staged set replaces an unused one, and the replacement is counted
@@ -596,8 +599,40 @@ release 1.1, and its early minimum from 188.4 to 188.8 ps. Every insertion figur
 by 0.1 ps or less, and every port slack that ``make check-views`` prints by 0.5 ps or less, so the insertion table above serves
 both releases to that margin.
 
+Release 1.2
+-----------
+
+Release 1.2 gives the rows before the SOP the packet's carrier phase and holds the timing loop for the first 64 rows
+(``doc/interface.rst``, Channel estimate port), made as a functional ECO on the routed layout of release 1.1
+(``runs/eco-follow-phase.rst``). What you have built around releases 1.0 and 1.1 stays valid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2
+   * - Abstract
+     - equal to ``views/zeravshan_rx.lef`` of release 1.0, which sign-off compares with the ECO's in every run
+   * - Timing, SS and FF
+     - ``views/1.2/zeravshan_rx_ss.lib`` and ``views/1.2/zeravshan_rx_ff.lib``, with the same ports and arcs
+   * - Layout, netlist, parasitics
+     - ``zeravshan_rx.gds``, ``zeravshan_rx.v`` and ``zeravshan_rx.spef`` in ``build/eco2/views/`` after ``make signoff``
+   * - Constraints
+     - those of release 1.0
+
+``make eco2-views-commit`` copies the timing views into ``views/1.2/``. The sign-off's frozen check found no change in the
+ports, pins, outline, placement or clock tree from release 1.1.
+
 State of sign-off
 -----------------
+
+Release 1.2 is not signed off (``runs/release-1.2.rst``). Its ``make signoff`` from a clean checkout, sign-off
+run 13, ended SIGNOFF OPEN for releases 1.0, 1.1 and 1.2. Release 1.2 passed 27 checks, among them slack, frozen, goals,
+rebuilt, equiv, drc and lvs, and has four items open: the ``core_reset`` bench run and its two gate-level runs, which fail on
+the capture arm written in a core reset (``doc/plan.rst``, Known weaknesses, a fault that releases 1.0 and 1.1 share), and the
+coverage and mutants checks, which that failing run keeps from judging anything. None of them touches the views, the timing
+or the layout that you receive. Six drc runs on the 1.2 layout judged 144 distinct windows with no violation, 32 of the 45
+that hold cells added by releases 1.1 and 1.2 (``runs/eco-follow-phase.rst``).
 
 The block is released as 1.1 from commit c38368c without being signed off (``runs/release-1.1.rst``). Its whole sign-off from
 a clean checkout, sign-off run 10, left two items open in the ECO's configuration: the mutants check below, and the goal on

@@ -148,7 +148,26 @@ area without taps or macros, in um2.
      - 0
      - 55,509
      - 8,256
-
+   * - Release 1.2 ECO, first whole sign-off of its configuration, sign-off run 12
+     - 43f68b4 (working tree)
+     - ECO on the routed 1.1 database, GDS, whole sign-off (FAIL: coverage, mutants and equiv, open: the core_reset runs)
+     - +17.0
+     - 0
+     - +13.3 (FF)
+     - 
+     - 0
+     - 55,659
+     - 8,272
+   * - Release 1.2, sign-off run 13
+     - 169fcbd
+     - ECO on the routed 1.1 database from a clean checkout, whole sign-off of 1.0, 1.1 and 1.2 (each OPEN)
+     - +17.0
+     - 0
+     - +13.3 (FF)
+     - 
+     - 0
+     - 55,659
+     - 8,272
 Setup in the sign-off rows is the worst of the ``func`` corners on extracted wires, and the cell count is sign-off's
 ``placed_cells`` (taps excluded). Overflow is that of global routing after its second pass. DRC counts the markers that
 sign-off fails on (0 in every run); the stock markers that every ASAP7 block shows are not counted there.
@@ -156,7 +175,8 @@ sign-off fails on (0 in every run); the stock markers that every ASAP7 block sho
 The records that decided something are ``trial-synthesis.rst`` (the finger count and the outline), ``placement.rst``,
 ``mutants.rst``, ``first-full-pass.rst``, ``signoff-run3.rst``, ``review-cases.rst`` (the second review's cases on the frozen
 design) ``signoff-run6.rst`` (runs 4 to 6 on the fixed design), ``closure.rst`` (run 7, the closure run), ``release-1.0.rst``
-(run 8 and the release bars), ``eco-status-order.rst`` (the release 1.1 ECO, runs 9 and 10) and ``release-1.1.rst`` (runs 10
-and 11). ``signoff.csv`` holds the figures of sign-off run 7 for release 1.0 and of run 9 for release 1.1
-(``zeravshan_rx_eco1``), which the sign-off's record check compares later runs with. The ECO's rows have no overflow, since its
+(run 8 and the release bars), ``eco-status-order.rst`` (the release 1.1 ECO, runs 9 and 10), ``release-1.1.rst`` (runs 10
+and 11), ``eco-follow-phase.rst`` (the release 1.2 ECO, runs 12 and 13) and ``release-1.2.rst`` (run 13). ``signoff.csv`` holds
+the figures of sign-off run 7 for release 1.0, of run 9 for release 1.1 (``zeravshan_rx_eco1``) and of run 12 for release 1.2
+(``zeravshan_rx_eco2``), which the sign-off's record check compares later runs with. The ECO's rows have no overflow, since its
 global routing was incremental. ``probes/drc_windows.py`` maps the windows that the drc check judged.
