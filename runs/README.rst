@@ -168,6 +168,7 @@ area without taps or macros, in um2.
      - 0
      - 55,659
      - 8,272
+
 Setup in the sign-off rows is the worst of the ``func`` corners on extracted wires, and the cell count is sign-off's
 ``placed_cells`` (taps excluded). Overflow is that of global routing after its second pass. DRC counts the markers that
 sign-off fails on (0 in every run); the stock markers that every ASAP7 block shows are not counted there.
