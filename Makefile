@@ -190,9 +190,8 @@ routed-picture: $(FINAL).odb flow/picture.tcl
 	  > $(FLOW_DIR)/final/picture.log 2>&1
 	@echo "picture: $(FLOW_DIR)/final/routed.png"
 
-# Functional ECO of release 1.1 on the routed layout
+# Functional ECO stage on the routed layout
 include eco/eco.mk
-include eco/eco2.mk
 
 # Whole sign-off of the final layout, then the own checks on the routed outputs; both run before the verdict
 ROUTED_CHECKS = CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_CLOCK_DESIGN=$(FINAL).odb \
@@ -201,26 +200,10 @@ ROUTED_CHECKS = CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_CLOCK_DESI
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
-# The ECO of release 1.1 is signed off after the release it changes, each with its own checks
-ECO_ROUTED_CHECKS = CHECK_NETLIST=$(ECO_FINAL).v CHECK_DEF=$(ECO_FINAL).def CHECK_CLOCK_DESIGN=$(ECO_FINAL).odb \
-  CHECK_SYNTH_NETLIST=$(ECO_NETLIST) CHECK_RTL="$(ECO_RTL)" CHECK_VIEW_DIR=$(ECO_VIEW_DIR) CHECK_DIR=build/checks/eco1 \
-  BENCH_FIGURES=build/signoff/zeravshan_rx_eco1/report.json \
-  OWN_CHECKS="$(filter-out check-mutant-proofs,$(OWN_CHECKS))"
-
-# Release 1.2 is signed off after 1.1, with its own checks
-ECO2_ROUTED_CHECKS = CHECK_NETLIST=$(ECO2_FINAL).v CHECK_DEF=$(ECO2_FINAL).def CHECK_CLOCK_DESIGN=$(ECO2_FINAL).odb \
-  CHECK_SYNTH_NETLIST=$(ECO2_SYNTH_ECO) CHECK_RTL="$(ECO2_RTL)" CHECK_VIEW_DIR=$(ECO2_VIEW_DIR) CHECK_DIR=build/checks/eco2 \
-  BENCH_FIGURES=build/signoff/zeravshan_rx_eco2/report.json \
-  OWN_CHECKS="$(filter-out check-mutant-proofs,$(OWN_CHECKS))"
-
-signoff: $(FINAL).gds views $(ECO_FINAL).gds eco-views $(ECO2_FINAL).gds $(ECO2_SYNTH_ECO) eco2-views
+signoff: $(FINAL).gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO_ROUTED_CHECKS) || status=1; \
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO2_ROUTED_CHECKS) || status=1; \
 	exit $$status
 
 # Timing groups alone, between layouts
@@ -256,3 +239,8 @@ views-commit:
 	@mkdir -p views
 	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) views/
 	@echo "views-commit: $(COMMITTED_VIEWS) copied to views/"
+
+# The early-path checks of the channel case on the model without the timing hold, which must fail them
+.PHONY: model-fault
+model-fault:
+	python3 model/early_path_faults.py

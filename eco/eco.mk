@@ -1,36 +1,48 @@
-# Release 1.1: status words in packet order, as a functional ECO on the routed 1.0 layout
+# Functional ECO stage on the routed layout of the release in rtl/
+#
+# A change is given as patches to a copy of rtl/, tb/, model/ and tests/cases/ (ECO_PATCHES) and the units whose
+# registers it redefines (ECO_SCOPES). The stage synthesizes the patched RTL, rectifies the routed netlist at the nets
+# that the change redefines, places and repairs the rectification on a copy of the routed layout (the plan), then
+# applies the planned change to the routed layout and routes the touched nets again. Releases 1.1 and 1.2 were made
+# with this stage on the routed 1.0 layout (runs/eco-status-order.rst, runs/eco-follow-phase.rst).
+#
+#   make eco-layout ECO_PATCHES="change_rtl.patch change_bench.patch" ECO_SCOPES="u_decoder.u_rx_ctrl."
 
-ECO_DIR = build/eco1
+ECO_PATCHES ?=
+ECO_SCOPES ?=
+ECO_NET_PINS ?= 8
+ECO_PREFIX ?= eco
+ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = eco/status_order_rtl.patch eco/status_order_bench.patch
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_NETLIST = $(ECO_DIR)/synth/zeravshan_rx.v
 ECO_FINAL = $(ECO_DIR)/final/zeravshan_rx
-ECO_CONFIG = signoff/zeravshan_rx_eco1.toml
 ECO_VIEW_DIR = $(ECO_DIR)/views
+ECO_SYNTH_ECO = $(ECO_DIR)/synth_eco/zeravshan_rx.v
 ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
   $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-.PHONY: eco-source eco-synth eco-plan eco-layout eco-gds eco-views eco-views-commit eco-fault signoff-eco-ci eco-plan-toml eco-paths eco-picture
+.PHONY: eco-source eco-synth eco-plan eco-layout eco-gds eco-views eco-plan-toml eco-paths eco-picture
 
 eco-source: $(ECO_SRC)/patched
 eco-synth: $(ECO_NETLIST)
 eco-plan: $(ECO_DIR)/eco_change.tcl
 eco-layout: $(ECO_FINAL).odb
-eco-gds: $(ECO_FINAL).gds
+eco-gds: $(ECO_FINAL).gds $(ECO_SYNTH_ECO)
 
-# Patched copy of the RTL, the bench and its cases, with the changed case generated again
+# Patched copy of the RTL, the bench and its cases, with every case generated again
 $(ECO_SRC)/patched: $(RTL) $(wildcard tb/*.sv tb/*/*.sv model/*.py tests/cases/*/*) design.json $(ECO_PATCHES) \
     eco/design_json.py
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: name the change in ECO_PATCHES"; exit 1; }
+	@test -n "$(ECO_SCOPES)" || { echo "eco-source: name the changed units in ECO_SCOPES"; exit 1; }
 	rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 $(ECO_SRC)/model/gen_cases.py capture_stall > $(ECO_DIR)/gen_cases.log 2>&1 || \
-	  (tail -20 $(ECO_DIR)/gen_cases.log; exit 1)
+	python3 $(ECO_SRC)/model/gen_cases.py > $(ECO_DIR)/gen_cases.log 2>&1 || (tail -20 $(ECO_DIR)/gen_cases.log; exit 1)
 	python3 eco/design_json.py design.json $(ECO_SRC) $(ECO_DIR)/design.json
 	touch $@
 
@@ -41,25 +53,40 @@ $(ECO_NETLIST): $(ECO_SRC)/patched tools/synth.tcl $(wildcard flow/constraints/*
 	  $(SYNTH) > $(ECO_DIR)/synth/synth.log 2>&1 || (tail -20 $(ECO_DIR)/synth/synth.log; exit 1)
 	$(call synth_summary,$(ECO_DIR)/synth/synth.log)
 
-# Logic change from the routed netlist to the patched RTL's netlist
-$(ECO_DIR)/netlist_change.tcl: $(ECO_NETLIST) $(FINAL).odb eco/netlist_patch.py
-	python3 eco/netlist_patch.py $(ECO_PATCH_ARGS) --tcl $@ --plan $(ECO_DIR)/netlist_plan.json \
-	  > $(ECO_DIR)/netlist_patch.log 2>&1 || (tail -20 $(ECO_DIR)/netlist_patch.log; exit 1)
-	@grep -v "^netlist_patch: changed " $(ECO_DIR)/netlist_patch.log
+# Rectification of the routed netlist at the nets that the change redefines
+ECO_RECTIFY_ARGS = --old $(FINAL).v --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --constant scan_en=0 \
+  $(foreach scope,$(ECO_SCOPES),--scope $(scope)) --ignore 'port:scan_out*' --prefix $(ECO_PREFIX)
 
-ECO_PATCH_ARGS = --old $(FINAL).v --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --constant scan_en=0 \
-  --scope u_decoder.u_psdu_out. --scope u_decoder.u_rx_ctrl. --ignore 'port:scan_out*' --prefix eco1
+$(ECO_DIR)/netlist_change.tcl: $(ECO_NETLIST) $(FINAL).odb eco/rectify.py eco/netlist_patch.py
+	python3 eco/rectify.py $(ECO_RECTIFY_ARGS) --tcl $@ --plan $(ECO_DIR)/netlist_plan.json \
+	  > $(ECO_DIR)/rectify.log 2>&1 || (tail -20 $(ECO_DIR)/rectify.log; exit 1)
+	@grep -v "^rectify: point " $(ECO_DIR)/rectify.log
 
-# Plan: the logic change placed and repaired on a copy of the routed layout, and the whole change from the routed
-# netlist to the planned one, with the counts that the ECO must meet
+# Synthesized netlist of the ECO: the release's synthesized netlist with the same rectification, which sign-off's
+# equivalence check compares with the routed one
+$(ECO_DIR)/synth_eco/netlist_change.tcl: $(ECO_NETLIST) $(NETLIST) eco/rectify.py eco/netlist_patch.py
+	@mkdir -p $(ECO_DIR)/synth_eco
+	python3 eco/rectify.py $(subst --old $(FINAL).v,--old $(NETLIST),$(ECO_RECTIFY_ARGS)) --tcl $@ \
+	  --plan $(ECO_DIR)/synth_eco/netlist_plan.json > $(ECO_DIR)/synth_eco/rectify.log 2>&1 || \
+	  (tail -20 $(ECO_DIR)/synth_eco/rectify.log; exit 1)
+	@grep -v "^rectify: point " $(ECO_DIR)/synth_eco/rectify.log
+
+$(ECO_SYNTH_ECO): $(ECO_DIR)/synth_eco/netlist_change.tcl eco/synth_netlist.tcl $(NETLIST) $(FLOW_SCRIPTS)
+	FLOW_DIR=$(ECO_DIR)/synth_eco ECO_SYNTH_START=$(NETLIST) ECO_CHANGE=$< ECO_SYNTH_OUT=$@ \
+	  $(PNR) eco/synth_netlist.tcl > $(ECO_DIR)/synth_eco/synth_netlist.log 2>&1 || \
+	  (tail -20 $(ECO_DIR)/synth_eco/synth_netlist.log; exit 1)
+	@grep -h "^eco synth" $(ECO_DIR)/synth_eco/synth_netlist.log
+
+# Plan: the rectification placed and repaired on a copy of the routed layout
 $(ECO_DIR)/plan/planned.v: $(ECO_DIR)/netlist_change.tcl eco/plan.tcl $(FINAL).odb $(FLOW_SCRIPTS)
 	@mkdir -p $(ECO_DIR)/plan
-	FLOW_DIR=$(ECO_DIR)/plan ECO_START=$(FINAL).odb ECO_CHANGE=$(ECO_DIR)/netlist_change.tcl ECO_PLAN_DIR=$(ECO_DIR)/plan \
+	FLOW_DIR=$(ECO_DIR)/plan ECO_START=$(FINAL).odb ECO_CHANGE=$(ECO_DIR)/netlist_change.tcl ECO_NET_PINS=$(ECO_NET_PINS) \
+	  ECO_PLAN_DIR=$(ECO_DIR)/plan \
 	  $(PNR) eco/plan.tcl > $(ECO_DIR)/plan/plan.log 2>&1 || (tail -30 $(ECO_DIR)/plan/plan.log; exit 1)
 	@grep -h -e "^eco plan:" -e "^timing eco" $(ECO_DIR)/plan/plan.log
 
-$(ECO_DIR)/eco_change.tcl: $(ECO_DIR)/plan/planned.v eco/netlist_patch.py
-	python3 eco/netlist_patch.py $(ECO_PATCH_ARGS) --planned $(ECO_DIR)/plan/planned.v \
+$(ECO_DIR)/eco_change.tcl: $(ECO_DIR)/plan/planned.v eco/rectify.py eco/netlist_patch.py
+	python3 eco/rectify.py $(ECO_RECTIFY_ARGS) --planned $(ECO_DIR)/plan/planned.v \
 	  --placement $(ECO_DIR)/plan/placement.txt --tcl $@ --plan $(ECO_DIR)/eco_plan.json \
 	  > $(ECO_DIR)/eco_plan.log 2>&1 || (tail -20 $(ECO_DIR)/eco_plan.log; exit 1)
 	@grep "^netlist_patch: planned" $(ECO_DIR)/eco_plan.log
@@ -79,7 +106,7 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb flow/gds.py
 	$(STREAM) flow/gds.py $(ECO_FINAL).def $@ $(GDS_ARGS) > $(ECO_DIR)/gds.log 2>&1 || (tail -20 $(ECO_DIR)/gds.log; exit 1)
 	@tail -1 $(ECO_DIR)/gds.log
 
-# Hand-off views of the ECO, apart from the release's
+# Hand-off views of the ECO, one corner a session
 eco-views: $(ECO_FINAL).gds flow/views.tcl
 	@mkdir -p $(ECO_VIEW_DIR)/constraints
 	@for sdc in $(wildcard flow/constraints/*.sdc); do \
@@ -95,48 +122,18 @@ eco-views: $(ECO_FINAL).gds flow/views.tcl
 	cp $(SDC_FUNC) $(SDC_SHIFT) flow/constraints/zeravshan_rx_ports.sdc $(ECO_VIEW_DIR)/
 	@ls $(ECO_VIEW_DIR)
 
-ECO_COMMITTED_VIEWS = zeravshan_rx_ss.lib zeravshan_rx_ff.lib
-
-eco-views-commit:
-	@for view in $(ECO_COMMITTED_VIEWS); do \
-	  test -f $(ECO_VIEW_DIR)/$$view || { echo "eco-views-commit: $(ECO_VIEW_DIR)/$$view is missing, run make eco-views first"; exit 1; }; \
-	done
-	@mkdir -p views/1.1
-	cp $(addprefix $(ECO_VIEW_DIR)/,$(ECO_COMMITTED_VIEWS)) views/1.1/
-	@echo "eco-views-commit: $(ECO_COMMITTED_VIEWS) copied to views/1.1/"
-
-# The new bench case on the release 1.0 RTL, which must fail in the capture_stall run alone
-ECO_FAULT_DIR = $(ECO_DIR)/fault
-
-eco-fault: $(ECO_SRC)/patched
-	rm -rf $(ECO_FAULT_DIR)
-	@mkdir -p $(ECO_FAULT_DIR)
-	cp -r $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_FAULT_DIR)/
-	cp -r rtl $(ECO_FAULT_DIR)/
-	python3 eco/design_json.py design.json $(ECO_FAULT_DIR) $(ECO_FAULT_DIR)/design.json
-	sed 's|^design = .*|design = "$(ECO_FAULT_DIR)/design.json"|' $(ECO_CONFIG) > $(ECO_FAULT_DIR)/zeravshan_rx_eco1.toml
-	@status=0; signoff run $(ECO_FAULT_DIR)/zeravshan_rx_eco1.toml --only design,bench --out $(ECO_FAULT_DIR)/signoff \
-	  -j $(SIGNOFF_CORES) > $(ECO_FAULT_DIR)/signoff.log 2>&1 || status=1; \
-	grep -h "FAIL at" $(ECO_FAULT_DIR)/signoff/bench/run.*.log; \
-	failing=$$(grep -l "BENCH FAIL" $(ECO_FAULT_DIR)/signoff/bench/run.*.log | xargs -n1 basename | tr '\n' ' '); \
-	echo "eco-fault: failing runs on the 1.0 RTL: $$failing"; \
-	if [ "$$(echo $$failing | wc -w)" != 1 ] || ! echo "$$failing" | grep -q "^run.test=capture_stall,"; then \
-	  echo "eco-fault: FAIL, the new case must fail in the capture_stall run alone"; exit 1; fi; \
-	echo "eco-fault: the new case fails on the 1.0 RTL in the capture_stall run alone, as it should"
-
-# Sign-off groups of the ECO that CI runs
-signoff-eco-ci: $(ECO_SRC)/patched
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1-ci -j $(SIGNOFF_CORES)
-
-# Frozen table and count goals of the ECO's configuration, written from the plan and committed before the ECO runs
+# Frozen table and count goals of the ECO's sign-off configuration, written from the plan before the ECO runs
+ECO_PLAN_TOML ?= $(ECO_DIR)/zeravshan_rx_eco.plan.toml
 eco-plan-toml: $(ECO_DIR)/eco_change.tcl eco/plan_toml.py
-	python3 eco/plan_toml.py $(ECO_DIR)/eco_plan.json $(FINAL).def signoff/zeravshan_rx_eco1.plan.toml
+	python3 eco/plan_toml.py $(ECO_DIR)/eco_plan.json $(FINAL).def $(ECO_PLAN_TOML) \
+	  --target eco-plan-toml $(if $(TRIAL_REROUTED),--trial-rerouted $(TRIAL_REROUTED))
 
 # Worst setup paths at SS and hold paths at FF into the changed units, on the release and on the ECO
+ECO_REPORT_UNITS ?= $(foreach scope,$(ECO_SCOPES),$(scope)*/D)
 eco-paths: $(ECO_FINAL).odb eco/report_paths.tcl
 	for design in $(FINAL) $(ECO_FINAL); do \
 	  for corner in SS FF; do \
-	    REPORT_CORNER=$$corner REPORT_DESIGN=$$design $(PNR) eco/report_paths.tcl \
+	    REPORT_CORNER=$$corner REPORT_DESIGN=$$design REPORT_UNITS="$(ECO_REPORT_UNITS)" $(PNR) eco/report_paths.tcl \
 	      > $(ECO_DIR)/paths_$$(echo $$design | cut -d/ -f2)_$$corner.log 2>&1 || exit 1; \
 	    grep -h "^paths" $(ECO_DIR)/paths_$$(echo $$design | cut -d/ -f2)_$$corner.log; \
 	  done; \

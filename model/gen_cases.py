@@ -29,6 +29,28 @@ PPM_40 = 40e-6
 NOISY_LENGTH = 64
 NOISY_NOISE = 43.0
 
+# Early-path packets of the channel case
+# The case draws its noise for CHANNEL_CYCLES samples whatever its length, so that placing a packet moves no noise.
+# At LEN 4 the last two pulses have the same polarity, so the last timing error is 0 and F turns slowly between
+# packets. The weak later paths keep the intersymbol interference small at the start of the PHR, whose first pulses
+# all have one polarity.
+CHANNEL_CYCLES = 200000
+EARLY_LENGTH = 4
+EARLY_PATHS = {27: (100, 103, 107, 112, 117, 122, 127), 63: (0, 8, 17, 28, 40, 51, 63)}
+EARLY_GAINS = (1.0, 0.1, 0.1, 0.08, 0.08, 0.06, 0.06)
+EARLY_AMPLITUDE = 55.0
+EARLY_LEADS = (400, 1000)
+EARLY_MU_LOW = 0x0400
+EARLY_MU_HIGH = 0xF400
+EARLY_TRIGGER = 34
+EARLY_BITS = 16
+EARLY_SOFT_LIMIT = 2
+EARLY_MU_LIMIT = 8
+EARLY_GAP = 100
+EARLY_SEARCH = 70000
+GRID_MEAN_TOLERANCE = 0.05
+GRID_ROW_TOLERANCE = 0.1
+
 
 def gains_word(carrier_kp, carrier_ki, timing_kp, timing_ki):
     return carrier_kp | (carrier_ki << 8) | (timing_kp << 16) | (timing_ki << 24)
@@ -58,9 +80,10 @@ def data_registers(ctrl=0x1, gains=DATA_GAINS, scaling=DATA_SCALING, carrier_fre
 class CaseBuilder:
     """Collects the bursts, estimates and port events of one case and writes its folder."""
 
-    def __init__(self, name, cycles, seed, bubble_rate=0.0, forced_bubbles=()):
+    def __init__(self, name, cycles, seed, bubble_rate=0.0, forced_bubbles=(), noise_draws=None):
         self.name = name
         self.cycles = cycles
+        self.noise_draws = noise_draws
         self.rng = np.random.default_rng(seed)
         valid = np.ones(cycles, dtype=bool)
         if bubble_rate > 0:
@@ -131,7 +154,11 @@ class CaseBuilder:
         return self.add_estimate(cycle, burst.estimate_taps(reference - lag), cfo, ref_phase)
 
     def stimulus(self):
-        noise = self.noise * (self.rng.standard_normal(self.samples) + 1j * self.rng.standard_normal(self.samples))
+        # Draw a fixed count when asked, so that the noise of a sample does not depend on the length of the case
+        draws = self.noise_draws or self.samples
+        noise_i = self.rng.standard_normal(draws)[:self.samples]
+        noise_q = self.rng.standard_normal(draws)[:self.samples]
+        noise = self.noise * (noise_i + 1j * noise_q)
         sample_i, sample_q = tx.quantize(self.signal + noise)
         words = np.zeros(self.cycles, dtype=np.int64)
         cycles = self.sample_cycle
@@ -606,7 +633,7 @@ def case_config(seed=8):
 
 
 def case_capture_stall(seed=9):
-    builder = CaseBuilder("capture_stall", 12000, seed)
+    builder = CaseBuilder("capture_stall", 40500, seed)
     builder.config = write_command(0x00, data_registers(ctrl=0x3, trigger=300))
 
     # A capture whose records meet fab_out_ready held low
@@ -628,11 +655,40 @@ def case_capture_stall(seed=9):
     third = data_burst(builder, third_sop, 20, noise=3.0)
     builder.burst_estimate(third_sop - 1000, third)
 
+    # A long packet that fills the FIFO under a stall, its status word taking the last place
+    long_sop = third_sop + packet_samples(20) + 1500
+    long = data_burst(builder, long_sop, 260, noise=3.0)
+    builder.burst_estimate(long_sop - 900, long)
+
+    # Two SOPs with no staged set after it, whose no_set status words wait in the core
+    skip_sops = [long_sop + packet_samples(260) + 1500, long_sop + packet_samples(260) + 2000]
+    for cycle in skip_sops:
+        builder.add_sop(builder.sample_at(cycle))
+
+    # Two short packets that lose every word and close while the no_set words still wait
+    # The first one's status word finds the hold empty, so a core that sends the hold before the queue lets it
+    # overtake the no_set words.
+    held_sop = skip_sops[-1] + 1500
+    held = data_burst(builder, held_sop, 8, noise=3.0)
+    builder.burst_estimate(held_sop - 1254, held)
+    queued_sop = held_sop + 1500
+    queued = data_burst(builder, queued_sop, 8, noise=3.0)
+    builder.burst_estimate(queued_sop - 1254, queued)
+    long_stall_end = queued_sop + packet_samples(8) + 1500
+    builder.stall[long_sop - 100:long_stall_end] = True
+
+    # A packet after the FIFO has drained
+    clean_sop = long_stall_end + 1500
+    clean = data_burst(builder, clean_sop, 20, noise=3.0)
+    builder.burst_estimate(clean_sop - 1000, clean)
+
     builder.build()
-    check_clean(builder, [None, second.expected_psdu, None])
+    check_clean(builder, [None, second.expected_psdu, None, long.expected_psdu, held.expected_psdu,
+                          queued.expected_psdu, clean.expected_psdu])
     captures = [packet for packet in builder.receiver.packets if packet.capture]
     if len(captures) != 2:
         raise model.ModelError("capture_stall: %d captures" % len(captures))
+    check_status_order(builder, long_sop - 100, long_stall_end)
     check_margins(builder)
     return builder
 
@@ -688,14 +744,56 @@ def case_fabric_reset(seed=11):
     return builder
 
 
-def case_channel(seed=12):
-    builder = CaseBuilder("channel", 16500, seed)
-    builder.config = write_command(0x00, data_registers())
+class EarlyPlan:
+    """One early-path packet of the channel case, its random content drawn before any packet is placed."""
+
+    def __init__(self, rng, spread, lead, offset, mu_init, capture):
+        self.spread = spread
+        self.lead = lead
+        self.offset = offset
+        self.mu_init = mu_init
+        self.capture = capture
+        self.psdu = random_psdu(rng, EARLY_LENGTH)
+        self.taps = {delay: gain * cmath.exp(1j * rng.uniform(0, 2 * math.pi))
+                     for delay, gain in zip(EARLY_PATHS[spread], EARLY_GAINS)}
+        self.phase = rng.uniform(0, 2 * math.pi)
+        self.sop = None
+        self.late = None
+        self.grid = None
+
+    def name(self):
+        return "spread %d, lead %d, grid %+.1f" % (self.spread, self.lead, self.offset)
+
+
+def early_plans(seed):
+    rng = np.random.default_rng([seed, 1])
+    plans = []
+    for offset, mu_init, capture in ((0.9, EARLY_MU_LOW, False), (0.0, EARLY_MU_HIGH, True),
+                                     (-0.9, EARLY_MU_HIGH, True)):
+        for spread in sorted(EARLY_PATHS):
+            for lead in EARLY_LEADS:
+                plans.append(EarlyPlan(rng, spread, lead, offset, mu_init, capture))
+    return plans
+
+
+def early_burst(builder, plan):
+    burst = tx.Burst(builder.sample_at(plan.sop), tx.phr_bits(EARLY_LENGTH), plan.psdu, plan.taps,
+                     mu_init=plan.mu_init, amplitude=EARLY_AMPLITUDE, carrier_step=CARRIER_STEP, phase=plan.phase,
+                     drift=PPM_40)
+    builder.add_burst(burst, model.NUM_FINGERS, noise=3.0)
+    burst.expected_psdu = plan.psdu
+    builder.burst_estimate(plan.sop - plan.lead - 254, burst)
+    return burst
+
+
+def channel_builder(seed, plans, cycles=CHANNEL_CYCLES):
+    builder = CaseBuilder("channel", cycles, seed, noise_draws=CHANNEL_CYCLES)
+    builder.config = write_command(0x00, data_registers(mu_init=EARLY_MU_LOW))
 
     # A transmitter 300 kHz off, with taps measured 998 samples before the estimate's reference sample
     # The SOP comes 1000 cycles after the estimate's last beat, so the taps are 2 us old and the carrier has turned
     # by about 217 degrees since they were measured.
-    first = data_burst(builder, 1500, 40, carrier_step=CARRIER_300KHZ, noise=3.0)
+    first = data_burst(builder, 1500, 40, carrier_step=CARRIER_300KHZ, noise=3.0, mu_init=EARLY_MU_LOW)
     builder.burst_estimate(1500 - 1254, first, lag=998, cfo=CARRIER_300KHZ - 41)
 
     # The strongest path at tap 100 and the latest kept path at tap 141, 41 samples later
@@ -703,22 +801,191 @@ def case_channel(seed=12):
     # before the SOP.
     spread_sop = 1500 + packet_samples(40) + 2500
     channel = tx.multipath_taps(builder.rng, (100, 141, 105, 112, 120, 130), 0.75)
-    spread = data_burst(builder, spread_sop, 40, noise=3.0, channel=channel)
+    spread = data_burst(builder, spread_sop, 40, noise=3.0, channel=channel, mu_init=EARLY_MU_LOW)
     builder.burst_estimate(spread_sop - 1254, spread)
 
     # The next transmitter 300 kHz off the other way, so that nothing of the first packet's frequency may remain
     third_sop = spread_sop + packet_samples(40) + 2500
-    third = data_burst(builder, third_sop, 40, carrier_step=-CARRIER_300KHZ, noise=3.0)
+    third = data_burst(builder, third_sop, 40, carrier_step=-CARRIER_300KHZ, noise=3.0, mu_init=EARLY_MU_LOW)
     builder.burst_estimate(third_sop - 1254, third, lag=0, cfo=-CARRIER_300KHZ + 41)
 
+    # Early-path packets placed so far, the captures armed one by one by the late configuration
+    builder.config_late = write_command(0x00, data_registers(ctrl=0x3, mu_init=EARLY_MU_HIGH, trigger=EARLY_TRIGGER))
+    bursts = []
+    for plan in plans:
+        if plan.sop is None:
+            break
+        if plan.late is not None:
+            builder.late_cycles.append(plan.late)
+        bursts.append(early_burst(builder, plan))
+    return builder, [first, spread, third], bursts
+
+
+def grid_offsets(grid, sop_cycle, plan):
+    """Offsets from MU_INIT, in samples, of the rows before the SOP row that the fingers read."""
+    # The SOP row is formed at the Farrow stage three cycles after the SOP is at the port
+    cycles = range(sop_cycle + 3 - plan.spread, sop_cycle + 3)
+    return [(grid[cycle] >> 6) / 1024.0 - plan.mu_init / 65536.0 for cycle in cycles]
+
+
+def grid_fits(offsets, target):
+    mean = sum(offsets) / len(offsets)
+    worst = max(abs(value - target) for value in offsets)
+    return abs(mean - target) <= GRID_MEAN_TOLERANCE and worst <= GRID_ROW_TOLERANCE
+
+
+def free_run_sop(receiver, earliest, plan):
+    """Find the SOP cycle from `earliest` on at which the free-running F puts the previous grid nearest its offset.
+
+    After the last timing control update of a packet F advances on every row by TIMING_FREQ and that control value,
+    which the next packet's samples do not change. Returns None if F turns too fast for the grid to hold over the
+    packet's spread, or stands still.
+    """
+    rows = receiver.row_grid[-64:]
+    steps = [(later[1] - earlier[1] + 32768) % 65536 - 32768 for earlier, later in zip(rows, rows[1:])]
+    step = max(set(steps), key=steps.count)
+    last_cycle, last_fraction = rows[-1][0], rows[-1][1]
+    if step == 0:
+        return None
+    span = min(65536 // abs(step) + 2 * plan.lead, EARLY_SEARCH)
+    sops = np.arange(earliest, earliest + span)
+    first = (last_fraction + step * (sops + 3 - plan.spread - last_cycle)) % 65536
+    last = first + step * (plan.spread - 1)
+    target = plan.mu_init + plan.offset * 65536.0
+    mean = ((first + last) / 2.0 - plan.mu_init) / 65536.0
+    worst = np.maximum(abs(first - target), abs(last - target)) / 65536.0
+
+    # Keep a fifth of each tolerance for the rows that a refused wrap holds
+    fits = (last >= 0) & (last < 65536) & (abs(mean - plan.offset) <= 0.8 * GRID_MEAN_TOLERANCE) & \
+        (worst <= 0.8 * GRID_ROW_TOLERANCE)
+    if not fits.any():
+        return None
+
+    # Take the best SOP of the first stretch that fits
+    start = int(np.argmax(fits))
+    stop = start + int(np.argmin(fits[start:])) if not fits[start:].all() else len(fits)
+    best = start + int(np.argmin(abs(mean[start:stop] - plan.offset)))
+    return int(sops[best])
+
+
+def place_early(seed, plans):
+    """Place the early-path packets in turn where the timing NCO's free run puts each one's previous grid.
+
+    Each slot takes, of the packets left under the MU_INIT in force, the one whose grid comes first. The packets of
+    EARLY_MU_LOW go before the first late configuration, which sets EARLY_MU_HIGH.
+    """
+    placed = []
+    while len(placed) < len(plans):
+        builder, old, bursts = channel_builder(seed, placed)
+        previous = (bursts or old)[-1]
+        limit = previous.sop_sample + 2 * previous.pulse_count() + 200
+        stimulus = builder.stimulus()[:limit]
+        receiver = model.run_case(model.CaseInput(builder.config, stimulus, builder.chest, builder.config_late))
+        end = receiver.packets[-1].end_cycle
+
+        # Keep the estimate, the configuration copy and the capture trigger clear of the previous packet
+        choices = []
+        waiting = [plan for plan in plans if plan not in placed]
+        for plan in [plan for plan in waiting if plan.mu_init == waiting[0].mu_init]:
+            earliest = end + EARLY_GAP + 254 + plan.lead
+            late = end + 450 if plan.capture else None
+            if plan.capture:
+                earliest = max(earliest, late + model.CONFIG_LATENCY + 450)
+            sop = free_run_sop(receiver, earliest, plan)
+            if sop is not None:
+                choices.append((sop, earliest, late, plan))
+        if not choices:
+            raise model.ModelError("channel: F after cycle %d gives no packet left its grid" % end)
+        sop, earliest, late, plan = min(choices, key=lambda choice: choice[0])
+        plan.sop = sop
+        plan.late = late
+        if plan.sop + 2000 > CHANNEL_CYCLES:
+            raise model.ModelError("channel: packet (%s) at cycle %d does not fit the case" % (plan.name(), plan.sop))
+        placed.append(plan)
+        print("    packet (%s) placed at cycle %d, %d cycles after the earliest" % (plan.name(), plan.sop,
+                                                                                  plan.sop - earliest))
+    return placed
+
+
+def case_channel(seed=12):
+    plans = place_early(seed, early_plans(seed))
+    builder, old, bursts = channel_builder(seed, plans, plans[-1].sop + 2000)
     builder.build()
-    check_clean(builder, [first.expected_psdu, spread.expected_psdu, third.expected_psdu])
+    receiver = builder.receiver
+    check_clean(builder, [burst.expected_psdu for burst in old + bursts])
     check_margins(builder)
-    fingers = builder.receiver.packets[1].config.fingers
+    fingers = receiver.packets[1].config.fingers
     if max(delay for delay, tap_i, tap_q in fingers if tap_i or tap_q) != 41 or \
-            tx.allocation_latest(spread.estimate_taps(), model.NUM_FINGERS) != 141:
+            tx.allocation_latest(old[1].estimate_taps(), model.NUM_FINGERS) != 141:
         raise model.ModelError("channel: the kept span is not taps 100 to 141")
+
+    # Check the early-path packets and record their grids
+    grid = {cycle: fraction for cycle, fraction, _ in receiver.row_grid}
+    early = receiver.packets[len(old):]
+    for plan, packet in zip(plans, early):
+        plan.grid = grid_offsets(grid, plan.sop, plan)
+        if not grid_fits(plan.grid, plan.offset):
+            raise model.ModelError("channel: the grid of packet (%s) moved off its offset" % plan.name())
+        failures = check_early(receiver, packet, plan)
+        if failures:
+            raise model.ModelError("channel: packet %d (%s): %s" % (packet.number, plan.name(), "; ".join(failures)))
+    builder.figures = early_figures(receiver, plans, early)
     return builder
+
+
+def early_coded_bits():
+    return tx.packet_coded_bits(tx.phr_bits(EARLY_LENGTH), [])[:EARLY_BITS]
+
+
+def early_softs(packet):
+    """The first coded bits' soft values, signed so that a positive value is a right decision."""
+    return [soft if bit == 0 else -1 - soft for soft, bit in zip(packet.soft_bits, early_coded_bits())]
+
+
+def early_mu(receiver, packet, plan):
+    """mu of the capture records, or of the rows at the Farrow stage in the same cycles for a data packet."""
+    if plan.capture:
+        return [(entry[2] >> 39) & 0x3FF for entry in receiver.fifo if entry[0] == "record" and entry[3] is packet]
+    grid = {cycle: fraction for cycle, fraction, _ in receiver.row_grid}
+    first = plan.sop + 1 + EARLY_TRIGGER
+    return [grid[cycle] >> 6 for cycle in range(first, first + model.RECORD_COUNT)]
+
+
+def mu_excursion(mus, mu_init):
+    start = mu_init >> 6
+    return max((((mu - start + 512) % 1024) - 512 for mu in mus), key=abs)
+
+
+def check_early(receiver, packet, plan):
+    failures = []
+    softs = early_softs(packet)
+    wrong = sum(1 for value in softs if value < 0)
+    if len(softs) < EARLY_BITS or wrong:
+        failures.append("%d of the first %d coded bits decided wrong" % (wrong, EARLY_BITS))
+    if min(softs) < EARLY_SOFT_LIMIT:
+        failures.append("a soft bit of %d against the limit %d" % (min(softs), EARLY_SOFT_LIMIT))
+    mus = early_mu(receiver, packet, plan)
+    if len(mus) != model.RECORD_COUNT:
+        failures.append("%d capture records" % len(mus))
+    elif abs(mu_excursion(mus, plan.mu_init)) > EARLY_MU_LIMIT:
+        failures.append("mu moves %+d from MU_INIT" % mu_excursion(mus, plan.mu_init))
+    if packet.flags & (model.STATUS_PHR_CORRECTED | model.STATUS_PHR_ERROR | model.STATUS_ABORTED):
+        failures.append("status flags 0x%02x" % packet.flags)
+    if packet.capture != plan.capture:
+        failures.append("capture %d" % packet.capture)
+    return failures
+
+
+def early_figures(receiver, plans, packets):
+    figures = []
+    for index, (plan, packet) in enumerate(zip(plans, packets)):
+        softs = early_softs(packet)
+        mean = sum(plan.grid) / len(plan.grid)
+        figures.append(("early_%d" % (index + 1), "sop=%d spread=%d lead=%d capture=%d mu_init=0x%04x grid=%+.3f "
+                        "grid_min=%+.3f grid_max=%+.3f soft_min=%d mu_excursion=%+d"
+                        % (plan.sop, plan.spread, plan.lead, plan.capture, plan.mu_init, mean, min(plan.grid),
+                           max(plan.grid), min(softs), mu_excursion(early_mu(receiver, packet, plan), plan.mu_init))))
+    return figures
 
 
 def stall_many(builder, start):
@@ -744,6 +1011,58 @@ def check_stall_many(builder, packets):
     if len(statuses) != 6 or len(lost) != 3 or sorted(builder.receiver.lost_statuses.values()) != [3]:
         raise model.ModelError("%s: %d status words of the stalled packets written and %d lost"
                                % (builder.name, len(statuses), len(lost)))
+
+
+def check_status_order(builder, stall_start, stall_end):
+    """Check that the status words of the long stall wait in the core and leave it in the order they were written."""
+    receiver = builder.receiver
+    long, held, queued = receiver.packets[3:6]
+    if not long.flags & model.STATUS_OVERFLOW:
+        raise model.ModelError("capture_stall: the long packet did not overflow")
+    if any(entry[0] == "phr" and entry[3] is held for entry in receiver.fifo) or \
+            not held.flags & model.STATUS_OVERFLOW or held.delivered_octets() != 0:
+        raise model.ModelError("capture_stall: the first short packet kept its PHR word or delivered octets")
+
+    # Check that the long packet's words alone fill the FIFO, its read register and the output register
+    stalled = [entry for entry in receiver.fifo if stall_start <= entry[1] < stall_end]
+    kept = [entry for entry in stalled if entry[0] != "lost" and entry[3] is long]
+    if len(kept) != model.FIFO_DEPTH + 2 or kept[-1][0] != "status":
+        raise model.ModelError("capture_stall: the long packet leaves %d words in the stalled FIFO" % len(kept))
+
+    # Check that the four later status words find the FIFO full, so that they wait, and that none is lost
+    status = [entry for entry in stalled if entry[0] == "status" and entry[3] is not long]
+    owners = [entry[3] for entry in status]
+    if owners != [None, None, held, queued] or any(entry[5] != long.number for entry in status[:2]) or \
+            any(entry[0] == "lost" and len(entry) == 6 for entry in stalled):
+        raise model.ModelError("capture_stall: the stall holds status words of %s"
+                               % [entry[5] for entry in status])
+
+    # Expect the status words in the order written, the first short packet's with overflow and 0 octets
+    words = stream_status(receiver.stream)
+    number = long.number & 31
+    first = next(index for index, word in enumerate(words)
+                 if word >> 27 == number and not word & model.STATUS_NO_SET)
+    found = [(word >> 27, word & model.STATUS_NO_SET) for word in words[first:first + 5]]
+    wanted = [(number, 0), (number, model.STATUS_NO_SET), (number, model.STATUS_NO_SET), ((number + 1) & 31, 0),
+              ((number + 2) & 31, 0)]
+    held_word = words[first + 3] if len(words) > first + 3 else 0
+    if found != wanted or not held_word & model.STATUS_OVERFLOW or (held_word >> 16) & 0x7FF != 0:
+        raise model.ModelError("capture_stall: the status words leave the model as %s"
+                               % ["%08x" % word for word in words[first:first + 5]])
+
+
+def stream_status(stream):
+    """Return the status words that close the data, capture and status packets of a stream."""
+    words = []
+    header = None
+    for last, data in stream:
+        if header is None:
+            header = data
+        if last:
+            if header >> 28 in (1, 2, 3):
+                words.append(data)
+            header = None
+    return words
 
 
 def check_stage(builder, expected):

@@ -19,6 +19,10 @@ LINE_ROWS = 65
 STATUS_QUEUE = 5
 ID_VALUE = 0x5A520000 | NUM_FINGERS
 
+# Valid samples from the SOP sample on that must have entered S0 before a pulse's timing error is applied. Rows before
+# row 64 are read by fingers that reach back to rows written before the SOP on the previous timing grid.
+TIMING_OPEN_COUNT = 77
+
 # Estimated latencies of the decoder outputs, used only to order events and to check case margins
 PHR_LATENCY = 120
 CHUNK_LATENCY = 400
@@ -363,6 +367,7 @@ class Packet:
         self.pulses = 0
         self.coded_sum = 0
         self.softs = []
+        self.soft_bits = []
         self.viterbi = Viterbi()
         self.section = "phr"
         self.phr_bits = None
@@ -458,6 +463,8 @@ class Receiver:
         allocator_free = -10 ** 9
         staging = []
         staged = None
+        building = []
+        tracking = False
         self.chest_accepts = []
         self.stage_cycles = []
 
@@ -504,6 +511,7 @@ class Receiver:
         pending_no_set = None
         sop_s0 = {}
         self.wraps = []
+        self.row_grid = []
 
         trace_rows = [] if self.trace else None
 
@@ -516,6 +524,8 @@ class Receiver:
 
             config_now = config
             s0_valid_now = s0_item is not None
+            tracking_now = tracking
+            staged_at_start = staged is not None
 
             # Update the control registers and clear the loops for a SOP entering S0
             if cycle in control_updates:
@@ -555,9 +565,22 @@ class Receiver:
                         applied = True
                         pc = packet.config
                         carrier_acc, carrier_out = loop_filter(carrier_acc, e_phase, pc.carrier_kp, pc.carrier_ki, 24)
-                        timing_acc, timing_out = loop_filter(timing_acc, e_timing, pc.timing_kp, pc.timing_ki, 16)
+
+                        # Hold the timing loop while fingers may still read rows of the previous grid
+                        # sample_index is still that of the previous valid sample here, one less than rx_ctrl's count.
+                        timing_open = sample_index + 1 >= TIMING_OPEN_COUNT or packet.section == "psdu"
+                        if timing_open:
+                            timing_acc, timing_out = loop_filter(timing_acc, e_timing, pc.timing_kp, pc.timing_ki, 16)
+                        else:
+                            e_timing = 0
                         control_updates[cycle + CONTROL_DELAY] = (carrier_out, timing_out)
                         self.despread(packet, comb_i, cycle)
+
+                        # End tracking with the last pulse whose errors are applied
+                        # A packet that ends with its PHR tracks in the RTL until the PHR check, some tens of
+                        # cycles later, which the model does not time.
+                        if packet.ended or row_pulse_index + 1 >= packet.pulse_limit():
+                            tracking = False
                 else:
                     latest_mid_i = comb_i
                     have_mid = True
@@ -615,6 +638,7 @@ class Receiver:
                 first_row = False
                 last_type_on = type_on
                 n = row_count
+                self.row_grid.append((cycle, fraction, row_sop))
                 if wrap:
                     mark_row = n
                     mark_direction = wrap
@@ -705,7 +729,16 @@ class Receiver:
                         bank_state[fill_bank] = "full"
                         filling = False
                         estimate_end = fill_bank
+
+                        # Build the set from the first free allocator cycle, as the scan schedule starts it
+                        if cycle + 1 < allocator_free:
+                            build_start = allocator_free
+                        elif cycle + 1 == allocator_free:
+                            build_start = allocator_free + 1
+                        else:
+                            build_start = cycle + 2
                         stage_cycle = max(cycle, allocator_free) + STAGE_DELAY
+                        building.append((build_start, stage_cycle - 1, fill_bank))
                         allocator_free = stage_cycle
                         staging.append((stage_cycle, fill_bank, list(bank_taps[fill_bank])))
                         self.stage_cycles.append((cycle, stage_cycle))
@@ -758,6 +791,7 @@ class Receiver:
             sop_packet = None
             if sop_accepted:
                 accepted_sops += 1
+                tracking = True
                 taps = staged_now[0]
                 staged_now = None
                 staged = None
@@ -790,6 +824,14 @@ class Receiver:
                 for bank in range(2):
                     bank_next[bank] = (bank_phase[bank] + config_now.carrier_freq + bank_cfo[bank]) & 0xFFFFFF
                 staged_next = (staged_phase + config_now.carrier_freq + staged_cfo) & 0xFFFFFF
+
+            # Follow the newest set's reference between packets, the set being built before the staged one
+            # P takes the reference as it stands in this cycle, so it lags the reference by one step while it follows.
+            while building and building[0][1] < cycle:
+                building.pop(0)
+            build_bank = building[0][2] if building and building[0][0] <= cycle else None
+            if not tracking_now and not sop_accepted and (build_bank is not None or staged_at_start):
+                phase = bank_phase[build_bank] if build_bank is not None else staged_phase
 
             # Register a newly staged set; a set staged in this cycle replaces an untaken one
             for stage_cycle, bank, taps in released:
@@ -851,6 +893,7 @@ class Receiver:
         soft = max(-16, min(15, rnd(packet.coded_sum, config.soft_shift)))
         packet.coded_sum = 0
         packet.softs.append(soft)
+        packet.soft_bits.append(soft)
         if len(packet.softs) < 2:
             return
         soft0, soft1 = packet.softs

@@ -44,6 +44,9 @@ module zeravshan_rx #(
   logic        early_sop;
   logic        sop_accept;
   logic        loop_enable;
+  logic        tracking;
+  logic        timing_open;
+  logic        follow;
   logic        packet_active;
   logic        in_valid;
   logic        in_sop;
@@ -101,6 +104,7 @@ module zeravshan_rx #(
   logic [NUM_FINGERS-1:0][11:0] set_tap_i;
   logic [NUM_FINGERS-1:0][11:0] set_tap_q;
   logic                         set_stage;
+  logic                         set_building;
   logic                         stage_bank;
   logic                         estimate_end;
   logic                         end_bank;
@@ -108,6 +112,7 @@ module zeravshan_rx #(
   logic [15:0]                  side_ref;
   logic [23:0]                  start_phase;
   logic [23:0]                  start_freq;
+  logic [23:0]                  follow_phase;
 
   // Fabric side
   logic         fifo_read_valid;
@@ -158,6 +163,9 @@ module zeravshan_rx #(
     .set_tap_q         (set_tap_q),
     .start_phase       (start_phase),
     .start_freq        (start_freq),
+    .follow            (follow),
+    .follow_phase      (follow_phase),
+    .timing_open       (timing_open),
     .cfg_timing_freq   (cfg_timing_freq),
     .cfg_mu_init       (cfg_mu_init),
     .cfg_carrier_kp    (cfg_carrier_kp),
@@ -187,6 +195,8 @@ module zeravshan_rx #(
     .sop_accept          (sop_accept),
     .set_take            (set_take),
     .loop_enable         (loop_enable),
+    .tracking            (tracking),
+    .timing_open         (timing_open),
     .packet_active       (packet_active),
     .in_valid            (in_valid),
     .in_sop              (in_sop),
@@ -273,11 +283,15 @@ module zeravshan_rx #(
     .set_staged       (set_staged),
     .set_replaced     (set_replaced),
     .set_stage        (set_stage),
+    .set_building     (set_building),
     .stage_bank       (stage_bank),
     .set_delay        (set_delay),
     .set_tap_i        (set_tap_i),
     .set_tap_q        (set_tap_q)
   );
+
+  // Between packets the carrier NCO follows the newest set: the one being built, otherwise the staged one
+  assign follow = ~tracking & (set_building | set_staged);
 
   // Carrier phase reference of the estimates and of the staged set
   zrx_phase_ref u_phase_ref (
@@ -291,6 +305,8 @@ module zeravshan_rx #(
     .side_ref         (side_ref),
     .set_stage        (set_stage),
     .stage_bank       (stage_bank),
+    .set_building     (set_building),
+    .follow_phase     (follow_phase),
     .start_phase      (start_phase),
     .start_freq       (start_freq)
   );

@@ -5,6 +5,8 @@ module zrx_carrier_nco (
   input  logic        rst,
   input  logic        in_valid,
   input  logic        sop_accept,
+  input  logic        follow,
+  input  logic [23:0] follow_phase,
   input  logic [23:0] start_phase,
   input  logic [23:0] start_freq,
   input  logic [23:0] filter_out,
@@ -25,8 +27,9 @@ module zrx_carrier_nco (
   logic [9:0]  load_cos;
   logic [9:0]  load_sin;
 
-  // Step the phase by the packet's and the tracked frequency
-  assign phase_next = carrier_phase + packet_freq + carrier_ctrl;
+  // Step the phase by the packet's and the tracked frequency, or take the newest set's reference between packets
+  // The follow select comes from registers, so the late SOP still only selects between finished phasors.
+  assign phase_next = follow ? follow_phase : (carrier_phase + packet_freq + carrier_ctrl);
 
   // Take the phase that the estimate's reference has reached, with this cycle's step
   assign load_phase = in_valid ? (start_phase + start_freq) : start_phase;
@@ -45,7 +48,7 @@ module zrx_carrier_nco (
     .phasor_sin (load_sin)
   );
 
-  // Advance the phase and its phasor together on valid samples
+  // Advance the phase and its phasor together on valid samples, and follow the newest set in every cycle between packets
   // The phasor register always holds the table entry of the phase register.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -56,7 +59,7 @@ module zrx_carrier_nco (
       carrier_phase <= load_phase;
       phasor_cos    <= load_cos;
       phasor_sin    <= load_sin;
-    end else if (in_valid) begin
+    end else if (in_valid | follow) begin
       carrier_phase <= phase_next;
       phasor_cos    <= cos_next;
       phasor_sin    <= sin_next;

@@ -20,6 +20,7 @@ module zrx_finger_alloc #(
   output logic                         set_staged,
   output logic                         set_replaced,
   output logic                         set_stage,
+  output logic                         set_building,
   output logic                         stage_bank,
   output logic [NUM_FINGERS-1:0][5:0]  set_delay,
   output logic [NUM_FINGERS-1:0][11:0] set_tap_i,
@@ -110,6 +111,7 @@ module zrx_finger_alloc #(
   assign scan_release = stage;
   assign set_stage    = stage;
   assign stage_bank   = scan_bank;
+  assign set_building = busy;
 
   // Count the cycles since the reference cycle. A scan that follows a busy
   // allocator counts from the first free cycle, one that follows a beat from

@@ -11,6 +11,8 @@ module zrx_phase_ref (
   input  logic [15:0] side_ref,
   input  logic        set_stage,
   input  logic        stage_bank,
+  input  logic        set_building,
+  output logic [23:0] follow_phase,
   output logic [23:0] start_phase,
   output logic [23:0] start_freq
 );
@@ -65,5 +67,11 @@ module zrx_phase_ref (
 
   assign start_phase = staged_phase;
   assign start_freq  = staged_step;
+
+  // Give the newest set's reference as it stands: the bank whose set is being built, otherwise the staged set, which
+  // continues that bank's reference without a step
+  // The register value, not the next one, keeps the bank's adders out of the phasor lookup's path. The carrier NCO then
+  // lags the reference by one sample's step while it follows, and the SOP load still takes the next value.
+  assign follow_phase = set_building ? phase[stage_bank] : staged_phase;
 
 endmodule

@@ -10,6 +10,8 @@ module zrx_rx_ctrl (
   output logic        sop_accept,
   output logic        set_take,
   output logic        loop_enable,
+  output logic        tracking,
+  output logic        timing_open,
   output logic        packet_active,
   input  logic        cfg_rx_enable,
   input  logic        cfg_capture_arm,
@@ -101,6 +103,9 @@ module zrx_rx_ctrl (
   assign burst_last  = (burst_position == burst_end);
   assign bit_second  = half;
   assign last_pulse  = psdu_last_valid & (step == psdu_last_step) & half & burst_last;
+
+  // A packet tracks from the edge at which its SOP is accepted until loop tracking ends for it
+  assign tracking = receiving | (rows_pending != 4'd0);
 
   // End the packet on a PHR error, an empty PSDU or the last decoded octet
   assign length_zero = (phr_length == 10'd0);
@@ -208,6 +213,11 @@ module zrx_rx_ctrl (
   assign index_now     = trigger_start ? 16'd0 : sample_index;
   assign trigger_match = in_valid & (trigger_start | trigger_counting) & (index_now == cfg_capture_trigger);
   assign capture_hit   = trigger_match & capture_packet;
+
+  // Open the timing loop once 77 valid samples from the SOP sample on have entered S0 when a pulse row is at the
+  // combiner output (row 64 at full rate, 13 cycles behind S0), so that every finger reads rows from the SOP row on.
+  // After the PHR check the count may wrap, and the loop stays open.
+  assign timing_open = (sample_index >= 16'd77) | psdu_last_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

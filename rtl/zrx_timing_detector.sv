@@ -4,6 +4,7 @@ module zrx_timing_detector (
   input  logic        clk,
   input  logic        rst,
   input  logic        loop_enable,
+  input  logic        timing_open,
   input  logic        comb_valid,
   input  logic        comb_on_time,
   input  logic        comb_sop,
@@ -47,7 +48,7 @@ module zrx_timing_detector (
       pulse_negate <= 1'b0;
       pulse_mid    <= '0;
     end else begin
-      pulse_apply  <= pulse & loop_enable;
+      pulse_apply  <= pulse & loop_enable & timing_open;
       pulse_zero   <= comb_sop | ~mid_seen | (last_negative == comb_i[15]);
       pulse_negate <= last_negative;
       pulse_mid    <= mid_value;

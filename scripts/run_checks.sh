@@ -26,11 +26,7 @@ step() {
 step lock signoff lock
 step model-tests python3 -m pytest -q model/test_model.py
 step signoff-function make signoff-ci
-step eco-function make signoff-eco-ci
-step eco-fault make eco-fault
-step eco2-function make signoff-eco2-ci
-step eco2-fault make eco2-fault
-step eco2-model-fault make eco2-model-fault
+step model-fault make model-fault
 step flow make ci-flow
 step signoff-early make signoff-early
 step placed-checks make placed-checks

@@ -178,6 +178,17 @@ module zeravshan_rx_tb;
   bit     fabric_waiting;
   bit     fabric_window_seen;
   int     fabric_resets;
+  longint core_ready_edges;
+
+  // Core state at the last fabric_clk edge
+  longint edge_core_edges;
+  bit     edge_core_waiting;
+  bit     edge_chest_ready;
+
+  // Capture arm written during a core reset
+  int     arm_word_index;
+  longint arm_taken_edges;
+  bit     arm_check_due;
 
   // Output checker
   bit     exact_on;
@@ -210,6 +221,14 @@ module zeravshan_rx_tb;
   logic [63:0] records [64];
   int          record_count;
   bit          mid_packet;
+
+  // Status order monitor
+  bit          order_started;
+  logic [4:0]  order_number;
+  bit          order_no_set;
+  longint      order_index;
+  int          order_words;
+  int          order_lost;
 
   // Figures
   int     latency_seen;
@@ -431,6 +450,13 @@ module zeravshan_rx_tb;
     fabric_waiting      = 1'b1;
     fabric_window_seen  = 1'b0;
     fabric_resets       = 0;
+    core_ready_edges    = 0;
+    edge_core_edges     = 0;
+    edge_core_waiting   = 1'b1;
+    edge_chest_ready    = 1'b0;
+    arm_word_index      = -1;
+    arm_taken_edges     = 0;
+    arm_check_due       = 1'b0;
     exact_on            = 1'b1;
     exact_off_at_report = 1'b0;
     loose_on            = 1'b0;
@@ -455,6 +481,12 @@ module zeravshan_rx_tb;
     frame_len           = 0;
     record_count        = 0;
     mid_packet          = 1'b0;
+    order_started       = 1'b0;
+    order_number        = '0;
+    order_no_set        = 1'b0;
+    order_index         = 0;
+    order_words         = 0;
+    order_lost          = 0;
     latency_seen        = 0;
     latency_count       = 0;
     samples_per_cycle   = 0.0;
@@ -522,8 +554,9 @@ module zeravshan_rx_tb;
 
     // Note the first ready cycle after a reset, and send a SOP in it when asked
     if (core_waiting && !core_rst_low && since_rise >= 3 && chest_ready) begin
-      core_waiting = 1'b0;
-      core_quiet   = 0;
+      core_waiting     = 1'b0;
+      core_quiet       = 0;
+      core_ready_edges = core_edges;
       if (core_resets > 0)
         note($sformatf("core reset %0d: chest_ready back %0d cycles after the release", core_resets,
                        core_cycle - core_release_cycle));
@@ -647,7 +680,10 @@ module zeravshan_rx_tb;
       @(negedge fabric_clk);
       fabric_observe();
       @(posedge fabric_clk);
-      stall_at_edge = cur_stall;
+      stall_at_edge     = cur_stall;
+      edge_core_edges   = core_edges;
+      edge_core_waiting = core_waiting;
+      edge_chest_ready  = chest_ready;
       #(FABRIC_DRIVE);
       fabric_drive();
     end
@@ -712,6 +748,8 @@ module zeravshan_rx_tb;
         void'(fab_queue.pop_front());
         fab_in_accepted++;
         fab_accept_cycle = core_cycle;
+        if (fab_in_accepted == arm_word_index)
+          check_arm_window();
       end
     end
 
@@ -861,6 +899,17 @@ module zeravshan_rx_tb;
     end
     frame_kind = kind;
     report_next = 1'b0;
+
+    // The arm written during the core reset is lost, so the first packet after it is no capture
+    if (arm_check_due && kind == KIND_EXACT && (frame_type == 1 || frame_type == 2)) begin
+      arm_check_due = 1'b0;
+      if (frame_type == 2)
+        fail($sformatf("capture packet at output word %0d: the capture arm written during core reset %0d was kept",
+                       exp_idx, core_resets));
+      else
+        note($sformatf("capture arm written during core reset %0d is lost: the next packet is a data packet",
+                       core_resets));
+    end
     if (kind == KIND_EXACT)
       compare_exact({last, data}, 1'b0);
   endfunction
@@ -982,6 +1031,12 @@ module zeravshan_rx_tb;
     // Close the packet
     end_frame(data);
     packets_done++;
+
+    // Follow the order of the status words from the last reset report on
+    if (frame_type == 4)
+      restart_order();
+    else if (frame_type >= 1 && frame_type <= 3 && !trailer)
+      check_order(data);
     if (trailer) begin
       trailers++;
       report_next = 1'b1;
@@ -1032,6 +1087,61 @@ module zeravshan_rx_tb;
     frame_type = 0;
     mid_packet = 1'b0;
   endtask
+
+  // Start the order monitor again after a reset report
+  function automatic void restart_order();
+    order_started = 1'b0;
+    order_words   = 0;
+    order_lost    = 0;
+  endfunction
+
+  // Check the packet number of a closing status word against the one before it
+  // A gap of 16 or more, modulo 32, puts a word of an earlier packet after one of a later packet. A no_set word carries
+  // the number of the packet in progress, so it may meet that packet's word in either order, but two other status
+  // words with one number are a repeat.
+  function automatic void check_order(input logic [31:0] status);
+    logic [4:0] gap;
+
+    gap = status[31:27] - order_number;
+    if (order_started && gap >= 5'd16)
+      fail($sformatf("status order: packet %0d at output word %0d follows packet %0d at output word %0d",
+                     status[31:27], words_seen - 1, order_number, order_index));
+    if (order_started && gap == 5'd0 && !status[3] && !order_no_set)
+      fail($sformatf("status order: packet %0d at output word %0d repeats packet %0d at output word %0d",
+                     status[31:27], words_seen - 1, order_number, order_index));
+    order_started = 1'b1;
+    order_number  = status[31:27];
+    order_no_set  = status[3];
+    order_index   = words_seen - 1;
+    order_words++;
+    order_lost += int'(status[15:12]);
+  endfunction
+
+  // Count the status words of expected.hex with their lost fields, and compare with those seen
+  function automatic void check_status_count();
+    logic [31:0] header;
+    bit          open;
+    int          words;
+    int          lost;
+
+    header = '0;
+    open   = 1'b0;
+    words  = 0;
+    lost   = 0;
+    for (int k = 0; k < expected_count; k++) begin
+      if (!open)
+        header = expected[k][31:0];
+      open = !expected[k][32];
+      if (expected[k][32] && header[31:28] >= 1 && header[31:28] <= 3) begin
+        words++;
+        lost += int'(expected[k][15:12]);
+      end
+    end
+    if (order_words + order_lost != words + lost)
+      fail($sformatf("status count: %0d status words seen and %0d counted lost, expected.hex has %0d and %0d",
+                     order_words, order_lost, words, lost));
+    note($sformatf("status count: %0d status words and %0d counted lost", order_words, order_lost));
+  endfunction
 
   // Samples per cycle over the first data packet. The packet holds 2 * B * (31 + 8 * LEN) pulses (2 * B * 25 for
   // LEN 0), two samples each, from its SOP sample on.
@@ -1314,6 +1424,30 @@ module zeravshan_rx_tb;
     no_set_due++;
   endtask
 
+  // Write CTRL with capture_arm set
+  function automatic void queue_arm();
+    fab_queue.push_back({1'b0, 32'h0100_0100});
+    fab_queue.push_back({1'b1, shadow[0] | 32'h0000_0002});
+    arm_word_index = fab_in_accepted + fab_queue.size();
+    arm_check_due  = 1'b1;
+  endfunction
+
+  // Check that the arm word is taken past the reset port's synchronizer and before chest_ready is back
+  function automatic void check_arm_window();
+    longint since_fall;
+    since_fall      = edge_core_edges - core_fall_edges;
+    arm_taken_edges = edge_core_edges;
+    if (since_fall < RESET_EDGES)
+      fail($sformatf("bench: capture arm taken %0d core edges after core reset %0d was asserted, before the reset",
+                     since_fall, core_resets));
+    else if (!edge_core_waiting || edge_chest_ready)
+      fail($sformatf("bench: capture arm taken %0d core edges after core reset %0d was asserted, with chest_ready back",
+                     since_fall, core_resets));
+    else
+      note($sformatf("core reset %0d: capture arm taken %0d core edges after the reset was asserted", core_resets,
+                     since_fall));
+  endfunction
+
   task automatic release_stall(input int fabric_cycles);
     repeat (fabric_cycles) @(posedge fabric_clk);
     force_stall = 1'b0;
@@ -1336,6 +1470,7 @@ module zeravshan_rx_tb;
     start_stimulus();
     wait_stimulus();
     finish_output();
+    check_status_count();
   endtask
 
   // Core resets of minimum width at three fabric_clk phases, then the case from the start
@@ -1377,7 +1512,15 @@ module zeravshan_rx_tb;
     new_epoch();
     exp_idx  = expected_base;
     exact_on = 1'b1;
+
+    // Arm a capture late in the core reset, then restore the configuration
+    // Five fabric cycles put the arm word at the end of the reset window, the last place where the rule holds. A kept
+    // arm turns the first packet of the fresh case into a capture packet.
+    repeat (5) @(posedge fabric_clk);
+    queue_arm();
     configure();
+    note($sformatf("core reset 3: chest_ready came back %0d core edges after the capture arm was taken",
+                   core_ready_edges - arm_taken_edges));
     while (chest_left > 0)
       @(core_tick);
     wait_specials("core reset 3");
@@ -1387,6 +1530,8 @@ module zeravshan_rx_tb;
     start_stimulus();
     wait_stimulus();
     finish_output();
+    if (arm_check_due)
+      fail("no data or capture packet followed the capture arm written during core reset 3");
   endtask
 
   // Fabric reset in the middle of an output packet, then the case from the start
