@@ -160,8 +160,9 @@ the carrier NCO's and the timing detector's by SAT, and found 45 changed registe
      - 11 gates
 
 74 gates were added, 98 old nets of the right value were reused as their inputs and 37 pins moved, and no old gate lost
-all its loads. The patched netlist was proved against the resynthesized one at all 9,946 register inputs and outputs, the
-148 of the carrier NCO and the timing detector by SAT, with 0 differences, before it was written. Release 1.1 had copied 168
+all its loads. Before the change was written, the patched netlist was compared with the resynthesized one at all 9,946
+register inputs and outputs: the 148 of the carrier NCO and the timing detector were proved equal by SAT, and the others
+were compared by 8,192 random vectors, not proved, with 0 differences in either. Release 1.1 had copied 168
 gates for 250 register inputs; this change adds 74 for 45.
 
 The plan (``make eco2-plan``) placed the gates with every 1.1 cell held and repaired the touched nets at the placement's
