@@ -363,14 +363,35 @@ a read response, then a packet from the FIFO. The first word is a header, and it
      - ``count`` register values
 
 The reset at power-on, with both reset ports asserted, is reported too, so the stream always starts with a reset report with
-both flag bits set (``0x40000003``). A capture packet reports 0 octets and has no PHR word. A ``no_set`` status packet that
-arises while a packet is being written follows that packet's status word.
+both flag bits set (``0x40000003``). A capture packet reports 0 octets and has no PHR word.
 
-Status packets leave in the order of their packet numbers, modulo 32, after a long ``fab_out_ready`` stall too. A ``no_set``
-status word carries the number of the packet in progress at the skipped SOP, so it can also come before that packet's status
-word if it arose before the packet had written its first word. This order holds from release 1.1. In release 1.0, a packet
-that closed after a stall, while status words of earlier packets still waited in the core, could send its status word ahead
-of theirs.
+Status words leave in the order of the events that make them, after a long ``fab_out_ready`` stall too. The event of a
+packet's status word is the packet's end or its abort, and the event of a ``no_set`` status word is its skipped SOP. A packet
+owns the output from the cycle in which it writes its first word into the FIFO (its PHR word or first capture record) until
+its status word is written. A ``no_set`` word that arises while a packet owns the output follows that packet's status word,
+because the packet's words are already in the FIFO and every status word ends a packet. Until the status words ahead of it have
+left, a packet that has not yet written a word holds back its PHR word and loses its capture records with ``overflow``. The order holds for SOPs one cycle apart.
+
+.. list-table:: Order of status words
+   :header-rows: 1
+
+   * - Events
+     - Words in the stream
+   * - SOP skipped while packet ``n`` owns the output (in mid-PSDU)
+     - ``n``, then ``no_set`` ``n``
+   * - SOP skipped before packet ``n`` has written a word (during its PHR), then the SOP of packet ``n + 1``
+     - ``no_set`` ``n``, then ``n`` (``aborted``)
+   * - SOP of packet ``n + 1`` that aborts ``n``, then a skipped SOP
+     - ``n`` (``aborted``), then ``no_set`` ``n + 1``
+   * - packet ``n`` ends in the cycle in which a SOP is skipped
+     - ``n``, then ``no_set`` ``n``
+   * - two skipped SOPs
+     - both ``no_set`` words, in the order of the SOPs
+
+A ``no_set`` word carries the number of the packet in progress at the skipped SOP, so it can come before or after that
+packet's status word. An abort and a skipped SOP never fall in one cycle, since a cycle carries one SOP. Up to release 1.2 the
+status word of a packet aborted during its PHR could leave ahead of the ``no_set`` word of a SOP skipped a few cycles before
+the abort (``doc/plan.rst``, Known weaknesses).
 
 Header bits 27:0 are the 13 corrected PHR bits (12:0) for a data packet, bit 0 set after a core reset and bit 1 set after a
 fabric reset for a reset report, and the address (7:0) and count (12:8) for a read response. They are 0 otherwise. A data word
@@ -463,9 +484,11 @@ Where requests meet
        count covers the words written. The last place is kept for the status word. With the output idle before the stall,
        66 words are held: 64 in the FIFO, one in its read register and one in the stream output register. A packet whose PHR
        word is lost loses all its words and ends as a status packet with ``overflow``. Status words that find the FIFO full
-       wait in the core, which holds five of them. A further status word is lost, and the count of lost ones goes into the
-       next status word that is written. Packet numbers show which packets they were, and the words leave in their order
-       (release 1.1).
+       wait in the core, which holds five of them in event order. A packet's status word takes its place when the packet
+       ends or writes its first word, whichever comes first, and a ``no_set`` word when its SOP is skipped. A word that
+       finds all five places taken is lost, and the count of lost ones goes into the next status word that is written.
+       A packet that owns the output always has its place, which is one of the five. When a packet end and a skipped SOP
+       find one place, the packet's word takes it.
    * - read command while a response is waiting
      - ``fab_in_ready`` is low until the response has been sent
    * - core reset in mid-traffic
