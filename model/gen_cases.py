@@ -248,6 +248,20 @@ def check_margins(builder, margin=400):
                         packet.sop_cycle - margin < arrival < packet.sop_cycle:
                     raise model.ModelError("%s: configuration copy at %d lies close to packet %d"
                                            % (builder.name, arrival, packet.number))
+        # Keep a skipped SOP clear of an estimated packet end, and of the packet's first word unless it comes before
+        # the end of the PHR's pulses, since no word can be written earlier
+        for kind, *values in receiver.margins:
+            if kind == "no_set":
+                skip = values[0]
+                ends = [] if packet.flags & model.STATUS_ABORTED else [packet.end_cycle]
+                words = [entry[1] for entry in receiver.fifo if entry[0] in ("phr", "data", "record")
+                         and entry[3] is packet]
+                phr_end = packet.sop_cycle + 4 * packet.config.burst_length * 25
+                if words and skip >= phr_end:
+                    ends.append(min(words))
+                if any(abs(skip - cycle) < margin for cycle in ends):
+                    raise model.ModelError("%s: skipped SOP at %d lies close to an event of packet %d"
+                                           % (builder.name, skip, packet.number))
         if packet.flags & model.STATUS_ABORTED:
             chunks = [cycle - model.CHUNK_LATENCY for cycle, _ in packet.chunks]
             if chunks and packet.end_cycle - max(chunks) < 900:
@@ -633,7 +647,7 @@ def case_config(seed=8):
 
 
 def case_capture_stall(seed=9):
-    builder = CaseBuilder("capture_stall", 40500, seed)
+    builder = CaseBuilder("capture_stall", 80000, seed)
     builder.config = write_command(0x00, data_registers(ctrl=0x3, trigger=300))
 
     # A capture whose records meet fab_out_ready held low
@@ -682,15 +696,93 @@ def case_capture_stall(seed=9):
     clean = data_burst(builder, clean_sop, 20, noise=3.0)
     builder.burst_estimate(clean_sop - 1000, clean)
 
+    # Skipped SOPs a few cycles from packet ends and aborts, with the output running, then under a stall
+    free_start = clean_sop + packet_samples(20) + 1500
+    free_bursts, free_skips, free_end = event_sequences(builder, free_start, 40)
+    pair = [free_end + 1500, free_end + 1501]
+    for cycle in pair:
+        builder.add_sop(builder.sample_at(cycle))
+    stall_start = pair[-1] + 1500
+    stall_bursts, stall_skips, stall_end = event_sequences(builder, stall_start, 260)
+    builder.stall[stall_start - 100:stall_end] = True
+
     builder.build()
     check_clean(builder, [None, second.expected_psdu, None, long.expected_psdu, held.expected_psdu,
-                          queued.expected_psdu, clean.expected_psdu])
+                          queued.expected_psdu, clean.expected_psdu] + [None] * 8)
     captures = [packet for packet in builder.receiver.packets if packet.capture]
     if len(captures) != 2:
         raise model.ModelError("capture_stall: %d captures" % len(captures))
     check_status_order(builder, long_sop - 100, long_stall_end)
+    check_event_order(builder, builder.receiver.packets[7:11], free_skips + pair, stalled=False)
+    check_event_order(builder, builder.receiver.packets[11:15], stall_skips, stalled=True)
     check_margins(builder)
     return builder
+
+
+def event_sequences(builder, start, first_length):
+    """Place the three status sequences of skipped SOPs from cycle `start` and return bursts, skips and end.
+
+    Packet A owns the output when a SOP is skipped in mid-PSDU. Packet B is aborted by the SOP of packet C three cycles
+    after a SOP skipped during B's PHR, and C is aborted in mid-PSDU by the SOP of packet E, three cycles before a
+    skipped SOP. C's set is staged between the skipped SOP and C's SOP.
+    """
+    first = data_burst(builder, start, first_length, noise=3.0)
+    builder.burst_estimate(start - 900, first)
+    skips = [start + packet_samples(first_length) // 2]
+
+    before_sop = start + packet_samples(first_length) + 1500
+    before = data_burst(builder, before_sop, 20, noise=3.0, coded_limit=20)
+    builder.burst_estimate(before_sop - 1000, before)
+    skips.append(before_sop + 100)
+
+    middle_sop = skips[-1] + 3
+    after_sop = middle_sop + 2 * (2 * 2 * (25 + 256)) + 14 + model.CHUNK_LATENCY + 800
+    middle_pulses = (after_sop - middle_sop - 80) // 2
+    middle = data_burst(builder, middle_sop, 100, noise=3.0, coded_limit=middle_pulses // 2)
+    builder.burst_estimate(middle_sop - 1 - model.STAGE_DELAY - 254, middle)
+
+    after = data_burst(builder, after_sop, 20, noise=3.0)
+    builder.burst_estimate(after_sop - 1200, after)
+    skips.append(after_sop + 3)
+    for cycle in skips:
+        builder.add_sop(builder.sample_at(cycle))
+    return [first, before, middle, after], skips, after_sop + 1000
+
+
+def check_event_order(builder, packets, skips, stalled):
+    """Check that the status words of the sequences leave in event order, and that the stall fills the queue."""
+    receiver = builder.receiver
+    first, before, middle, after = packets
+    if [packet.flags & model.STATUS_ABORTED for packet in packets] != [0, model.STATUS_ABORTED,
+                                                                       model.STATUS_ABORTED, 0]:
+        raise model.ModelError("%s: the sequence packets end with flags %s"
+                               % (builder.name, [packet.flags for packet in packets]))
+    if skips[1] != middle.sop_cycle - 3 or skips[2] != after.sop_cycle + 3:
+        raise model.ModelError("%s: the skipped SOPs are not three cycles from the accepted ones" % builder.name)
+    staged = [stage for _, stage in receiver.stage_cycles if skips[1] < stage <= middle.sop_cycle]
+    if len(staged) != 1:
+        raise model.ModelError("%s: no set staged between the skipped SOP at %d and the SOP at %d"
+                               % (builder.name, skips[1], middle.sop_cycle))
+
+    # Expect close(A), no_set(A), no_set(B), close(B), close(C), no_set(E), close(E) and the no_set pair
+    numbers = [packet.number & 31 for packet in packets]
+    wanted = [(numbers[0], 0), (numbers[0], 1), (numbers[1], 1), (numbers[1], 0), (numbers[2], 0),
+              (numbers[3], 1), (numbers[3], 0)] + [(numbers[3], 1)] * (len(skips) - 3)
+    words = stream_status(receiver.stream)
+    start = next(index for index, word in enumerate(words)
+                 if word >> 27 == numbers[0] and not word & model.STATUS_NO_SET)
+    found = [(word >> 27, (word >> 3) & 1) for word in words[start:start + len(wanted)]]
+    if found != wanted:
+        raise model.ModelError("%s: status words %s, expected %s in event order" % (builder.name, found, wanted))
+
+    # Expect five status words waiting in the core over the stall, none lost
+    if stalled:
+        statuses = [entry for entry in receiver.fifo if entry[0] in ("status", "lost") and len(entry) == 6]
+        index = next(index for index, entry in enumerate(statuses) if entry[3] is first)
+        waited = [entry for entry in statuses[index + 1:index + 6] if id(entry) in receiver.status_waited]
+        if len(waited) != model.STATUS_QUEUE or any(entry[0] == "lost" for entry in statuses[index:index + 7]):
+            raise model.ModelError("%s: %d status words wait in the core over the stall"
+                                   % (builder.name, len(waited)))
 
 
 def case_core_reset(seed=10):

@@ -275,3 +275,21 @@ def test_lost_status_words_are_counted():
     counts = [(data >> 12) & 15 for last, data in builder.receiver.stream if last]
     assert counts.count(3) == 1
     assert sum(counts) == 3
+
+
+def test_status_words_leave_in_event_order():
+    builder = gen_cases.case_capture_stall()
+    receiver = builder.receiver
+    packets = receiver.packets[11:15]
+    skips = [0, packets[2].sop_cycle - 3, packets[3].sop_cycle + 3]
+    gen_cases.check_event_order(builder, packets, skips, stalled=True)
+
+    # Swap the no_set word of the SOP skipped during a PHR with the abort status after it
+    stream = list(receiver.stream)
+    aborted = receiver.packets[12].number & 31
+    index = next(k for k, (last, word) in enumerate(stream) if word == (aborted << 27) | model.STATUS_NO_SET)
+    close = next(k for k, (last, word) in enumerate(stream) if last and word >> 27 == aborted and word & 4)
+    stream[index - 1:index + 1], stream[close - 1:close + 1] = stream[close - 1:close + 1], stream[index - 1:index + 1]
+    receiver.stream = stream
+    with pytest.raises(model.ModelError, match="event order"):
+        gen_cases.check_event_order(builder, packets, skips, stalled=True)

@@ -400,6 +400,7 @@ class Receiver:
         self.trace = trace
         self.fifo = []
         self.status_events = []
+        self.no_set_inside = {}
         self.margins = []
         self.read_responses = []
         self.packets = []
@@ -508,7 +509,6 @@ class Receiver:
         capture_packet = None
         capture_start = None
         capture_records = 0
-        pending_no_set = None
         sop_s0 = {}
         self.wraps = []
         self.row_grid = []
@@ -770,10 +770,8 @@ class Receiver:
                     sop_accepted = True
                 else:
                     self.margins.append(("no_set", cycle))
-                    if packet is not None and (not packet.ended or cycle < packet.end_cycle):
-                        pending_no_set = accepted_sops
-                    else:
-                        self.write_status(cycle, STATUS_NO_SET, accepted_sops)
+                    in_progress = packet is not None and (not packet.ended or cycle < packet.end_cycle)
+                    self.write_status(cycle, STATUS_NO_SET, accepted_sops, packet if in_progress else None)
 
             # Apply a configuration copy between packets
             if late_updates and late_updates[0][0] <= cycle:
@@ -813,10 +811,6 @@ class Receiver:
                 start_freq = (config_now.carrier_freq + staged_cfo) & 0xFFFFFF
                 start_phase = (staged_phase + (start_freq if s0_valid_now else 0)) & 0xFFFFFF
                 phase_load[cycle + 1] = (start_phase, start_freq)
-            if pending_no_set is not None and packet is not None and packet.ended:
-                self.write_status(packet.end_cycle, STATUS_NO_SET, pending_no_set)
-                pending_no_set = None
-
             # Advance the phase references of both banks and of the staged set
             bank_next = list(bank_phase)
             staged_next = staged_phase
@@ -860,8 +854,6 @@ class Receiver:
 
         if packet is not None and not packet.ended:
             raise ModelError("packet %d still open at the end of the stimulus" % packet.number)
-        if pending_no_set is not None:
-            self.write_status(packet.end_cycle, STATUS_NO_SET, pending_no_set)
         if chest_next != len(chest) or chest_sending:
             raise ModelError("%d estimate beats were not sent" % (len(chest) - chest_next))
         self.cycles = cycles
@@ -976,13 +968,17 @@ class Receiver:
             packet.flags |= STATUS_CAPTURE
         self.fifo.append(["status", cycle, None, packet, packet.flags, packet.number])
 
-    def write_status(self, cycle, flags, number):
-        self.fifo.append(["status", cycle, None, None, flags, number])
+    def write_status(self, cycle, flags, number, inside=None):
+        entry = ["status", cycle, None, None, flags, number]
+        self.fifo.append(entry)
+        if inside is not None:
+            self.no_set_inside[id(entry)] = inside
 
     # FIFO, status words and the output stream
 
     def build_stream(self):
-        self.fifo.sort(key=lambda entry: entry[1])
+        # A packet's status word goes before a no_set word of the same cycle
+        self.fifo.sort(key=lambda entry: (entry[1], entry[0] == "status" and entry[3] is None))
         stall = [(word >> 20) & 1 for word in self.case.stimulus]
         self.apply_overflow(stall)
         events = sorted(self.status_events)
@@ -1068,6 +1064,7 @@ class Receiver:
         drain_time = 0.0
         headless = set()
         self.lost_statuses = {}
+        self.status_waited = set()
 
         def level():
             # The stream output register and the FIFO's read register hold two words outside the FIFO
@@ -1088,10 +1085,21 @@ class Receiver:
                     waiting.pop(0)
                     held.append((ready_cycle, 2))
 
-        for entry in self.fifo:
+        # A no_set word that arises while a packet owns the output follows that packet's status word
+        owners = set()
+        deferred = {}
+        order = []
+        queue = list(self.fifo)
+        while queue:
+            entry = queue.pop(0)
             cycle = entry[1]
             advance(cycle)
             kind = entry[0]
+            inside = self.no_set_inside.get(id(entry))
+            if inside is not None and id(inside) in owners:
+                deferred.setdefault(id(inside), []).append(entry)
+                continue
+            order.append(entry)
             if kind in ("phr", "data", "record"):
                 packet = entry[3]
                 if waiting or level() >= FIFO_DEPTH - 1 or (kind == "data" and id(packet) in headless):
@@ -1103,11 +1111,18 @@ class Receiver:
                     self.margins.append(("overflow", cycle))
                     continue
                 held.append((cycle, 1 if kind != "record" else 2))
+                owners.add(id(packet))
                 continue
+            if entry[3] is not None:
+                owners.discard(id(entry[3]))
+                for waiting_entry in reversed(deferred.pop(id(entry[3]), [])):
+                    waiting_entry[1] = cycle
+                    queue.insert(0, waiting_entry)
             if waiting or level() >= FIFO_DEPTH:
                 # The core holds up to five status words; one more is lost and counted in the next one written
                 if len(waiting) < STATUS_QUEUE:
                     waiting.append(entry)
+                    self.status_waited.add(id(entry))
                 else:
                     entry[0] = "lost"
                     first = id(waiting[0])
@@ -1116,7 +1131,8 @@ class Receiver:
                 continue
             held.append((cycle, 2))
         advance(float("inf"))
-        if waiting:
+        self.fifo = order
+        if waiting or deferred:
             raise ModelError("status words still wait at the end of the stimulus")
 
 
