@@ -497,17 +497,19 @@ Known weaknesses
   the RTL follows, but the loop state differs until the next SOP clears it, which can change the combined values of
   pre-SOP rows of the next packet. Decoded octets have not been seen to differ, and capture records after such a packet
   are not compared.
-* Two SOPs within about four cycles of each other can swap the order of their status words, and a ``no_set`` event that
-  arrives while another is held is lost and counted. Accepted SOPs are at least 256 cycles apart, because a finger set is
-  staged at most once in that time, so only skipped SOPs can come that close. Reading the RTL, the swap needs a close that
-  waits for its packet's last word while a ``no_set`` word enters the queue behind it, and no packet owning the output, so
-  that the queue sends the ``no_set`` word before the close has formed. The cause lies in the order in which closes and
-  ``no_set`` words enter the hold and the queue, not in the choice between them that release 1.1 changed, so it is not
-  fixed there. No bench case reaches it.
+* Up to release 1.2, two SOPs within about four cycles of each other could swap the order of their status words, and a
+  ``no_set`` event that arrived while another was held was lost and counted. A close entered the core's status hold only
+  once its packet's last word had gone, a ``no_set`` word entered the queue two cycles after its SOP, and the choice between
+  hold and queue compared packet numbers, which a ``no_set`` word shares with the packet in progress. After a stall the
+  status word of a packet aborted during its PHR therefore left ahead of the ``no_set`` word of a SOP skipped three cycles
+  before the abort. Release 2.0 keeps the five places in one queue in event order (Output stream in
+  ``doc/interface.rst``). A packet's status word takes its place when the packet ends or writes its first word, whichever
+  comes first, and is filled once the packet's last word has gone, so a ``no_set`` word that arises while a packet owns
+  the output lands behind that packet's status word. The ``capture_stall`` case reaches the orders with the output running
+  and under a stall that fills the queue, and the release 1.2 block fails it at output word 400.
 * Up to release 1.0, a packet that closed after a long ``fab_out_ready`` stall, while older status words still waited in the
-  core's queue, took the hold, which went out before the queue, so its status word overtook theirs. Release 1.1 sends queued
-  words of earlier packets first (Output stream in ``doc/interface.rst``), and the ``capture_stall`` case of its bench
-  reaches the case.
+  core's queue, took the hold, which went out before the queue, so its status word overtook theirs. Release 1.1 sent queued
+  words of earlier packets first, and the ``capture_stall`` case of its bench reaches the case.
 * An arm written while the core is in reset must be lost (Capture mode), but the block keeps an arm that the fabric takes
   in the last two ``fabric_clk`` cycles before the core leaves reset, under the specified clocks. ``zrx_config_regs``
   registers ``capture_arm``, so it reaches ``zrx_config_cdc`` one ``fabric_clk`` cycle after the write. When the reset

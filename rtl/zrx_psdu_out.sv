@@ -34,7 +34,7 @@ module zrx_psdu_out (
   output logic [63:0] fifo_data
 );
 
-  localparam int         QUEUE_DEPTH   = 4;
+  localparam int         QUEUE_DEPTH   = 5;
   localparam logic [5:0] LAST_RECORD   = 6'd47;
   localparam logic [1:0] TAG_PHR       = 2'b00;
   localparam logic [1:0] TAG_DATA      = 2'b01;
@@ -72,22 +72,30 @@ module zrx_psdu_out (
   logic        closing_form;
   logic [31:0] formed_status;
 
-  logic        hold_valid;
-  logic        hold_open;
-  logic [31:0] hold_status;
-
-  logic [31:0] queue [QUEUE_DEPTH];
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
+  logic [31:0]            queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_ready;
+  logic [QUEUE_DEPTH-1:0] queue_open;
+  logic [QUEUE_DEPTH-1:0] queue_drop;
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
+  logic [2:0]  tail_next;
+  logic [2:0]  tail_after;
   logic [2:0]  queue_count;
   logic        queue_empty;
   logic        queue_full;
-  logic        push_close;
-  logic        push_no_set;
-  logic        queue_push;
-  logic [31:0] push_status;
-  logic        no_set_held;
-  logic [31:0] no_set_word;
+  logic        queue_ahead;
+  logic        close_reserved;
+  logic [2:0]  close_slot;
+  logic        reserve_close;
+  logic        close_kept;
+  logic        close_lost;
+  logic        no_set_kept;
+  logic        no_set_lost;
+  logic [2:0]  no_set_slot;
+  logic        head_ready;
+  logic        head_drop;
+  logic        skip_queue;
+  logic        queue_pop;
 
   logic        capture_wait;
   logic        capture_running;
@@ -99,10 +107,6 @@ module zrx_psdu_out (
   logic        capture_begin;
   logic        record_now;
 
-  logic        send_hold;
-  logic [4:0]  number_gap [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0] entry_older;
-  logic        queue_first;
   logic        send_record;
   logic        send_queue;
   logic        send_word;
@@ -110,7 +114,8 @@ module zrx_psdu_out (
   logic        lose_word;
   logic        word_blocked;
   logic [31:0] status_extra;
-  logic        status_lost;
+  logic [1:0]  status_lost;
+  logic [4:0]  lost_sum;
   logic [3:0]  lost_count;
   logic [3:0]  replaced_field;
   logic [63:0] record_word;
@@ -125,8 +130,8 @@ module zrx_psdu_out (
 
   // Start the capture at the trigger or once the FIFO has drained, then record every cycle
   assign capture_stop     = close_valid | fifo_flush;
-  assign capture_begin    = (capture_hit | capture_wait) & fifo_empty & ~hold_valid & ~closing_valid & ~close_valid
-                          & queue_empty & ~word_valid & ~phr_pending & ~owner_drop & ~fifo_flush;
+  assign capture_begin    = (capture_hit | capture_wait) & fifo_empty & ~closing_valid & ~close_valid & queue_empty
+                          & ~word_valid & ~phr_pending & ~owner_drop & ~fifo_flush;
   assign record_now       = (capture_running | capture_begin) & ~capture_stop;
   assign record_count_now = capture_begin ? 6'd0 : record_count;
   assign stamp_now        = capture_hit ? 6'd0 : stamp;
@@ -162,29 +167,21 @@ module zrx_psdu_out (
     end
   end
 
-  // A queued status word of an earlier packet goes before the held one (release 1.1). The held word waits only while
-  // no packet owns the output, and packet numbers, modulo 32, tell which is earlier: a gap of 1 to 15. Each entry is
-  // compared in parallel, so that the head pointer selects a single bit.
-  always_comb begin
-    for (int k = 0; k < QUEUE_DEPTH; k++) begin
-      number_gap[k]  = hold_status[31:27] - queue[k][31:27];
-      entry_older[k] = (number_gap[k] != 5'd0) & ~number_gap[k][4];
-    end
-  end
-
-  assign queue_first = ~queue_empty & ~owner_open & entry_older[queue_head];
-
-  // Choose one word a cycle, a held status first unless queue_first, then a record, a queued status, the PHR or data.
-  // A packet whose PHR word was lost drops its data words too, since the PHR word becomes its header.
-  assign word_blocked = hold_valid | (~owner_open & ~queue_empty) | record_now;
-  assign send_hold    = hold_valid & ~queue_first & room_status & ~fifo_flush;
-  assign send_record  = record_now & ~send_hold & room_data;
-  assign lose_record  = record_now & ~send_hold & ~room_data;
-  assign send_queue   = ~queue_empty & (~hold_valid | queue_first) & ~owner_open & ~record_now & room_status
-                      & ~fifo_flush;
+  // Choose one word a cycle, a ready status word first, then a record, the PHR or data. A packet takes the output only
+  // when no status word waits ahead of its own. A packet whose PHR word was lost drops its data words too, since the
+  // PHR word becomes its header.
+  assign head_ready   = queue_ready[queue_head];
+  assign head_drop    = queue_drop[queue_head];
+  assign queue_ahead  = close_reserved ? (close_slot != queue_head) : ~queue_empty;
+  assign word_blocked = (~owner_open & queue_ahead) | record_now;
+  assign send_queue   = ~queue_empty & head_ready & ~head_drop & ~owner_open & room_status & ~fifo_flush;
+  assign skip_queue   = ~queue_empty & head_ready & head_drop;
+  assign queue_pop    = send_queue | skip_queue;
+  assign send_record  = record_now & ~(~owner_open & queue_ahead) & room_data;
+  assign lose_record  = record_now & ~send_record;
   assign send_word    = word_valid & ~word_blocked & room_data & ~fifo_flush & (word_is_phr | ~owner_headless);
   assign lose_word    = word_valid & ~fifo_flush & (~room_data | (~word_is_phr & owner_headless));
-  assign status_taken = send_hold | send_queue;
+  assign status_taken = send_queue;
   assign replaced_field = (replaced_count > 8'd15) ? 4'd15 : replaced_count[3:0];
   assign status_extra   = {16'd0, lost_count, replaced_field, frame_error_seen, 7'd0};
 
@@ -193,13 +190,11 @@ module zrx_psdu_out (
       write_q <= 1'b0;
       data_q  <= '0;
     end else begin
-      write_q <= send_hold | send_record | send_queue | send_word;
-      if (send_hold) begin
-        data_q <= {TAG_STATUS, 30'd0, hold_status | status_extra};
+      write_q <= send_queue | send_record | send_word;
+      if (send_queue) begin
+        data_q <= {TAG_STATUS, 30'd0, queue[queue_head] | status_extra};
       end else if (send_record) begin
         data_q <= record_word;
-      end else if (send_queue) begin
-        data_q <= {TAG_STATUS, 30'd0, queue[queue_head] | status_extra};
       end else if (send_word) begin
         data_q <= word_is_phr ? {TAG_PHR, 30'd0, word_data} : {TAG_DATA, 30'd0, word_data};
       end
@@ -327,71 +322,90 @@ module zrx_psdu_out (
     end
   end
 
-  // Hold the closing status, or queue it behind a status that still waits
-  assign push_close  = closing_form & ~owner_drop & hold_valid & ~send_hold;
-  assign push_no_set = no_set_held & ~push_close;
-  assign queue_push  = (push_close | push_no_set) & ~queue_full;
-  assign push_status = push_close ? formed_status : no_set_word;
+  // Reserve the place of a packet's status word when the packet ends or writes its first word
+  // A close whose place was lost, or whose packet the flush drops, reserves none when its packet writes later.
+  assign reserve_close = ~close_reserved & ~owner_drop & ~fifo_flush
+                       & (close_valid | (~owner_open & ~closing_valid & (send_word | send_record)));
+  assign close_kept    = reserve_close & ~queue_full;
+  assign close_lost    = reserve_close & queue_full;
+
+  // Queue a no_set word behind a close of the same cycle
+  assign no_set_kept = no_set_valid & (close_kept ? (queue_count < 3'(QUEUE_DEPTH - 1)) : ~queue_full);
+  assign no_set_lost = no_set_valid & ~no_set_kept;
+  assign tail_next   = (queue_tail == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_tail + 3'd1;
+  assign tail_after  = (tail_next == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : tail_next + 3'd1;
+  assign no_set_slot = close_kept ? tail_next : queue_tail;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_valid  <= 1'b0;
-      hold_open   <= 1'b0;
-      hold_status <= '0;
-    end else if (closing_form & ~owner_drop & (~hold_valid | send_hold)) begin
-      hold_valid  <= 1'b1;
-      hold_open   <= owner_open;
-      hold_status <= formed_status;
-    end else if (send_hold | (fifo_flush & hold_open)) begin
-      hold_valid <= 1'b0;
-      hold_open  <= 1'b0;
+      queue_head     <= '0;
+      queue_tail     <= '0;
+      queue_count    <= '0;
+      close_reserved <= 1'b0;
+      close_slot     <= '0;
+      queue_ready    <= '0;
+      queue_open     <= '0;
+      queue_drop     <= '0;
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        queue[k] <= '0;
+      end
+    end else begin
+      // Keep the reserved place until the status word has formed
+      if (close_kept) begin
+        close_reserved <= 1'b1;
+        close_slot     <= queue_tail;
+      end else if (closing_form) begin
+        close_reserved <= 1'b0;
+      end
+
+      // Write a no_set word at once, and a packet's status word into its reserved place
+      // A place whose packet owned the output is dropped on a flush, since the fabric side closed that packet.
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        if (close_kept & (queue_tail == 3'(k))) begin
+          queue_ready[k] <= 1'b0;
+          queue_open[k]  <= 1'b0;
+          queue_drop[k]  <= 1'b0;
+        end else if (no_set_kept & (no_set_slot == 3'(k))) begin
+          queue[k]       <= no_set_status;
+          queue_ready[k] <= 1'b1;
+          queue_open[k]  <= 1'b0;
+          queue_drop[k]  <= 1'b0;
+        end else if (closing_form & close_reserved & (close_slot == 3'(k))) begin
+          queue[k]       <= formed_status;
+          queue_ready[k] <= 1'b1;
+          queue_open[k]  <= owner_open;
+          queue_drop[k]  <= owner_drop;
+        end else if (fifo_flush & queue_open[k]) begin
+          queue_drop[k] <= 1'b1;
+        end
+      end
+
+      // Move the pointers, a dropped place leaving without a write
+      if (close_kept & no_set_kept) begin
+        queue_tail <= tail_after;
+      end else if (close_kept | no_set_kept) begin
+        queue_tail <= tail_next;
+      end
+      if (queue_pop) begin
+        queue_head <= (queue_head == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_head + 3'd1;
+      end
+      queue_count <= queue_count + {2'd0, close_kept} + {2'd0, no_set_kept} - {2'd0, queue_pop};
     end
   end
 
-  // Count the status words that find the hold and the queue full, for the next status word written
-  // A no_set word that replaces one still held is lost as well.
-  assign status_lost = (push_close & queue_full) | (no_set_valid & no_set_held & ~(push_no_set & ~queue_full));
+  // Count the status words that find the queue full, for the next status word written
+  assign status_lost = {1'b0, close_lost} + {1'b0, no_set_lost};
+  assign lost_sum    = {1'b0, lost_count} + {3'd0, status_lost};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lost_count <= '0;
     end else if (status_taken) begin
-      lost_count <= {3'd0, status_lost};
-    end else if (status_lost & (lost_count != 4'd15)) begin
-      lost_count <= lost_count + 4'd1;
-    end
-  end
-
-  // Queue lone status words in order
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      no_set_held <= 1'b0;
-      no_set_word <= '0;
-      queue_head  <= '0;
-      queue_tail  <= '0;
-      queue_count <= '0;
-      for (int k = 0; k < QUEUE_DEPTH; k++) begin
-        queue[k] <= '0;
-      end
+      lost_count <= {2'd0, status_lost};
+    end else if (lost_sum > 5'd15) begin
+      lost_count <= 4'd15;
     end else begin
-      if (no_set_valid) begin
-        no_set_held <= 1'b1;
-        no_set_word <= no_set_status;
-      end else if (push_no_set & ~queue_full) begin
-        no_set_held <= 1'b0;
-      end
-      if (queue_push) begin
-        queue[queue_tail] <= push_status;
-        queue_tail        <= queue_tail + 2'd1;
-      end
-      if (send_queue) begin
-        queue_head <= queue_head + 2'd1;
-      end
-      if (queue_push & ~send_queue) begin
-        queue_count <= queue_count + 3'd1;
-      end else if (~queue_push & send_queue) begin
-        queue_count <= queue_count - 3'd1;
-      end
+      lost_count <= lost_sum[3:0];
     end
   end
 
