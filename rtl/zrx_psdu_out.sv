@@ -84,14 +84,17 @@ module zrx_psdu_out (
   logic        queue_empty;
   logic        queue_full;
   logic        queue_ahead;
+  logic        queue_block;
   logic        close_reserved;
   logic [2:0]  close_slot;
   logic        reserve_close;
   logic        close_kept;
   logic        close_lost;
+  logic        no_set_held;
+  logic [31:0] no_set_word;
   logic        no_set_kept;
   logic        no_set_lost;
-  logic [2:0]  no_set_slot;
+  logic [2:0]  close_place;
   logic        head_ready;
   logic        head_drop;
   logic        skip_queue;
@@ -131,7 +134,7 @@ module zrx_psdu_out (
   // Start the capture at the trigger or once the FIFO has drained, then record every cycle
   assign capture_stop     = close_valid | fifo_flush;
   assign capture_begin    = (capture_hit | capture_wait) & fifo_empty & ~closing_valid & ~close_valid & queue_empty
-                          & ~word_valid & ~phr_pending & ~owner_drop & ~fifo_flush;
+                          & ~no_set_held & ~word_valid & ~phr_pending & ~owner_drop & ~fifo_flush;
   assign record_now       = (capture_running | capture_begin) & ~capture_stop;
   assign record_count_now = capture_begin ? 6'd0 : record_count;
   assign stamp_now        = capture_hit ? 6'd0 : stamp;
@@ -168,16 +171,17 @@ module zrx_psdu_out (
   end
 
   // Choose one word a cycle, a ready status word first, then a record, the PHR or data. A packet takes the output only
-  // when no status word waits ahead of its own. A packet whose PHR word was lost drops its data words too, since the
-  // PHR word becomes its header.
+  // when no status word waits ahead of its own, a held no_set word included. A packet whose PHR word was lost drops its
+  // data words too, since the PHR word becomes its header.
   assign head_ready   = queue_ready[queue_head];
   assign head_drop    = queue_drop[queue_head];
   assign queue_ahead  = close_reserved ? (close_slot != queue_head) : ~queue_empty;
-  assign word_blocked = (~owner_open & queue_ahead) | record_now;
+  assign queue_block  = ~owner_open & (queue_ahead | (no_set_held & ~close_reserved));
+  assign word_blocked = queue_block | record_now;
   assign send_queue   = ~queue_empty & head_ready & ~head_drop & ~owner_open & room_status & ~fifo_flush;
   assign skip_queue   = ~queue_empty & head_ready & head_drop;
   assign queue_pop    = send_queue | skip_queue;
-  assign send_record  = record_now & ~(~owner_open & queue_ahead) & room_data;
+  assign send_record  = record_now & ~queue_block & room_data;
   assign lose_record  = record_now & ~send_record;
   assign send_word    = word_valid & ~word_blocked & room_data & ~fifo_flush & (word_is_phr | ~owner_headless);
   assign lose_word    = word_valid & ~fifo_flush & (~room_data | (~word_is_phr & owner_headless));
@@ -326,18 +330,21 @@ module zrx_psdu_out (
   // A close whose place was lost, or whose packet the flush drops, reserves none when its packet writes later.
   assign reserve_close = ~close_reserved & ~owner_drop & ~fifo_flush
                        & (close_valid | (~owner_open & ~closing_valid & (send_word | send_record)));
-  assign close_kept    = reserve_close & ~queue_full;
-  assign close_lost    = reserve_close & queue_full;
+  assign close_kept    = reserve_close & (no_set_kept ? (queue_count < 3'(QUEUE_DEPTH - 1)) : ~queue_full);
+  assign close_lost    = reserve_close & ~close_kept;
 
-  // Queue a no_set word behind a close of the same cycle
-  assign no_set_kept = no_set_valid & (close_kept ? (queue_count < 3'(QUEUE_DEPTH - 1)) : ~queue_full);
-  assign no_set_lost = no_set_valid & ~no_set_kept;
+  // Queue a no_set word one cycle after it arrives, behind a close of its own cycle and ahead of a later one
+  // The register keeps the queue's data writes off the path from the FIFO level through send_word.
+  assign no_set_kept = no_set_held & ~queue_full;
+  assign no_set_lost = no_set_held & queue_full;
   assign tail_next   = (queue_tail == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_tail + 3'd1;
   assign tail_after  = (tail_next == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : tail_next + 3'd1;
-  assign no_set_slot = close_kept ? tail_next : queue_tail;
+  assign close_place = no_set_kept ? tail_next : queue_tail;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      no_set_held    <= 1'b0;
+      no_set_word    <= '0;
       queue_head     <= '0;
       queue_tail     <= '0;
       queue_count    <= '0;
@@ -350,24 +357,29 @@ module zrx_psdu_out (
         queue[k] <= '0;
       end
     end else begin
+      no_set_held <= no_set_valid;
+      if (no_set_valid) begin
+        no_set_word <= no_set_status;
+      end
+
       // Keep the reserved place until the status word has formed
       if (close_kept) begin
         close_reserved <= 1'b1;
-        close_slot     <= queue_tail;
+        close_slot     <= close_place;
       end else if (closing_form) begin
         close_reserved <= 1'b0;
       end
 
-      // Write a no_set word at once, and a packet's status word into its reserved place
+      // Write a no_set word, and a packet's status word into its reserved place
       // A place whose packet owned the output is dropped on a flush, since the fabric side closed that packet.
       for (int k = 0; k < QUEUE_DEPTH; k++) begin
-        if (close_kept & (queue_tail == 3'(k))) begin
-          queue_ready[k] <= 1'b0;
+        if (no_set_kept & (queue_tail == 3'(k))) begin
+          queue[k]       <= no_set_word;
+          queue_ready[k] <= 1'b1;
           queue_open[k]  <= 1'b0;
           queue_drop[k]  <= 1'b0;
-        end else if (no_set_kept & (no_set_slot == 3'(k))) begin
-          queue[k]       <= no_set_status;
-          queue_ready[k] <= 1'b1;
+        end else if (close_kept & (close_place == 3'(k))) begin
+          queue_ready[k] <= 1'b0;
           queue_open[k]  <= 1'b0;
           queue_drop[k]  <= 1'b0;
         end else if (closing_form & close_reserved & (close_slot == 3'(k))) begin
