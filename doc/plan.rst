@@ -279,8 +279,20 @@ fixed function of the estimate.
 
 Loop tracking is enabled for the on-time rows from the SOP row up to the last pulse of the packet, pulse
 ``2 * B * (31 + 8 * LEN) - 1``. Until the PHR has been checked ``LEN`` is not known and tracking goes on. A packet that ends
-with its PHR (``LEN`` 0, or ``phr_error``) stops tracking when the check gives its result, a few tens of cycles after its last
-pulse.
+with its PHR (``LEN`` 0, or ``phr_error``) is tracked up to and including the cycle in which the check gives its result
+(``phr_done`` of ``zrx_phr_check``), so the errors of the on-time rows in the combiner output register are applied up to
+that cycle. The decoder despreads these later pulses and decodes them as further trellis steps. The cycle of the result
+follows from the decoder's schedule, counted from the cycle in which the last PHR pulse (pulse ``2 * B * 25 - 1``) is in the
+combiner output register:
+
+* The decision word of trellis step 24 is written 12 cycles later, and so is that of every later step after its last
+  pulse.
+* The PHR traceback reads the words of steps 24 down to 0, one a cycle, from the second cycle after the write of step 24.
+  A cycle in which a later step's word is written carries no read, since the write goes first.
+* The check gives its result five cycles after the 25th read.
+
+At full rate with ``B`` 2 the reads lose three cycles to the writes of steps 25 to 27, so the result comes 46 cycles after
+the last PHR pulse and 23 more pulses are applied.
 
 A SOP is accepted if ``sample_valid`` and ``sample_sop`` are high, the core is out of reset, ``rx_enable`` is set and a finger
 set is staged. The SOP row then takes the newest staged set, which is no longer staged. A SOP with ``rx_enable`` clear is
@@ -491,12 +503,6 @@ Known weaknesses
 * The rows before the SOP still lie on the timing NCO's previous grid, so early fingers read them with the amplitude loss
   of that grid. At offsets of +0.9 and -0.9 samples and a spread of 63 the lowest soft bit of the first 16 coded bits fell to
   2 to 5 of 15, and on one packet (spread 63, lead 1000, -0.9) the check's limit of 2 holds with no margin.
-* The model stops tracking a packet that ends with its PHR at pulse ``2 * B * 25 - 1``, because it does not model the
-  decoder's cycle timing, while the RTL tracks it until the PHR check's result, a few tens of cycles later. In that gap
-  the RTL still steps ``P`` and applies errors where the model already follows the newest set. ``P`` agrees again once
-  the RTL follows, but the loop state differs until the next SOP clears it, which can change the combined values of
-  pre-SOP rows of the next packet. Decoded octets have not been seen to differ, and capture records after such a packet
-  are not compared.
 * Two SOPs within about four cycles of each other can swap the order of their status words, and a ``no_set`` event that
   arrives while another is held is lost and counted. Accepted SOPs are at least 256 cycles apart, because a finger set is
   staged at most once in that time, so only skipped SOPs can come that close. Reading the RTL, the swap needs a close that

@@ -207,6 +207,18 @@ def test_committed_case_matches_generator(name):
     assert expected == [(last << 32) | data for last, data in builder.receiver.stream]
 
 
+def test_phr_check_result_waits_for_decision_writes():
+    # Last PHR pulse at cycle 0, then a pulse every two cycles with B = 2
+    timing = model.PhrTiming(model.DECISION_DELAY)
+    for cycle in range(2, 60, 2):
+        timing.pulse(99 + cycle // 2, cycle, 2)
+    for cycle in range(60):
+        timing.advance(cycle)
+    assert sorted(timing.writes)[:3] == [20, 28, 36]
+    assert timing.result == 46
+    assert timing.tracks(46) and not timing.tracks(47)
+
+
 def test_model_reads_case_folder():
     folder = os.path.join(CASES_DIR, "pairing")
     receiver = model.run_case(model.load_case(folder))

@@ -23,6 +23,15 @@ ID_VALUE = 0x5A520000 | NUM_FINGERS
 # row 64 are read by fingers that reach back to rows written before the SOP on the previous timing grid.
 TIMING_OPEN_COUNT = 77
 
+# Cycles of the PHR traceback of a packet that ends with its PHR, which ends its loop tracking. A trellis step's
+# decision word is written 12 cycles after the step's last pulse is at the combiner output, the first of the 25 reads
+# comes two cycles after step 24 is written, a decision write takes the cycle of a read, and the check's result
+# follows the last read by five cycles.
+DECISION_DELAY = 12
+PHR_READ_DELAY = 2
+PHR_READS = 25
+PHR_CHECK_DELAY = 5
+
 # Estimated latencies of the decoder outputs, used only to order events and to check case margins
 PHR_LATENCY = 120
 CHUNK_LATENCY = 400
@@ -187,6 +196,33 @@ class Viterbi:
             state = ((state << 1) & 63) | self.decisions[step][state]
         bits.reverse()
         return bits
+
+
+class PhrTiming:
+    """Cycle of the PHR check's result for a packet that ends with its PHR."""
+
+    def __init__(self, phr_write):
+        self.next_read = phr_write + PHR_READ_DELAY
+        self.reads = 0
+        self.writes = set()
+        self.result = None
+        self.pulses = 0
+
+    def pulse(self, pulse_index, cycle, burst_length):
+        self.pulses += 1
+        # Later steps are still decoded, and their decision writes hold back the reads
+        if (pulse_index + 1) % (2 * burst_length) == 0:
+            self.writes.add(cycle + DECISION_DELAY)
+
+    def advance(self, cycle):
+        if self.result is not None or cycle < self.next_read or cycle in self.writes:
+            return
+        self.reads += 1
+        if self.reads == PHR_READS:
+            self.result = cycle + PHR_CHECK_DELAY
+
+    def tracks(self, cycle):
+        return self.result is None or cycle <= self.result
 
 
 def pack_octets(bits):
@@ -384,6 +420,7 @@ class Packet:
         self.lost_octets = 0
         self.chunks = []
         self.header = None
+        self.phr_timing = None
 
     def delivered_octets(self):
         return len(self.octets) - self.lost_octets
@@ -392,6 +429,11 @@ class Packet:
         if self.total_pulses is not None:
             return self.total_pulses
         return 2 * self.config.burst_length * 25
+
+    def tracks(self, pulse_index, cycle):
+        if self.phr_timing is not None:
+            return self.phr_timing.tracks(cycle)
+        return not self.ended and pulse_index < self.pulse_limit()
 
 
 class Receiver:
@@ -560,8 +602,7 @@ class Receiver:
                     e_phase = sgn(comb_i) * comb_q
                     previous_pulse_i = comb_i
                     have_mid = False
-                    if row_pkt is packet and packet is not None and not packet.ended \
-                            and row_pulse_index < packet.pulse_limit():
+                    if row_pkt is packet and packet is not None and packet.tracks(row_pulse_index, cycle):
                         applied = True
                         pc = packet.config
                         carrier_acc, carrier_out = loop_filter(carrier_acc, e_phase, pc.carrier_kp, pc.carrier_ki, 24)
@@ -574,12 +615,13 @@ class Receiver:
                         else:
                             e_timing = 0
                         control_updates[cycle + CONTROL_DELAY] = (carrier_out, timing_out)
-                        self.despread(packet, comb_i, cycle)
+                        if packet.phr_timing is None:
+                            self.despread(packet, comb_i, cycle)
+                        else:
+                            packet.phr_timing.pulse(row_pulse_index, cycle, pc.burst_length)
 
-                        # End tracking with the last pulse whose errors are applied
-                        # A packet that ends with its PHR tracks in the RTL until the PHR check, some tens of
-                        # cycles later, which the model does not time.
-                        if packet.ended or row_pulse_index + 1 >= packet.pulse_limit():
+                        # End tracking with the last pulse of a packet with a PSDU
+                        if packet.phr_timing is None and (packet.ended or row_pulse_index + 1 >= packet.pulse_limit()):
                             tracking = False
                 else:
                     latest_mid_i = comb_i
@@ -587,6 +629,12 @@ class Receiver:
             else:
                 comb_valid = 0
                 comb_on = 0
+
+            # End tracking of a packet that ends with its PHR in the cycle of the check's result
+            if packet is not None and packet.phr_timing is not None:
+                packet.phr_timing.advance(cycle)
+                if packet.phr_timing.result == cycle:
+                    tracking = False
 
             # Start the capture when the trigger sample is in S0
             if s0_item is not None:
@@ -912,12 +960,14 @@ class Receiver:
         packet.phr_bits = bits
         packet.phr_outcome = outcome
         write_cycle = cycle + PHR_LATENCY
+        value = sum(bit << index for index, bit in enumerate(header))
+        if outcome == "error" or (value >> 2) & 0x3FF == 0:
+            packet.phr_timing = PhrTiming(cycle + DECISION_DELAY)
         if outcome == "error":
             self.end_packet(packet, write_cycle, STATUS_PHR_ERROR)
             return
         if outcome == "corrected":
             packet.flags |= STATUS_PHR_CORRECTED
-        value = sum(bit << index for index, bit in enumerate(header))
         packet.length = (value >> 2) & 0x3FF
         packet.header = value
         burst = packet.config.burst_length
