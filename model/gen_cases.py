@@ -29,6 +29,14 @@ PPM_40 = 40e-6
 NOISY_LENGTH = 64
 NOISY_NOISE = 43.0
 
+# PHR-only packet and capture at the end of the errors case
+# The capture's SOP is as early as the margins allow, with the copy that arms it just over 400 cycles after the PHR-only
+# packet's status word and 400 cycles before the SOP. Samples from ERRORS_DRAWS on draw their noise after the others.
+ERRORS_DRAWS = 26500
+PHR_ONLY_GAP = 1000
+ARM_DELAY = 700
+CAPTURE_DELAY = 1150
+
 # Early-path packets of the channel case
 # The case draws its noise for CHANNEL_CYCLES samples whatever its length, so that placing a packet moves no noise.
 # At LEN 4 the last two pulses have the same polarity, so the last timing error is 0 and F turns slowly between
@@ -155,9 +163,14 @@ class CaseBuilder:
 
     def stimulus(self):
         # Draw a fixed count when asked, so that the noise of a sample does not depend on the length of the case
+        # Samples beyond that count draw theirs afterwards.
         draws = self.noise_draws or self.samples
         noise_i = self.rng.standard_normal(draws)[:self.samples]
         noise_q = self.rng.standard_normal(draws)[:self.samples]
+        extra = self.samples - len(noise_i)
+        if extra > 0:
+            noise_i = np.concatenate([noise_i, self.rng.standard_normal(extra)])
+            noise_q = np.concatenate([noise_q, self.rng.standard_normal(extra)])
         noise = self.noise * (noise_i + 1j * noise_q)
         sample_i, sample_q = tx.quantize(self.signal + noise)
         words = np.zeros(self.cycles, dtype=np.int64)
@@ -507,7 +520,7 @@ def case_wraps(seed=6):
 
 
 def case_errors(seed=7):
-    builder = CaseBuilder("errors", 26500, seed)
+    builder = CaseBuilder("errors", 28500, seed, noise_draws=ERRORS_DRAWS)
     builder.config = write_command(0x00, data_registers())
     psdus = []
 
@@ -561,21 +574,42 @@ def case_errors(seed=7):
     noisy = data_burst(builder, noisy_sop, NOISY_LENGTH, noise=NOISY_NOISE)
     builder.burst_estimate(noisy_sop - 1000, noisy)
 
+    # A PHR with two errors over the paths of the packet at cycle 3528, then a capture armed between them
+    # The capture's earlier paths put its pulse into rows before its SOP, whose timing grid runs on from the loop
+    # state at the end of the PHR check. No random draw is taken, so that the noise of the earlier samples stays.
+    phr_only_sop = noisy_sop + packet_samples(NOISY_LENGTH) + PHR_ONLY_GAP
+    phr_only_bits = tx.phr_bits(20)
+    for index in (2, 11):
+        phr_only_bits[index] ^= 1
+    phr_only = tx.Burst(builder.sample_at(phr_only_sop), phr_only_bits, [], two.taps, amplitude=38.0,
+                        carrier_step=CARRIER_STEP, phase=1.0, drift=PPM_40, coded_limit=50)
+    builder.add_burst(phr_only, 8, noise=3.0)
+    builder.burst_estimate(phr_only_sop - 1000, phr_only)
+    builder.late_cycle = phr_only_sop + ARM_DELAY
+    builder.config_late = write_command(0x00, [0x3])
+    capture_sop = phr_only_sop + CAPTURE_DELAY
+    builder.add_estimate(capture_sop - 1000, capture_estimate(two.taps))
+    capture_burst(builder, capture_sop, two.taps)
+
     builder.build()
-    check_clean(builder, [psdus[0], None, None, psdus[1], psdus[2], psdus[3], None])
+    check_clean(builder, [psdus[0], None, None, psdus[1], psdus[2], psdus[3], None, None, None])
     check_margins(builder)
     framing = [cycle for cycle, kind in builder.receiver.status_events if kind == "framing"]
-    if len(framing) != 2 or len(builder.receiver.stage_cycles) != 7:
+    if len(framing) != 2 or len(builder.receiver.stage_cycles) != 9:
         raise model.ModelError("errors: framing events %s, stages %s" % (framing, builder.receiver.stage_cycles))
     flags = [packet.flags for packet in builder.receiver.packets]
-    wanted = [model.STATUS_PHR_CORRECTED, model.STATUS_PHR_ERROR, model.STATUS_ABORTED, 0, 0, 0, 0]
+    wanted = [model.STATUS_PHR_CORRECTED, model.STATUS_PHR_ERROR, model.STATUS_ABORTED, 0, 0, 0, 0,
+              model.STATUS_PHR_ERROR, model.STATUS_CAPTURE]
     if flags != wanted:
         raise model.ModelError("errors: packet flags %s, expected %s" % (flags, wanted))
-    last = builder.receiver.packets[-1]
+    timing = check_phr_only(builder, builder.receiver.packets[7], builder.receiver.packets[8])
+    last = builder.receiver.packets[6]
     wrong = sum(1 for a, b in zip(last.octets, noisy.expected_psdu) if a != b)
     if last.length != NOISY_LENGTH or len(last.octets) != NOISY_LENGTH or wrong == 0:
         raise model.ModelError("errors: the noisy packet decodes LEN %s with %d wrong octets" % (last.length, wrong))
-    builder.figures = [("noisy_octet_errors", wrong)]
+    builder.figures = [("noisy_octet_errors", wrong), ("phr_only_sop", phr_only_sop),
+                       ("phr_only_check_result", timing.result), ("phr_only_pulses_after_phr", timing.pulses),
+                       ("capture_sop", capture_sop)]
     return builder
 
 
@@ -1069,6 +1103,21 @@ def check_stage(builder, expected):
     if builder.receiver.stage_cycles != expected:
         raise model.ModelError("%s: estimates staged at %s, expected %s" % (builder.name, builder.receiver.stage_cycles,
                                                                            expected))
+
+
+def check_phr_only(builder, packet, capture):
+    """Check that the PHR-only packet tracks past its PHR and that the capture after it reads rows before its SOP."""
+    timing = packet.phr_timing
+    if timing is None or timing.result is None or timing.pulses == 0:
+        raise model.ModelError("errors: the PHR-only packet takes no pulses after its PHR")
+    if capture.sop_cycle <= timing.result:
+        raise model.ModelError("errors: the capture's SOP comes before the PHR check of the packet before it")
+    if max(delay for delay, _, _ in capture.config.fingers) == 0:
+        raise model.ModelError("errors: the capture reads no row before its SOP")
+    records = [entry for entry in builder.receiver.fifo if entry[0] == "record" and entry[3] is capture]
+    if len(records) != model.RECORD_COUNT:
+        raise model.ModelError("errors: the capture writes %d records" % len(records))
+    return timing
 
 
 def check_window(builder):

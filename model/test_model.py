@@ -195,7 +195,7 @@ def test_stage_and_lead_rule():
     assert builder.receiver.stage_cycles[0][1] - builder.receiver.stage_cycles[0][0] == 400
 
 
-@pytest.mark.parametrize("name", ["pairing", "window", "lead"])
+@pytest.mark.parametrize("name", ["pairing", "window", "lead", "errors"])
 def test_committed_case_matches_generator(name):
     folder = os.path.join(CASES_DIR, name)
     if not os.path.isdir(folder):
@@ -217,6 +217,17 @@ def test_phr_check_result_waits_for_decision_writes():
     assert sorted(timing.writes)[:3] == [20, 28, 36]
     assert timing.result == 46
     assert timing.tracks(46) and not timing.tracks(47)
+
+
+def test_phr_only_packet_tracks_until_its_check():
+    builder = gen_cases.case_errors()
+    packet, capture = builder.receiver.packets[7:9]
+    timing = gen_cases.check_phr_only(builder, packet, capture)
+    assert timing.result - packet.sop_cycle == 258
+    assert timing.pulses == 23
+    packet.phr_timing = None
+    with pytest.raises(model.ModelError):
+        gen_cases.check_phr_only(builder, packet, capture)
 
 
 def test_model_reads_case_folder():
