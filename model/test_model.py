@@ -195,7 +195,7 @@ def test_stage_and_lead_rule():
     assert builder.receiver.stage_cycles[0][1] - builder.receiver.stage_cycles[0][0] == 400
 
 
-@pytest.mark.parametrize("name", ["pairing", "window", "lead"])
+@pytest.mark.parametrize("name", ["pairing", "window", "lead", "errors"])
 def test_committed_case_matches_generator(name):
     folder = os.path.join(CASES_DIR, name)
     if not os.path.isdir(folder):
@@ -205,6 +205,29 @@ def test_committed_case_matches_generator(name):
     stimulus = model.read_hex(os.path.join(folder, "stimulus.hex"))
     assert stimulus == builder.case.stimulus
     assert expected == [(last << 32) | data for last, data in builder.receiver.stream]
+
+
+def test_phr_check_result_waits_for_decision_writes():
+    # Last PHR pulse at cycle 0, then a pulse every two cycles with B = 2
+    timing = model.PhrTiming(model.DECISION_DELAY)
+    for cycle in range(2, 60, 2):
+        timing.pulse(99 + cycle // 2, cycle, 2)
+    for cycle in range(60):
+        timing.advance(cycle)
+    assert sorted(timing.writes)[:3] == [20, 28, 36]
+    assert timing.result == 46
+    assert timing.tracks(46) and not timing.tracks(47)
+
+
+def test_phr_only_packet_tracks_until_its_check():
+    builder = gen_cases.case_errors()
+    packet, capture = builder.receiver.packets[7:9]
+    timing = gen_cases.check_phr_only(builder, packet, capture)
+    assert timing.result - packet.sop_cycle == 258
+    assert timing.pulses == 23
+    packet.phr_timing = None
+    with pytest.raises(model.ModelError):
+        gen_cases.check_phr_only(builder, packet, capture)
 
 
 def test_model_reads_case_folder():
