@@ -246,8 +246,47 @@ words that it has. A packet whose length does not match
 its command, or with another opcode, counts in ``RX_ERRORS``. Its words past the expected length are dropped. Writes to
 read-only or unused addresses are ignored, and reads of unused addresses return 0.
 
-``fab_in_ready`` is low while the fabric domain is in reset or its reset handshake is open, and while a read response is
-waiting to be sent.
+``fab_in_ready`` is low in these cases, and writes, reads and ``capture_arm`` writes all wait while it is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``fab_in_ready`` low
+   * - fabric reset
+     - while the fabric domain is in reset or its reset handshake is open
+   * - core reset, power-on included
+     - from the end of the fabric side's hold for the core reset until the fabric side has seen the acknowledge of the
+       first configuration copy after that reset (the settling span)
+   * - read command
+     - while its read response is waiting to be sent
+
+During a core reset ``fab_in_ready`` stays high in the fabric side's hold, which begins when the fabric side sees the
+core's reset request and ends when it sees that request drop, and a write taken then reaches the registers at once. The
+settling span follows. The fabric side starts the first copy in the cycle after the hold, the core takes it once its own
+reset has ended, and its acknowledge crosses back, so the span is bounded by the synchronizer depths. With ``T_c`` and
+``T_f`` the ``core_clk`` and ``fabric_clk`` periods, the steps after the last edge of the hold are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edges
+   * - the core sees the hold's end through its two-flop synchronizer and leaves reset
+     - 3 ``core_clk``
+   * - the core's request synchronizer, held until then, passes the copy's request, and the acknowledge flop follows
+     - 3 ``core_clk``
+   * - the first ``fabric_clk`` edge after that
+     - at most ``floor(6 T_c / T_f) + 1`` ``fabric_clk`` after the hold
+   * - the fabric's two-flop synchronizer, then the flop that raises ``fab_in_ready``
+     - 2 ``fabric_clk``
+
+A core reset alone therefore keeps ``fab_in_ready`` low for at most ``floor(6 T_c / T_f) + 3`` ``fabric_clk`` cycles
+after the hold, 5 cycles at 1.0 ns and 2.5 ns. ``chest_ready`` returns inside the span. When a fabric reset overlaps the
+core reset and its handshake ends after the core's, as at power-on, the hold ends with the fabric reset, the core is
+already out of reset, and the span starts in the first cycle after the fabric reset. It then lasts at most ``floor(3 T_c /
+T_f) + 5`` cycles, 6 cycles at the same clocks, and ``fab_in_ready`` stays low from the fabric reset to the end of the
+span. A configuration that you send once ``chest_ready`` is back after power-on thus waits on ``fab_in_ready``.
 
 Registers
 ---------
@@ -331,7 +370,8 @@ All registers are 32 bits in the fabric domain. Fields not listed read as 0.
 After any write to 0x00 to 0x07, and after a core reset, the fabric domain copies registers 0x00 to 0x07 to the core. A write
 that arrives while a copy is in flight is sent in a further copy. The core applies a copy between packets (``doc/plan.rst``),
 so a write during a packet takes effect for the next packet. ``capture_arm`` travels as a toggle, so each arm write arms one
-capture.
+capture. The core takes the first copy after its reset only as the reference for that toggle, so an arm that travels in it
+is lost. The outcome of an arm around a core reset is given under Where requests meet.
 
 Output stream
 -------------
@@ -477,3 +517,14 @@ Where requests meet
    * - first cycle after a reset ends
      - a port that is ready in that cycle takes the transfer. A sample with ``sample_sop`` in the first cycle after a core reset
        finds no staged set.
+   * - ``capture_arm`` taken during a core reset, up to the last edge of the fabric side's hold
+     - lost. It travels in the first copy after the reset, which the core takes only as its reference. This holds for the
+       arm taken at the last edge of the hold too, which reaches the crossing together with the start of that copy.
+   * - ``capture_arm`` offered in the settling span after a core reset
+     - not taken in the span. The write waits on ``fab_in_ready`` and is taken in the first cycle after it returns.
+   * - ``capture_arm`` taken after the settling span
+     - applied at the next packet boundary, as at any other time
+   * - core reset while the core holds an arm that it has not applied or used
+     - the arm is lost with the core's state
+   * - fabric reset while an arm is on its way to the core
+     - the arm is lost, since the default configuration replaces the copy

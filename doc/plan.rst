@@ -436,8 +436,8 @@ The packet is then closed with its status word as usual, with the ``capture`` fl
 An arm is core-domain state once the core has applied the copy that carries it. A core reset clears an arm that the core has
 not used yet, and so does a fabric reset for an arm that the core has not yet applied, because the default configuration then
 replaces the copy. An arm written while the core is in reset is lost as well, since the core takes the first copy after its
-reset only as its reference for later arm writes.
-The block misses this for an arm taken in the last two ``fabric_clk`` cycles of the reset (Known weaknesses).
+reset only as its reference for later arm writes. From release 2.0 no arm is taken between the end of the fabric side's
+hold and the acknowledge of that first copy (Resets), and every arm taken after it is applied.
 
 Configuration and crossings
 ---------------------------
@@ -461,6 +461,26 @@ set, the decoder and the core side of the FIFO. The fabric side drops what the F
 with a trailer whose ``flushed`` flag is set, and then sends a reset report with the numbers of dropped words and packets. The
 drop counters live in the fabric domain, so a core reset does not clear them. After the core reset the fabric side sends the
 current configuration to the core again.
+
+The fabric side keeps ``fab_in_ready`` high during its hold for a core reset, power-on included, and low from the end of
+that hold until it has seen the acknowledge of the first copy after the reset. One flop in ``zrx_config_cdc``, set when the
+fabric side sees the core reset and cleared by the acknowledge synchronizer that the copies already use, holds it low, so
+no new signal crosses. The core takes that copy only as its reference, so every arm taken before the span is lost, none is
+taken in it, and every arm taken after it is applied, for any ratio and phase of the two clocks and with a fabric reset that
+overlaps the core reset. ``doc/interface.rst`` gives the span's bound in ``fabric_clk`` cycles. An arm that the core has
+received but not applied or used when its reset begins is lost with the core's state.
+
+The RTL differs from a plain reading of this rule in three details, and the rule stands as the RTL gives it.
+
+* ``zrx_config_regs`` registers ``capture_arm``, so an arm taken at the last edge of the hold reaches the crossing in the
+  cycle in which the first copy starts. That copy therefore takes it with the arms already pending, and the span can begin
+  after the hold. Without this the arm went into the second copy, which the core applies.
+* When a fabric reset overlaps the core reset and ends after the core's handshake, as at power-on at the bench's clock
+  offsets, the hold ends with the fabric reset and the span begins in the next cycle, so ``fab_in_ready`` does not rise
+  between the two. The span then lasts one cycle more than after a core reset alone, 6 ``fabric_clk`` cycles.
+* A configuration sent once ``chest_ready`` is back after power-on waits on ``fab_in_ready``, and its first word, the
+  command, is taken in the first cycle after it returns. A ``CTRL`` word with ``capture_arm`` that follows is taken in the
+  second cycle and applied. No expected stream of the bench changes.
 
 A fabric reset alone clears the fabric domain: the registers return to their defaults, the counters clear, and the stream ports
 drop any packet in progress. An output packet that the reset cuts ends without ``fab_out_last`` and without a trailer, and
