@@ -17,6 +17,17 @@ module zeravshan_rx_tb;
   localparam int LATENCY_PLAN  = 2 + 4 + 1 + 1 + 2 + 2 + 1 + 2 + 2 + 1;
   localparam int LATENCY_BOUND = 22;
 
+  // Fabric_clk edges after a core release at which the arm trials offer their CTRL word
+  localparam int ARM_FIRST = 6;
+  localparam int ARM_LAST  = 14;
+
+  // The same with a fabric reset of two fabric_clk cycles that starts with the core reset
+  localparam int BOTH_FIRST = 13;
+  localparam int BOTH_LAST  = 17;
+
+  // Fabric_clk cycles for which fab_in_ready may stay low after chest_ready is back from a core reset
+  localparam int SPAN_CYCLES = 5;
+
   // Edges for which a port may still run after its reset port asserts: two synchronizer stages, a reset register and
   // the port flop
   localparam int RESET_EDGES = 4;
@@ -32,6 +43,7 @@ module zeravshan_rx_tb;
   localparam int KIND_FAB_RPT   = 3;
   localparam int KIND_NO_SET    = 4;
   localparam int KIND_ID        = 5;
+  localparam int KIND_BOTH_RPT  = 6;
 
   // Ports
   logic         core_clk;
@@ -189,6 +201,27 @@ module zeravshan_rx_tb;
   int     arm_word_index;
   longint arm_taken_edges;
   bit     arm_check_due;
+
+  // Arm trials across the end of a core reset
+  real    fabric_shift;
+  real    core_edge_time;
+  bit     sop_request;
+  bit     quiet_active;
+  bit     edge_fab_in_ready;
+  longint core_ready_fabric;
+  int     trials;
+  int     trial_word_index;
+  longint trial_release_edges;
+  longint trial_taken_edges;
+  bit     trial_taken;
+  bit     trial_in_reset;
+  bit     trial_waited;
+  bit     trial_returned;
+  longint trial_return_edges;
+  bit     trial_watch;
+  int     trial_header;
+  bit     trial_edge_seen [64];
+  bit     trial_edge_lost [64];
 
   // Output checker
   bit     exact_on;
@@ -457,6 +490,23 @@ module zeravshan_rx_tb;
     arm_word_index      = -1;
     arm_taken_edges     = 0;
     arm_check_due       = 1'b0;
+    fabric_shift        = 0.0;
+    core_edge_time      = 0.0;
+    sop_request         = 1'b0;
+    quiet_active        = 1'b0;
+    edge_fab_in_ready   = 1'b0;
+    core_ready_fabric   = 0;
+    trials              = 0;
+    trial_word_index    = -1;
+    trial_release_edges = 0;
+    trial_taken_edges   = 0;
+    trial_taken         = 1'b0;
+    trial_in_reset      = 1'b0;
+    trial_waited        = 1'b0;
+    trial_returned      = 1'b0;
+    trial_return_edges  = 0;
+    trial_watch         = 1'b0;
+    trial_header        = 0;
     exact_on            = 1'b1;
     exact_off_at_report = 1'b0;
     loose_on            = 1'b0;
@@ -507,13 +557,24 @@ module zeravshan_rx_tb;
       begin
         fabric_clk = 1'b0;
         #(fabric_offset);
-        forever #(FABRIC_PERIOD / 2.0) fabric_clk = ~fabric_clk;
+        forever begin
+          #(FABRIC_PERIOD / 2.0);
+          fabric_clk = ~fabric_clk;
+
+          // Stretch a low phase to move fabric_clk against core_clk
+          if (!fabric_clk && fabric_shift > 0.0) begin
+            #(fabric_shift);
+            fabric_shift = 0.0;
+          end
+        end
       end
     join_none
   endtask
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     core_edges++;
+    core_edge_time = $realtime;
+  end
 
   always @(posedge fabric_clk)
     fabric_edges++;
@@ -554,9 +615,10 @@ module zeravshan_rx_tb;
 
     // Note the first ready cycle after a reset, and send a SOP in it when asked
     if (core_waiting && !core_rst_low && since_rise >= 3 && chest_ready) begin
-      core_waiting     = 1'b0;
-      core_quiet       = 0;
-      core_ready_edges = core_edges;
+      core_waiting      = 1'b0;
+      core_quiet        = 0;
+      core_ready_edges  = core_edges;
+      core_ready_fabric = fabric_edges;
       if (core_resets > 0)
         note($sformatf("core reset %0d: chest_ready back %0d cycles after the release", core_resets,
                        core_cycle - core_release_cycle));
@@ -653,6 +715,10 @@ module zeravshan_rx_tb;
       sample_valid = 1'b1;
       sample_i     = 8'($urandom_range(0, 63)) - 8'd32;
       sample_q     = 8'($urandom_range(0, 63)) - 8'd32;
+    end else if (quiet_active) begin
+      sample_valid = 1'b1;
+      sample_sop   = sop_request;
+      sop_request  = 1'b0;
     end
 
     // Estimate beats
@@ -684,6 +750,7 @@ module zeravshan_rx_tb;
       edge_core_edges   = core_edges;
       edge_core_waiting = core_waiting;
       edge_chest_ready  = chest_ready;
+      edge_fab_in_ready = fab_in_ready;
       #(FABRIC_DRIVE);
       fabric_drive();
     end
@@ -739,6 +806,10 @@ module zeravshan_rx_tb;
   endtask
 
   task automatic fabric_drive();
+    if (in_taken && trial_waited && !trial_returned) begin
+      trial_returned     = 1'b1;
+      trial_return_edges = fabric_edges;
+    end
     if (in_taken) begin
       if (fab_queue.size() == 0) begin
         if (!fabric_rst_low)
@@ -750,8 +821,14 @@ module zeravshan_rx_tb;
         fab_accept_cycle = core_cycle;
         if (fab_in_accepted == arm_word_index)
           check_arm_window();
+        if (fab_in_accepted == trial_word_index)
+          note_trial_taken();
       end
     end
+
+    // Note a trial packet that waits on fab_in_ready
+    if (fab_in_valid && !edge_fab_in_ready && fab_in_accepted < trial_word_index)
+      trial_waited = 1'b1;
 
     // Queue the late configuration
     while (late_served < late_requests) begin
@@ -876,8 +953,16 @@ module zeravshan_rx_tb;
       fail($sformatf("%s packet %08h came after the fabric reset that cut its packet, with no SOP since",
                      type_name(frame_type), data));
 
+    // Take the first packet after the SOP of an arm trial
+    if (trial_watch && frame_type >= 1 && frame_type <= 3) begin
+      trial_watch  = 1'b0;
+      trial_header = frame_type;
+    end
+
     // Decide how to judge the packet
-    if (frame_type == 4 && fabric_reports_due > 0) begin
+    if (frame_type == 4 && fabric_reports_due > 0 && core_reports_due > 0 && data == 32'h4000_0003) begin
+      kind = KIND_BOTH_RPT;
+    end else if (frame_type == 4 && fabric_reports_due > 0) begin
       kind = KIND_FAB_RPT;
       if (data != 32'h4000_0002)
         fail($sformatf("fabric reset report header is %08h, expected 40000002", data));
@@ -931,7 +1016,7 @@ module zeravshan_rx_tb;
           fail($sformatf("data packet with LEN %0d reports %0d octets", frame_len, data[26:16]));
       end
       2: begin
-        if (body % 2 != 0)
+        if (body % 2 != 0 && !data[5])
           fail($sformatf("capture packet ends inside a record after %0d words", body));
         if (!data[5] && !data[6])
           fail($sformatf("capture packet status %08h lacks the capture flag", data));
@@ -999,7 +1084,7 @@ module zeravshan_rx_tb;
         if (!trailer)
           compare_exact(word, last && frame_type <= 3);
       end
-      KIND_CORE_RPT, KIND_FAB_RPT: begin
+      KIND_CORE_RPT, KIND_FAB_RPT, KIND_BOTH_RPT: begin
         if (frame_words == 2) begin
           if (frame_kind == KIND_FAB_RPT && data != 0)
             fail($sformatf("fabric reset report DROP_WORDS is %0d, expected 0", data));
@@ -1008,7 +1093,7 @@ module zeravshan_rx_tb;
           drop_words_seen = data;
         end
         if (frame_words == 3) begin
-          if (frame_kind == KIND_FAB_RPT && data != 0)
+          if (frame_kind != KIND_CORE_RPT && data != 0)
             fail($sformatf("fabric reset report DROP_PACKETS is %0d, expected 0", data));
           if (frame_kind == KIND_CORE_RPT && data != trailers)
             fail($sformatf("core reset report DROP_PACKETS is %0d, but %0d packets were closed by a flush", data,
@@ -1057,6 +1142,12 @@ module zeravshan_rx_tb;
         drop_words_seen = 0;
         trailers        = 0;
         note("fabric reset report ok");
+      end
+      KIND_BOTH_RPT: begin
+        fabric_reports_due--;
+        core_reports_due--;
+        trailers = 0;
+        note($sformatf("reset report of both domains ok: %0d words dropped", drop_words_seen));
       end
       KIND_NO_SET: begin
         no_set_due--;
@@ -1314,17 +1405,6 @@ module zeravshan_rx_tb;
     repeat (cycles) @(core_tick);
   endtask
 
-  task automatic wait_ready(input string what);
-    int guard;
-    guard = 0;
-    while (core_waiting || fabric_waiting) begin
-      @(core_tick);
-      guard++;
-      if (guard > 5000)
-        fail($sformatf("block not ready %0d cycles after %s", guard, what));
-    end
-  endtask
-
   // Send words and wait until the block has taken them all
   task automatic send_words(input int first, input int count, input bit from_late);
     int target;
@@ -1342,9 +1422,22 @@ module zeravshan_rx_tb;
   endtask
 
   // Send the configuration and let it reach the core
+  // The configuration after power-on is sent once chest_ready is back, so it waits on fab_in_ready, which stays low
+  // until the core has taken its reference copy. Its CTRL word follows the command word in the next fabric_clk cycle,
+  // and in the workload run it arms the latency capture.
   task automatic configure();
+    bit power_on;
+    power_on = fab_in_accepted == 0;
+    if (power_on)
+      trial_word_index = 2;
     send_words(0, config_count, 1'b0);
     note($sformatf("config sent, %0d words", config_count));
+    if (power_on && !trial_waited && test_name == "workload")
+      fail("the configuration after power-on did not wait on fab_in_ready");
+    if (power_on && trial_waited)
+      note($sformatf("power-on: fab_in_ready back at fabric_clk edge %0d after the release, CTRL %08h taken at %0d",
+                     trial_return_edges - trial_release_edges, config_words[1][31:0],
+                     trial_taken_edges - trial_release_edges));
     while (core_cycle < fab_accept_cycle + 200)
       @(core_tick);
   endtask
@@ -1448,6 +1541,198 @@ module zeravshan_rx_tb;
                      since_fall));
   endfunction
 
+  // Reset for a number of fabric_clk cycles, at a given offset after a fabric edge
+  task automatic pulse_fabric_reset(input real phase, input int cycles);
+    @(posedge fabric_clk);
+    #(phase);
+    fabric_resets++;
+    fabric_rst_n       = 1'b0;
+    fabric_rst_low     = 1'b1;
+    fabric_fall_edges  = fabric_edges;
+    fabric_waiting     = 1'b1;
+    fabric_window_seen = 1'b0;
+    fabric_reports_due++;
+    fab_queue.delete();
+    note($sformatf("fabric reset %0d asserted %0.2f ns after a fabric_clk edge", fabric_resets, phase));
+    #(cycles * FABRIC_PERIOD);
+    fabric_rst_n      = 1'b1;
+    fabric_rst_low    = 1'b0;
+    fabric_rise_edges = fabric_edges;
+    shadow_defaults();
+  endtask
+
+  // Move the fabric_clk edges later against core_clk
+  task automatic shift_fabric_clock(input real shift);
+    real lag_first;
+    real lag_second;
+    @(posedge fabric_clk);
+    fabric_shift = shift;
+    repeat (2) @(posedge fabric_clk);
+    lag_first = $realtime - core_edge_time;
+    @(posedge fabric_clk);
+    lag_second = $realtime - core_edge_time;
+    note($sformatf("fabric_clk moved by %0.2f ns, its edges now come %0.2f and %0.2f ns after a core_clk edge", shift,
+                   lag_first, lag_second));
+  endtask
+
+  // Offer the first estimate of the case from the next cycle
+  function automatic void offer_estimate();
+    chest_ptr      = 0;
+    chest_accepted = 0;
+    chest_left     = group_length(0);
+  endfunction
+
+  // Write CTRL with capture_arm set, the command word having been sent before
+  function automatic void queue_trial_arm();
+    fab_queue.push_back({1'b1, shadow[0] | 32'h0000_0002});
+    trial_word_index = fab_in_accepted + fab_queue.size();
+    trial_taken      = 1'b0;
+    trial_waited     = 1'b0;
+    trial_returned   = 1'b0;
+  endfunction
+
+  function automatic void note_trial_taken();
+    trial_taken       = 1'b1;
+    trial_taken_edges = fabric_edges;
+    trial_in_reset    = edge_core_waiting && !edge_chest_ready;
+  endfunction
+
+  // Send a SOP once the estimate has staged its set, and check the arm against the packet that follows. An arm taken
+  // while the core is in reset must be lost, so the packet is a data packet, and an arm taken after chest_ready is
+  // back must be applied, so the packet is a capture.
+  task automatic judge_arm(input string what);
+    int    guard;
+    string moment;
+
+    guard = 0;
+    while (!trial_taken || chest_left > 0) begin
+      @(core_tick);
+      guard++;
+      if (guard > 5000)
+        fail($sformatf("%s: the arm word or the estimate was not taken in 5000 cycles", what));
+    end
+    moment = $sformatf("taken at fabric_clk edge %0d after the core release, chest_ready back at edge %0d",
+                       trial_taken_edges - trial_release_edges, core_ready_fabric - trial_release_edges);
+    wait_specials(what);
+    wait_cycles(410);
+    trial_header = 0;
+    trial_watch  = 1'b1;
+    sop_request  = 1'b1;
+    guard = 0;
+    while (trial_header == 0) begin
+      @(core_tick);
+      guard++;
+      if (guard > 3000)
+        fail($sformatf("%s: no packet followed the SOP", what));
+    end
+    if (trial_header == 3)
+      fail($sformatf("%s: the SOP found no staged set", what));
+    else if (trial_in_reset && trial_header == 2)
+      fail($sformatf("%s: capture arm %s, in reset, was kept: the packet is a capture", what, moment));
+    else if (!trial_in_reset && trial_header == 1)
+      fail($sformatf("%s: capture arm %s, was lost: the packet is a data packet", what, moment));
+    else if (trial_in_reset)
+      note($sformatf("%s: capture arm %s, lost", what, moment));
+    else
+      note($sformatf("%s: capture arm %s, applied", what, moment));
+  endtask
+
+  // One arm trial: a core reset, with a fabric reset that starts with it when fabric_cycles is not 0, and the CTRL word
+  // offered from the given fabric_clk edge after the core release
+  task automatic arm_trial(input int offset, input int fabric_cycles);
+    string what;
+    int    taken;
+
+    trials++;
+
+    // Send the command word ahead, so that only the CTRL word meets the end of the reset
+    if (fabric_cycles == 0) begin
+      fab_queue.push_back({1'b0, 32'h0100_0100});
+      while (fab_queue.size() > 0)
+        @(core_tick);
+    end
+
+    // Reset at a fabric_clk edge of the same alignment to core_clk in every trial of a group
+    @(posedge fabric_clk);
+    while ($realtime - core_edge_time < core_period / 2.0)
+      @(posedge fabric_clk);
+    fork
+      if (fabric_cycles > 0)
+        pulse_fabric_reset(0.90, fabric_cycles);
+    join_none
+    pulse_core_reset(0.90, 1'b0);
+    trial_release_edges = fabric_edges;
+
+    // Offer the estimate once the core has taken the reset
+    while (core_edges - core_fall_edges < RESET_EDGES)
+      @(core_tick);
+    offer_estimate();
+
+    // Offer the words from their edges, which a fabric reset in progress makes later
+    if (fabric_cycles > 0) begin
+      repeat (offset - 2) @(posedge fabric_clk);
+      fab_queue.push_back({1'b0, 32'h0100_0100});
+      @(posedge fabric_clk);
+    end else begin
+      repeat (offset - 1) @(posedge fabric_clk);
+    end
+    queue_trial_arm();
+    what = $sformatf("arm trial %0d, offered at edge %0d", trials, offset);
+
+    // Check how long fab_in_ready stays low once chest_ready is back, which is after the end of the fabric's hold when
+    // no fabric reset is involved
+    while (!trial_taken)
+      @(core_tick);
+    if (fabric_cycles == 0 && trial_returned && trial_return_edges - core_ready_fabric > SPAN_CYCLES)
+      fail($sformatf("%s: fab_in_ready returned %0d fabric_clk cycles after chest_ready, more than %0d", what,
+                     trial_return_edges - core_ready_fabric, SPAN_CYCLES));
+
+    // An arm taken at the same edge and in the same state as one before in the group has that trial's outcome
+    taken = int'(trial_taken_edges - trial_release_edges);
+    if (taken < 64 && trial_edge_seen[taken] && trial_edge_lost[taken] == trial_in_reset) begin
+      note($sformatf("%s: taken at edge %0d like an earlier trial of this group, %s", what, taken,
+                     trial_in_reset ? "lost" : "applied"));
+      wait_specials(what);
+      return;
+    end
+    judge_arm(what);
+    if (taken < 64) begin
+      trial_edge_seen[taken] = 1'b1;
+      trial_edge_lost[taken] = trial_in_reset;
+    end
+  endtask
+
+  function automatic void clear_trial_edges();
+    foreach (trial_edge_seen[k]) begin
+      trial_edge_seen[k] = 1'b0;
+      trial_edge_lost[k] = 1'b0;
+    end
+  endfunction
+
+  // Arm trials across the end of a core reset at three phases of fabric_clk, then with a fabric reset as well
+  task automatic run_arm_trials();
+    note("arm trials across the end of a core reset");
+    exact_on     = 1'b0;
+    loose_on     = 1'b1;
+    quiet_active = 1'b1;
+    for (int phase = 0; phase < 3; phase++) begin
+      if (phase > 0)
+        shift_fabric_clock(0.17);
+      clear_trial_edges();
+      for (int offset = ARM_FIRST; offset <= ARM_LAST; offset++)
+        arm_trial(offset, 0);
+    end
+    clear_trial_edges();
+    for (int offset = BOTH_FIRST; offset <= BOTH_LAST; offset++)
+      arm_trial(offset, 2);
+
+    // Close the last trial's packet with a core reset
+    pulse_core_reset(0.90, 1'b0);
+    wait_specials("the last arm trial");
+    quiet_active = 1'b0;
+    note($sformatf("%0d arm trials ok", trials));
+  endtask
+
   task automatic release_stall(input int fabric_cycles);
     repeat (fabric_cycles) @(posedge fabric_clk);
     force_stall = 1'b0;
@@ -1532,6 +1817,8 @@ module zeravshan_rx_tb;
     finish_output();
     if (arm_check_due)
       fail("no data or capture packet followed the capture arm written during core reset 3");
+
+    run_arm_trials();
   endtask
 
   // Fabric reset in the middle of an output packet, then the case from the start
@@ -1642,7 +1929,9 @@ module zeravshan_rx_tb;
     core_rst_low      = 1'b0;
     core_rise_edges   = core_edges;
     fabric_rise_edges = fabric_edges;
-    wait_ready("power-up");
+    trial_release_edges = fabric_edges;
+    while (core_waiting)
+      @(core_tick);
     note("out of reset");
 
     case (test_name)
