@@ -528,14 +528,9 @@ Known weaknesses
   core's queue, took the hold, which went out before the queue, so its status word overtook theirs. Release 1.1 sends queued
   words of earlier packets first (Output stream in ``doc/interface.rst``), and the ``capture_stall`` case of its bench
   reaches the case.
-* An arm written while the core is in reset must be lost (Capture mode), but the block keeps an arm that the fabric takes
-  in the last two ``fabric_clk`` cycles before the core leaves reset, under the specified clocks. ``zrx_config_regs``
-  registers ``capture_arm``, so it reaches ``zrx_config_cdc`` one ``fabric_clk`` cycle after the write. When the reset
-  hold ends, the first copy carries only the arms already pending, and an arm that arrives at that edge goes into the
-  second copy, which the core applies as an arm, since it takes the first copy only as its reference. The ``core_reset``
-  run of the release 1.2 bench writes the arm 19 ``core_clk`` edges after ``core_rst_n`` falls and fails on it, and the
-  run is listed in ``signoff/pending``. Arms taken earlier in the reset are lost. The fix is not part of release 1.2.
-  With free clocks and overlapping core and fabric resets an exploratory proof also found arms in reset taking effect.
+* With free clocks and overlapping core and fabric resets, an exploratory proof on release 1.2 found arms in reset taking
+  effect. Release 2.0's ``core_reset`` bench run checks the settling span at three phases of ``fabric_clk`` and with a
+  fabric reset that starts with the core reset, but the proof has not been run again on release 2.0.
 
 Test
 ----

@@ -127,6 +127,7 @@ module zeravshan_rx #(
   logic [124:0] settings;
   logic         settings_written;
   logic         capture_arm;
+  logic         input_wait;
   logic         drop_packet_event;
   logic         rx_error_event;
 
@@ -331,6 +332,7 @@ module zeravshan_rx #(
     .clk               (fabric_clk),
     .rst               (fabric_rst),
     .core_reset_seen   (fabric_core_reset),
+    .input_wait        (input_wait),
     .fab_in_valid      (fab_in_valid),
     .fab_in_last       (fab_in_last),
     .fab_in_data       (fab_in_data),
@@ -380,6 +382,7 @@ module zeravshan_rx #(
     .settings_written    (settings_written),
     .capture_arm         (capture_arm),
     .core_reset_seen     (fabric_core_reset),
+    .input_wait          (input_wait),
     .core_clk            (core_clk),
     .core_rst            (core_rst),
     .core_hold           (core_hold),

@@ -10,6 +10,7 @@ module zrx_config_cdc #(
   input  logic         settings_written,
   input  logic         capture_arm,
   input  logic         core_reset_seen,
+  output logic         input_wait,
   input  logic         core_clk,
   input  logic         core_rst,
   input  logic         core_hold,
@@ -45,6 +46,7 @@ module zrx_config_cdc #(
   logic [124:0] send_settings;
   logic         send_toggle;
   logic         fabric_sees_ack;
+  logic         reference_open;
 
   // Core side
   logic         core_sees_request;
@@ -76,6 +78,20 @@ module zrx_config_cdc #(
   // Start a copy when the last one has completed both phases
   assign send_start = send_pending & ~send_request & ~fabric_sees_ack & ~fabric_hold;
 
+  // Hold the input from the end of the hold for a core reset until the first copy is acknowledged. The core reset
+  // is seen without a register, so the span also starts at once when a fabric reset ends the hold.
+  assign input_wait = (reference_open | core_reset_seen) & ~fabric_hold;
+
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_rst) begin
+      reference_open <= 1'b0;
+    end else if (core_reset_seen) begin
+      reference_open <= 1'b1;
+    end else if (fabric_sees_ack) begin
+      reference_open <= 1'b0;
+    end
+  end
+
   always_ff @(posedge fabric_clk) begin
     if (fabric_rst) begin
       send_pending  <= 1'b0;
@@ -88,12 +104,14 @@ module zrx_config_cdc #(
       arm_pending  <= arm_pending | capture_arm;
       send_request <= 1'b0;
     end else begin
+      // The registers pass an arm one cycle after its write, so an arm that arrives with the start of the first copy
+      // after a core reset was written in the hold. It joins that copy, which the core takes only as its reference.
       if (send_start) begin
         send_pending  <= settings_written | capture_arm | core_reset_seen;
-        arm_pending   <= capture_arm;
+        arm_pending   <= capture_arm & ~reference_open;
         send_request  <= 1'b1;
         send_settings <= settings;
-        send_toggle   <= send_toggle ^ arm_pending;
+        send_toggle   <= send_toggle ^ (arm_pending | (capture_arm & reference_open));
       end else begin
         send_pending <= send_pending | settings_written | capture_arm | core_reset_seen;
         arm_pending  <= arm_pending | capture_arm;

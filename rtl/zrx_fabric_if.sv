@@ -4,6 +4,7 @@ module zrx_fabric_if (
   input  logic        clk,
   input  logic        rst,
   input  logic        core_reset_seen,
+  input  logic        input_wait,
   input  logic        fab_in_valid,
   input  logic        fab_in_last,
   input  logic [31:0] fab_in_data,
@@ -81,7 +82,7 @@ module zrx_fabric_if (
   logic        out_valid;
 
   // Take input words unless a read response is waiting
-  assign fab_in_ready    = ~rst & ~response_pending;
+  assign fab_in_ready    = ~rst & ~response_pending & ~input_wait;
   assign in_accept       = fab_in_valid & fab_in_ready;
   assign command_opcode  = fab_in_data[31:24];
   assign command_count   = fab_in_data[15:8];
