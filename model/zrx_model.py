@@ -32,6 +32,16 @@ PHR_READ_DELAY = 2
 PHR_READS = 25
 PHR_CHECK_DELAY = 5
 
+# Cycles from that result to the write of the packet's status word into the FIFO with the output running, and from
+# the apply of a copy that carries an arm to the first SOP that takes it (two registers in the core)
+STATUS_WRITE_DELAY = 4
+ARM_DELAY = 2
+
+# Cycles from the write of a lone status word, with the output running, until a capture trigger finds the FIFO empty.
+# The write pointer and the read pointer each cross a two-flop synchronizer, which takes at most 14 cycles with the
+# bench's clocks of 1.0 ns and 2.5 ns.
+DRAIN_LIMIT = 16
+
 # Estimated latencies of the decoder outputs, used only to order events and to check case margins
 PHR_LATENCY = 120
 CHUNK_LATENCY = 400
@@ -435,6 +445,11 @@ class Packet:
             return self.phr_timing.tracks(cycle)
         return not self.ended and pulse_index < self.pulse_limit()
 
+    def active(self, cycle):
+        if self.phr_timing is not None:
+            return self.phr_timing.tracks(cycle)
+        return not self.ended or cycle < self.end_cycle
+
 
 class Receiver:
     def __init__(self, case, trace=None):
@@ -480,7 +495,7 @@ class Receiver:
         self.stall = [(word >> 20) & 1 for word in stimulus]
 
         config = self.initial_config
-        arm_pending = self.initial_arms > 0
+        arm_cycle = 0 if self.initial_arms > 0 else None
         late_updates = list(self.late_updates)
         pending_config = None
 
@@ -635,6 +650,7 @@ class Receiver:
                 packet.phr_timing.advance(cycle)
                 if packet.phr_timing.result == cycle:
                     tracking = False
+                    self.time_status(packet, cycle + STATUS_WRITE_DELAY)
 
             # Start the capture when the trigger sample is in S0
             if s0_item is not None:
@@ -645,7 +661,7 @@ class Receiver:
 
             # Write a capture record
             if capture_start is not None and cycle >= capture_start and capture_records < RECORD_COUNT:
-                if capture_packet.end_cycle is None or cycle < capture_packet.end_cycle:
+                if capture_packet.active(cycle):
                     strobe = 1 if (comb_valid and comb_on) else 0
                     record = (3 << 62) | (((phase >> 11) & 0x1FFF) << 49) | (((fraction >> 6) & 0x3FF) << 39)
                     record |= strobe << 38
@@ -818,24 +834,25 @@ class Receiver:
                     sop_accepted = True
                 else:
                     self.margins.append(("no_set", cycle))
-                    in_progress = packet is not None and (not packet.ended or cycle < packet.end_cycle)
+                    in_progress = packet is not None and packet.active(cycle)
                     self.write_status(cycle, STATUS_NO_SET, accepted_sops, packet if in_progress else None)
 
             # Apply a configuration copy between packets
             if late_updates and late_updates[0][0] <= cycle:
                 pending_config = late_updates.pop(0)
                 self.margins.append(("config", pending_config[0]))
-            in_packet = packet is not None and (not packet.ended or cycle < packet.end_cycle)
+            in_packet = packet is not None and packet.active(cycle)
             if pending_config is not None and not in_packet and not sop_accepted:
                 config = pending_config[1]
                 if pending_config[2]:
-                    arm_pending = True
+                    arm_cycle = cycle + ARM_DELAY
                 self.config_applied.append(cycle)
                 pending_config = None
 
             # Start a packet
             sop_packet = None
             if sop_accepted:
+                armed = arm_cycle is not None and cycle >= arm_cycle
                 accepted_sops += 1
                 tracking = True
                 taps = staged_now[0]
@@ -845,13 +862,13 @@ class Receiver:
                     self.end_packet(packet, cycle, STATUS_ABORTED)
                     self.margins.append(("abort", cycle))
                 packet = Packet(accepted_sops, CorePacketConfig(config, allocate(taps, config.finger_count)),
-                                cycle, arm_pending)
+                                cycle, armed)
                 self.packets.append(packet)
-                if arm_pending:
+                if armed:
                     capture_packet = packet
                     capture_start = None
                     capture_records = 0
-                    arm_pending = False
+                    arm_cycle = None
                 sop_s0[cycle + 1] = packet
                 sop_packet = packet
 
@@ -912,12 +929,29 @@ class Receiver:
     def capture_cycle(self, cycle):
         # Require a FIFO drained well before the trigger, so that the capture starts at the trigger
         if self.fifo:
-            last_write = max(entry[1] for entry in self.fifo)
+            last = max(self.fifo, key=lambda entry: entry[1])
+            last_write = last[1]
+            if self.drains_in_time(last, cycle):
+                return cycle
             stalled = [index for index in range(max(last_write, 0), cycle) if self.stall[index]]
             ready = max([last_write] + stalled)
             if cycle - ready < 600:
                 raise ModelError("capture trigger at cycle %d finds the FIFO possibly not empty" % cycle)
         return cycle
+
+    def drains_in_time(self, last, cycle):
+        # The status word of a packet that ended with its PHR is written in a known cycle. If it is the only word for
+        # 600 cycles and the output runs, it has drained after DRAIN_LIMIT cycles.
+        packet = last[3]
+        if last[0] != "status" or packet is None or packet.phr_timing is None:
+            return False
+        start = max(last[1] - 600, 0)
+        if any(entry[1] > start for entry in self.fifo if entry is not last) or any(self.stall[start:cycle]):
+            return False
+        if cycle - last[1] < DRAIN_LIMIT:
+            raise ModelError("capture trigger at cycle %d comes %d cycles after a status word"
+                             % (cycle, cycle - last[1]))
+        return True
 
 
     # Despreader and decoder
@@ -1017,6 +1051,15 @@ class Receiver:
         if packet.capture:
             packet.flags |= STATUS_CAPTURE
         self.fifo.append(["status", cycle, None, packet, packet.flags, packet.number])
+
+    def time_status(self, packet, cycle):
+        # Move the status word of a packet that ended with its PHR to its write cycle, behind the PHR word if any
+        for entry in self.fifo:
+            if entry[3] is packet and entry[0] == "status":
+                entry[1] = cycle
+            elif entry[3] is packet and entry[0] == "phr":
+                entry[1] = min(entry[1], cycle - 1)
+        packet.end_cycle = cycle
 
     def write_status(self, cycle, flags, number, inside=None):
         entry = ["status", cycle, None, None, flags, number]
