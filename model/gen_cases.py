@@ -30,12 +30,17 @@ NOISY_LENGTH = 64
 NOISY_NOISE = 43.0
 
 # PHR-only packet and capture at the end of the errors case
-# The capture's SOP is as early as the margins allow, with the copy that arms it just over 400 cycles after the PHR-only
-# packet's status word and 400 cycles before the SOP. Samples from ERRORS_DRAWS on draw their noise after the others.
+# The copy that arms the capture and the capture's finger set arrive while the PHR-only packet is received, at least
+# INSIDE_MARGIN cycles from its SOP and from its PHR check's result. The copy is applied in the cycle after the result
+# and the capture's SOP comes in the first cycle that takes its arm. The capture waits CAPTURE_TRIGGER samples, so that
+# the PHR-only packet's status word has drained. Samples from ERRORS_DRAWS on draw their noise after the others.
 ERRORS_DRAWS = 26500
 PHR_ONLY_GAP = 1000
-ARM_DELAY = 700
-CAPTURE_DELAY = 1150
+ARM_LATE = 90
+CAPTURE_ESTIMATE_LEAD = 520
+CAPTURE_GAP = 1 + model.ARM_DELAY
+CAPTURE_TRIGGER = 20
+INSIDE_MARGIN = 100
 
 # Early-path packets of the channel case
 # The case draws its noise for CHANNEL_CYCLES samples whatever its length, so that placing a packet moves no noise.
@@ -236,8 +241,18 @@ def check_clean(builder, expected_psdus):
                                    % (builder.name, packet.number, errors, packet.flags))
 
 
-def check_margins(builder, margin=400):
+def check_margins(builder, margin=400, inside=None):
+    """Check that no event depends on an estimated latency.
+
+    `inside` is a packet that ends with its PHR, whose end the model times exactly. A configuration copy that arrives
+    well inside it is applied in the cycle after its check, and the next SOP may follow that cycle.
+    """
     receiver = builder.receiver
+    exact = set()
+    if inside is not None:
+        result = inside.phr_timing.result
+        following = [packet for packet in receiver.packets if packet.sop_cycle > inside.sop_cycle][:1]
+        exact = {id(inside)} | {id(packet) for packet in following if packet.sop_cycle > result}
     status_cycles = [entry[1] for entry in receiver.fifo if entry[0] == "status"]
     for kind, *values in receiver.margins:
         if kind == "event-status":
@@ -249,7 +264,7 @@ def check_margins(builder, margin=400):
     for packet in receiver.packets:
         for other in receiver.packets:
             if other.sop_cycle > packet.sop_cycle and packet.end_cycle is not None:
-                if packet.flags & model.STATUS_ABORTED:
+                if packet.flags & model.STATUS_ABORTED or (packet is inside and id(other) in exact):
                     continue
                 if other.sop_cycle < packet.end_cycle + margin and other.sop_cycle > packet.sop_cycle:
                     raise model.ModelError("%s: SOP at %d follows packet end %d too closely"
@@ -257,6 +272,8 @@ def check_margins(builder, margin=400):
         for kind, *values in receiver.margins:
             if kind == "config":
                 arrival = values[0]
+                if id(packet) in exact and inside.sop_cycle + INSIDE_MARGIN <= arrival <= result - INSIDE_MARGIN:
+                    continue
                 if packet.end_cycle - margin < arrival < packet.end_cycle + margin or \
                         packet.sop_cycle - margin < arrival < packet.sop_cycle:
                     raise model.ModelError("%s: configuration copy at %d lies close to packet %d"
@@ -599,15 +616,15 @@ def case_errors(seed=7):
                         carrier_step=CARRIER_STEP, phase=1.0, drift=PPM_40, coded_limit=50)
     builder.add_burst(phr_only, 8, noise=3.0)
     builder.burst_estimate(phr_only_sop - 1000, phr_only)
-    builder.late_cycle = phr_only_sop + ARM_DELAY
-    builder.config_late = write_command(0x00, [0x3])
-    capture_sop = phr_only_sop + CAPTURE_DELAY
-    builder.add_estimate(capture_sop - 1000, capture_estimate(two.taps))
+    builder.late_cycle = phr_only_sop + ARM_LATE
+    builder.config_late = write_command(0x00, data_registers(ctrl=0x3, trigger=CAPTURE_TRIGGER))
+    builder.add_estimate(phr_only_sop - CAPTURE_ESTIMATE_LEAD, capture_estimate(two.taps))
+    capture_sop = phr_check_cycle(phr_only_sop) + CAPTURE_GAP
     capture_burst(builder, capture_sop, two.taps)
 
     builder.build()
     check_clean(builder, [psdus[0], None, None, psdus[1], psdus[2], psdus[3], None, None, None])
-    check_margins(builder)
+    check_margins(builder, inside=builder.receiver.packets[7])
     framing = [cycle for cycle, kind in builder.receiver.status_events if kind == "framing"]
     if len(framing) != 2 or len(builder.receiver.stage_cycles) != 9:
         raise model.ModelError("errors: framing events %s, stages %s" % (framing, builder.receiver.stage_cycles))
@@ -623,7 +640,8 @@ def case_errors(seed=7):
         raise model.ModelError("errors: the noisy packet decodes LEN %s with %d wrong octets" % (last.length, wrong))
     builder.figures = [("noisy_octet_errors", wrong), ("phr_only_sop", phr_only_sop),
                        ("phr_only_check_result", timing.result), ("phr_only_pulses_after_phr", timing.pulses),
-                       ("capture_sop", capture_sop)]
+                       ("capture_sop", capture_sop), ("capture_gap", capture_sop - timing.result),
+                       ("capture_trigger_cycle", capture_sop + 1 + CAPTURE_TRIGGER)]
     return builder
 
 
@@ -1197,13 +1215,31 @@ def check_stage(builder, expected):
                                                                            expected))
 
 
+def phr_check_cycle(sop_cycle, burst_length=2):
+    """Cycle of the PHR check's result of a packet that ends with its PHR, received at full rate."""
+    last_pulse = sop_cycle + 1 + model.COMBINER_DELAY + 2 * (2 * burst_length * 25 - 1)
+    timing = model.PhrTiming(last_pulse + model.DECISION_DELAY)
+    cycle = last_pulse
+    index = 2 * burst_length * 25 - 1
+    while timing.result is None:
+        cycle += 1
+        if (cycle - last_pulse) % 2 == 0:
+            index += 1
+            timing.pulse(index, cycle, burst_length)
+        timing.advance(cycle)
+    return timing.result
+
+
 def check_phr_only(builder, packet, capture):
-    """Check that the PHR-only packet tracks past its PHR and that the capture after it reads rows before its SOP."""
+    """Check that the PHR-only packet tracks past its PHR and that the capture follows its check at the shortest gap."""
     timing = packet.phr_timing
     if timing is None or timing.result is None or timing.pulses == 0:
         raise model.ModelError("errors: the PHR-only packet takes no pulses after its PHR")
-    if capture.sop_cycle <= timing.result:
-        raise model.ModelError("errors: the capture's SOP comes before the PHR check of the packet before it")
+    if capture.sop_cycle != timing.result + CAPTURE_GAP or not capture.capture:
+        raise model.ModelError("errors: the capture's SOP at %d is not %d cycles after the PHR check at %s"
+                               % (capture.sop_cycle, CAPTURE_GAP, timing.result))
+    if timing.result + 1 not in builder.receiver.config_applied:
+        raise model.ModelError("errors: the arm is not applied in the cycle after the PHR check")
     if max(delay for delay, _, _ in capture.config.fingers) == 0:
         raise model.ModelError("errors: the capture reads no row before its SOP")
     records = [entry for entry in builder.receiver.fifo if entry[0] == "record" and entry[3] is capture]

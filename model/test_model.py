@@ -230,6 +230,33 @@ def test_phr_only_packet_tracks_until_its_check():
         gen_cases.check_phr_only(builder, packet, capture)
 
 
+def test_capture_follows_phr_check_at_shortest_gap():
+    builder = gen_cases.case_errors()
+    packet, capture = builder.receiver.packets[7:9]
+    timing = packet.phr_timing
+    assert gen_cases.phr_check_cycle(packet.sop_cycle) == timing.result
+    assert capture.sop_cycle - timing.result == 3
+    assert timing.result + 1 in builder.receiver.config_applied
+    records = [entry[1] for entry in builder.receiver.fifo if entry[0] == "record"]
+    assert records[0] == capture.sop_cycle + 1 + gen_cases.CAPTURE_TRIGGER
+    capture.sop_cycle += 1
+    with pytest.raises(model.ModelError):
+        gen_cases.check_phr_only(builder, packet, capture)
+
+
+def test_sop_after_apply_keeps_arm_for_later(monkeypatch):
+    # A SOP in the cycle after the apply starts a data packet, since the arm is still on its way
+    monkeypatch.setattr(gen_cases, "CAPTURE_GAP", gen_cases.CAPTURE_GAP - 1)
+    with pytest.raises(model.ModelError, match="packet flags"):
+        gen_cases.case_errors()
+
+
+def test_capture_trigger_waits_for_status_drain(monkeypatch):
+    monkeypatch.setattr(gen_cases, "CAPTURE_TRIGGER", model.DRAIN_LIMIT - 1)
+    with pytest.raises(model.ModelError, match="after a status word"):
+        gen_cases.case_errors()
+
+
 def test_model_reads_case_folder():
     folder = os.path.join(CASES_DIR, "pairing")
     receiver = model.run_case(model.load_case(folder))
