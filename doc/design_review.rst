@@ -125,7 +125,8 @@ below was shown with a failing case and fixed. The last column names the bench r
        that the allocator builds, then the staged set's ``R``, which continues it. ``P`` takes ``R`` as it stands in each
        cycle, one sample's step behind the value that ``R`` takes at that edge, which the first form named. With the
        bank's adders ahead of the phasor lookup, the ECO's placed paths into the phasor missed by 463 ps at SS.
-     - bench run ``channel``: early-path packets at the 400-cycle lead and at a longer one; ``make eco2-model-fault``
+     - bench run ``channel``: early-path packets at the 400-cycle lead and at a longer one; ``make model-fault``
+       (``make eco2-model-fault`` in release 1.2)
    * - R17
      - medium
      - With the phase right, an early path's mid-pulse rows on the previous timing grid (offset 0.9 sample) give a timing
@@ -134,11 +135,11 @@ below was shown with a failing case and fixed. The last column names the bench r
      - Timing errors are not applied until the sample count of the row at the combiner output reaches 77, rows 0 to 63 at
        full rate, or the PHR has been checked.
      - bench run ``channel``: early-path packets at grid offsets of about 0, +0.9 and -0.9 samples, with ``mu`` checked
-       in their capture records; ``make eco2-model-fault``
+       in their capture records; ``make model-fault`` (``make eco2-model-fault`` in release 1.2)
    * - R18
      - low
      - The first form also loaded ``f_pkt`` while following. That changes 24 more register inputs and has no visible
        effect, since following ends only at a SOP, which loads ``f_pkt``, or at a reset.
      - ``f_pkt`` loads only at an accepted SOP.
-     - the ECO's proof against the resynthesized RTL (``make eco2-plan``) and the sign-off's equivalence check of release
-       1.2
+     - the ECO's comparison with the resynthesized RTL (``make eco2-plan`` in release 1.2) and the sign-off's equivalence
+       check of release 1.2

@@ -533,6 +533,8 @@ Where requests meet
      - ``fab_in_ready`` is low until the response has been sent
    * - core reset in mid-traffic
      - see ``doc/plan.rst``, Resets. The output packet in progress is closed with ``flushed``, then a reset report is sent.
+       The fabric side closes it at once, so a capture packet can end between the two words of a record. Read a
+       flushed capture's records only up to its last whole one.
    * - fabric reset in mid-traffic
      - the output packet is cut without ``fab_out_last`` or a trailer, and you should discard it when the reset report
        follows. The FIFO is flushed on both sides, and the core writes nothing more of the packet that it was receiving. The

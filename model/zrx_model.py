@@ -1303,6 +1303,7 @@ def main():
 """)
     parser.add_argument("--case", required=True, help="case name under tests/cases or a folder")
     parser.add_argument("--trace", help="write the per-cycle loop-path trace to this file")
+    parser.add_argument("--write", help="write the output stream to this file in the form of expected.hex")
     arguments = parser.parse_args()
     folder = arguments.case
     if not os.path.isdir(folder):
@@ -1311,6 +1312,9 @@ def main():
     receiver = run_case(load_case(folder), trace=arguments.trace)
     expected_path = os.path.join(folder, "expected.hex")
     stream = [(last << 32) | data for last, data in receiver.stream]
+    if arguments.write:
+        with open(arguments.write, "w") as handle:
+            handle.writelines("%09x\n" % word for word in stream)
     if os.path.exists(expected_path):
         expected = read_hex(expected_path)
         if expected != stream:

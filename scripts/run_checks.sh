@@ -27,6 +27,7 @@ step lock signoff lock
 step model-tests python3 -m pytest -q model/test_model.py
 step signoff-function make signoff-ci
 step model-fault make model-fault
+step fault-2.0 make fault-2.0
 step flow make ci-flow
 step signoff-early make signoff-early
 step placed-checks make placed-checks
