@@ -42,6 +42,10 @@ CAPTURE_GAP = 1 + model.ARM_DELAY
 CAPTURE_TRIGGER = 20
 INSIDE_MARGIN = 100
 
+# Last capture of the capture_stall case, a one-octet packet whose records outlast its tracking
+TAIL_CAPTURE_GAP = 2200
+TAIL_RECORDS_AFTER = 16
+
 # Early-path packets of the channel case
 # The case draws its noise for CHANNEL_CYCLES samples whatever its length, so that placing a packet moves no noise.
 # At LEN 4 the last two pulses have the same polarity, so the last timing error is 0 and F turns slowly between
@@ -649,8 +653,10 @@ def case_config(seed=8):
     builder = CaseBuilder("config", 68500, seed)
 
     # Register writes, a malformed write, an unknown opcode and reads
+    # The write to 0x84, an unused address that differs from LOOP_GAINS in bit 7 only, must leave the gains as they are.
     builder.config = write_command(0x00, data_registers(trigger=0x55))
     builder.config += write_command(0x10, [0x1234])
+    builder.config += write_command(0x84, [gains_word(1, 2, 3, 4)])
     builder.config += [(0, 0x01000207), (1, 0x00000066)]
     builder.config += [(1, 0x03000100)]
     builder.config += read_command(0x00, 8)
@@ -758,12 +764,23 @@ def case_capture_stall(seed=9):
     stall_bursts, stall_skips, stall_end = event_sequences(builder, stall_start, 260)
     builder.stall[stall_start - 100:stall_end] = True
 
+    # A capture of a one-octet packet whose trigger comes after its last pulse, with no set staged behind it
+    # Its records run on after loop tracking has ended, so they show the carrier NCO stepping on its own. The burst
+    # takes no random draw, so that the noise of the earlier packets stays.
+    tail_sop = stall_end + TAIL_CAPTURE_GAP
+    tail = tx.Burst(builder.sample_at(tail_sop), tx.phr_bits(1), [0xA5], clean.taps, amplitude=38.0,
+                    carrier_step=CARRIER_STEP, phase=2.0, drift=PPM_40)
+    builder.add_burst(tail, 8, noise=3.0)
+    builder.burst_estimate(tail_sop - 1000, tail)
+    builder.late_cycles.append(tail_sop - 700)
+
     builder.build()
     check_clean(builder, [None, second.expected_psdu, None, long.expected_psdu, held.expected_psdu,
-                          queued.expected_psdu, clean.expected_psdu] + [None] * 8)
+                          queued.expected_psdu, clean.expected_psdu] + [None] * 9)
     captures = [packet for packet in builder.receiver.packets if packet.capture]
-    if len(captures) != 2:
+    if len(captures) != 3:
         raise model.ModelError("capture_stall: %d captures" % len(captures))
+    check_tail_capture(builder, captures[-1])
     check_status_order(builder, long_sop - 100, long_stall_end)
     check_event_order(builder, builder.receiver.packets[7:11], free_skips + pair, stalled=False)
     check_event_order(builder, builder.receiver.packets[11:15], stall_skips, stalled=True)
@@ -1147,6 +1164,25 @@ def stall_many(builder, start):
     stall_end = start + 30500
     builder.stall[start - 100:stall_end] = True
     return [first] + shorts, stall_end
+
+
+def check_tail_capture(builder, capture):
+    """Check that a capture keeps writing records after its packet's tracking has ended, with no set to follow.
+
+    Tracking ends with the row of the last pulse at the combiner output, timed here for a packet received at full rate.
+    """
+    receiver = builder.receiver
+    if capture.total_pulses is None or not builder.valid.all():
+        raise model.ModelError("%s: the last capture's end of tracking cannot be timed" % builder.name)
+    tracking_end = capture.sop_cycle + 1 + model.COMBINER_DELAY + 2 * (capture.total_pulses - 1)
+    records = [entry[1] for entry in receiver.fifo if entry[0] == "record" and entry[3] is capture]
+    after = [cycle for cycle in records if cycle > tracking_end]
+    if len(after) < TAIL_RECORDS_AFTER:
+        raise model.ModelError("%s: %d records of the last capture come after its tracking ends"
+                               % (builder.name, len(after)))
+    if any(stage > capture.sop_cycle for _, stage in receiver.stage_cycles):
+        raise model.ModelError("%s: a set is staged after the last capture's SOP" % builder.name)
+    builder.figures.append(("tail_records_after_tracking", len(after)))
 
 
 def check_stall_many(builder, packets):
