@@ -32,13 +32,13 @@ DELAY_LINE_FILES = ["rtl/zrx_delay_line.sv", "rtl/zrx_clock_gate.sv", "tb/cells/
 PROOFS = [
     Proof(8, "mutant_08_delay_line.patch", "zrx_delay_line", DELAY_LINE_FILES, "clocked_harness.sv",
           "zrx_delay_line"),
-    Proof(20, "mutant_20_config_cdc.patch", "zrx_config_cdc", ["rtl/zrx_config_cdc.sv", "rtl/zrx_sync.sv"],
+    Proof(20, "mutant_20_sample_in.patch", "zrx_sample_in_valid", ["groups.sv", "rtl/zrx_sample_in.sv"],
+          "clocked_harness.sv", "zrx_sample_in (in_i and in_q when in_valid)"),
+    Proof(21, "mutant_21_derotator.patch", "zrx_derotator", ["rtl/zrx_derotator.sv"], "clocked_harness.sv",
+          "zrx_derotator"),
+    Proof(22, "mutant_22_config_cdc.patch", "zrx_config_cdc", ["rtl/zrx_config_cdc.sv", "rtl/zrx_sync.sv"],
           "cdc_harness.sv", "zrx_config_cdc driven by zrx_reset_ctrl", "zrx_reset_ctrl",
           ("rtl/zrx_reset_ctrl.sv", "rtl/zrx_reset_sync.sv", "rtl/zrx_sync.sv")),
-    Proof(21, "mutant_21_sample_in.patch", "zrx_sample_in_valid", ["groups.sv", "rtl/zrx_sample_in.sv"],
-          "clocked_harness.sv", "zrx_sample_in (in_i and in_q when in_valid)"),
-    Proof(22, "mutant_22_derotator.patch", "zrx_derotator", ["rtl/zrx_derotator.sv"], "clocked_harness.sv",
-          "zrx_derotator"),
     Proof(25, "mutant_25_timing_nco.patch", "zrx_timing_to_line",
           ["groups.sv", "rtl/zrx_timing_nco.sv", "rtl/zrx_farrow.sv"] + DELAY_LINE_FILES,
           "clocked_harness.sv", "zrx_timing_nco, zrx_farrow and zrx_delay_line"),
@@ -180,7 +180,7 @@ def main():
                         help="prove against another patch, to see the check fail")
     parser.add_argument("--timeout", type=int, default=300, help="seconds a proof may take")
     parser.add_argument("--core-rises", type=int, default=2, choices=range(4),
-                        help="core_clk rises that mutant 20 assumes in each fabric_clk period")
+                        help="core_clk rises that mutant 22 assumes in each fabric_clk period")
     args = parser.parse_args()
 
     if shutil.which("sby") is None or shutil.which("yosys") is None:
