@@ -150,13 +150,15 @@ Own equivalence proofs
 Since the check's proofs cannot decide the five survivors, ``make check-mutant-proofs`` proves each of them again on the
 smallest unit around it, and a whole ``make signoff`` runs it among the own checks. It does not change the sign-off verdict.
 
-Each proof patches a copy of the RTL under ``build/`` with ``scripts/mutant_proofs/mutant_NN_*.patch`` and builds a miter of
+The proofs carry the numbers of the release 2.0 draw (next section), in which the same five changes are drawn as 8, 20
+(``zrx_sample_in``), 21 (``zrx_derotator``), 22 (``zrx_config_cdc``) and 25. Each proof patches a copy of the RTL under
+``build/`` with ``scripts/mutant_proofs/mutant_NN_*.patch`` and builds a miter of
 the original and the mutated unit with shared inputs. SymbiYosys (multiclock, ABC ``scorr`` then ``pdr``) then proves that no
 compared output differs after a reset in the first cycle. Inputs that the harness does not drive are free at every step. Both
 copies start from zeros so that the engine can pair their registers, and the first-cycle reset writes every register before
 the first comparison. Clock gates use the cell model in ``tb/cells``.
 
-.. list-table:: Proofs, with times from ``make check-mutant-proofs`` (125 to 147 s for all five, one thread)
+.. list-table:: Proofs, with times from ``make check-mutant-proofs`` (125 to 176 s for all five, one thread)
    :header-rows: 1
 
    * - Mutant
@@ -168,33 +170,33 @@ the first comparison. Clock gates use the cell model in ``tb/cells``.
      - every output equal in every cycle
      - 5 s
    * - 20
-     - ``zrx_config_cdc``, both copies driven by one ``zrx_reset_ctrl``
-     - every output equal once both domains have been reset, with ``core_clk`` rising at least twice in every
-       ``fabric_clk`` period
-     - 54 to 91 s
-   * - 21
      - ``zrx_sample_in``
      - ``early_sop``, ``in_valid`` and ``in_sop`` equal in every cycle, ``in_i`` and ``in_q`` equal whenever ``in_valid`` is
        high
      - 1 s
-   * - 22
+   * - 21
      - ``zrx_derotator``, phasors free
      - every output equal in every cycle
      - 1 s
+   * - 22
+     - ``zrx_config_cdc``, both copies driven by one ``zrx_reset_ctrl``
+     - every output equal once both domains have been reset, with ``core_clk`` rising at least twice in every
+       ``fabric_clk`` period
+     - 54 to 97 s
    * - 25
      - ``zrx_timing_nco``, ``zrx_farrow`` and ``zrx_delay_line``, wired as in ``zrx_loop_path``, with the derotator outputs and
        the timing filter free
      - every output equal in every cycle
      - 48 to 59 s
 
-For mutant 20 the reset ports are held until each domain has been reset and are free afterwards. The clocks are free apart from
+For mutant 22 the reset ports are held until each domain has been reset and are free afterwards. The clocks are free apart from
 the ratio, so their edges come at any phase and may coincide. At 1.0 GHz and 400 MHz a fabric period holds two or three core
-rises. With ``run_proofs.py --only 20 --core-rises 1`` or ``--core-rises 0`` the proof returns a counterexample, so the mutant
+rises. With ``run_proofs.py --only 22 --core-rises 1`` or ``--core-rises 0`` the proof returns a counterexample, so the mutant
 is observable with a core clock slower than that. Synchronizer metastability is not modelled. One exploratory run with free
 clocks also showed the original design taking an arm written while the core was in reset, which ``doc/plan.rst`` lists among
 its known weaknesses.
 
-For mutant 21 the qualified property at ``zrx_sample_in`` is enough because of three facts further down the path, which the
+For mutant 20 the qualified property at ``zrx_sample_in`` is enough because of three facts further down the path, which the
 proof does not cover.
 
 * The derotator registers its products and ``derot_i`` and ``derot_q`` in every cycle, with ``product_valid`` and
@@ -209,3 +211,81 @@ A wider unit from the input register to the delay line stayed undecided (``pdr``
 
 ``make test-check-mutant-proofs`` applies an observable change beside each survivor
 (``scripts/mutant_proofs/observable_NN_*.patch``), and every proof returns a counterexample (67 to 74 s for all five).
+
+Release 2.0
+-----------
+
+The release 2.0 RTL draws 30 mutants over all modules and 20 in control logic (``mutants/mutants.csv`` of ``build/mut``).
+Before any case changed, 23 of 30 were caught and 3 (10, 11 and 15) proved equivalent by the check. Five survivors are the changes of
+the own proofs above, under new numbers, and two are new: 9 and 28. The control survivor is 93 again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Finding and test
+   * - 9
+     - ``zrx_config_regs.sv``: bit 7 of the write address inverted in the compare that writes the timing ``ki`` of
+       ``LOOP_GAINS``
+     - A write to 0x84 sets the timing ``ki`` and a write to 0x04 no longer does. Every case wrote the default timing
+       ``ki`` of 15, and none wrote an unused address with bit 7 set. The ``config`` case now writes 0x0403_0201 to 0x84
+       before its reads. Writes to unused addresses are ignored (``doc/interface.rst``), so ``LOOP_GAINS`` must still
+       read 0x0F09_0D05.
+   * - 28
+     - ``zeravshan_rx.sv``: ``set_building | set_staged`` held at 1 in the carrier NCO's ``follow``
+     - Between packets, with no set built or staged, the NCO loads the stale staged reference in every cycle instead of
+       stepping ``P`` on valid samples. No capture recorded ``P`` after its tracking had ended. The ``capture_stall``
+       case now ends with a capture of a one-octet packet, armed with the case's trigger at sample 300 and followed by no
+       estimate, so that 24 of its records come after its tracking ends.
+   * - 93 (control)
+     - ``zrx_viterbi_traceback.sv``: bit 4 of ``skip_left`` held at 0
+     - No output changes (Closure attempts above), and there is no own proof for it (below).
+
+Each new case was applied by hand to a copy of the RTL and run through the twelve runs. Only the run named below fails.
+
+.. code-block:: text
+
+   9   config         FAIL at 120.370 ns, core cycle 119: output word 8 (read response packet, word 6):
+                      expected 0_0f090d05, seen 0_04090d05
+   28  capture_stall  FAIL at 78195.370 ns, core cycle 78194: output word 460 (capture packet, word 52):
+                      expected 0_d1b0f9ff, seen 0_d18cf9ff
+   93  all twelve runs pass
+
+Both cases were regenerated with ``model/gen_cases.py``. The new capture takes no random draw, so every earlier word of
+``capture_stall`` stays as it was, and the ten other cases regenerate unchanged.
+
+The own proofs now carry the 2.0 numbers. Mutant 22 was proved again on the 2.0 ``zrx_config_cdc.sv``, in which
+``reference_open`` holds ``fab_in_ready`` low after a core reset until the first copy's acknowledge. The proof passes in
+97 s, and with ``--core-rises 1`` it still returns a counterexample. The arm that the mutant inverts in the hold reaches the
+core only through ``send_toggle`` at the first copy's start. The core's reset has cleared ``toggle_known``, so that copy
+only loads ``toggle_last``, and the first start reloads ``arm_pending`` from ``capture_arm`` in both designs. Its observable
+counterpart now drops an arm taken outside the hold between copies. ``make check-mutant-proofs`` passes all five
+(176 s, one thread) and ``make test-check-mutant-proofs`` refutes all five observable changes (92 s).
+
+Mutant 93 has no own proof. On the traceback and the PHR check alone, with the octet compared only when it is valid,
+``pdr`` stayed undecided after 300 s. That unit's inputs are also freer than the decoder allows. If ``psdu_last_step``
+changes while the final traceback waits, its octet count can exceed the bits it traces, and its octets then take bits that
+an earlier periodic traceback left in the buffer, where the mutant keeps 32 bits more. A proof must therefore assume the
+decoder's rule that ``psdu_last_step`` is set once at the PHR check and held until the packet ends. The control draw passes
+without it.
+
+The mutants check was then run on the changed cases (``build/mut``, ``--only lock,design,bench,coverage,mutants``,
+``-j 3``, 813 s for the mutants check). Design, bench and coverage pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (2.0 RTL, earlier cases)
+     - After (``build/mut``)
+   * - all
+     - 23 of 30 caught, 3 proved equivalent
+     - 25 of 30 caught, 3 proved equivalent, 83.333 % where 85 % are needed
+   * - control
+     - 19 of 20 caught, 1 proved equivalent
+     - 19 of 20 caught, 1 proved equivalent, 95 % where 70 % are needed
+
+The survivors left are 8, 20, 21, 22 and 25 over all modules, which the own proofs cover, and 93 in control. Every proof
+of the check ran under ``prlimit --cpu=20`` or ``--cpu=19`` again, so the item stays open in ``signoff/pending`` with 25 of
+30 as the best figure.
