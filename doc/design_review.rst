@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by working concrete cases through it. R12 to R15 came
 from a second pass of the same kind after the first full layout, and were fixed in the plan, the model and the RTL. R16 to
-R18 came from the review of the change for release 1.2, and were fixed before it was made. Every fault
+R18 came from the review of the change for release 1.2, and were fixed before it was made. R19 and R20 came from the review of
+release 2.0, and were fixed in its plan before the RTL changed. Every fault
 below was shown with a failing case and fixed. The last column names the bench run (``tb/README.rst``) or the run record
 (``runs/``) that covers the fix.
 
@@ -143,3 +144,27 @@ below was shown with a failing case and fixed. The last column names the bench r
      - ``f_pkt`` loads only at an accepted SOP.
      - the ECO's comparison with the resynthesized RTL (``make eco2-plan`` in release 1.2) and the sign-off's equivalence
        check of release 1.2
+   * - R19
+     - high
+     - The first form dropped every arm from the start of the fabric's hold until the acknowledge of the first
+       configuration copy after a core reset. Power-on is a core reset with the fabric reset overlapping it, so the arm of
+       the workload's latency capture, written right after power-on, was dropped: the capture became a data packet, the
+       ``workload``, ``bubbles``, ``window`` and ``capture_stall`` runs failed, and the loop latency was not measured.
+     - ``fab_in_ready`` stays low from the end of the fabric's hold for a core reset, power-on included, until the
+       fabric has seen that acknowledge. Arms taken before the span are taken in reset and lost, none is taken in it, and
+       every arm taken after it is applied. ``doc/interface.rst`` gives the span's bound (Fabric input stream).
+     - bench run ``core_reset``: an arm at every ``fabric_clk`` edge across the end of a core reset at three phases of
+       ``fabric_clk``, and with a fabric reset; bench run ``workload``: the power-on configuration waits on
+       ``fab_in_ready`` and its arm is applied; ``make fault-2.0``
+   * - R20
+     - medium
+     - The first form put every status word in event order. A SOP skipped while packet 5 owns the output makes
+       ``no_set(5)`` before ``close(5)``, but packet 5's words are already in the FIFO, so the ``no_set`` word would land
+       inside packet 5. The fabric side takes any status-tagged word as the trailer, so packet 5 would end with a
+       ``no_set`` status of 0 octets and its own status word would follow as a packet of its own.
+     - Event order holds for words outside an open output packet. A ``no_set`` word that arises while a packet owns the
+       output follows that packet's status word. The order of a close and a skipped SOP in the same cycle is stated
+       (Output stream in ``doc/interface.rst``).
+     - bench run ``capture_stall``: a SOP skipped in mid-PSDU, a SOP skipped during a PHR then an accepted SOP three
+       cycles later, an accepted SOP then a skipped SOP three cycles later, each with the output running and under a
+       ``fab_out_ready`` stall that fills the core's queue, and two skipped SOPs back to back; ``make fault-2.0``
