@@ -68,8 +68,9 @@ block bounds to one core period. The views give each a setup arc from its clock,
 netlist and parasitics with ``zeravshan_rx_shift.sdc``. The scan inputs and outputs are timed as in functional mode, at 500 ps
 against their chain's clock.
 
-The table gives the worst port slack of each interface, from the views of the layout at commit 7e238e7. Every output's
-clock-to-output time was shorter at FF than at SS.
+The table gives the worst port slack of each interface, from the views of the release 2.0 layout (sign-off runs 14
+and 15) as that run's ``make check-views`` printed them. Every one of the 244 outputs had a shorter clock-to-output time at
+FF than at SS.
 
 .. list-table::
    :header-rows: 1
@@ -82,40 +83,40 @@ clock-to-output time was shorter at FF than at SS.
      - FF hold (ps)
    * - sample
      - 18
-     - 95.8
-     - 101.6
-     - 300.0
-     - 45.2
+     - 105.9
+     - 89.5
+     - 305.1
+     - 37.4
    * - chest
      - 67
-     - 97.8
-     - 100.8
-     - 292.3
-     - 46.2
+     - 66.3
+     - 78.7
+     - 281.3
+     - 44.4
    * - rng_corr
      - 384
-     - 214.9
-     - 112.5
-     - 323.0
-     - 40.3
+     - 233.8
+     - 91.6
+     - 330.3
+     - 35.8
    * - fab in
      - 35
-     - 793.6
-     - 55.3
-     - 1061.1
-     - 23.8
+     - 733.8
+     - 60.6
+     - 1038.5
+     - 26.3
    * - fab out
      - 35
-     - 842.3
-     - 72.4
-     - 1079.4
-     - 27.9
+     - 808.2
+     - 97.9
+     - 1072.0
+     - 34.5
    * - scan
      - 32
-     - 265.7
-     - 68.7
-     - 369.4
-     - 24.0
+     - 241.0
+     - 96.9
+     - 357.9
+     - 36.9
 
 Most of these figures are larger than the port slack in the block's own timing of the same layout, hold at SS the most. The
 block counts each budget from the register nearest the mean clock arrival, with that register's on-chip variation, whereas the
@@ -129,7 +130,8 @@ correlator bus ``rng_corr_in`` enters on the west edge and leaves as ``rng_corr_
 so that the bus passes straight through. The estimate port is on the north edge and the scan port and ``core_clk`` on the south.
 
 The die is 184.68 x 117.18 um. The table gives every signal pin by edge and layer, as read from the PINS section of the routed
-DEF (``build/flow/final/zeravshan_rx.def``) of the layout at commit 50fc271. The span runs between the first and the last pin
+DEF (``build/flow/final/zeravshan_rx.def``) of the release 2.0 layout (sign-off runs 14 and 15). All 576 signal pins
+and both supply pins are those of release 1.0. The span runs between the first and the last pin
 centre along the edge, from the die's south-west corner, so it is a height on the west and east edges and a distance from the
 west on the north and south edges. The west and east pins stand at a 0.192 um pitch, the north and south pins at 0.48 um.
 
@@ -271,14 +273,16 @@ Clock insertion delay
 
 Your tree must reach the macro's clock pins early by the block's own insertion delay, so that your leaves and the block's flops
 see the same edge. Take the mean arrival at the flops as that delay, and the spread around it as skew that your top has to
-allow for. The SRAM clock pins hang on the same tree and are reached later, up to 13 ps beyond the latest flop at SS.
+allow for. The SRAM clock pins hang on the same tree and are reached later, at SS up to 3.5 ps beyond the latest flop with
+the late derate and 8.4 ps with the early one.
 
 The table gives the arrival at the flops and at the SRAM clock pins of the routed trees. Late arrivals carry the 5% late derate
 and early ones the 5% early derate, with the specification's driver (``BUFx4_ASAP7_75t_R``) at the clock port. The figures come
-from the layout at commit 50fc271, measured by
+from the release 2.0 layout (sign-off runs 14 and 15), measured by
 ``make check-clocks CHECK_CLOCK_DESIGN=build/flow/final/zeravshan_rx.odb CHECK_CLOCK_SPEF=build/flow/final/zeravshan_rx.spef``,
 which reads each corner in a session of its own. They are the lines that begin ``clocks:`` and name the insertion in
-``build/checks/clocks/SS.log`` and ``FF.log``. The ``core_clk`` SRAM clock pins are the clocks of the four single-port
+``build/checks/clocks/SS.log`` and ``FF.log``. The own check of sign-off run 14 extracts the wires itself instead of reading
+the SPEF, and gives the same figures. The ``core_clk`` SRAM clock pins are the clocks of the four single-port
 memories and the write clock of the output FIFO, and the ``fabric_clk`` one is the FIFO's read clock.
 
 .. list-table:: Insertion delay (ps)
@@ -295,76 +299,76 @@ memories and the write clock of the output FIFO, and the ``fabric_clk`` one is t
      - Early max
    * - ``core_clk``
      - SS
-     - 8,698 flops
-     - 218.1
-     - 225.8
-     - 237.1
-     - 188.4
-     - 194.1
-     - 199.9
-   * - ``core_clk``
-     - SS
-     - 5 SRAM pins
+     - 8,717 flops
+     - 216.9
      - 222.7
-     - 236.9
-     - 250.2
-     - 194.4
-     - 207.3
-     - 219.6
+     - 233.5
+     - 186.6
+     - 192.1
+     - 198.7
+   * - ``core_clk``
+     - SS
+     - 5 SRAM pins
+     - 231.7
+     - 234.4
+     - 237.0
+     - 202.3
+     - 205.2
+     - 207.1
    * - ``core_clk``
      - FF
-     - 8,698 flops
-     - 122.2
-     - 127.3
-     - 132.0
-     - 104.6
-     - 110.4
-     - 114.6
+     - 8,717 flops
+     - 121.2
+     - 127.2
+     - 134.4
+     - 105.8
+     - 110.7
+     - 117.2
    * - ``core_clk``
      - FF
      - 5 SRAM pins
-     - 125.4
-     - 132.7
-     - 138.1
+     - 127.7
+     - 132.5
+     - 137.7
+     - 112.2
+     - 116.4
+     - 121.2
+   * - ``fabric_clk``
+     - SS
+     - 517 flops
      - 110.1
-     - 116.7
-     - 121.7
-   * - ``fabric_clk``
-     - SS
-     - 516 flops
-     - 107.8
-     - 110.0
-     - 111.1
-     - 91.2
-     - 93.0
-     - 93.9
+     - 112.3
+     - 113.7
+     - 93.3
+     - 95.0
+     - 96.1
    * - ``fabric_clk``
      - SS
      - 1 SRAM pin
-     - 111.5
-     - 111.5
-     - 111.5
-     - 96.9
-     - 96.9
-     - 96.9
+     - 115.1
+     - 115.1
+     - 115.1
+     - 99.9
+     - 99.9
+     - 99.9
    * - ``fabric_clk``
      - FF
-     - 516 flops
-     - 60.3
-     - 62.1
+     - 517 flops
+     - 60.9
      - 63.3
-     - 51.5
-     - 53.0
-     - 54.0
+     - 64.7
+     - 52.2
+     - 54.1
+     - 55.2
    * - ``fabric_clk``
      - FF
      - 1 SRAM pin
-     - 62.6
-     - 62.6
-     - 62.6
-     - 54.7
-     - 54.7
-     - 54.7
+     - 64.7
+     - 64.7
+     - 64.7
+     - 56.4
+     - 56.4
+     - 56.4
 
 The timing views carry the insertion as clock tree path arcs, indexed by the transition at the clock pin. ``make check-views``
 prints them at zero transition. For a like comparison the trees were measured again without the port driver, by the same
@@ -384,41 +388,42 @@ without driving cells.
      - SRAM pins, early
    * - ``core_clk``
      - SS
-     - 209.7
-     - 188.0 to 207.0
-     - 192.6 to 220.2
-     - 170.2
-     - 161.7 to 173.3
-     - 167.8 to 192.9
+     - 206.6
+     - 196.8 to 213.5
+     - 211.6 to 217.0
+     - 178.1
+     - 169.2 to 181.3
+     - 184.9 to 189.7
    * - ``core_clk``
      - FF
-     - 120.7
-     - 110.8 to 120.6
-     - 114.0 to 126.7
-     - 99.4
-     - 94.4 to 104.5
-     - 100.0 to 111.6
+     - 123.4
+     - 113.1 to 126.3
+     - 119.6 to 129.6
+     - 103.9
+     - 98.7 to 110.1
+     - 105.1 to 114.1
    * - ``fabric_clk``
      - SS
-     - 88.4
-     - 89.1 to 92.5
-     - 92.8
-     - 79.0
-     - 75.1 to 77.7
-     - 80.8
+     - 91.7
+     - 91.3 to 94.9
+     - 96.3
+     - 81.1
+     - 77.0 to 79.8
+     - 83.6
    * - ``fabric_clk``
      - FF
-     - 53.3
-     - 52.9 to 55.9
-     - 55.1
-     - 47.4
-     - 45.0 to 47.5
-     - 48.2
+     - 54.5
+     - 53.4 to 57.2
+     - 57.2
+     - 48.0
+     - 45.7 to 48.6
+     - 49.9
 
-Each arc of the views falls within the range of the flops and SRAM pins together, except the late ``fabric_clk`` arc at SS,
-which is 0.7 ps below the earliest flop. An arc is a single value, so it carries neither the spread nor the later arrival at
-the SRAM pins. Take both from the first table. The port driver adds about 30 ps to the late ``core_clk`` insertion at SS and
-11 ps at FF, which the arcs give you for your own transition.
+The view arcs are those that sign-off run 14 printed, and the trees were measured on the same layout. Each arc falls within
+the range of the flops and SRAM pins together, and each but the early ``fabric_clk`` arc at SS, which is 1.3 ps above the
+latest flop, within that of the flops alone. An arc is a single value, so it carries neither the spread nor the later arrival
+at the SRAM pins. Take both from the first table. The port driver adds about 20 ps to the late ``core_clk`` insertion at SS
+and 8 ps at FF, which the arcs give you for your own transition.
 
 Throughput and loop latency
 ---------------------------
@@ -435,11 +440,11 @@ sign-off's gate-level check runs the same testbench on the final netlist.
      - RTL
      - Final netlist
    * - Throughput
-     - 1 sample a cycle (sign-off run 7, bench run ``workload``)
-     - 1 sample a cycle (sign-off run 7, gate-level run ``workload`` from every start)
+     - 1 sample a cycle (sign-off run 14, bench run ``workload``)
+     - 1 sample a cycle (sign-off run 14, gate-level run ``workload`` from every start)
    * - Loop latency
-     - 18 cycles (sign-off run 7, bench runs ``workload``, ``bubbles`` and ``window``)
-     - 18 cycles (sign-off run 7, gate-level runs ``workload``, ``bubbles`` and ``window`` from every start)
+     - 18 cycles (sign-off run 14, bench runs ``workload``, ``bubbles`` and ``window``)
+     - 18 cycles (sign-off run 14, gate-level runs ``workload``, ``bubbles`` and ``window`` from every start)
 
 Configuration at start-up
 -------------------------
@@ -474,10 +479,11 @@ Ranging engine rules
 Scan
 ----
 
-The block has 16 scan chains, 14 on ``core_clk`` of 621 or 622 flops and 2 on ``fabric_clk`` of 258 flops, from ``scan_in[i]``
-to ``scan_out[i]``. The ASAP7 scan flop has only an inverted output, so a chain returns its pattern inverted or true depending
-on the number of inversions along it. ``scripts/scan_shift_sim`` lists the polarity of each chain. Shift at 200 MHz with
-``scan_en`` high, and leave one slow cycle between the last shift and the capture, which runs at the functional clocks.
+The block has 16 scan chains, 14 on ``core_clk`` of 622 or 623 flops and 2 on ``fabric_clk`` of 258 and 259 flops, from
+``scan_in[i]`` to ``scan_out[i]``, as traced in the release 2.0 layout (sign-off runs 14 and 15). The ASAP7 scan flop
+has only an inverted output, so a chain returns its pattern inverted or true depending on the number of inversions along it.
+``scripts/scan_shift_sim`` lists the polarity of each chain. Shift at 200 MHz with ``scan_en`` high, and leave one slow cycle
+between the last shift and the capture, which runs at the functional clocks.
 
 Power
 -----
@@ -487,9 +493,9 @@ SRAMs at 1.2 mW (256 x 64), 0.8 mW (256 x 32) and 0.6 mW (64 x 64). The block's 
 in ``signoff/zeravshan_rx.toml``. The drop in your grid above the block adds to the block's own, so share the 3% between the two
 levels.
 
-In sign-off run 7 the block's worst drop was 1.41% (9.87 mV) on VDD and 1.36% (9.51 mV) on VSS, both at the output FIFO's
-memory in the east, which leaves 1.59% of the 3% on VDD and 1.64% on VSS to the package and your grid. Both figures are
-estimates, since the memories' power is the specification's and not their own views'.
+In sign-off runs 14 and 15, on the release 2.0 layout, the block's worst drop was 1.41% (9.88 mV) on VDD and 1.36%
+(9.50 mV) on VSS, both at the output FIFO's memory in the east, which leaves 1.59% of the 3% on VDD and 1.64% on VSS to the
+package and your grid. Both figures are estimates, since the memories' power is the specification's and not their own views'.
 
 .. list-table::
    :header-rows: 1
@@ -497,11 +503,11 @@ estimates, since the memories' power is the specification's and not their own vi
    * - Rail
      - Block's drop
      - Left to the levels above
-   * - VDD, sign-off run 7
-     - 1.41% (9.87 mV)
+   * - VDD, sign-off run 14
+     - 1.41% (9.88 mV)
      - 1.59% (11.1 mV)
-   * - VSS, sign-off run 7
-     - 1.36% (9.51 mV)
+   * - VSS, sign-off run 14
+     - 1.36% (9.50 mV)
      - 1.64% (11.5 mV)
 
 Slice placement
@@ -516,8 +522,8 @@ The script picks its registers from the unplaced scan flops of the floorplan by 
 bit come from the indexes after ``row_data`` (or from a flat index, row times 20 plus bit). Each target site is snapped to the
 site and row grid, and where taps or earlier registers hold it the register goes to the nearest free site. The array spans the
 core height from 22 um above the south edge, which clears the feedthrough band, to 7 um below the estimate banks. Widths are
-shares of the core width, so the array follows the outline. The counts are those of the layout at commit 50fc271, with seven
-fingers.
+shares of the core width, so the array follows the outline. The counts are those of the release 2.0 layout (sign-off runs 14
+and 15), with seven fingers.
 
 .. list-table::
    :header-rows: 1
@@ -571,79 +577,58 @@ the macros' faces, the pins' edges, the correlator pins in the south band and ev
 delay-line registers among them. Sign-off holds the frozen outline as goals on die area (21,641 um2), width (184.7 um) and
 height (117.2 um), so a larger die misses them.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 changes only the order of status words on the output stream (``doc/interface.rst``, Output stream), made as a
-functional ECO on the routed layout of release 1.0 (``runs/eco-status-order.rst``). What you have built around release 1.0
-stays valid:
+Release 2.0 is a new layout of the same macro, with the floorplan, pins, power grid and clock structure of release 1.0. Its
+RTL holds the changes of releases 1.1 and 1.2, which were functional ECOs on the routed layout of the release before each,
+and fixes two faults that all three earlier releases share. What you receive against releases 1.0 to 1.2:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 1.1
+     - Release 2.0
    * - Abstract
-     - equal to ``views/zeravshan_rx.lef`` of release 1.0, which sign-off compares with the ECO's in every run
+     - unchanged. ``views/zeravshan_rx.lef`` equals that of release 1.0, and sign-off's rebuilt check compares it with the
+       one that ``make views`` builds
    * - Timing, SS and FF
-     - ``views/1.1/zeravshan_rx_ss.lib`` and ``views/1.1/zeravshan_rx_ff.lib``, with the same ports and arcs
+     - new ``views/zeravshan_rx_ss.lib`` and ``views/zeravshan_rx_ff.lib``, with the same ports and arcs
    * - Layout, netlist, parasitics
-     - ``zeravshan_rx.gds``, ``zeravshan_rx.v`` and ``zeravshan_rx.spef`` in ``build/eco1/views/`` after ``make signoff``
+     - new ``zeravshan_rx.gds``, ``zeravshan_rx.v`` and ``zeravshan_rx.spef`` in ``build/views/`` from ``make views``
    * - Constraints
-     - those of release 1.0
+     - unchanged
 
-``make signoff`` writes the 1.1 views into ``build/eco1/views/``, and ``make eco-views-commit`` copies its timing views into
-``views/1.1/``. In sign-off run 10 the own checks read the trees and views of both releases. The router moved three ``core_clk`` nets beside the new wires, so that the clock's late
-insertion at the flops at SS moved from 218.1 / 225.8 / 237.1 ps (min, mean, max) in release 1.0 to 218.5 / 226.0 / 237.1 ps in
-release 1.1, and its early minimum from 188.4 to 188.8 ps. Every insertion figure of ``fabric_clk`` and of the FF corner moved
-by 0.1 ps or less, and every port slack that ``make check-views`` prints by 0.5 ps or less, so the insertion table above serves
-both releases to that margin.
+The function changes in these points:
 
-Release 1.2
------------
+* After a core reset, power-on included, ``fab_in_ready`` is low for a settling span that begins at the end of the fabric
+  side's hold. It lasts at most ``floor(6 T_c / T_f) + 3`` ``fabric_clk`` cycles after the hold, which is 5 cycles at 1.0 ns
+  and 2.5 ns, or 6 cycles when a fabric reset ends the hold. Writes, reads and ``capture_arm`` writes wait in it
+  (``doc/interface.rst``, Fabric input stream), so your power-on configuration may have to wait too.
+* A ``capture_arm`` taken during a core reset, up to the last edge of the fabric side's hold, is lost, and one taken after
+  the settling span is applied at the next packet boundary (``doc/interface.rst``, Where requests meet). Up to release 1.2
+  an arm taken at the end of the hold could be kept.
+* Status words leave in the order of their events, after a long ``fab_out_ready`` stall too, and a ``no_set`` word that
+  arises while a packet owns the output follows that packet's status word (``doc/interface.rst``, Output stream).
+* The functions of releases 1.1 and 1.2 are part of the RTL, so the carrier phase is followed between packets as in
+  release 1.2.
 
-Release 1.2 gives the rows before the SOP the packet's carrier phase and holds the timing loop for the first 64 rows
-(``doc/interface.rst``, Channel estimate port), made as a functional ECO on the routed layout of release 1.1
-(``runs/eco-follow-phase.rst``). What you have built around releases 1.0 and 1.1 stays valid:
+Against release 1.0, every insertion figure at the flops moved by 3.6 ps or less (the mean late ``core_clk`` insertion at SS
+is 222.7 ps against 225.8 ps), while the five ``core_clk`` SRAM clock pins now lie closer together, at 231.7 to 237.0 ps
+late at SS against 222.7 to 250.2 ps.
 
-.. list-table::
-   :header-rows: 1
+Earlier releases
+----------------
 
-   * - View
-     - Release 1.2
-   * - Abstract
-     - equal to ``views/zeravshan_rx.lef`` of release 1.0, which sign-off compares with the ECO's in every run
-   * - Timing, SS and FF
-     - ``views/1.2/zeravshan_rx_ss.lib`` and ``views/1.2/zeravshan_rx_ff.lib``, with the same ports and arcs
-   * - Layout, netlist, parasitics
-     - ``zeravshan_rx.gds``, ``zeravshan_rx.v`` and ``zeravshan_rx.spef`` in ``build/eco2/views/`` after ``make signoff``
-   * - Constraints
-     - those of release 1.0
-
-``make eco2-views-commit`` copies the timing views into ``views/1.2/``. The sign-off's frozen check found no change in the
-ports, pins, outline, placement or clock tree from release 1.1.
+Releases 1.0 (commit 07afda3), 1.1 (c38368c) and 1.2 (169fcbd) stay buildable from their release commits with ``make
+signoff``. It builds release 1.0 at each of them, and at c38368c and 169fcbd also the ECO releases, with their views in
+``build/eco1/views/`` and ``build/eco2/views/``.
 
 State of sign-off
 -----------------
 
-Release 1.2 is not signed off (``runs/release-1.2.rst``). Its ``make signoff`` from a clean checkout, sign-off
-run 13, ended SIGNOFF OPEN for releases 1.0, 1.1 and 1.2. Release 1.2 passed 27 checks, among them slack, frozen, goals,
-rebuilt, equiv, drc and lvs, and has four items open: the ``core_reset`` bench run and its two gate-level runs, which fail on
-the capture arm written in a core reset (``doc/plan.rst``, Known weaknesses, a fault that releases 1.0 and 1.1 share), and the
-coverage and mutants checks, which that failing run keeps from judging anything. None of them touches the views, the timing
-or the layout that you receive. Six drc runs on the 1.2 layout judged 144 distinct windows with no violation, 32 of the 45
-that hold cells added by releases 1.1 and 1.2 (``runs/eco-follow-phase.rst``).
-
-The block is released as 1.1 from commit c38368c without being signed off (``runs/release-1.1.rst``). Its whole sign-off from
-a clean checkout, sign-off run 10, left two items open in the ECO's configuration: the mutants check below, and the goal on
-nets routed again, which the detailed router passed by 27 neighbouring nets. Neither touches the views, the timing or the
-layout that you receive. The drc check judges 46 of the die's 228 windows of about 10 um in a run. On the 1.1 layout three
-runs with different seeds judged 104 distinct windows, 46% of the die, and found no violation. Of the 124 windows that no
-run judged, 64 lie in the five northern rows over the estimate and survivor banks, and 8 hold cells of the ECO
-(``runs/eco-status-order.rst``, DRC and LVS).
-
-The block was released as 1.0 from commit 07afda3 without being signed off (``runs/release-1.0.rst``). Its whole sign-off from a
-clean checkout, sign-off run 8, ended SIGNOFF OPEN with 29 checks and every own check passing, and the release bars failed on
-the one open item. That item is the mutants check, at 25 of 30 mutants caught where 26 are needed: its five survivors change no
-output, and the check's proofs stop at a fixed CPU limit before they can show it (``runs/mutants.rst``). No open item touches
-the views, the timing or the layout that you receive.
+Release 2.0's whole sign-off on its layout, sign-off run 15, ended SIGNOFF PASS with 29 checks and all 9 own checks passing
+(``runs/release-2.0.rst``). The mutants check passed there only because its own proof showed mutant 8 equivalent within
+its fixed CPU limit, which it did not in run 14, so the item stays listed in ``signoff/pending`` with the proofs of
+``make check-mutant-proofs`` standing in. No other item is open, and none touches the views, the timing or the layout that
+you receive.

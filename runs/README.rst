@@ -168,7 +168,37 @@ area without taps or macros, in um2.
      - 0
      - 55,659
      - 8,272
+   * - Release 2.0 layout, flow's timer at placement and global route
+     - cfcfbd3
+     - detailed placement, global route (2 gcell edges over the adjusted capacity, all with free tracks), detailed route
+     - +18.1 placed, +11.3 global route, +18.3 final
+     - 0
+     - +15.3 (FF, final)
+     - 2
+     - 0
+     - 
+     - 
+   * - Release 2.0, first whole sign-off, sign-off run 14
+     - 7455e42 (working tree, RTL of cfcfbd3)
+     - GDS, whole sign-off (OPEN: mutants), own checks 8 of 9 (check-mutant-proofs not yet on the 2.0 draw)
+     - +25.7
+     - 0
+     - +14.1 (FF)
+     - 
+     - 0
+     - 55,991
+     - 8,298
 
+   * - Release 2.0, sign-off run 15 (``--record``)
+     - e8e3112
+     - whole sign-off (PASS), own checks 9 of 9
+     - +25.7
+     - 0
+     - +14.1 (FF)
+     - 
+     - 0
+     - 55,991
+     - 8,298
 Setup in the sign-off rows is the worst of the ``func`` corners on extracted wires, and the cell count is sign-off's
 ``placed_cells`` (taps excluded). Overflow is that of global routing after its second pass. DRC counts the markers that
 sign-off fails on (0 in every run); the stock markers that every ASAP7 block shows are not counted there.
@@ -177,7 +207,8 @@ The records that decided something are ``trial-synthesis.rst`` (the finger count
 ``mutants.rst``, ``first-full-pass.rst``, ``signoff-run3.rst``, ``review-cases.rst`` (the second review's cases on the frozen
 design) ``signoff-run6.rst`` (runs 4 to 6 on the fixed design), ``closure.rst`` (run 7, the closure run), ``release-1.0.rst``
 (run 8 and the release bars), ``eco-status-order.rst`` (the release 1.1 ECO, runs 9 and 10), ``release-1.1.rst`` (runs 10
-and 11), ``eco-follow-phase.rst`` (the release 1.2 ECO, runs 12 and 13) and ``release-1.2.rst`` (run 13). ``signoff.csv`` holds
-the figures of sign-off run 7 for release 1.0, of run 9 for release 1.1 (``zeravshan_rx_eco1``) and of run 12 for release 1.2
-(``zeravshan_rx_eco2``), which the sign-off's record check compares later runs with. The ECO's rows have no overflow, since its
+and 11), ``eco-follow-phase.rst`` (the release 1.2 ECO, runs 12 and 13), ``release-1.2.rst`` (run 13) and ``release-2.0.rst``
+(runs 14 and later). ``signoff.csv`` holds the figures of sign-off run 15 for release 2.0 (``zeravshan_rx``), which the
+sign-off's record check compares later runs with, and those of run 9 for release 1.1 (``zeravshan_rx_eco1``) and of run 12
+for release 1.2 (``zeravshan_rx_eco2``), whose configurations now live only at their release commits. The ECO's rows have no overflow, since its
 global routing was incremental. ``probes/drc_windows.py`` maps the windows that the drc check judged.
