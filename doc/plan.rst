@@ -538,7 +538,16 @@ Known weaknesses
   words of earlier packets first, and the ``capture_stall`` case of its bench reaches the case.
 * With free clocks and overlapping core and fabric resets, an exploratory proof on release 1.2 found arms in reset taking
   effect. Release 2.0's ``core_reset`` bench run checks the settling span at three phases of ``fabric_clk`` and with a
-  fabric reset that starts with the core reset, but the proof has not been run again on release 2.0.
+  fabric reset that starts with the core reset, but the proof has not been run again on release 2.0. A fabric reset that
+  ends inside the core's hold is not tried, and in the overlapping trials every arm waits for the span, so that group
+  passes on release 1.2 too.
+* The model does not model a SOP that comes between a PHR-only packet's last pulse and its PHR check, which the RTL takes
+  as an abort of that packet, and in the SOP cycle that aborts a packet it still takes a pulse of the old packet, which the
+  RTL drops. The loops clear at that edge, so no output differs, and no case reaches the first.
+* The capture after the PHR-only packet of the ``errors`` case starts its records at sample 20, since a capture waits for
+  the output FIFO to drain and the model does not time the crossing of that drain. Its SOP row is therefore not recorded.
+* Mutant 93 of the release 2.0 draw (bit 4 of the traceback's ``skip_left`` held at 0) changes no output in any bench run
+  and has no proof yet (``runs/mutants.rst``).
 
 Test
 ----
