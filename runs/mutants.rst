@@ -240,7 +240,7 @@ the own proofs above, under new numbers, and two are new: 9 and 28. The control 
        estimate, so that 24 of its records come after its tracking ends.
    * - 93 (control)
      - ``zrx_viterbi_traceback.sv``: bit 4 of ``skip_left`` held at 0
-     - No output changes (Closure attempts above), and there is no own proof for it (below).
+     - No output changes (Closure attempts above). It has its own proof under the decoder's length rule (below).
 
 Each new case was applied by hand to a copy of the RTL and run through the twelve runs. Only the run named below fails.
 
@@ -263,12 +263,78 @@ only loads ``toggle_last``, and the first start reloads ``arm_pending`` from ``c
 counterpart now drops an arm taken outside the hold between copies. ``make check-mutant-proofs`` passes all five
 (176 s, one thread) and ``make test-check-mutant-proofs`` refutes all five observable changes (92 s).
 
-Mutant 93 has no own proof. On the traceback and the PHR check alone, with the octet compared only when it is valid,
-``pdr`` stayed undecided after 300 s. That unit's inputs are also freer than the decoder allows. If ``psdu_last_step``
-changes while the final traceback waits, its octet count can exceed the bits it traces, and its octets then take bits that
-an earlier periodic traceback left in the buffer, where the mutant keeps 32 bits more. A proof must therefore assume the
-decoder's rule that ``psdu_last_step`` is set once at the PHR check and held until the packet ends. The control draw passes
-without it.
+Mutant 93 is now proved equal on its own. The skip counter is loaded with 6 for the PHR and the final traceback and with 64
+for a periodic one, so it does reach 63 down to 16, and its bit 4 is used. Held at 0, the periodic count runs 64, 47 to 32,
+then 15 to 0, and ends after 32 words instead of 64. The mutant then shifts 224 bits into the buffer instead of 192, and the
+24 octets take the 192 oldest, which are equal. The 32 extra bits stay above them, and they can only reach an octet if a
+later final traceback sends more octets than it shifts in. Its octet count is registered one cycle after its read count,
+and both come from ``psdu_last_step`` and ``periodic_step``. ``periodic_step`` is always a multiple of 8 and the last step is
+6 modulo 8, so the octets take exactly the bits shifted in, unless ``psdu_last_step`` changes in the cycle before the final
+traceback starts. The decoder never does that: it loads the length three cycles after the PHR bits, at a write step of at
+most 37, while the last step is at least 38. A later PHR of the same packet can only come while the final traceback waits,
+and that traceback starts before the new length lands.
+
+``make check-mutant-proofs`` therefore proves 93 in four parts, and 93 passes only if all four pass. You can read the rules
+in ``scripts/mutant_proofs/traceback_harness.sv`` as assumptions and in ``decoder_premises.sv`` as assertions.
+
+.. list-table:: Proof of mutant 93, with times from ``make check-mutant-proofs``
+   :header-rows: 1
+
+   * - Part
+     - Unit
+     - Property
+     - Engine
+     - Time
+   * - equivalence
+     - ``zrx_viterbi_traceback``, original and mutant, with ``octet`` compared when ``octet_valid`` is high and
+       ``phr_bits`` when ``phr_valid`` is high
+     - every output equal under the length rule below
+     - ``smtbmc yices``, induction over 4 steps (two clock cycles)
+     - 11 to 14 s
+   * - length rule
+     - ``zrx_rx_ctrl`` and ``zrx_phr_check``, every input free
+     - the length is zero after a reset or clear and changes only in the third cycle after the PHR bits, first for the
+       first PHR since the clear, with the last step at 6 modulo 8 and, when valid, at 38 or more. A failed PHR clears the
+       decoder as it loads, and a decode end with a valid length clears it in the next cycle.
+     - ``abc pdr``
+     - 1 s
+   * - first PHR
+     - ``zrx_viterbi_traceback`` alone, decisions at least four cycles apart, no valid length before the first PHR's
+     - the write step stays at or below 37 until the third cycle after the first PHR bits
+     - ``smtbmc yices``, induction over 4 steps
+     - 1 s
+   * - decision rate
+     - ``zrx_viterbi_acs``, every input free
+     - ``decision_valid`` is high in at most one of any four cycles
+     - ``abc pdr``
+     - 1 s
+
+The parts fit together as ``zrx_decoder.sv`` wires them: the traceback's ``phr_valid`` is the PHR check's ``bits_valid``
+(line 209), ``decoder_clear`` clears all three units (lines 163 and 208), and the ACS's ``decision_valid`` feeds the traceback
+(lines 156 and 164). The equivalence holds for any decision rate, so only the first PHR part assumes the ACS's rate. The masked
+compare relies on two facts that the proof does not cover: ``zrx_psdu_out`` takes an octet only with ``octet_valid``
+(``octet_accept``, line 216), and ``zrx_phr_check`` loads its header and grades only in the cycle after ``bits_valid`` (lines
+53 and 82).
+
+``abc pdr`` stays undecided on the equivalence after 300 s, as in the earlier attempt. The harness therefore states the
+invariant that makes the property inductive: both copies' shared registers are equal, the mutant's skip count follows the
+original's, and a counter of the low buffer bits that both copies hold alike covers every octet still to be sent. These
+lemmas are proved together with the outputs, and a counterexample that breaks only a lemma is reported as such.
+
+``make test-check-mutant-proofs`` refutes ``observable_93_viterbi_traceback.patch``, which writes bank 0 one address too
+high, in the second cycle. That change does not reach the buffer, so each rule was also tightened once by hand to see that
+its proof fails: a valid last step of at least 46 fails the length rule in 1 s, five cycles between decisions fail the decision rate,
+and a write step of at most 33 fails the first PHR part. The last needs a bounded search, since induction over 4 steps only
+returns undecided (``abc bmc3``, 300 steps, 138 s), and it finds a step of 34 at step 267, three below the bound proved.
+
+The rules must also leave the decoder's traffic possible. Under them a bounded search of the equivalence harness
+(``abc bmc3``, 364 s) reaches ``phr_valid`` at step 107. A periodic traceback needs more than 280 decisions, far beyond what
+a bounded search reaches, so its reachability under the rules rests on the reading above.
+
+With the sixth proof, ``make check-mutant-proofs`` passes all six in 140 to 156 s on one thread, and ``make
+test-check-mutant-proofs`` refutes all six observable changes in 80 to 94 s. The control draw already passed without the proof,
+and ``signoff/pending`` does not name 93, so it is unchanged. The check's own proofs still run under the fixed CPU limit and
+do not decide 93.
 
 The mutants check was then run on the changed cases (``build/mut``, ``--only lock,design,bench,coverage,mutants``,
 ``-j 3``, 813 s for the mutants check). Design, bench and coverage pass.
@@ -286,6 +352,6 @@ The mutants check was then run on the changed cases (``build/mut``, ``--only loc
      - 19 of 20 caught, 1 proved equivalent
      - 19 of 20 caught, 1 proved equivalent, 95 % where 70 % are needed
 
-The survivors left are 8, 20, 21, 22 and 25 over all modules, which the own proofs cover, and 93 in control. Every proof
+The survivors left are 8, 20, 21, 22 and 25 over all modules and 93 in control, and the own proofs cover all six. Every proof
 of the check ran under ``prlimit --cpu=20`` or ``--cpu=19`` again, so the item stays open in ``signoff/pending`` with 25 of
 30 as the best figure.
