@@ -546,8 +546,6 @@ Known weaknesses
   RTL drops. The loops clear at that edge, so no output differs, and no case reaches the first.
 * The capture after the PHR-only packet of the ``errors`` case starts its records at sample 20, since a capture waits for
   the output FIFO to drain and the model does not time the crossing of that drain. Its SOP row is therefore not recorded.
-* Mutant 93 of the release 2.0 draw (bit 4 of the traceback's ``skip_left`` held at 0) changes no output in any bench run
-  and has no proof yet (``runs/mutants.rst``).
 
 Test
 ----
