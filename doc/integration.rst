@@ -68,8 +68,8 @@ block bounds to one core period. The views give each a setup arc from its clock,
 netlist and parasitics with ``zeravshan_rx_shift.sdc``. The scan inputs and outputs are timed as in functional mode, at 500 ps
 against their chain's clock.
 
-The table gives the worst port slack of each interface, from the views of the release 2.0 layout (sign-off runs 14
-and 15) as that run's ``make check-views`` printed them. Every one of the 244 outputs had a shorter clock-to-output time at
+The table gives the worst port slack of each interface, from the views of the release 2.0 layout as the ``make check-views``
+of sign-off run 14 printed them (runs 15 and 16 built the same views). Every one of the 244 outputs had a shorter clock-to-output time at
 FF than at SS.
 
 .. list-table::
@@ -130,7 +130,7 @@ correlator bus ``rng_corr_in`` enters on the west edge and leaves as ``rng_corr_
 so that the bus passes straight through. The estimate port is on the north edge and the scan port and ``core_clk`` on the south.
 
 The die is 184.68 x 117.18 um. The table gives every signal pin by edge and layer, as read from the PINS section of the routed
-DEF (``build/flow/final/zeravshan_rx.def``) of the release 2.0 layout (sign-off runs 14 and 15). All 576 signal pins
+DEF (``build/flow/final/zeravshan_rx.def``) of the release 2.0 layout (sign-off runs 14 to 17). All 576 signal pins
 and both supply pins are those of release 1.0. The span runs between the first and the last pin
 centre along the edge, from the die's south-west corner, so it is a height on the west and east edges and a distance from the
 west on the north and south edges. The west and east pins stand at a 0.192 um pitch, the north and south pins at 0.48 um.
@@ -278,7 +278,7 @@ the late derate and 8.4 ps with the early one.
 
 The table gives the arrival at the flops and at the SRAM clock pins of the routed trees. Late arrivals carry the 5% late derate
 and early ones the 5% early derate, with the specification's driver (``BUFx4_ASAP7_75t_R``) at the clock port. The figures come
-from the release 2.0 layout (sign-off runs 14 and 15), measured by
+from the release 2.0 layout (sign-off runs 14 to 17), measured by
 ``make check-clocks CHECK_CLOCK_DESIGN=build/flow/final/zeravshan_rx.odb CHECK_CLOCK_SPEF=build/flow/final/zeravshan_rx.spef``,
 which reads each corner in a session of its own. They are the lines that begin ``clocks:`` and name the insertion in
 ``build/checks/clocks/SS.log`` and ``FF.log``. The own check of sign-off run 14 extracts the wires itself instead of reading
@@ -480,7 +480,7 @@ Scan
 ----
 
 The block has 16 scan chains, 14 on ``core_clk`` of 622 or 623 flops and 2 on ``fabric_clk`` of 258 and 259 flops, from
-``scan_in[i]`` to ``scan_out[i]``, as traced in the release 2.0 layout (sign-off runs 14 and 15). The ASAP7 scan flop
+``scan_in[i]`` to ``scan_out[i]``, as traced in the release 2.0 layout (sign-off runs 14 to 17). The ASAP7 scan flop
 has only an inverted output, so a chain returns its pattern inverted or true depending on the number of inversions along it.
 ``scripts/scan_shift_sim`` lists the polarity of each chain. Shift at 200 MHz with ``scan_en`` high, and leave one slow cycle
 between the last shift and the capture, which runs at the functional clocks.
@@ -493,7 +493,7 @@ SRAMs at 1.2 mW (256 x 64), 0.8 mW (256 x 32) and 0.6 mW (64 x 64). The block's 
 in ``signoff/zeravshan_rx.toml``. The drop in your grid above the block adds to the block's own, so share the 3% between the two
 levels.
 
-In sign-off runs 14 and 15, on the release 2.0 layout, the block's worst drop was 1.41% (9.88 mV) on VDD and 1.36%
+In sign-off runs 14 to 17, on the release 2.0 layout, the block's worst drop was 1.41% (9.88 mV) on VDD and 1.36%
 (9.50 mV) on VSS, both at the output FIFO's memory in the east, which leaves 1.59% of the 3% on VDD and 1.64% on VSS to the
 package and your grid. Both figures are estimates, since the memories' power is the specification's and not their own views'.
 
@@ -523,7 +523,7 @@ bit come from the indexes after ``row_data`` (or from a flat index, row times 20
 site and row grid, and where taps or earlier registers hold it the register goes to the nearest free site. The array spans the
 core height from 22 um above the south edge, which clears the feedthrough band, to 7 um below the estimate banks. Widths are
 shares of the core width, so the array follows the outline. The counts are those of the release 2.0 layout (sign-off runs 14
-and 15), with seven fingers.
+to 17), with seven fingers.
 
 .. list-table::
    :header-rows: 1
@@ -627,8 +627,8 @@ signoff``. It builds release 1.0 at each of them, and at c38368c and 169fcbd als
 State of sign-off
 -----------------
 
-Release 2.0's whole sign-off on its layout, sign-off run 15, ended SIGNOFF PASS with 29 checks and all 9 own checks passing
-(``runs/release-2.0.rst``). The mutants check passed there only because its own proof showed mutant 8 equivalent within
-its fixed CPU limit, which it did not in run 14, so the item stays listed in ``signoff/pending`` with the proofs of
-``make check-mutant-proofs`` standing in. No other item is open, and none touches the views, the timing or the layout that
-you receive.
+Release 2.0 is commit a90b30a (``runs/release-2.0.rst``). Its ``make signoff`` from a clean checkout, sign-off run 16, ended
+SIGNOFF OPEN with 29 checks and all 9 own checks passing, and the release bars on the same layout, sign-off run 17, ended
+SIGNOFF PASS. The one item that differs between them is the mutants check, which passes only when its own proof shows mutant
+8 equivalent within a fixed CPU limit (runs 15 and 17, not runs 14 and 16). It stays listed in ``signoff/pending``, with the
+proofs of ``make check-mutant-proofs`` standing in. It touches none of the views, the timing or the layout that you receive.

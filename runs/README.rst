@@ -199,6 +199,27 @@ area without taps or macros, in um2.
      - 0
      - 55,991
      - 8,298
+   * - Release 2.0, sign-off run 16
+     - a90b30a
+     - GDS from a clean checkout, whole sign-off (OPEN: mutants), own checks 9 of 9
+     - +25.7
+     - 0
+     - +14.1 (FF)
+     - 2
+     - 0
+     - 55,991
+     - 8,298
+   * - Release 2.0, release bars, sign-off run 17
+     - a90b30a
+     - whole sign-off of run 16's layout with ``--release`` (PASS)
+     - +25.7
+     - 0
+     - +14.1 (FF)
+     - 
+     - 0
+     - 55,991
+     - 8,298
+
 Setup in the sign-off rows is the worst of the ``func`` corners on extracted wires, and the cell count is sign-off's
 ``placed_cells`` (taps excluded). Overflow is that of global routing after its second pass. DRC counts the markers that
 sign-off fails on (0 in every run); the stock markers that every ASAP7 block shows are not counted there.
@@ -208,7 +229,7 @@ The records that decided something are ``trial-synthesis.rst`` (the finger count
 design) ``signoff-run6.rst`` (runs 4 to 6 on the fixed design), ``closure.rst`` (run 7, the closure run), ``release-1.0.rst``
 (run 8 and the release bars), ``eco-status-order.rst`` (the release 1.1 ECO, runs 9 and 10), ``release-1.1.rst`` (runs 10
 and 11), ``eco-follow-phase.rst`` (the release 1.2 ECO, runs 12 and 13), ``release-1.2.rst`` (run 13) and ``release-2.0.rst``
-(runs 14 and later). ``signoff.csv`` holds the figures of sign-off run 15 for release 2.0 (``zeravshan_rx``), which the
+(runs 14 to 17). ``signoff.csv`` holds the figures of sign-off run 15 for release 2.0 (``zeravshan_rx``), which the
 sign-off's record check compares later runs with, and those of run 9 for release 1.1 (``zeravshan_rx_eco1``) and of run 12
 for release 1.2 (``zeravshan_rx_eco2``), whose configurations now live only at their release commits. The ECO's rows have no overflow, since its
 global routing was incremental. ``probes/drc_windows.py`` maps the windows that the drc check judged.

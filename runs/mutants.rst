@@ -355,3 +355,10 @@ The mutants check was then run on the changed cases (``build/mut``, ``--only loc
 The survivors left are 8, 20, 21, 22 and 25 over all modules and 93 in control, and the own proofs cover all six. Every proof
 of the check ran under ``prlimit --cpu=20`` or ``--cpu=19`` again, so the item stays open in ``signoff/pending`` with 25 of
 30 as the best figure.
+
+The check's own proofs decide mutant 8 in some runs and not in others. In sign-off run 14, before the cases that catch 9
+and 28, and in the mutants run above, after them, 8 survived, and the mutants run caught 25 of 30 over all modules. On the
+same RTL and cases, sign-off runs 15 and 17 (the release bars) proved 8 equivalent within the fixed 20 s CPU limit, caught 26
+of 30 and passed, with the note that nothing failed under the pending row, while run 16, the release's ``make signoff``,
+left it undecided at 25 of 30. The row stays in ``signoff/pending``, since whether that proof ends in time is not in the
+project's hands.

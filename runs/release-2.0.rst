@@ -1,7 +1,7 @@
 Release 2.0
 ===========
 
-Release 2.0 of ``zeravshan_rx`` is a new layout of the same macro: the RTL holds the changes of releases
+Release 2.0 of ``zeravshan_rx`` is commit a90b30a. It is a new layout of the same macro: the RTL holds the changes of releases
 1.1 and 1.2, which were ECOs on the routed 1.0 database, and fixes two faults that all three earlier releases share
 (R19 and R20 in ``doc/design_review.rst``). The floorplan, macro places, pins, power grid, slice placement and clock
 structure come from the same scripts with ``NUM_FINGERS`` 7 and the same constraints; synthesis, placement, the clock trees,
@@ -89,29 +89,114 @@ on both netlists.
 Sign-off
 --------
 
-Sign-off run 14, the first whole sign-off of the layout, ended SIGNOFF OPEN with 29 checks passing and the mutants check open
-(23 of 30 caught, with mutants 9 and 28 not yet caught). Its own checks passed 8 of 9: ``check-mutant-proofs`` still held the
-release 1.2 numbering, and its config_cdc patch did not apply to the 2.0 crossing. The config case then gained a write to
-the unused address 0x84, which catches mutant 9, and capture_stall a capture whose records run past the end of tracking,
-which catches 28, and the own proofs were renumbered (``runs/mutants.rst``).
+A clean checkout of commit a90b30a, with an empty ``build/``, rebuilt the block from synthesis to the GDS and the hand-off
+views and ran the whole sign-off and the own checks (``make signoff`` at 8 threads, sign-off run 16). The command's release
+bars then ran on the same layout (``signoff run signoff/zeravshan_rx.toml --release``, into ``build/signoff/release/``,
+sign-off run 17).
 
-Sign-off run 15 (``make signoff SIGNOFF_ARGS=--record`` on the same layout, which wrote ``runs/signoff.csv``) ended SIGNOFF
-PASS with 29 checks and all 9 own checks passing. The mutants check caught 26 of 30 over all modules and 19 of 20 in control
-logic, since its own proof showed mutant 8 equivalent within the fixed 20 s CPU limit, which it had not done in run 14 or in
-the mutants run. The row in ``signoff/pending`` therefore stays, with that reason.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time
+   * - ``make signoff`` (sign-off run 16)
+     - SIGNOFF OPEN, 29 checks passing, open: mutants (25 of 30, 8 undecided); own checks 9 of 9 passing
+     - 53 min 2 s, flow and views included, with other runs beside it
+   * - ``signoff run ... --release`` (sign-off run 17)
+     - SIGNOFF PASS, 30 checks passing, record among them (18 of 18 against ``runs/signoff.csv``)
+     - 40 min 35 s
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 1939 s
-           note: nothing fails under the pending row zeravshan_rx:mutants:all in signoff 1.6d: remove the row if its fault is mended
-   SIGNOFF PASS zeravshan_rx: 29 passed; not applicable: frozen, antenna, levels, faults, record
-   own-checks: 0 of 9 checks failed
+   run 16  OPEN  mutants      1 of 2 items passed, 2626 s
+                   fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+           SIGNOFF OPEN zeravshan_rx (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, levels, faults
+           own-checks: 0 of 9 checks failed
+
+   run 17  PASS  mutants      2 of 2 items passed, 2112 s
+                   note: nothing fails under the pending row zeravshan_rx:mutants:all in signoff 1.6d: remove the row if its fault is mended
+           PASS  record       18 of 18 items passed, 0 s
+           SIGNOFF PASS zeravshan_rx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check but the mutants check passed in all four runs on this layout, with the same figures: bench 16 of 16 and gate-level
+24 of 24 (every bench run on the RTL and on both netlists), coverage, equiv, rtl, crossings, slack, clocks, electrical, ir,
+drc, lvs, goals and ``rebuilt``, which compares the abstract with release 1.0's ``views/zeravshan_rx.lef`` and the timing
+views with the new ones in ``views/``. The routed DEF of run 16 is byte for byte that of the working folder, so runs 14 to
+17 judged one layout.
+
+The mutants check's own proofs decided mutant 8 within their fixed 20 s CPU limit in runs 15 and 17, which then caught 26 of
+30 over all modules and passed, and not in runs 14 and 16, which caught 25 (23 in run 14, before the cases for 9 and 28) and
+stayed open. Whether that proof ends in time is not in the project's hands, so the row in ``signoff/pending`` stays, and
+``make check-mutant-proofs`` proves on their own units that mutants 8, 20, 21, 22 and 25 of the draw over all modules and 93
+of the control draw change no output (``runs/mutants.rst``). The release bars passed with the row present, which they note.
+Release 2.0 is therefore released from commit a90b30a with its release bars passed, while the ``make signoff`` of the same
+commit ended OPEN on that one item.
+
+Before run 16, sign-off run 14 was the first whole sign-off of the layout. It ended OPEN on the mutants check, at 23 of 30
+with mutants 9 and 28 not yet caught, and its own checks passed 8 of 9, since ``check-mutant-proofs`` still held the release
+1.2 numbering and its config_cdc patch did not apply to the 2.0 crossing. The config case then gained a write to the unused
+address 0x84, which catches mutant 9, and capture_stall a capture whose records run past the end of tracking, which catches
+28 (``runs/mutants.rst``). Sign-off run 15 (``make signoff SIGNOFF_ARGS=--record``) then ended SIGNOFF PASS with all 9 own
+checks passing and wrote ``runs/signoff.csv``.
+
+Equivalence in the flow
+-----------------------
+
+``make check`` also proves the placed netlist equal to the RTL (``make equivalence``, part of ``make ci-flow``). On release
+2.0 that proof ended without an answer: with the reference's X taken as free values, eqcheck found no relation between the
+registers within its 1,800 s, in CI at commit f0f665c and again in the working folder, and a run with both resets named
+ended the same way, with 84 points of ``u_psdu_out.data_q`` undecided. The five-place status queue of release 2.0 is read
+through a three-bit pointer, so the reference holds X for the pointer values 5 to 7, which the queue never reaches. With
+``golden_x: dont_care`` in the job (commit 89ab205, after the release commit) the same netlist was proved equivalent in 46 s.
+The change is in the checker's job alone: the layout, the sign-off and the release runs do not use it, and sign-off's own
+``equiv`` check passed in runs 14 to 16. At the release commit a90b30a, ``make check`` therefore fails its ``flow`` step.
 
 DRC
 ---
 
-The drc check judges 46 of the die's 228 windows in a run. The default draw passed in runs 14 and 15, and seeds 2 and 3,
-each with its own ``--out`` (``build/signoff/drc-seed2`` and ``drc-seed3``), passed with no violation.
+The drc check judges 46 of the die's 228 windows of about 10 um in a run. Its default draw passed in runs 14 to 16, and six
+further draws on the same layout, each with its own ``--out``, passed with no violation. Seven runs of the eight allowed
+judged 155 distinct windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``--out``
+     - Verdict
+   * - 1, default draw (sign-off runs 14, 15 and 16)
+     - ``build/signoff/zeravshan_rx``
+     - PASS, 0 violations
+   * - 2 to 7, ``--seed 2`` to ``--seed 7``
+     - ``build/signoff/drc-seed2`` to ``drc-seed7``
+     - PASS, 0 violations each
+
+``runs/probes/drc_windows.py`` maps the windows that the seven runs judged, north up, each with the number of the first run
+that judged it (``.`` where none did):
+
+.. code-block:: text
+
+   drc_windows: 155 distinct windows of 228 judged over 7 runs
+   drc_windows: row 11  .3112.6.5.41....1..
+   drc_windows: row 10  112.112.7..33......
+   drc_windows: row  9  1122242.1..45..7...
+   drc_windows: row  8  752337.....43...4..
+   drc_windows: row  7  .3224.3.5.316...3..
+   drc_windows: row  6  12512.254211.124.13
+   drc_windows: row  5  477123112..3..13.1.
+   drc_windows: row  4  6161411123116156..1
+   drc_windows: row  3  353211123.3.3712.11
+   drc_windows: row  2  625522..21431...552
+   drc_windows: row  1  634435754.52.226221
+   drc_windows: row  0  .3.2.15312.4721.113
+   drc_windows: windows not judged by column, west to east: [3, 0, 1, 1, 1, 3, 2, 6, 1, 8, 5, 1, 4, 7, 6, 6, 6, 6, 6]
+   drc_windows: windows not judged by row, south to north: [5, 2, 5, 3, 2, 6, 3, 9, 10, 8, 10, 10]
+
+No run judged 73 windows. 38 of them lie in the four northern rows, over the estimate and survivor banks, and 37 in the six
+eastern columns 13 to 18, 21 of them in both. Their layout is checked only by the router's own markers, which were 0. The seeds ran on the
+layout of the working folder, whose DEF is byte for byte that of the clean checkout in run 16 (the GDS files differ only in
+their time stamps).
 
 Figures against release 1.2
 ---------------------------
@@ -121,7 +206,7 @@ Figures against release 1.2
 
    * - Figure
      - Release 1.2 (run 13)
-     - Release 2.0 (runs 14 and 15)
+     - Release 2.0 (runs 14 to 17)
    * - Setup, ``func``, SS / TT / FF
      - +17.0 / +209.6 / +276.7 ps
      - +25.7 / +189.9 / +268.9 ps
@@ -157,7 +242,7 @@ Figures against release 1.2
      - 96.3% of lines, 95.2% of branches
    * - Mutants, all / control
      - not judged
-     - 26 of 30 (run 15) or 25 of 30 (run 14) / 19 of 20
+     - 26 of 30 (runs 15 and 17) or 25 of 30 (run 16) / 19 of 20
    * - Abstract
      - release 1.0's
      - equal to release 1.0's (``rebuilt``)
@@ -165,5 +250,7 @@ Figures against release 1.2
 Run time
 --------
 
-The flow from the RTL to the GDS and views took about 8 minutes at 8 threads in the working folder. Sign-off run 14 took
-38 minutes with two drc runs beside it, and run 15 about 40 minutes with the own checks.
+The flow from the RTL to the GDS and views took about 8 minutes at 8 threads in the working folder. In run 16, ``make signoff``
+from a clean checkout took 53 min 2 s at 8 threads, the flow included, while a CI run at 4 threads and two drc runs shared
+the machine, against 121 min 45 s for the three layouts of releases 1.0 to 1.2 in run 13. The release bars (run 17) took
+40 min 35 s. The CI run (``.ci/run`` with an empty ``HOME``) is recorded in the README.
