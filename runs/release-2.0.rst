@@ -225,9 +225,12 @@ Figures against release 1.2
    * - Power at the workload, TT
      - 40.89 mW
      - 40.91 mW
-   * - SLVT share
+   * - SLVT share (``make check-vt``)
      - 8.4% (release 1.0)
      - 9.6%
+   * - Slice registers on their scripted sites (``make check-slices``)
+     - 2,823 of 2,823 (release 1.0's placement, which the ECOs kept)
+     - 2,823 of 2,823
    * - Synthesized and placed cells, cell area
      - 48,745 (1.1's netlist with the rectification), 55,659, 8,272 um2
      - 48,442, 55,991, 8,298 um2
@@ -253,4 +256,5 @@ Run time
 The flow from the RTL to the GDS and views took about 8 minutes at 8 threads in the working folder. In run 16, ``make signoff``
 from a clean checkout took 53 min 2 s at 8 threads, the flow included, while a CI run at 4 threads and two drc runs shared
 the machine, against 121 min 45 s for the three layouts of releases 1.0 to 1.2 in run 13. The release bars (run 17) took
-40 min 35 s. The CI run (``.ci/run`` with an empty ``HOME``) is recorded in the README.
+40 min 35 s. CI (``.ci/run`` with an empty ``HOME`` in a clean clone) passed its 9 steps in 23 min 24 s at commit 89ab205, at 4 threads
+beside run 17, and in 16 min 48 s at commit ae0d26c, at 8 threads alone.
