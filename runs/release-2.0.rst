@@ -155,9 +155,9 @@ The change is in the checker's job alone: the layout, the sign-off and the relea
 DRC
 ---
 
-The drc check judges 46 of the die's 228 windows of about 10 um in a run. Its default draw passed in runs 14 to 16, and six
-further draws on the same layout, each with its own ``--out``, passed with no violation. Seven runs of the eight allowed
-judged 155 distinct windows.
+The drc check judges 46 of the die's 228 windows of about 10 um in a run. Its default draw passed in runs 14 to 17, and seven
+further draws on the same layout, each with its own ``--out``, passed with no violation. The eight runs allowed judged 161
+distinct windows.
 
 .. list-table::
    :header-rows: 1
@@ -165,38 +165,38 @@ judged 155 distinct windows.
    * - Run
      - ``--out``
      - Verdict
-   * - 1, default draw (sign-off runs 14, 15 and 16)
+   * - 1, default draw (sign-off runs 14 to 17)
      - ``build/signoff/zeravshan_rx``
      - PASS, 0 violations
-   * - 2 to 7, ``--seed 2`` to ``--seed 7``
-     - ``build/signoff/drc-seed2`` to ``drc-seed7``
+   * - 2 to 8, ``--seed 2`` to ``--seed 8``
+     - ``build/signoff/drc-seed2`` to ``drc-seed8``
      - PASS, 0 violations each
 
-``runs/probes/drc_windows.py`` maps the windows that the seven runs judged, north up, each with the number of the first run
+``runs/probes/drc_windows.py`` maps the windows that the eight runs judged, north up, each with the number of the first run
 that judged it (``.`` where none did):
 
 .. code-block:: text
 
-   drc_windows: 155 distinct windows of 228 judged over 7 runs
-   drc_windows: row 11  .3112.6.5.41....1..
+   drc_windows: 161 distinct windows of 228 judged over 8 runs
+   drc_windows: row 11  .311286.5.41....1..
    drc_windows: row 10  112.112.7..33......
    drc_windows: row  9  1122242.1..45..7...
-   drc_windows: row  8  752337.....43...4..
-   drc_windows: row  7  .3224.3.5.316...3..
-   drc_windows: row  6  12512.254211.124.13
+   drc_windows: row  8  752337....843...4..
+   drc_windows: row  7  .3224.385.316...3..
+   drc_windows: row  6  12512.2542118124.13
    drc_windows: row  5  477123112..3..13.1.
    drc_windows: row  4  6161411123116156..1
-   drc_windows: row  3  353211123.3.3712.11
+   drc_windows: row  3  35321112383.3712.11
    drc_windows: row  2  625522..21431...552
-   drc_windows: row  1  634435754.52.226221
+   drc_windows: row  1  634435754852.226221
    drc_windows: row  0  .3.2.15312.4721.113
-   drc_windows: windows not judged by column, west to east: [3, 0, 1, 1, 1, 3, 2, 6, 1, 8, 5, 1, 4, 7, 6, 6, 6, 6, 6]
-   drc_windows: windows not judged by row, south to north: [5, 2, 5, 3, 2, 6, 3, 9, 10, 8, 10, 10]
+   drc_windows: windows not judged by column, west to east: [3, 0, 1, 1, 1, 2, 2, 5, 1, 6, 4, 1, 3, 7, 6, 6, 6, 6, 6]
+   drc_windows: windows not judged by row, south to north: [5, 1, 5, 2, 2, 6, 2, 8, 9, 8, 10, 9]
 
-No run judged 73 windows. 38 of them lie in the four northern rows, over the estimate and survivor banks, and 37 in the six
-eastern columns 13 to 18, 21 of them in both. Their layout is checked only by the router's own markers, which were 0. The seeds ran on the
-layout of the working folder, whose DEF is byte for byte that of the clean checkout in run 16 (the GDS files differ only in
-their time stamps).
+No run judged 67 windows. 36 of them lie in the four northern rows, over the estimate and survivor banks, and 37 in the six
+eastern columns 13 to 18, 21 of them in both. Their layout is checked only by the router's own markers, which were 0. The
+seeds ran on the layout of the working folder, whose DEF is byte for byte that of the clean checkout in run 16 (the GDS files
+differ only in their time stamps).
 
 Figures against release 1.2
 ---------------------------
