@@ -188,6 +188,7 @@ module zeravshan_rx #(
 
   zrx_decoder u_decoder (
     .clk                 (core_clk),
+    .scan_en             (scan_en),
     .rst                 (core_rst),
     .early_sop           (early_sop),
     .set_staged          (set_staged),
@@ -222,6 +223,7 @@ module zeravshan_rx #(
 
   zrx_chest_if u_chest_if (
     .clk               (core_clk),
+    .scan_en           (scan_en),
     .rst               (core_rst),
     .chest_valid       (chest_valid),
     .chest_last        (chest_last),
@@ -248,6 +250,7 @@ module zeravshan_rx #(
 
   zrx_ram_256x32 u_chest_bank0 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -257,6 +260,7 @@ module zeravshan_rx #(
 
   zrx_ram_256x32 u_chest_bank1 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
@@ -268,6 +272,7 @@ module zeravshan_rx #(
     .NUM_FINGERS (NUM_FINGERS)
   ) u_finger_alloc (
     .clk              (core_clk),
+    .scan_en          (scan_en),
     .rst              (core_rst),
     .estimate_done    (estimate_done),
     .bank_full        (bank_full),
@@ -297,6 +302,7 @@ module zeravshan_rx #(
   // Carrier phase reference of the estimates and of the staged set
   zrx_phase_ref u_phase_ref (
     .clk              (core_clk),
+    .scan_en          (scan_en),
     .rst              (core_rst),
     .in_valid         (in_valid),
     .cfg_carrier_freq (cfg_carrier_freq),
@@ -313,6 +319,7 @@ module zeravshan_rx #(
   );
 
   zrx_out_fifo u_out_fifo (
+    .scan_en    (scan_en),
     .write_clk  (core_clk),
     .write_hold (core_hold),
     .fifo_write (fifo_write),
@@ -330,6 +337,7 @@ module zeravshan_rx #(
 
   zrx_fabric_if u_fabric_if (
     .clk               (fabric_clk),
+    .scan_en           (scan_en),
     .rst               (fabric_rst),
     .core_reset_seen   (fabric_core_reset),
     .input_wait        (input_wait),
@@ -357,6 +365,7 @@ module zeravshan_rx #(
     .NUM_FINGERS (NUM_FINGERS)
   ) u_config_regs (
     .clk               (fabric_clk),
+    .scan_en           (scan_en),
     .rst               (fabric_rst),
     .write_enable      (register_write),
     .write_address     (register_write_address),
@@ -375,6 +384,7 @@ module zeravshan_rx #(
   zrx_config_cdc #(
     .NUM_FINGERS (NUM_FINGERS)
   ) u_config_cdc (
+    .scan_en             (scan_en),
     .fabric_clk          (fabric_clk),
     .fabric_rst          (fabric_rst),
     .fabric_hold         (fabric_hold),

@@ -2,6 +2,7 @@
 
 module zrx_chest_if (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst,
   input  logic             chest_valid,
   input  logic             chest_last,

@@ -3,6 +3,7 @@
 module zrx_config_cdc #(
   parameter int NUM_FINGERS = 7
 ) (
+  input  logic         scan_en,
   input  logic         fabric_clk,
   input  logic         fabric_rst,
   input  logic         fabric_hold,

@@ -4,6 +4,7 @@ module zrx_config_regs #(
   parameter int NUM_FINGERS = 7
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
   input  logic         write_enable,
   input  logic [7:0]   write_address,

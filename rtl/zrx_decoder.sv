@@ -3,6 +3,7 @@
 module zrx_decoder (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        early_sop,
   input  logic        set_staged,
   input  logic        set_replaced,
@@ -185,6 +186,7 @@ module zrx_decoder (
   // Keep the survivors in two banks
   zrx_ram_256x64 u_tb_bank0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank0_enable),
     .write      (bank0_write),
     .address    (bank0_address),
@@ -194,6 +196,7 @@ module zrx_decoder (
 
   zrx_ram_256x64 u_tb_bank1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank1_enable),
     .write      (bank1_write),
     .address    (bank1_address),

@@ -2,6 +2,7 @@
 
 module zrx_fabric_if (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        core_reset_seen,
   input  logic        input_wait,

@@ -4,6 +4,7 @@ module zrx_finger_alloc #(
   parameter int NUM_FINGERS = 8
 ) (
   input  logic                         clk,
+  input  logic                         scan_en,
   input  logic                         rst,
   input  logic                         estimate_done,
   input  logic [1:0]                   bank_full,

@@ -1,6 +1,7 @@
 // Output FIFO between the core and fabric domains
 
 module zrx_out_fifo (
+  input  logic        scan_en,
   input  logic        write_clk,
   input  logic        write_hold,
   input  logic        fifo_write,
@@ -44,6 +45,7 @@ module zrx_out_fifo (
 
   // Store the words
   zrx_ram_64x64 u_out_fifo_ram (
+    .scan_en       (scan_en),
     .write_clk     (write_clk),
     .write_enable  (write_accept),
     .write_address (write_pointer[5:0]),

@@ -2,6 +2,7 @@
 
 module zrx_phase_ref (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        in_valid,
   input  logic [23:0] cfg_carrier_freq,
