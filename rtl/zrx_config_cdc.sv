@@ -48,6 +48,8 @@ module zrx_config_cdc #(
   logic         send_toggle;
   logic         fabric_sees_ack;
   logic         reference_open;
+  logic         send_enable;
+  logic         send_clock;
 
   // Core side
   logic         core_sees_request;
@@ -60,6 +62,10 @@ module zrx_config_cdc #(
   logic         toggle_known;
   logic         arm_request;
   logic [124:0] active_settings;
+  logic         shadow_enable;
+  logic         shadow_clock;
+  logic         active_enable;
+  logic         active_clock;
 
   // Cross the request and the acknowledge
   zrx_sync u_request_sync (
@@ -95,11 +101,9 @@ module zrx_config_cdc #(
 
   always_ff @(posedge fabric_clk) begin
     if (fabric_rst) begin
-      send_pending  <= 1'b0;
-      arm_pending   <= 1'b0;
-      send_request  <= 1'b0;
-      send_settings <= SETTINGS_DEFAULT;
-      send_toggle   <= 1'b0;
+      send_pending <= 1'b0;
+      arm_pending  <= 1'b0;
+      send_request <= 1'b0;
     end else if (fabric_hold) begin
       send_pending <= send_pending | send_request | settings_written | core_reset_seen;
       arm_pending  <= arm_pending | capture_arm;
@@ -108,11 +112,9 @@ module zrx_config_cdc #(
       // The registers pass an arm one cycle after its write, so an arm that arrives with the start of the first copy
       // after a core reset was written in the hold. It joins that copy, which the core takes only as its reference.
       if (send_start) begin
-        send_pending  <= settings_written | capture_arm | core_reset_seen;
-        arm_pending   <= capture_arm & ~reference_open;
-        send_request  <= 1'b1;
-        send_settings <= settings;
-        send_toggle   <= send_toggle ^ (arm_pending | (capture_arm & reference_open));
+        send_pending <= settings_written | capture_arm | core_reset_seen;
+        arm_pending  <= capture_arm & ~reference_open;
+        send_request <= 1'b1;
       end else begin
         send_pending <= send_pending | settings_written | capture_arm | core_reset_seen;
         arm_pending  <= arm_pending | capture_arm;
@@ -120,6 +122,27 @@ module zrx_config_cdc #(
           send_request <= 1'b0;
         end
       end
+    end
+  end
+
+  // Clock the held copy only on a fabric reset and at the start of a copy
+  assign send_enable = fabric_rst | send_start;
+
+  zrx_clock_gate u_send_gate (
+    .clk         (fabric_clk),
+    .enable      (send_enable),
+    .test_enable (scan_en),
+    .gated_clk   (send_clock)
+  );
+
+  // Hold the copy and its arm toggle for the core
+  always_ff @(posedge send_clock) begin
+    if (fabric_rst) begin
+      send_settings <= SETTINGS_DEFAULT;
+      send_toggle   <= 1'b0;
+    end else begin
+      send_settings <= settings;
+      send_toggle   <= send_toggle ^ (arm_pending | (capture_arm & reference_open));
     end
   end
 
@@ -133,38 +156,73 @@ module zrx_config_cdc #(
   // next boundary, with the arm toggle back at 0.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      core_ack          <= 1'b0;
-      received_settings <= SETTINGS_DEFAULT;
-      received_new      <= 1'b0;
-      toggle_last       <= 1'b0;
-      toggle_known      <= 1'b0;
-      arm_request       <= 1'b0;
-      active_settings   <= SETTINGS_DEFAULT;
-      cfg_capture_arm   <= 1'b0;
+      core_ack        <= 1'b0;
+      received_new    <= 1'b0;
+      arm_request     <= 1'b0;
+      cfg_capture_arm <= 1'b0;
     end else if (core_peer_reset) begin
-      core_ack          <= 1'b0;
-      received_settings <= SETTINGS_DEFAULT;
-      received_new      <= 1'b1;
-      toggle_last       <= 1'b0;
-      toggle_known      <= 1'b1;
-      arm_request       <= 1'b0;
-      cfg_capture_arm   <= 1'b0;
+      core_ack        <= 1'b0;
+      received_new    <= 1'b1;
+      arm_request     <= 1'b0;
+      cfg_capture_arm <= 1'b0;
     end else begin
       core_ack        <= core_sees_request;
       cfg_capture_arm <= apply & arm_request;
       if (receive) begin
-        received_settings <= send_settings;
-        received_new      <= 1'b1;
-        toggle_last       <= send_toggle;
-        toggle_known      <= 1'b1;
-        arm_request       <= (arm_request & ~apply) | (toggle_known & (send_toggle ^ toggle_last));
+        received_new <= 1'b1;
+        arm_request  <= (arm_request & ~apply) | (toggle_known & (send_toggle ^ toggle_last));
       end else if (apply) begin
         received_new <= 1'b0;
         arm_request  <= 1'b0;
       end
-      if (apply) begin
-        active_settings <= received_settings;
-      end
+    end
+  end
+
+  // Clock the shadow copy on a reset of either side and on a receive
+  assign shadow_enable = core_rst | core_peer_reset | receive;
+
+  zrx_clock_gate u_shadow_gate (
+    .clk         (core_clk),
+    .enable      (shadow_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clock)
+  );
+
+  // Take the copy and its arm toggle
+  always_ff @(posedge shadow_clock) begin
+    if (core_rst) begin
+      received_settings <= SETTINGS_DEFAULT;
+      toggle_last       <= 1'b0;
+      toggle_known      <= 1'b0;
+    end else if (core_peer_reset) begin
+      received_settings <= SETTINGS_DEFAULT;
+      toggle_last       <= 1'b0;
+      toggle_known      <= 1'b1;
+    end else begin
+      received_settings <= send_settings;
+      toggle_last       <= send_toggle;
+      toggle_known      <= 1'b1;
+    end
+  end
+
+  // Clock the applied settings on a core reset and while a received copy waits between packets
+  // The apply condition also holds off for early_sop, which comes straight from the sample port and settles too late
+  // for the gate. The gate leaves that term out and the registers keep their own condition.
+  assign active_enable = core_rst | (received_new & ~packet_active & ~core_peer_reset);
+
+  zrx_clock_gate u_active_gate (
+    .clk         (core_clk),
+    .enable      (active_enable),
+    .test_enable (scan_en),
+    .gated_clk   (active_clock)
+  );
+
+  // Apply the copy between packets, never in a fabric reset
+  always_ff @(posedge active_clock) begin
+    if (core_rst) begin
+      active_settings <= SETTINGS_DEFAULT;
+    end else if (apply & ~core_peer_reset) begin
+      active_settings <= received_settings;
     end
   end
 
