@@ -42,85 +42,169 @@ module zrx_config_regs #(
   logic [31:0] core_resets;
   logic [31:0] rx_errors;
 
-  // Write the registers
+  logic [7:1]  field_enable;
+  logic [7:1]  field_clock;
+  logic        reset_count_enable;
+  logic        reset_count_clock;
+  logic        drop_packet_enable;
+  logic        drop_packet_clock;
+  logic        error_count_enable;
+  logic        error_count_clock;
+
+  // Write the enable and arm bits in every cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_enable        <= 1'b1;
-      carrier_freq     <= '0;
-      timing_freq      <= '0;
-      mu_init          <= 16'h8000;
-      carrier_kp       <= 5'd5;
-      carrier_ki       <= 5'd13;
-      timing_kp        <= 5'd9;
-      timing_ki        <= 5'd15;
-      combine_shift    <= 4'd8;
-      soft_shift       <= 4'd7;
-      burst_length     <= 5'd2;
-      finger_count     <= 4'(NUM_FINGERS);
-      scrambler_seed   <= 15'h7FFF;
-      capture_trigger  <= '0;
       settings_written <= 1'b0;
       capture_arm      <= 1'b0;
     end else begin
       settings_written <= write_enable & (write_address < 8'h08);
       capture_arm      <= write_enable & (write_address == 8'h00) & write_data[1];
-      if (write_enable) begin
-        case (write_address)
-          8'h00: begin
-            rx_enable <= write_data[0];
-          end
-          8'h01: begin
-            carrier_freq <= write_data[23:0];
-          end
-          8'h02: begin
-            timing_freq <= write_data[15:0];
-          end
-          8'h03: begin
-            mu_init <= write_data[15:0];
-          end
-          8'h04: begin
-            carrier_kp <= write_data[4:0];
-            carrier_ki <= write_data[12:8];
-            timing_kp  <= write_data[20:16];
-            timing_ki  <= write_data[28:24];
-          end
-          8'h05: begin
-            combine_shift <= write_data[3:0];
-            soft_shift    <= write_data[11:8];
-            burst_length  <= write_data[20:16];
-            finger_count  <= write_data[27:24];
-          end
-          8'h06: begin
-            scrambler_seed <= write_data[14:0];
-          end
-          8'h07: begin
-            capture_trigger <= write_data[15:0];
-          end
-          default: begin
-          end
-        endcase
+      if (write_enable & (write_address == 8'h00)) begin
+        rx_enable <= write_data[0];
       end
     end
   end
 
-  // Count the events
-  always_ff @(posedge clk) begin
+  // Clock each setting register only on a reset and on a write to its address
+  for (genvar address = 1; address < 8; address++) begin : g_field
+    assign field_enable[address] = rst | (write_enable & (write_address == 8'(address)));
+
+    zrx_clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      (field_enable[address]),
+      .test_enable (scan_en),
+      .gated_clk   (field_clock[address])
+    );
+  end
+
+  // Write the carrier frequency
+  always_ff @(posedge field_clock[1]) begin
     if (rst) begin
-      drop_words   <= '0;
-      drop_packets <= '0;
-      core_resets  <= '0;
-      rx_errors    <= '0;
+      carrier_freq <= '0;
     end else begin
-      if (core_reset_event) begin
-        drop_words  <= drop_words + 32'(drop_words_add);
-        core_resets <= core_resets + 32'd1;
-      end
-      if (drop_packet_event) begin
-        drop_packets <= drop_packets + 32'd1;
-      end
-      if (rx_error_event) begin
-        rx_errors <= rx_errors + 32'd1;
-      end
+      carrier_freq <= write_data[23:0];
+    end
+  end
+
+  // Write the timing frequency
+  always_ff @(posedge field_clock[2]) begin
+    if (rst) begin
+      timing_freq <= '0;
+    end else begin
+      timing_freq <= write_data[15:0];
+    end
+  end
+
+  // Write the initial fraction
+  always_ff @(posedge field_clock[3]) begin
+    if (rst) begin
+      mu_init <= 16'h8000;
+    end else begin
+      mu_init <= write_data[15:0];
+    end
+  end
+
+  // Write the loop gains
+  always_ff @(posedge field_clock[4]) begin
+    if (rst) begin
+      carrier_kp <= 5'd5;
+      carrier_ki <= 5'd13;
+      timing_kp  <= 5'd9;
+      timing_ki  <= 5'd15;
+    end else begin
+      carrier_kp <= write_data[4:0];
+      carrier_ki <= write_data[12:8];
+      timing_kp  <= write_data[20:16];
+      timing_ki  <= write_data[28:24];
+    end
+  end
+
+  // Write the shifts, burst length and finger count
+  always_ff @(posedge field_clock[5]) begin
+    if (rst) begin
+      combine_shift <= 4'd8;
+      soft_shift    <= 4'd7;
+      burst_length  <= 5'd2;
+      finger_count  <= 4'(NUM_FINGERS);
+    end else begin
+      combine_shift <= write_data[3:0];
+      soft_shift    <= write_data[11:8];
+      burst_length  <= write_data[20:16];
+      finger_count  <= write_data[27:24];
+    end
+  end
+
+  // Write the scrambler seed
+  always_ff @(posedge field_clock[6]) begin
+    if (rst) begin
+      scrambler_seed <= 15'h7FFF;
+    end else begin
+      scrambler_seed <= write_data[14:0];
+    end
+  end
+
+  // Write the capture trigger
+  always_ff @(posedge field_clock[7]) begin
+    if (rst) begin
+      capture_trigger <= '0;
+    end else begin
+      capture_trigger <= write_data[15:0];
+    end
+  end
+
+  // Clock each counter only on a reset and on its event
+  assign reset_count_enable = rst | core_reset_event;
+  assign drop_packet_enable = rst | drop_packet_event;
+  assign error_count_enable = rst | rx_error_event;
+
+  zrx_clock_gate u_reset_count_gate (
+    .clk         (clk),
+    .enable      (reset_count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (reset_count_clock)
+  );
+
+  zrx_clock_gate u_drop_packet_gate (
+    .clk         (clk),
+    .enable      (drop_packet_enable),
+    .test_enable (scan_en),
+    .gated_clk   (drop_packet_clock)
+  );
+
+  zrx_clock_gate u_error_count_gate (
+    .clk         (clk),
+    .enable      (error_count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (error_count_clock)
+  );
+
+  // Count the core resets and the words they drop
+  always_ff @(posedge reset_count_clock) begin
+    if (rst) begin
+      drop_words  <= '0;
+      core_resets <= '0;
+    end else begin
+      drop_words  <= drop_words + 32'(drop_words_add);
+      core_resets <= core_resets + 32'd1;
+    end
+  end
+
+  // Count the dropped packets
+  always_ff @(posedge drop_packet_clock) begin
+    if (rst) begin
+      drop_packets <= '0;
+    end else begin
+      drop_packets <= drop_packets + 32'd1;
+    end
+  end
+
+  // Count the command errors
+  always_ff @(posedge error_count_clock) begin
+    if (rst) begin
+      rx_errors <= '0;
+    end else begin
+      rx_errors <= rx_errors + 32'd1;
     end
   end
 
