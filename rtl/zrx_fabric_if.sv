@@ -60,6 +60,12 @@ module zrx_fabric_if (
   logic        response_pending;
   logic [7:0]  response_address;
   logic [4:0]  response_count;
+  logic        command_write;
+  logic        command_read;
+  logic        address_enable;
+  logic        address_clock;
+  logic        response_enable;
+  logic        response_clock;
 
   // Output builder
   out_state_t  out_state;
@@ -99,11 +105,7 @@ module zrx_fabric_if (
   always_ff @(posedge clk) begin
     if (rst) begin
       in_state         <= IN_COMMAND;
-      next_address     <= '0;
-      remaining        <= '0;
       response_pending <= 1'b0;
-      response_address <= '0;
-      response_count   <= '0;
       rx_error_event   <= 1'b0;
     end else begin
       rx_error_event <= 1'b0;
@@ -114,8 +116,6 @@ module zrx_fabric_if (
         case (in_state)
           IN_COMMAND: begin
             if ((command_opcode == OPCODE_WRITE) && count_valid) begin
-              next_address <= command_address;
-              remaining    <= command_count[4:0];
               if (fab_in_last) begin
                 rx_error_event <= 1'b1;
               end else begin
@@ -123,8 +123,6 @@ module zrx_fabric_if (
               end
             end else if ((command_opcode == OPCODE_READ) && count_valid) begin
               response_pending <= 1'b1;
-              response_address <= command_address;
-              response_count   <= command_count[4:0];
               if (~fab_in_last) begin
                 rx_error_event <= 1'b1;
                 in_state       <= IN_DROP;
@@ -137,8 +135,6 @@ module zrx_fabric_if (
             end
           end
           IN_WRITE: begin
-            next_address <= next_address + 8'd1;
-            remaining    <= remaining - 5'd1;
             if (fab_in_last) begin
               rx_error_event <= (remaining != 5'd1);
               in_state       <= IN_COMMAND;
@@ -154,6 +150,55 @@ module zrx_fabric_if (
           end
         endcase
       end
+    end
+  end
+
+  // Decode the accepted command word
+  assign command_write = in_accept & (in_state == IN_COMMAND) & (command_opcode == OPCODE_WRITE) & count_valid;
+  assign command_read  = in_accept & (in_state == IN_COMMAND) & (command_opcode == OPCODE_READ) & count_valid;
+
+  // Clock the write address and count only on a reset, a write command and a written word
+  assign address_enable = rst | command_write | write_enable;
+
+  zrx_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clock)
+  );
+
+  // Start a write at its command, then step through the words
+  always_ff @(posedge address_clock) begin
+    if (rst) begin
+      next_address <= '0;
+      remaining    <= '0;
+    end else if (in_state == IN_WRITE) begin
+      next_address <= next_address + 8'd1;
+      remaining    <= remaining - 5'd1;
+    end else begin
+      next_address <= command_address;
+      remaining    <= command_count[4:0];
+    end
+  end
+
+  // Clock the read address and count only on a reset and a read command
+  assign response_enable = rst | command_read;
+
+  zrx_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_enable),
+    .test_enable (scan_en),
+    .gated_clk   (response_clock)
+  );
+
+  // Keep the read command for its response
+  always_ff @(posedge response_clock) begin
+    if (rst) begin
+      response_address <= '0;
+      response_count   <= '0;
+    end else begin
+      response_address <= command_address;
+      response_count   <= command_count[4:0];
     end
   end
 
