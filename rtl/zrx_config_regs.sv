@@ -51,7 +51,7 @@ module zrx_config_regs #(
   logic        error_count_enable;
   logic        error_count_clock;
 
-  // Write the enable and arm bits in every cycle
+  // Write the receive enable and flag each settings write and arm
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_enable        <= 1'b1;
