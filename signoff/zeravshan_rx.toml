@@ -163,3 +163,15 @@ built = "build/views/zeravshan_rx_ss.lib"
 [[rebuilt]]
 committed = "views/zeravshan_rx_ff.lib"
 built = "build/views/zeravshan_rx_ff.lib"
+
+# Power of the workload run at the typical corner. The standard cells may draw at most 0.75 times release 2.0's
+# 21.135 mW (40.911 mW less 19.776 mW in the macros, sign-off run 16), and the whole block at most 32.7 mW, 20% below
+# release 2.0's 40.91 mW.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 15.85
+
+[[goal]]
+figure = "power_mw"
+max = 32.7
