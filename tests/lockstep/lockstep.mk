@@ -1,0 +1,20 @@
+# Cycle-by-cycle comparison of the working tree's RTL with a released one
+
+LOCKSTEP_REFERENCE ?= a90b30a
+LOCKSTEP_DIR ?= build/lockstep
+LOCKSTEP_THREADS ?= 4
+LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
+LOCKSTEP_CYCLES ?= 250000
+
+LOCKSTEP_ENV = LOCKSTEP_REFERENCE=$(LOCKSTEP_REFERENCE) LOCKSTEP_DIR=$(LOCKSTEP_DIR) LOCKSTEP_THREADS=$(LOCKSTEP_THREADS) \
+  LOCKSTEP_SEEDS="$(LOCKSTEP_SEEDS)" LOCKSTEP_CYCLES=$(LOCKSTEP_CYCLES)
+
+.PHONY: lockstep lockstep-fault
+
+# Every bench case and random seed on both copies, equal in every cycle
+lockstep:
+	@$(LOCKSTEP_ENV) tests/lockstep/run_lockstep.sh
+
+# Each patch of tests/lockstep/faults on the new copy, which must give a mismatch
+lockstep-fault:
+	@$(LOCKSTEP_ENV) tests/lockstep/run_lockstep.sh --faults
