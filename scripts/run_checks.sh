@@ -28,6 +28,8 @@ step model-tests python3 -m pytest -q model/test_model.py
 step signoff-function make signoff-ci
 step model-fault make model-fault
 step fault-2.0 make fault-2.0
+step lockstep make lockstep
+step lockstep-fault make lockstep-fault
 step flow make ci-flow
 step signoff-early make signoff-early
 step placed-checks make placed-checks
