@@ -59,6 +59,13 @@ module zrx_chest_if (
   logic [6:0]  write_beat;
   logic        ready_next;
   logic        ready;
+  logic        beat_clock;
+  logic        first_beat;
+  logic        second_beat;
+  logic        side_cfo_enable;
+  logic        side_cfo_clock;
+  logic        side_ref_enable;
+  logic        side_ref_clock;
 
   // Close the port in the first cycle of a reset, before the flop has cleared
   assign chest_ready = ready & ~rst;
@@ -130,39 +137,74 @@ module zrx_chest_if (
     end
   end
 
-  // Count the beats of the estimate being filled
+  // Flag the end of an estimate and a frame error
   always_ff @(posedge clk) begin
     if (rst) begin
-      filling           <= 1'b0;
-      fill_bank         <= 1'b0;
-      beat_count        <= '0;
       estimate_done     <= 1'b0;
       chest_frame_error <= 1'b0;
     end else begin
       estimate_done     <= estimate_end;
       chest_frame_error <= frame_error;
-      if (take_beat) begin
-        filling    <= ~(final_beat | chest_last);
-        fill_bank  <= beat_bank;
-        beat_count <= chest_last ? 7'd0 : beat_count + 7'd1;
-      end
+    end
+  end
+
+  // Clock the beat count and the write data only on taken beats
+  zrx_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (rst | take_beat),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  // Count the beats of the estimate being filled
+  always_ff @(posedge beat_clock) begin
+    if (rst) begin
+      filling    <= 1'b0;
+      fill_bank  <= 1'b0;
+      beat_count <= '0;
+    end else begin
+      filling    <= ~(final_beat | chest_last);
+      fill_bank  <= beat_bank;
+      beat_count <= chest_last ? 7'd0 : beat_count + 7'd1;
     end
   end
 
   // Hold the side fields of beats 0 and 1
-  assign side_field = {chest_data[63:60], chest_data[47:44], chest_data[31:28], chest_data[15:12]};
+  assign side_field  = {chest_data[63:60], chest_data[47:44], chest_data[31:28], chest_data[15:12]};
+  assign first_beat  = take_beat & (beat_count == 7'd0);
+  assign second_beat = take_beat & (beat_count == 7'd1);
 
-  always_ff @(posedge clk) begin
+  // Clock each side field only on its own beat
+  assign side_cfo_enable = rst | first_beat;
+  assign side_ref_enable = rst | second_beat;
+
+  zrx_clock_gate u_side_cfo_gate (
+    .clk         (clk),
+    .enable      (side_cfo_enable),
+    .test_enable (scan_en),
+    .gated_clk   (side_cfo_clock)
+  );
+
+  zrx_clock_gate u_side_ref_gate (
+    .clk         (clk),
+    .enable      (side_ref_enable),
+    .test_enable (scan_en),
+    .gated_clk   (side_ref_clock)
+  );
+
+  always_ff @(posedge side_cfo_clock) begin
     if (rst) begin
       side_cfo <= '0;
+    end else begin
+      side_cfo <= side_field;
+    end
+  end
+
+  always_ff @(posedge side_ref_clock) begin
+    if (rst) begin
       side_ref <= '0;
     end else begin
-      if (take_beat & (beat_count == 7'd0)) begin
-        side_cfo <= side_field;
-      end
-      if (take_beat & (beat_count == 7'd1)) begin
-        side_ref <= side_field;
-      end
+      side_ref <= side_field;
     end
   end
 
@@ -173,19 +215,23 @@ module zrx_chest_if (
     if (rst) begin
       write_even <= 1'b0;
       write_odd  <= 1'b0;
+    end else begin
+      write_even <= take_beat;
+      write_odd  <= write_even;
+    end
+  end
+
+  always_ff @(posedge beat_clock) begin
+    if (rst) begin
       write_bank <= 1'b0;
       write_beat <= '0;
       tap_even   <= '0;
       tap_odd    <= '0;
     end else begin
-      write_even <= take_beat;
-      write_odd  <= write_even;
-      if (take_beat) begin
-        write_bank <= beat_bank;
-        write_beat <= beat_count;
-        tap_even   <= {chest_data[27:16], chest_data[11:0]};
-        tap_odd    <= {chest_data[59:48], chest_data[43:32]};
-      end
+      write_bank <= beat_bank;
+      write_beat <= beat_count;
+      tap_even   <= {chest_data[27:16], chest_data[11:0]};
+      tap_odd    <= {chest_data[59:48], chest_data[43:32]};
     end
   end
 
