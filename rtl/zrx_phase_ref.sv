@@ -25,6 +25,10 @@ module zrx_phase_ref (
   logic [23:0]      staged_phase;
   logic [15:0]      staged_cfo;
   logic [23:0]      staged_step;
+  logic [1:0]       cfo_enable;
+  logic [1:0]       cfo_clock;
+  logic             staged_cfo_enable;
+  logic             staged_cfo_clock;
 
   // Add each offset to the programmed carrier frequency
   always_comb begin
@@ -40,12 +44,10 @@ module zrx_phase_ref (
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= '0;
-      cfo   <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         if (estimate_end & (end_bank == bank[0])) begin
           phase[bank] <= {side_ref, 8'h00};
-          cfo[bank]   <= side_cfo;
         end else begin
           phase[bank] <= phase_next[bank];
         end
@@ -53,16 +55,56 @@ module zrx_phase_ref (
     end
   end
 
+  // Clock each bank's offset only at the end of its estimate
+  for (genvar bank = 0; bank < 2; bank++) begin : g_cfo
+    logic [15:0] bank_cfo;
+
+    assign cfo_enable[bank] = rst | (estimate_end & (end_bank == 1'(bank)));
+
+    zrx_clock_gate u_cfo_gate (
+      .clk         (clk),
+      .enable      (cfo_enable[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (cfo_clock[bank])
+    );
+
+    always_ff @(posedge cfo_clock[bank]) begin
+      if (rst) begin
+        bank_cfo <= '0;
+      end else begin
+        bank_cfo <= side_cfo;
+      end
+    end
+
+    assign cfo[bank] = bank_cfo;
+  end
+
   // Take the reference of the bank whose set is staged, then advance it on valid samples
   always_ff @(posedge clk) begin
     if (rst) begin
       staged_phase <= '0;
-      staged_cfo   <= '0;
     end else if (set_stage) begin
       staged_phase <= phase_next[stage_bank];
-      staged_cfo   <= cfo[stage_bank];
     end else if (in_valid) begin
       staged_phase <= staged_phase + staged_step;
+    end
+  end
+
+  // Clock the staged offset only when a set is staged
+  assign staged_cfo_enable = rst | set_stage;
+
+  zrx_clock_gate u_staged_cfo_gate (
+    .clk         (clk),
+    .enable      (staged_cfo_enable),
+    .test_enable (scan_en),
+    .gated_clk   (staged_cfo_clock)
+  );
+
+  always_ff @(posedge staged_cfo_clock) begin
+    if (rst) begin
+      staged_cfo <= '0;
+    end else begin
+      staged_cfo <= cfo[stage_bank];
     end
   end
 
