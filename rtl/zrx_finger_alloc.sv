@@ -45,11 +45,16 @@ module zrx_finger_alloc #(
   logic       stage;
   logic       restart;
   logic       start_idle;
+  logic       schedule_enable;
+  logic       schedule_clock;
 
   // Read issue
   read_kind_t read_kind;
   logic [7:0] read_count;
   logic       read_final;
+  logic       read_start;
+  logic       read_enable;
+  logic       read_clock;
   logic [ENTRY_BITS-1:0] next_entry;
 
   // Pipeline tags and data
@@ -89,6 +94,13 @@ module zrx_finger_alloc #(
   logic        taps_go;
   logic        finish_go;
   logic        finished;
+  logic        scan_tap;
+  logic        window_tap;
+  logic        kept_tap;
+  logic        best_enable;
+  logic        best_clock;
+  logic        entry_enable;
+  logic        entry_clock;
 
   logic [NUM_FINGERS-1:0]        entry_used;
   logic [NUM_FINGERS-1:0][23:0]  entry_value;
@@ -102,6 +114,10 @@ module zrx_finger_alloc #(
   logic [5:0]             newest_next;
   logic [5:0]             newest;
   logic                   newest_delay_zero;
+  logic                   kept_enable;
+  logic                   kept_clock;
+  logic                   set_enable;
+  logic                   set_clock;
 
   // Start, stage and restart
   assign stage        = busy & (schedule == STAGE_CYCLE);
@@ -114,17 +130,35 @@ module zrx_finger_alloc #(
   assign stage_bank   = scan_bank;
   assign set_building = busy;
 
+  // Note a stage that starts no scan
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_now <= 1'b0;
+    end else begin
+      free_now <= stage & ~restart;
+    end
+  end
+
+  // Clock the schedule while busy, on a take and in reset
+  // A take outside busy needs a full bank, so the bank states stand in for scan_take and keep the enable short.
+  assign schedule_enable = rst | busy | bank_full[0] | bank_full[1];
+
+  zrx_clock_gate u_schedule_gate (
+    .clk         (clk),
+    .enable      (schedule_enable),
+    .test_enable (scan_en),
+    .gated_clk   (schedule_clock)
+  );
+
   // Count the cycles since the reference cycle. A scan that follows a busy
   // allocator counts from the first free cycle, one that follows a beat from
   // the cycle of that beat.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge schedule_clock) begin
     if (rst) begin
       busy      <= 1'b0;
-      free_now  <= 1'b0;
       schedule  <= '0;
       scan_bank <= 1'b0;
     end else begin
-      free_now <= stage & ~restart;
       if (scan_take) begin
         busy      <= 1'b1;
         scan_bank <= take_bank;
@@ -162,14 +196,27 @@ module zrx_finger_alloc #(
                       (read_kind == READ_WINDOW) ? (read_count == 8'd63) :
                                                    (read_count == 8'(NUM_FINGERS - 1));
 
-  always_ff @(posedge clk) begin
+  // Start the scan two cycles after the reference cycle
+  assign read_start = busy & (schedule == 9'd2);
+
+  // Clock the read issue only on a take, a start, a phase change or a read
+  assign read_enable = rst | scan_take | read_start | window_go | taps_go | scan_read;
+
+  zrx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (rst | scan_take) begin
       scan_read    <= 1'b0;
       scan_address <= '0;
       read_kind    <= READ_SCAN;
       read_count   <= '0;
       window       <= '0;
-    end else if (busy & (schedule == 9'd2)) begin
+    end else if (read_start) begin
       scan_read    <= 1'b1;
       scan_address <= 8'd0;
       read_kind    <= READ_SCAN;
@@ -185,7 +232,7 @@ module zrx_finger_alloc #(
       scan_address <= window + 8'(entry_offset[0]);
       read_kind    <= READ_TAP;
       read_count   <= 8'd0;
-    end else if (scan_read) begin
+    end else begin
       scan_read  <= ~read_final;
       read_count <= read_count + 8'd1;
       if (read_kind == READ_TAP) begin
@@ -265,18 +312,43 @@ module zrx_finger_alloc #(
     end
   end
 
-  // Find the strongest tap, the lowest index on a tie
+  // Name the kind of tap that leaves the pipeline
+  assign scan_tap   = tag_valid[4] & (tag_kind[4] == READ_SCAN);
+  assign window_tap = tag_valid[4] & (tag_kind[4] == READ_WINDOW);
+  assign kept_tap   = tag_valid[1] & (tag_kind[1] == READ_TAP);
+
+  // Start each search phase after the last tap of the one before
   always_ff @(posedge clk) begin
+    if (rst | scan_take) begin
+      window_go <= 1'b0;
+      taps_go   <= 1'b0;
+      finish_go <= 1'b0;
+    end else begin
+      window_go <= scan_tap & tag_last[4];
+      taps_go   <= window_tap & tag_last[4];
+      finish_go <= kept_tap & tag_last[1];
+    end
+  end
+
+  // Clock the strongest tap on the scan's taps
+  // The magnitude compare is too late for the gate, so it stays as the registers' own load condition.
+  assign best_enable = rst | scan_take | scan_tap;
+
+  zrx_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (best_enable),
+    .test_enable (scan_en),
+    .gated_clk   (best_clock)
+  );
+
+  // Find the strongest tap, the lowest index on a tie
+  always_ff @(posedge best_clock) begin
     if (rst | scan_take) begin
       best_magnitude <= '0;
       best_index     <= '0;
-      window_go      <= 1'b0;
-    end else begin
-      window_go <= tag_valid[4] & (tag_kind[4] == READ_SCAN) & tag_last[4];
-      if (tag_valid[4] & (tag_kind[4] == READ_SCAN) & (magnitude > best_magnitude)) begin
-        best_magnitude <= magnitude;
-        best_index     <= tag_count[4];
-      end
+    end else if (magnitude > best_magnitude) begin
+      best_magnitude <= magnitude;
+      best_index     <= tag_count[4];
     end
   end
 
@@ -287,18 +359,24 @@ module zrx_finger_alloc #(
     end
   end
 
+  // Clock the list on window taps and kept taps
+  assign entry_enable = rst | scan_take | window_tap | kept_tap;
+
+  zrx_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_enable),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clock)
+  );
+
   // Insert window taps into the list, then replace magnitudes by the taps
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clock) begin
     if (rst | scan_take) begin
       entry_used   <= '0;
       entry_value  <= '0;
       entry_offset <= '0;
-      taps_go      <= 1'b0;
-      finish_go    <= 1'b0;
     end else begin
-      taps_go   <= tag_valid[4] & (tag_kind[4] == READ_WINDOW) & tag_last[4];
-      finish_go <= tag_valid[1] & (tag_kind[1] == READ_TAP) & tag_last[1];
-      if (tag_valid[4] & (tag_kind[4] == READ_WINDOW)) begin
+      if (window_tap) begin
         for (int entry = 0; entry < NUM_FINGERS; entry++) begin
           if (entry > 0 && entry_greater[entry - 1]) begin
             entry_used[entry]   <= entry_used[entry - 1];
@@ -311,7 +389,7 @@ module zrx_finger_alloc #(
           end
         end
       end
-      if (tag_valid[1] & (tag_kind[1] == READ_TAP)) begin
+      if (kept_tap) begin
         entry_value[ENTRY_BITS'(tag_count[1])] <= {tap_q, tap_i};
       end
     end
@@ -335,12 +413,22 @@ module zrx_finger_alloc #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the final set only when it is found or cleared
+  assign kept_enable = rst | scan_take | finish_go;
+
+  zrx_clock_gate u_kept_gate (
+    .clk         (clk),
+    .enable      (kept_enable),
+    .test_enable (scan_en),
+    .gated_clk   (kept_clock)
+  );
+
+  always_ff @(posedge kept_clock) begin
     if (rst | scan_take) begin
       kept     <= '0;
       newest   <= '0;
       finished <= 1'b0;
-    end else if (finish_go) begin
+    end else begin
       kept     <= kept_next;
       newest   <= newest_next;
       finished <= 1'b1;
@@ -352,26 +440,42 @@ module zrx_finger_alloc #(
     if (rst) begin
       set_staged   <= 1'b0;
       set_replaced <= 1'b0;
-      set_delay    <= '0;
-      set_tap_i    <= '0;
-      set_tap_q    <= '0;
     end else begin
       set_replaced <= stage & set_staged & ~set_take;
       if (stage) begin
         set_staged <= 1'b1;
-        for (int finger = 0; finger < NUM_FINGERS; finger++) begin
-          if (kept[finger]) begin
-            set_delay[finger] <= newest - entry_offset[finger];
-            set_tap_i[finger] <= entry_value[finger][11:0];
-            set_tap_q[finger] <= entry_value[finger][23:12];
-          end else begin
-            set_delay[finger] <= '0;
-            set_tap_i[finger] <= '0;
-            set_tap_q[finger] <= '0;
-          end
-        end
       end else if (set_take) begin
         set_staged <= 1'b0;
+      end
+    end
+  end
+
+  // Clock the staged set only when it is staged or reset
+  assign set_enable = rst | stage;
+
+  zrx_clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (set_enable),
+    .test_enable (scan_en),
+    .gated_clk   (set_clock)
+  );
+
+  always_ff @(posedge set_clock) begin
+    if (rst) begin
+      set_delay <= '0;
+      set_tap_i <= '0;
+      set_tap_q <= '0;
+    end else begin
+      for (int finger = 0; finger < NUM_FINGERS; finger++) begin
+        if (kept[finger]) begin
+          set_delay[finger] <= newest - entry_offset[finger];
+          set_tap_i[finger] <= entry_value[finger][11:0];
+          set_tap_q[finger] <= entry_value[finger][23:12];
+        end else begin
+          set_delay[finger] <= '0;
+          set_tap_i[finger] <= '0;
+          set_tap_q[finger] <= '0;
+        end
       end
     end
   end
