@@ -161,6 +161,7 @@ module zrx_decoder (
   zrx_viterbi_traceback u_viterbi_traceback (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .clear           (decoder_clear),
     .decision_valid  (decision_valid),
     .decision_word   (decision_word),

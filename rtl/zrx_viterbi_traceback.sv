@@ -3,6 +3,7 @@
 module zrx_viterbi_traceback (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        decision_valid,
   input  logic [63:0] decision_word,
@@ -45,6 +46,7 @@ module zrx_viterbi_traceback (
   logic         start_phr;
   logic         start_periodic;
   logic         start_final;
+  logic         start_any;
   logic [8:0]   final_reads;
   logic [5:0]   final_octets;
 
@@ -69,6 +71,21 @@ module zrx_viterbi_traceback (
   logic [5:0]   octets_left;
   logic         octet_taken;
 
+  logic         write_step_enable;
+  logic         write_step_clock;
+  logic         periodic_enable;
+  logic         periodic_clock;
+  logic         job_enable;
+  logic         job_clock;
+  logic         read_enable;
+  logic         read_clock;
+  logic         word_enable;
+  logic         word_clock;
+  logic         trace_enable;
+  logic         trace_clock;
+  logic         buffer_enable;
+  logic         buffer_clock;
+
   // Write each decision word at its step, ahead of any read of that bank
   assign bank_write_data = decision_word;
   assign read_blocked    = decision_valid & (write_step[8] == read_address[8]);
@@ -91,6 +108,7 @@ module zrx_viterbi_traceback (
   assign start_phr      = phr_request & ~busy;
   assign start_periodic = periodic_request & ~busy & ~phr_request;
   assign start_final    = final_request & ~busy & ~phr_request & ~periodic_request;
+  assign start_any      = start_phr | start_periodic | start_final;
 
   // Size the final traceback from the last step back to the first undecoded step.
   // Both sizes settle in two cycles, far ahead of the last step, so they are registered.
@@ -104,17 +122,13 @@ module zrx_viterbi_traceback (
     end
   end
 
+  // Request a traceback at its step
   always_ff @(posedge clk) begin
     if (rst | clear) begin
-      write_step       <= '0;
-      periodic_step    <= FIRST_WINDOW;
       phr_request      <= 1'b0;
       periodic_request <= 1'b0;
       final_request    <= 1'b0;
     end else begin
-      if (decision_valid) begin
-        write_step <= write_step + 14'd1;
-      end
       if (hit_phr) begin
         phr_request <= 1'b1;
       end else if (start_phr) begin
@@ -130,58 +144,120 @@ module zrx_viterbi_traceback (
       end else if (start_final) begin
         final_request <= 1'b0;
       end
-      if (start_periodic) begin
-        periodic_step <= periodic_step + WINDOW_STEP;
-      end
     end
   end
 
-  // Issue the reads from the newest step backwards
+  // Clock the write step only on decision words
+  assign write_step_enable = rst | clear | decision_valid;
+
+  zrx_clock_gate u_write_step_gate (
+    .clk         (clk),
+    .enable      (write_step_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_step_clock)
+  );
+
+  always_ff @(posedge write_step_clock) begin
+    if (rst | clear) begin
+      write_step <= '0;
+    end else begin
+      write_step <= write_step + 14'd1;
+    end
+  end
+
+  // Clock the periodic step only when a periodic traceback starts
+  assign periodic_enable = rst | clear | start_periodic;
+
+  zrx_clock_gate u_periodic_gate (
+    .clk         (clk),
+    .enable      (periodic_enable),
+    .test_enable (scan_en),
+    .gated_clk   (periodic_clock)
+  );
+
+  always_ff @(posedge periodic_clock) begin
+    if (rst | clear) begin
+      periodic_step <= FIRST_WINDOW;
+    end else begin
+      periodic_step <= periodic_step + WINDOW_STEP;
+    end
+  end
+
+  // Mark the running job
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       job_active   <= 1'b0;
-      job_kind     <= JOB_PHR;
-      job_octets   <= '0;
-      reading      <= 1'b0;
-      read_address <= '0;
-      reads_left   <= '0;
       read_pending <= 1'b0;
       read_bank    <= 1'b0;
     end else begin
       read_pending <= read_issue;
       read_bank    <= read_address[8];
-      if (start_phr) begin
-        job_active   <= 1'b1;
-        job_kind     <= JOB_PHR;
-        job_octets   <= '0;
-        reading      <= 1'b1;
-        read_address <= PHR_LAST[8:0];
-        reads_left   <= 9'd25;
-      end else if (start_periodic) begin
-        job_active   <= 1'b1;
-        job_kind     <= JOB_PERIODIC;
-        job_octets   <= 6'd24;
-        reading      <= 1'b1;
-        read_address <= periodic_step[8:0];
-        reads_left   <= 9'd256;
-      end else if (start_final) begin
-        job_active   <= 1'b1;
-        job_kind     <= JOB_FINAL;
-        job_octets   <= final_octets;
-        reading      <= 1'b1;
-        read_address <= psdu_last_step[8:0];
-        reads_left   <= final_reads;
-      end else begin
-        if (read_issue) begin
-          read_address <= read_address - 9'd1;
-          reads_left   <= reads_left - 9'd1;
-          if (reads_left == 9'd1) begin
-            reading <= 1'b0;
-          end
-        end
-        if (word_valid & (emit_left == 9'd1)) begin
-          job_active <= 1'b0;
-        end
+      if (start_any) begin
+        job_active <= 1'b1;
+      end else if (word_valid & (emit_left == 9'd1)) begin
+        job_active <= 1'b0;
+      end
+    end
+  end
+
+  // Clock the job description only when a job starts
+  assign job_enable = rst | clear | start_any;
+
+  zrx_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_enable),
+    .test_enable (scan_en),
+    .gated_clk   (job_clock)
+  );
+
+  always_ff @(posedge job_clock) begin
+    if (rst | clear) begin
+      job_kind   <= JOB_PHR;
+      job_octets <= '0;
+    end else if (start_phr) begin
+      job_kind   <= JOB_PHR;
+      job_octets <= '0;
+    end else if (start_periodic) begin
+      job_kind   <= JOB_PERIODIC;
+      job_octets <= 6'd24;
+    end else begin
+      job_kind   <= JOB_FINAL;
+      job_octets <= final_octets;
+    end
+  end
+
+  // Issue the reads from the newest step backwards, clocked only at a start or a read
+  assign read_enable = rst | clear | start_any | read_issue;
+
+  zrx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (rst | clear) begin
+      reading      <= 1'b0;
+      read_address <= '0;
+      reads_left   <= '0;
+    end else if (start_phr) begin
+      reading      <= 1'b1;
+      read_address <= PHR_LAST[8:0];
+      reads_left   <= 9'd25;
+    end else if (start_periodic) begin
+      reading      <= 1'b1;
+      read_address <= periodic_step[8:0];
+      reads_left   <= 9'd256;
+    end else if (start_final) begin
+      reading      <= 1'b1;
+      read_address <= psdu_last_step[8:0];
+      reads_left   <= final_reads;
+    end else begin
+      read_address <= read_address - 9'd1;
+      reads_left   <= reads_left - 9'd1;
+      if (reads_left == 9'd1) begin
+        reading <= 1'b0;
       end
     end
   end
@@ -190,17 +266,40 @@ module zrx_viterbi_traceback (
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       word_valid <= 1'b0;
-      word       <= '0;
     end else begin
       word_valid <= read_pending;
-      if (read_pending) begin
-        word <= read_bank ? bank1_read_data : bank0_read_data;
-      end
     end
   end
 
-  // Trace one step back per word, skipping the tail or the convergence steps
-  always_ff @(posedge clk) begin
+  // Clock the word only when a read returns
+  assign word_enable = rst | clear | read_pending;
+
+  zrx_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    if (rst | clear) begin
+      word <= '0;
+    end else begin
+      word <= read_bank ? bank1_read_data : bank0_read_data;
+    end
+  end
+
+  // Trace one step back per word, skipping the tail or the convergence steps, clocked only at a start or a word
+  assign trace_enable = rst | clear | start_any | word_valid;
+
+  zrx_clock_gate u_trace_gate (
+    .clk         (clk),
+    .enable      (trace_enable),
+    .test_enable (scan_en),
+    .gated_clk   (trace_clock)
+  );
+
+  always_ff @(posedge trace_clock) begin
     if (rst | clear) begin
       state     <= '0;
       emit_left <= '0;
@@ -217,7 +316,7 @@ module zrx_viterbi_traceback (
       state     <= '0;
       emit_left <= final_reads;
       skip_left <= 7'd6;
-    end else if (word_valid) begin
+    end else begin
       state     <= {state[4:0], word[state]};
       emit_left <= emit_left - 9'd1;
       if (skip_left != 7'd0) begin
@@ -232,9 +331,29 @@ module zrx_viterbi_traceback (
   assign octet_taken = draining & octet_ready;
   assign phr_bits    = buffer[18:0];
 
+  // Clock the buffer only when a bit enters or an octet leaves
+  assign buffer_enable = rst | clear | (job_active & word_valid & (skip_left == 7'd0)) | octet_taken;
+
+  zrx_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clock)
+  );
+
+  always_ff @(posedge buffer_clock) begin
+    if (rst | clear) begin
+      buffer <= '0;
+    end else if (job_active & word_valid & (skip_left == 7'd0)) begin
+      buffer <= {buffer[254:0], state[5]};
+    end else begin
+      buffer <= {8'd0, buffer[255:8]};
+    end
+  end
+
+  // Release the octets in order
   always_ff @(posedge clk) begin
     if (rst | clear) begin
-      buffer      <= '0;
       draining    <= 1'b0;
       octets_left <= '0;
       phr_valid   <= 1'b0;
@@ -242,11 +361,6 @@ module zrx_viterbi_traceback (
     end else begin
       phr_valid   <= 1'b0;
       decode_done <= 1'b0;
-      if (job_active & word_valid & (skip_left == 7'd0)) begin
-        buffer <= {buffer[254:0], state[5]};
-      end else if (octet_taken) begin
-        buffer <= {8'd0, buffer[255:8]};
-      end
       if (job_active & word_valid & (emit_left == 9'd1)) begin
         if (job_kind == JOB_PHR) begin
           phr_valid <= 1'b1;
