@@ -150,6 +150,7 @@ module zrx_decoder (
   zrx_viterbi_acs u_viterbi_acs (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .clear          (decoder_clear),
     .step_valid     (step_valid),
     .step_soft0     (step_soft0),
