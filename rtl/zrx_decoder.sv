@@ -132,6 +132,7 @@ module zrx_decoder (
   zrx_despreader u_despreader (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .clear              (decoder_clear),
     .pulse_take         (pulse_take),
     .pulse_first        (pulse_first),

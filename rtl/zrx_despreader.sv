@@ -3,6 +3,7 @@
 module zrx_despreader (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        pulse_take,
   input  logic        pulse_first,
@@ -50,6 +51,15 @@ module zrx_despreader (
   logic [4:0]  soft_bit;
   logic [4:0]  first_soft;
 
+  logic        accumulator_enable;
+  logic        accumulator_clock;
+  logic        total_enable;
+  logic        total_clock;
+  logic        biased_enable;
+  logic        biased_clock;
+  logic        step_enable;
+  logic        step_clock;
+
   // Step the polarity scrambler, loaded with the seed at the SOP row
   assign scrambler_now = pulse_first ? cfg_scrambler_seed : scrambler;
   assign polarity      = scrambler_now[14] ^ scrambler_now[13];
@@ -88,19 +98,47 @@ module zrx_despreader (
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
-      accumulator  <= '0;
-      total_valid  <= 1'b0;
-      total_second <= 1'b0;
-      total        <= '0;
+      total_valid <= 1'b0;
     end else begin
       total_valid <= take_q & last_q;
-      if (take_q) begin
-        accumulator <= sum;
-      end
-      if (take_q & last_q) begin
-        total        <= sum;
-        total_second <= second_q;
-      end
+    end
+  end
+
+  // Clock the accumulator only on pulses
+  assign accumulator_enable = rst | clear | take_q;
+
+  zrx_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (accumulator_enable),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clock)
+  );
+
+  always_ff @(posedge accumulator_clock) begin
+    if (rst | clear) begin
+      accumulator <= '0;
+    end else begin
+      accumulator <= sum;
+    end
+  end
+
+  // Clock the burst total only on the last pulse of a burst
+  assign total_enable = rst | clear | (take_q & last_q);
+
+  zrx_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (total_enable),
+    .test_enable (scan_en),
+    .gated_clk   (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
+    if (rst | clear) begin
+      total        <= '0;
+      total_second <= 1'b0;
+    end else begin
+      total        <= sum;
+      total_second <= second_q;
     end
   end
 
@@ -109,15 +147,29 @@ module zrx_despreader (
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
-      biased_valid  <= 1'b0;
-      biased_second <= 1'b0;
-      biased        <= '0;
+      biased_valid <= 1'b0;
     end else begin
       biased_valid <= total_valid;
-      if (total_valid) begin
-        biased        <= total + bias;
-        biased_second <= total_second;
-      end
+    end
+  end
+
+  // Clock the biased total only when a total arrives
+  assign biased_enable = rst | clear | total_valid;
+
+  zrx_clock_gate u_biased_gate (
+    .clk         (clk),
+    .enable      (biased_enable),
+    .test_enable (scan_en),
+    .gated_clk   (biased_clock)
+  );
+
+  always_ff @(posedge biased_clock) begin
+    if (rst | clear) begin
+      biased        <= '0;
+      biased_second <= 1'b0;
+    end else begin
+      biased        <= total + bias;
+      biased_second <= total_second;
     end
   end
 
@@ -145,17 +197,31 @@ module zrx_despreader (
     if (rst | clear) begin
       first_soft <= '0;
       step_valid <= 1'b0;
-      step_soft0 <= '0;
-      step_soft1 <= '0;
     end else begin
       step_valid <= soft_valid & soft_second;
       if (soft_valid & ~soft_second) begin
         first_soft <= soft_bit;
       end
-      if (soft_valid & soft_second) begin
-        step_soft0 <= first_soft;
-        step_soft1 <= soft_bit;
-      end
+    end
+  end
+
+  // Clock the step's soft bits only when the second one arrives
+  assign step_enable = rst | clear | (soft_valid & soft_second);
+
+  zrx_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gated_clk   (step_clock)
+  );
+
+  always_ff @(posedge step_clock) begin
+    if (rst | clear) begin
+      step_soft0 <= '0;
+      step_soft1 <= '0;
+    end else begin
+      step_soft0 <= first_soft;
+      step_soft1 <= soft_bit;
     end
   end
 
