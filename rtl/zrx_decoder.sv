@@ -211,6 +211,7 @@ module zrx_decoder (
   zrx_phr_check u_phr_check (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .clear        (decoder_clear),
     .bits_valid   (phr_bits_valid),
     .bits         (phr_bits),

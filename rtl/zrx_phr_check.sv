@@ -3,6 +3,7 @@
 module zrx_phr_check (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        bits_valid,
   input  logic [18:0] bits,
@@ -28,6 +29,8 @@ module zrx_phr_check (
   logic        check_hit;
   logic        fixable;
   logic        syndrome_zero;
+  logic        result_enable;
+  logic        result_clock;
 
   // Form the syndrome and the overall parity
   always_comb begin
@@ -70,20 +73,33 @@ module zrx_phr_check (
                        | (check_syndrome == 5'd8) | (check_syndrome == 5'd16);
   assign fixable       = syndrome_zero | header_hit | check_hit;
 
-  // Correct the header and grade the PHR
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       result_valid <= 1'b0;
-      header       <= '0;
-      corrected    <= 1'b0;
-      error        <= 1'b0;
     end else begin
       result_valid <= check_valid;
-      if (check_valid) begin
-        header    <= check_header ^ flip;
-        corrected <= check_overall & fixable;
-        error     <= (check_overall & ~fixable) | (~check_overall & ~syndrome_zero);
-      end
+    end
+  end
+
+  // Correct the header and grade the PHR, clocked only when a check completes
+  assign result_enable = rst | clear | check_valid;
+
+  zrx_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    if (rst | clear) begin
+      header    <= '0;
+      corrected <= 1'b0;
+      error     <= 1'b0;
+    end else begin
+      header    <= check_header ^ flip;
+      corrected <= check_overall & fixable;
+      error     <= (check_overall & ~fixable) | (~check_overall & ~syndrome_zero);
     end
   end
 
