@@ -225,6 +225,7 @@ module zrx_decoder (
   zrx_psdu_out u_psdu_out (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .packet_active    (packet_active),
     .phr_valid        (phr_done),
     .phr_error        (phr_error),

@@ -3,6 +3,7 @@
 module zrx_psdu_out (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        packet_active,
   input  logic        phr_valid,
   input  logic        phr_error,
@@ -123,6 +124,23 @@ module zrx_psdu_out (
   logic [3:0]  replaced_field;
   logic [63:0] record_word;
 
+  logic        data_enable;
+  logic        data_clock;
+  logic        phr_load;
+  logic        phr_clock;
+  logic        word_load;
+  logic        word_enable;
+  logic        word_clock;
+  logic        pack_clear;
+  logic        pack_enable;
+  logic        pack_clock;
+  logic        closing_enable;
+  logic        closing_clock;
+  logic        octets_enable;
+  logic        octets_clock;
+  logic        no_set_enable;
+  logic        no_set_clock;
+
   // Keep one FIFO slot for a status word
   assign level_sum   = {1'b0, fifo_level} + {7'd0, write_q};
   assign room_status = (level_sum < 8'd64);
@@ -192,16 +210,30 @@ module zrx_psdu_out (
   always_ff @(posedge clk) begin
     if (rst) begin
       write_q <= 1'b0;
-      data_q  <= '0;
     end else begin
       write_q <= send_queue | send_record | send_word;
-      if (send_queue) begin
-        data_q <= {TAG_STATUS, 30'd0, queue[queue_head] | status_extra};
-      end else if (send_record) begin
-        data_q <= record_word;
-      end else if (send_word) begin
-        data_q <= word_is_phr ? {TAG_PHR, 30'd0, word_data} : {TAG_DATA, 30'd0, word_data};
-      end
+    end
+  end
+
+  // Clock the output word only in the cycles that write one
+  assign data_enable = rst | send_queue | send_record | send_word;
+
+  zrx_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    if (rst) begin
+      data_q <= '0;
+    end else if (send_queue) begin
+      data_q <= {TAG_STATUS, 30'd0, queue[queue_head] | status_extra};
+    end else if (send_record) begin
+      data_q <= record_word;
+    end else begin
+      data_q <= word_is_phr ? {TAG_PHR, 30'd0, word_data} : {TAG_DATA, 30'd0, word_data};
     end
   end
 
@@ -221,75 +253,132 @@ module zrx_psdu_out (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      phr_pending    <= 1'b0;
-      phr_held       <= '0;
-      word_valid     <= 1'b0;
-      word_is_phr    <= 1'b0;
-      word_data      <= '0;
-      word_octets    <= '0;
-      pack_data      <= '0;
-      pack_count     <= '0;
-      closing_valid  <= 1'b0;
-      closing_status <= '0;
+      phr_pending   <= 1'b0;
+      word_valid    <= 1'b0;
+      closing_valid <= 1'b0;
     end else if (fifo_flush) begin
       phr_pending <= 1'b0;
       word_valid  <= 1'b0;
-      pack_data   <= '0;
-      pack_count  <= '0;
       if (close_valid) begin
-        closing_valid  <= 1'b1;
-        closing_status <= close_status;
+        closing_valid <= 1'b1;
       end
     end else begin
       // Hold the PHR word until the word register is free
       if (phr_accept) begin
         phr_pending <= 1'b1;
-        phr_held    <= phr_header;
       end else if (phr_pending & ~word_valid) begin
         phr_pending <= 1'b0;
       end
 
-      // Load the word register with the PHR word, a padded last word or four octets
+      // Mark the word register loaded or sent
       if (send_word | lose_word) begin
         word_valid <= 1'b0;
-      end else if (phr_pending & ~word_valid) begin
-        word_valid  <= 1'b1;
-        word_is_phr <= 1'b1;
-        word_data   <= {19'd0, phr_held};
-        word_octets <= 3'd0;
-      end else if (closing_valid & ~word_valid & (pack_count != 2'd0)) begin
-        word_valid  <= 1'b1;
-        word_is_phr <= 1'b0;
-        word_data   <= {8'd0, pack_data};
-        word_octets <= {1'b0, pack_count};
-        pack_data   <= '0;
-        pack_count  <= '0;
-      end else if (octet_accept & (pack_count == 2'd3)) begin
-        word_valid  <= 1'b1;
-        word_is_phr <= 1'b0;
-        word_data   <= {octet, pack_data};
-        word_octets <= 3'd4;
-        pack_data   <= '0;
-        pack_count  <= '0;
-      end
-
-      // Pack the octets, the first in the low byte
-      if (octet_accept & (pack_count != 2'd3)) begin
-        case (pack_count)
-          2'd0:    pack_data[7:0]   <= octet;
-          2'd1:    pack_data[15:8]  <= octet;
-          default: pack_data[23:16] <= octet;
-        endcase
-        pack_count <= pack_count + 2'd1;
+      end else if (word_load) begin
+        word_valid <= 1'b1;
       end
 
       // Wait with the close until the last word has gone
       if (close_valid) begin
-        closing_valid  <= 1'b1;
-        closing_status <= close_status;
+        closing_valid <= 1'b1;
       end else if (closing_form) begin
         closing_valid <= 1'b0;
       end
+    end
+  end
+
+  // Clock the held PHR word only when a PHR is accepted
+  assign phr_load = rst | (phr_accept & ~fifo_flush);
+
+  zrx_clock_gate u_phr_gate (
+    .clk         (clk),
+    .enable      (phr_load),
+    .test_enable (scan_en),
+    .gated_clk   (phr_clock)
+  );
+
+  always_ff @(posedge phr_clock) begin
+    if (rst) begin
+      phr_held <= '0;
+    end else begin
+      phr_held <= phr_header;
+    end
+  end
+
+  // Load the word register with the PHR word, a padded last word or four octets
+  // Each load finds the word register empty, so none of them meets a send or a loss of the held word.
+  assign word_load   = (phr_pending & ~word_valid)
+                     | (closing_valid & ~word_valid & (pack_count != 2'd0))
+                     | (octet_accept & (pack_count == 2'd3));
+  assign word_enable = rst | (word_load & ~fifo_flush);
+
+  zrx_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    if (rst) begin
+      word_is_phr <= 1'b0;
+      word_data   <= '0;
+      word_octets <= '0;
+    end else if (phr_pending & ~word_valid) begin
+      word_is_phr <= 1'b1;
+      word_data   <= {19'd0, phr_held};
+      word_octets <= 3'd0;
+    end else if (closing_valid & ~word_valid & (pack_count != 2'd0)) begin
+      word_is_phr <= 1'b0;
+      word_data   <= {8'd0, pack_data};
+      word_octets <= {1'b0, pack_count};
+    end else begin
+      word_is_phr <= 1'b0;
+      word_data   <= {octet, pack_data};
+      word_octets <= 3'd4;
+    end
+  end
+
+  // Pack the octets, the first in the low byte, and empty the pack when its word loads or the FIFO is flushed
+  assign pack_clear  = (closing_valid & ~word_valid & (pack_count != 2'd0) & ~phr_pending)
+                     | (octet_accept & (pack_count == 2'd3));
+  assign pack_enable = rst | fifo_flush | pack_clear | octet_accept;
+
+  zrx_clock_gate u_pack_gate (
+    .clk         (clk),
+    .enable      (pack_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pack_clock)
+  );
+
+  always_ff @(posedge pack_clock) begin
+    if (rst | fifo_flush | pack_clear) begin
+      pack_data  <= '0;
+      pack_count <= '0;
+    end else begin
+      case (pack_count)
+        2'd0:    pack_data[7:0]   <= octet;
+        2'd1:    pack_data[15:8]  <= octet;
+        default: pack_data[23:16] <= octet;
+      endcase
+      pack_count <= pack_count + 2'd1;
+    end
+  end
+
+  // Clock the closing status only when a close arrives
+  assign closing_enable = rst | close_valid;
+
+  zrx_clock_gate u_closing_gate (
+    .clk         (clk),
+    .enable      (closing_enable),
+    .test_enable (scan_en),
+    .gated_clk   (closing_clock)
+  );
+
+  always_ff @(posedge closing_clock) begin
+    if (rst) begin
+      closing_status <= '0;
+    end else begin
+      closing_status <= close_status;
     end
   end
 
@@ -298,21 +387,16 @@ module zrx_psdu_out (
     if (rst) begin
       owner_open     <= 1'b0;
       owner_overflow <= 1'b0;
-      owner_octets   <= '0;
       owner_drop     <= 1'b0;
       owner_headless <= 1'b0;
     end else if (closing_form) begin
       owner_open     <= 1'b0;
       owner_overflow <= 1'b0;
-      owner_octets   <= '0;
       owner_drop     <= 1'b0;
       owner_headless <= 1'b0;
     end else begin
       if (send_word | send_record) begin
         owner_open <= 1'b1;
-      end
-      if (send_word) begin
-        owner_octets <= owner_octets + {8'd0, word_octets};
       end
       if (lose_word | lose_record) begin
         owner_overflow <= 1'b1;
@@ -323,6 +407,24 @@ module zrx_psdu_out (
       if (fifo_flush & (packet_active | closing_valid | close_valid | owner_open)) begin
         owner_drop <= 1'b1;
       end
+    end
+  end
+
+  // Count the packet's octets, clocked only when a word is sent or the packet closes
+  assign octets_enable = rst | closing_form | send_word;
+
+  zrx_clock_gate u_octets_gate (
+    .clk         (clk),
+    .enable      (octets_enable),
+    .test_enable (scan_en),
+    .gated_clk   (octets_clock)
+  );
+
+  always_ff @(posedge octets_clock) begin
+    if (rst | closing_form) begin
+      owner_octets <= '0;
+    end else begin
+      owner_octets <= owner_octets + {8'd0, word_octets};
     end
   end
 
@@ -344,7 +446,6 @@ module zrx_psdu_out (
   always_ff @(posedge clk) begin
     if (rst) begin
       no_set_held    <= 1'b0;
-      no_set_word    <= '0;
       queue_head     <= '0;
       queue_tail     <= '0;
       queue_count    <= '0;
@@ -353,14 +454,8 @@ module zrx_psdu_out (
       queue_ready    <= '0;
       queue_open     <= '0;
       queue_drop     <= '0;
-      for (int k = 0; k < QUEUE_DEPTH; k++) begin
-        queue[k] <= '0;
-      end
     end else begin
       no_set_held <= no_set_valid;
-      if (no_set_valid) begin
-        no_set_word <= no_set_status;
-      end
 
       // Keep the reserved place until the status word has formed
       if (close_kept) begin
@@ -374,7 +469,6 @@ module zrx_psdu_out (
       // A place whose packet owned the output is dropped on a flush, since the fabric side closed that packet.
       for (int k = 0; k < QUEUE_DEPTH; k++) begin
         if (no_set_kept & (queue_tail == 3'(k))) begin
-          queue[k]       <= no_set_word;
           queue_ready[k] <= 1'b1;
           queue_open[k]  <= 1'b0;
           queue_drop[k]  <= 1'b0;
@@ -383,7 +477,6 @@ module zrx_psdu_out (
           queue_open[k]  <= 1'b0;
           queue_drop[k]  <= 1'b0;
         end else if (closing_form & close_reserved & (close_slot == 3'(k))) begin
-          queue[k]       <= formed_status;
           queue_ready[k] <= 1'b1;
           queue_open[k]  <= owner_open;
           queue_drop[k]  <= owner_drop;
@@ -403,6 +496,54 @@ module zrx_psdu_out (
       end
       queue_count <= queue_count + {2'd0, close_kept} + {2'd0, no_set_kept} - {2'd0, queue_pop};
     end
+  end
+
+  // Clock the held no_set word only when one arrives
+  assign no_set_enable = rst | no_set_valid;
+
+  zrx_clock_gate u_no_set_gate (
+    .clk         (clk),
+    .enable      (no_set_enable),
+    .test_enable (scan_en),
+    .gated_clk   (no_set_clock)
+  );
+
+  always_ff @(posedge no_set_clock) begin
+    if (rst) begin
+      no_set_word <= '0;
+    end else begin
+      no_set_word <= no_set_status;
+    end
+  end
+
+  // Write each queue word behind its own gate
+  // A reserving close and a forming status word never meet, since a place is reserved only while none is held.
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_slot
+    logic        slot_enable;
+    logic        slot_clock;
+    logic [31:0] slot_word;
+
+    assign slot_enable = rst | (no_set_kept & (queue_tail == 3'(k)))
+                       | (closing_form & close_reserved & (close_slot == 3'(k)));
+
+    zrx_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      if (rst) begin
+        slot_word <= '0;
+      end else if (no_set_kept & (queue_tail == 3'(k))) begin
+        slot_word <= no_set_word;
+      end else begin
+        slot_word <= formed_status;
+      end
+    end
+
+    assign queue[k] = slot_word;
   end
 
   // Count the status words that find the queue full, for the next status word written
