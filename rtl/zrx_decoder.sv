@@ -85,6 +85,7 @@ module zrx_decoder (
   zrx_rx_ctrl u_rx_ctrl (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .early_sop           (early_sop),
     .set_staged          (set_staged),
     .set_replaced        (set_replaced),

@@ -3,6 +3,7 @@
 module zrx_rx_ctrl (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        early_sop,
   input  logic        set_staged,
   input  logic        set_replaced,
@@ -70,6 +71,8 @@ module zrx_rx_ctrl (
   logic [15:0] sample_index;
   logic [15:0] index_now;
   logic        trigger_match;
+  logic        length_enable;
+  logic        length_clock;
 
   // Accept or skip a SOP at the port
   assign sop_accept = early_sop & cfg_rx_enable & set_staged;
@@ -151,8 +154,17 @@ module zrx_rx_ctrl (
     end
   end
 
-  // Take the PSDU length from the checked PHR
-  always_ff @(posedge clk) begin
+  // Take the PSDU length from the checked PHR, clocked only at a clear or a check result
+  assign length_enable = rst | decoder_clear | (phr_done & packet_active & ~sop_q);
+
+  zrx_clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (length_enable),
+    .test_enable (scan_en),
+    .gated_clk   (length_clock)
+  );
+
+  always_ff @(posedge length_clock) begin
     if (rst) begin
       psdu_last_valid <= 1'b0;
       psdu_last_step  <= '0;
@@ -161,7 +173,7 @@ module zrx_rx_ctrl (
       psdu_last_valid <= 1'b0;
       psdu_last_step  <= '0;
       corrected_seen  <= 1'b0;
-    end else if (phr_done & packet_active & ~sop_q) begin
+    end else begin
       psdu_last_valid <= ~phr_error & ~length_zero;
       psdu_last_step  <= 14'd30 + {1'b0, phr_length, 3'd0};
       corrected_seen  <= phr_corrected;
