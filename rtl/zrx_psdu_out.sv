@@ -126,7 +126,7 @@ module zrx_psdu_out (
 
   logic        data_enable;
   logic        data_clock;
-  logic        phr_load;
+  logic        phr_enable;
   logic        phr_clock;
   logic        word_load;
   logic        word_enable;
@@ -287,11 +287,11 @@ module zrx_psdu_out (
   end
 
   // Clock the held PHR word only when a PHR is accepted
-  assign phr_load = rst | (phr_accept & ~fifo_flush);
+  assign phr_enable = rst | (phr_accept & ~fifo_flush);
 
   zrx_clock_gate u_phr_gate (
     .clk         (clk),
-    .enable      (phr_load),
+    .enable      (phr_enable),
     .test_enable (scan_en),
     .gated_clk   (phr_clock)
   );
