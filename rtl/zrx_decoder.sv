@@ -85,6 +85,7 @@ module zrx_decoder (
   zrx_rx_ctrl u_rx_ctrl (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .early_sop           (early_sop),
     .set_staged          (set_staged),
     .set_replaced        (set_replaced),
@@ -132,6 +133,7 @@ module zrx_decoder (
   zrx_despreader u_despreader (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .clear              (decoder_clear),
     .pulse_take         (pulse_take),
     .pulse_first        (pulse_first),
@@ -150,6 +152,7 @@ module zrx_decoder (
   zrx_viterbi_acs u_viterbi_acs (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .clear          (decoder_clear),
     .step_valid     (step_valid),
     .step_soft0     (step_soft0),
@@ -161,6 +164,7 @@ module zrx_decoder (
   zrx_viterbi_traceback u_viterbi_traceback (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .clear           (decoder_clear),
     .decision_valid  (decision_valid),
     .decision_word   (decision_word),
@@ -208,6 +212,7 @@ module zrx_decoder (
   zrx_phr_check u_phr_check (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .clear        (decoder_clear),
     .bits_valid   (phr_bits_valid),
     .bits         (phr_bits),
@@ -221,6 +226,7 @@ module zrx_decoder (
   zrx_psdu_out u_psdu_out (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .packet_active    (packet_active),
     .phr_valid        (phr_done),
     .phr_error        (phr_error),
