@@ -3,6 +3,7 @@
 module zrx_finger (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               sop_accept,
   input  logic [5:0]         set_delay,
   input  logic [11:0]        set_tap_i,
@@ -42,6 +43,8 @@ module zrx_finger (
   logic signed [17:0] partial_i_low;
   logic signed [17:0] partial_q_high;
   logic signed [17:0] partial_q_low;
+  logic               apply_enable;
+  logic               apply_clock;
 
   // Latch the staged set when its SOP is accepted
   always_ff @(posedge clk) begin
@@ -56,10 +59,20 @@ module zrx_finger (
     end
   end
 
+  // Clock the applied delay and taps only on the two SOP rows and in reset
+  assign apply_enable = rst | farrow_sop | select_sop;
+
+  zrx_clock_gate u_apply_gate (
+    .clk         (clk),
+    .enable      (apply_enable),
+    .test_enable (scan_en),
+    .gated_clk   (apply_clock)
+  );
+
   // Apply the delay from the SOP row on
   assign delay_now = farrow_sop ? staged_delay : delay;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge apply_clock) begin
     if (rst) begin
       delay <= '0;
     end else if (farrow_sop) begin
@@ -96,7 +109,7 @@ module zrx_finger (
   end
 
   // Apply the taps from the SOP row on
-  always_ff @(posedge clk) begin
+  always_ff @(posedge apply_clock) begin
     if (rst) begin
       tap_i <= '0;
       tap_q <= '0;

@@ -205,6 +205,7 @@ module zrx_loop_path #(
     zrx_finger u_finger (
       .clk          (clk),
       .rst          (rst),
+      .scan_en      (scan_en),
       .sop_accept   (sop_accept),
       .set_delay    (set_delay[f]),
       .set_tap_i    (set_tap_i[f]),
@@ -254,6 +255,7 @@ module zrx_loop_path #(
   zrx_timing_detector u_timing_detector (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .loop_enable        (loop_enable),
     .timing_open        (timing_open),
     .comb_valid         (comb_valid),

@@ -3,6 +3,7 @@
 module zrx_timing_detector (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        loop_enable,
   input  logic        timing_open,
   input  logic        comb_valid,
@@ -21,21 +22,40 @@ module zrx_timing_detector (
   logic        pulse_zero;
   logic        pulse_negate;
   logic [15:0] pulse_mid;
+  logic        mid_enable;
+  logic        mid_clock;
 
   assign pulse = comb_valid & comb_on_time;
 
-  // Track the last pulse sign and the latest mid-pulse row
+  // Track the last pulse sign and whether a mid-pulse row followed it
   always_ff @(posedge clk) begin
     if (rst) begin
       last_negative <= 1'b0;
-      mid_value     <= '0;
       mid_seen      <= 1'b0;
     end else if (pulse) begin
       last_negative <= comb_i[15];
       mid_seen      <= 1'b0;
     end else if (comb_valid) begin
+      mid_seen <= 1'b1;
+    end
+  end
+
+  // Clock the mid-pulse value only on mid-pulse rows and in reset
+  assign mid_enable = rst | (comb_valid & ~comb_on_time);
+
+  zrx_clock_gate u_mid_gate (
+    .clk         (clk),
+    .enable      (mid_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mid_clock)
+  );
+
+  // Keep the latest mid-pulse row
+  always_ff @(posedge mid_clock) begin
+    if (rst) begin
+      mid_value <= '0;
+    end else begin
       mid_value <= comb_i;
-      mid_seen  <= 1'b1;
     end
   end
 
