@@ -21,3 +21,12 @@ power-breakdown:
 	@mkdir -p $(POWER_DIR)
 	python3 scripts/power/power_breakdown.py --report $(REPORT) --instances $(INSTANCES) --out $(POWER_DIR)/units.tsv \
 	  > $(POWER_DIR)/power_breakdown.log; status=$$?; cat $(POWER_DIR)/power_breakdown.log; exit $$status
+
+# Each clock gate's duty on the bench run, with the registers behind it in the synthesized netlist
+GATE_NETLIST ?= build/flow/synth/zeravshan_rx.v
+
+.PHONY: gate-duty
+
+gate-duty:
+	python3 scripts/power/gate_duty.py --netlist $(GATE_NETLIST) --test $(POWER_TEST) --threads $(POWER_THREADS) \
+	  --out $(POWER_DIR)/gates
