@@ -236,6 +236,25 @@ stages, and then rounds and saturates: ``comb_i = sat_16(rnd(sum_i, combine_shif
 row carries the valid flag, the row type and the SOP flag of its row, and holds its last I and Q values over a bubble. An
 on-time valid row is a pulse.
 
+Idle gating of the fingers and combiner
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The finger pipelines (row select, selected row, partial products, products) and the combiner's sums and ``comb_i`` and
+``comb_q`` load in every cycle and have no idle clock gate. A row takes 7 cycles from the finger's row select to the
+combiner output, so a gate that stops them outside a tracked packet and a capture window would have to open 7 cycles
+before the first read of a row whose value a port can show. The detectors and the despreader read only rows from the SOP
+row on, which reach the combiner output at least 13 cycles after the SOP sample is held in S0, but the capture records
+cannot be covered:
+
+* With ``capture_trigger`` below 13 the first records show rows older than the SOP row, from the cycle after the SOP on.
+  The core can apply the copy that carries the arm two cycles before that SOP, so the first record reads a row that
+  entered the finger select four cycles before any register of the core shows the arm.
+* The combiner output holds its last values over any number of cycles without a valid sample. If an arm is applied in
+  such a span and the next SOP is the first valid sample, the first records show the row from before the span, which
+  passed the fingers before the arm existed.
+
+Every valid row must therefore pass the fingers and the combiner with their clock running.
+
 Detectors and loop filters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
