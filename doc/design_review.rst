@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases through it. R12 to R15 came
 from a second pass of the same kind after the first full layout, and were fixed in the plan, the model and the RTL. R16 to
 R18 came from the review of the change for release 1.2, and were fixed before it was made. R19 and R20 came from the review of
-release 2.0, and were fixed in its plan before the RTL changed. Every fault
+release 2.0, and were fixed in its plan before the RTL changed. R21 to R24 came from the review of release 2.1's clock gating,
+and were fixed in its plan before the RTL changed. Every fault
 below was shown with a failing case and fixed. The last column names the bench run (``tb/README.rst``) or the run record
 (``runs/``) that covers the fix.
 
@@ -168,3 +169,42 @@ below was shown with a failing case and fixed. The last column names the bench r
      - bench run ``capture_stall``: a SOP skipped in mid-PSDU, a SOP skipped during a PHR then an accepted SOP three
        cycles later, an accepted SOP then a skipped SOP three cycles later, each with the output running and under a
        ``fab_out_ready`` stall that fills the core's queue, and two skipped SOPs back to back; ``make fault-2.0``
+   * - R21
+     - high
+     - The first form gated a group by its load condition OR-ed with the domain's reset, and dropped every other synchronous
+       clear. In ``zrx_config_cdc`` the shadow copy and its toggle state load on a receive and clear on ``core_peer_reset``.
+       A fabric reset alone does not raise ``core_rst``, so the clear got no edge: the old copy was applied at the next
+       boundary while the fabric registers read back defaults, and a toggle left at 1 armed a capture that nobody asked for.
+       In ``zrx_psdu_out`` the octet packing count kept its count through the FIFO flush and misaligned the next packet.
+     - A gate's enable is the OR of every condition under which any register of its group is assigned, every clear
+       included. Each unit that gates a group is proved equal to its release 2.0 form.
+     - ``make check-gating-proofs`` (every gated unit, from reset with free inputs, the gate with its cell model);
+       ``make test-gating-proofs`` (a dropped ``core_peer_reset``, FIFO flush, decoder clear and load terms found);
+       ``make lockstep`` and ``make lockstep-fault`` (the dropped ``core_peer_reset`` fails the ``fabric_reset`` run and
+       every random seed)
+   * - R22
+     - medium
+     - The clock tree step found the SRAM clock pins on the clock port nets and hung each on a leaf buffer. Behind a gate the
+       pins are on the gate's net, so the step found nothing, and the ICGx1 (not resized, as the ICG cells are kept out of
+       repair) would drive a 25 fF pin with about 179 ps of delay and 357 ps of slew at SS, against the 320 ps limit.
+     - The step finds each pin behind its gate, places the gate where the release 2.0 memory buffer stood, feeds it from
+       the net that feeds the nearest register leaf, and drives the pin through a leaf buffer below it. The clock check
+       measures the SRAM pins with the registers.
+     - ``make check-clocks`` with the SRAM pins listed; slew and arrival at the SRAM pins in ``runs/release-2.1.rst``
+   * - R23
+     - medium
+     - The first form gated the finger pipelines outside a tracked packet. They load in every cycle in release 2.0, so the
+       exact rule gives them no gate, and gating them on tracking froze ``comb_i`` and ``comb_q``, which the capture
+       records read for 24 cycles after tracking ends in ``capture_stall``.
+     - Only groups with a load enable are gated by the rule. An idle gate on the finger pipelines and the combiner was
+       studied and left out: the capture records can show rows that passed the fingers before any core register shows
+       the arm (Idle gating of the fingers and combiner).
+     - bench run ``capture_stall`` and ``make lockstep``; the study's trial gate failed a random lockstep seed
+   * - R24
+     - medium
+     - The first form's only goal, ``power_mw`` at most 32.7 mW, is met by the macro model alone: the fakeram views charge
+       about 14.5 mW of clock-pin energy on every edge, so gating the macros meets it while the standard cells' power may
+       rise.
+     - The standard cells' power, ``power_mw - macro_power_mw``, is a goal of its own at 0.75 times release 2.0's
+       (15.85 mW), and it binds. The total stays a goal, and the records give the macros' part apart, as the model's.
+     - the goals check of the release sign-off; the breakdowns in ``runs/power-2.0.rst`` and ``runs/release-2.1.rst``

@@ -639,16 +639,185 @@ Clocking
 --------
 
 ``core_clk`` enters in the middle of the south edge, below the slice array and the combiner, which hold most of its registers.
-``fabric_clk`` enters on the east edge beside the fabric strip. The SRAMs' clock pins hang on the register tree, so that the
-macros are clocked with their flops. Each delay-line row has its own clock gate, enabled in the cycle in which that row is
-written, and ``scan_en`` opens every gate in shift.
+``fabric_clk`` enters on the east edge beside the fabric strip. Register groups that load under one enable are clocked through
+their own clock gate (``zrx_clock_gate``, the kit's latch-based ICG), and every SRAM port's clock passes a gate enabled by that
+port's own enable, so a macro sees an edge only in a cycle that accesses it. ``scan_en`` opens every gate, so shift is unchanged
+and every register stays on its chain. The clock tree step places each SRAM gate beside its macro's clock pin, feeds it from the
+net that feeds the nearest register leaf, and drives the pin through a leaf buffer below the gate, since an ICGx1 cannot drive a
+25 fF macro clock pin within the slew limit. The SRAM pins are then clocked with their registers.
+
+A gate's enable is the OR of every condition under which any register of its group is assigned: the load, the domain's reset
+and every other synchronous clear (``core_peer_reset``, the FIFO flush, the decoder's clear, the allocator's take). A clear acts
+only on an edge that the gate passes, so a clear left out of an enable would leave its registers uncleared. Registers of a
+group that are assigned under only part of the enable keep their own condition. Every enable comes from registers through a few
+gates, or from an input port whose budget leaves the gate its setup, and the gate's setup is timed at SS against its clock pin,
+which the clock reaches before the registers below it. Registers that load in every cycle, and groups whose enable would come
+from the sample port's SOP (the fingers' staged sets, the loop filters, the packet frequency), stay ungated.
+
+Each gate is listed below with the registers behind it in the synthesized netlist, its enable and its duty, the share of clock
+cycles in which it passes the edge over the bench's ``workload`` run (``make gate-duty``, run 18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 8 22 10
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable, besides the domain's reset
+     - Duty
+   * - ``u_loop_path.u_delay_line.g_row[0..64].u_row_gate``
+     - one delay-line row each
+     - 65 x 20
+     - the row's write
+     - 0.016
+   * - ``u_chest_bank0.u_clock_gate``, ``u_chest_bank1.u_clock_gate``
+     - estimate bank macro
+     - macro
+     - the bank's chip enable
+     - 0.060, 0.000
+   * - ``u_decoder.u_tb_bank0.u_clock_gate``, ``u_decoder.u_tb_bank1.u_clock_gate``
+     - survivor bank macro
+     - macro
+     - the bank's chip enable
+     - 0.094, 0.080
+   * - ``u_out_fifo.u_out_fifo_ram.u_write_clock_gate``, ``u_read_clock_gate``
+     - FIFO register file, write and read port
+     - macro
+     - the port's write or read enable
+     - 0.004, 0.010
+   * - ``u_decoder.u_viterbi_acs.u_metric_gate``
+     - path metrics
+     - 640
+     - decoder clear, last compare group, first step's start
+     - 0.079
+   * - ``u_decoder.u_viterbi_acs.u_candidate_gate``
+     - add-compare candidates
+     - 320
+     - decoder clear, select phase
+     - 0.310
+   * - ``u_decoder.u_viterbi_acs.g_group[0..2].u_group_gate``
+     - next metrics and decisions of one compare group each
+     - 3 x 176
+     - decoder clear, compare of that group
+     - 0.079
+   * - ``u_decoder.u_viterbi_acs.u_decision_gate``
+     - decision word
+     - 64
+     - decoder clear, last compare group
+     - 0.079
+   * - ``u_decoder.u_viterbi_acs.u_branch_gate``, ``u_pending_gate``
+     - branch metrics, pending soft bits
+     - 24, 10
+     - decoder clear, start of a step; a new step
+     - 0.079
+   * - ``u_decoder.u_viterbi_traceback.u_buffer_gate``
+     - octet buffer
+     - 256
+     - decoder clear, traced word after the skip, octet taken
+     - 0.087
+   * - ``u_decoder.u_viterbi_traceback.u_word_gate``, ``u_trace_gate``, ``u_read_gate``
+     - survivor word, trace state, bank reads
+     - 64, 22, 19
+     - decoder clear, read returned; job starts, word valid; job starts, read issue
+     - 0.099
+   * - ``u_decoder.u_viterbi_traceback.u_write_step_gate``, ``u_periodic_gate``, ``u_job_gate``
+     - write step, periodic step, job
+     - 14, 14, 8
+     - decoder clear, decision valid; periodic start; job starts
+     - 0.079, 0.002, 0.002
+   * - ``u_decoder.u_despreader.u_accumulator_gate``, ``u_total_gate``, ``u_biased_gate``, ``u_step_gate``
+     - pulse accumulator, burst totals, biased totals, step soft bits
+     - 22, 23, 23, 10
+     - decoder clear, taken pulse; burst end; total valid; second soft bit
+     - 0.311, 0.156, 0.156, 0.079
+   * - ``u_decoder.u_phr_check.u_result_gate``, ``u_decoder.u_rx_ctrl.u_length_gate``
+     - checked PHR header and grade, PSDU length
+     - 15, 16
+     - decoder clear, check result; PHR done in a packet
+     - 0.002
+   * - ``u_decoder.u_psdu_out.u_data_gate``, ``u_octets_gate``
+     - FIFO word, owner's octet count
+     - 64, 11
+     - queue, record or word sent; status formed
+     - 0.006, 0.004
+   * - ``u_decoder.u_psdu_out.u_word_gate``, ``u_pack_gate``, ``u_phr_gate``
+     - output word, octet packing, held PHR
+     - 36, 26, 13
+     - FIFO flush and the word's loads; flush, pack clear, octet; PHR taken
+     - 0.004, 0.011, 0.002
+   * - ``u_decoder.u_psdu_out.u_closing_gate``, ``u_no_set_gate``, ``g_slot[0..4].u_slot_gate``
+     - closing status, ``no_set`` word, the five status queue places
+     - 32, 32, 5 x 32
+     - close, ``no_set``, the place's reserve or fill
+     - 0.002
+   * - ``u_loop_path.g_finger[0..6].u_finger.u_apply_gate``
+     - each finger's applied delay and taps
+     - 7 x 30
+     - SOP row, the finger's select of it
+     - 0.002
+   * - ``u_loop_path.u_timing_detector.u_mid_gate``
+     - mid-pulse value
+     - 16
+     - mid-pulse row
+     - 0.463
+   * - ``u_finger_alloc.u_entry_gate``, ``u_set_gate``
+     - kept tap list, staged finger set
+     - 217, 210
+     - take, window and kept taps; stage
+     - 0.009, 0.002
+   * - ``u_finger_alloc.u_best_gate``, ``u_read_gate``, ``u_kept_gate``, ``u_schedule_gate``
+     - best tap, bank reads, kept flags, schedule
+     - 32, 27, 13, 11
+     - take, scanned tap; take, read starts; take, finish; busy, a full bank
+     - 0.028, 0.036, 0.002, 0.043
+   * - ``u_chest_if.u_beat_gate``, ``u_side_cfo_gate``, ``u_side_ref_gate``
+     - beat count, fill state and tap words; side fields
+     - 65, 16, 16
+     - taken beat; first beat; second beat
+     - 0.015, 0.002, 0.002
+   * - ``u_phase_ref.g_cfo[0..1].u_cfo_gate``, ``u_staged_cfo_gate``
+     - each bank's carrier offset, staged offset
+     - 2 x 16, 16
+     - estimate end for that bank; stage
+     - 0.002
+   * - ``u_config_cdc.u_shadow_gate``
+     - received copy, toggle state
+     - 127
+     - ``core_peer_reset``, receive
+     - 0.002
+   * - ``u_config_cdc.u_active_gate``
+     - applied settings
+     - 125
+     - a received copy outside a packet (the registers keep their own test of ``early_sop``)
+     - 0.002
+   * - ``u_config_cdc.u_send_gate``
+     - held copy, ``fabric_clk``
+     - 126
+     - start of a send
+     - 0.002
+   * - ``u_config_regs.g_field[1..7].u_field_gate``
+     - one register address each, ``fabric_clk``
+     - 124
+     - write to that address
+     - 0.002
+   * - ``u_config_regs.u_reset_count_gate``, ``u_drop_packet_gate``, ``u_error_count_gate``
+     - counters, ``fabric_clk``
+     - 64, 32, 32
+     - core reset seen; dropped packet; receive error
+     - 0.002
+   * - ``u_fabric_if.u_address_gate``, ``u_response_gate``
+     - write and read command fields, ``fabric_clk``
+     - 13, 13
+     - write command or word; read command
+     - 0.003, 0.002
 
 .. list-table::
    :header-rows: 1
 
    * - Target, at SS
      - Limit
-   * - ``core_clk`` skew
+   * - ``core_clk`` skew, over every register and SRAM clock pin
      - 40 ps
    * - ``core_clk`` insertion delay
      - 350 ps
@@ -688,7 +857,7 @@ Memories
 
 The single-port macros read the addressed word at the clock edge (one cycle of latency) and write ``wd_in`` when ``we_in`` is
 high. The register file has separate write and read ports with a 64-bit write mask. Each macro is reached only through its
-``zrx_ram_*`` wrapper, which holds no logic of its own, and the project supplies a behavioural model with the LEF's pins. The
+``zrx_ram_*`` wrapper, which holds only the clock gate of each port, and the project supplies a behavioural model with the LEF's pins. The
 macros' Liberty views are typical only, so every timing and power figure that rests on them is an estimate, and sign-off derates
 them by 10%.
 
