@@ -46,7 +46,7 @@ $(FLOW_DIR)/slices.tcl: $(FLOW_DIR)/floorplan.odb flow/slice_place.py
 	python3 flow/slice_place.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/slices.tcl $(LEF_ARGS)
 
 # Global placement and scan stitching
-$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/slices.tcl flow/global_place.tcl flow/stitch.tcl $(FLOW_SCRIPTS)
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/slices.tcl flow/global_place.tcl flow/stitch.tcl flow/gate_place.tcl $(FLOW_SCRIPTS)
 	$(PNR) flow/global_place.tcl > $(FLOW_DIR)/global_place.log 2>&1 || (tail -30 $(FLOW_DIR)/global_place.log; exit 1)
 
 # Repair and detailed placement

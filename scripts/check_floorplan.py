@@ -206,12 +206,12 @@ def main():
     check(supply and supply <= SUPPLY_LAYERS, f"supply pins on {sorted(supply)}, the M8 and M9 mesh")
     check(placed.routed_layers <= SIGNAL_LAYERS, f"signal wires only on M1 to M7 ({sorted(placed.routed_layers) or 'none yet'})")
 
-    # Slice registers on their scripted sites
-    scripted = re.findall(r"^fix_register \{(.+)\} (\d+) (\d+) (\w+)", open(args.slices).read(), re.M)
+    # Slice registers and their clock gates on their scripted sites
+    scripted = re.findall(r"^fix_(?:register|gate) \{(.+)\} (\d+) (\d+) (\w+)", open(args.slices).read(), re.M)
     moved = [name for name, x, y, orient in scripted
              if placed.components.get(name, (None, None, None))[1] != "FIXED"
              or placed.components[name][2][:2] != (int(x) / placed.dbu, int(y) / placed.dbu)]
-    check(scripted and not moved, f"{len(scripted)} slice registers fixed on their sites ({len(moved)} moved{': ' + moved[0] if moved else ''})")
+    check(scripted and not moved, f"{len(scripted)} slice registers and gates fixed on their sites ({len(moved)} moved{': ' + moved[0] if moved else ''})")
 
     # Scan chains, traced from each scan_in port
     pins_of = collections.defaultdict(dict)

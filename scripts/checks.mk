@@ -173,7 +173,7 @@ test-check-vt:
 test-check-slices:
 	@mkdir -p $(BAD)
 	python3 tests/checks/bad_inputs.py moved-register $(CHECK_DEF) $(BAD)/moved_register.def --slices $(CHECK_SLICES)
-	$(call expect_failure,check-slices,a layout with a slice register moved,CHECK_DEF=$(BAD)/moved_register.def,registers are off their sites)
+	$(call expect_failure,check-slices,a layout with a slice register moved,CHECK_DEF=$(BAD)/moved_register.def,slice cells are off their sites)
 
 # The placed layout, which has no clock tree
 test-check-clocks:
