@@ -620,9 +620,11 @@ Clocking
 --------
 
 ``core_clk`` enters in the middle of the south edge, below the slice array and the combiner, which hold most of its registers.
-``fabric_clk`` enters on the east edge beside the fabric strip. The SRAMs' clock pins hang on the register tree, so that the
-macros are clocked with their flops. Each delay-line row has its own clock gate, enabled in the cycle in which that row is
-written, and ``scan_en`` opens every gate in shift.
+``fabric_clk`` enters on the east edge beside the fabric strip. Each SRAM port's clock passes its own gate. The clock tree
+step places that gate at its macro pin, feeds it from the register tree one level above the nearest leaf, and drives the
+pin through a leaf buffer, so that the macros are clocked with their flops. Each delay-line row has its own clock gate,
+enabled in the cycle in which that row is written, and ``scan_en`` opens every gate in shift. Skew and insertion are
+measured over every register and SRAM clock pin, gated ones included.
 
 .. list-table::
    :header-rows: 1

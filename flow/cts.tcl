@@ -12,19 +12,41 @@ eliminate_dead_logic
 buffer_ports
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 
-# Take the memories' clock pins off the clocks while the trees are built, as the tree builder would give them a
-# tree of their own that reaches them well before the registers
-set memory_clocks {}
-foreach clock {core_clk fabric_clk} {
-  set net [[$block findBTerm $clock] getNet]
+# Find the clock gate that drives a net, through any buffers and inverters between them
+proc driving_gate {net} {
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend memory_clocks [list $iterm $clock]
-      $iterm disconnect
-      puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] taken off $clock"
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master] && [[$inst findITerm A] getNet] ne "NULL"} {
+      return [driving_gate [[$inst findITerm A] getNet]]
     }
   }
+  return ""
 }
+
+# Take the SRAM ports' clock gates off their clocks while the trees are built. The tree builder would give each gate a
+# tree of its own that reaches its macro well before the registers, and the gate's ICGx1 cannot drive the 25 fF pin
+# within the slew limit, so each pin is hung on the register tree below its gate after the trees are built.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set gate [driving_gate [$iterm getNet]]
+    if {$gate eq ""} continue
+    set clock_input [$gate findITerm CLK]
+    lappend memory_clocks [list $iterm $gate [$clock_input getNet]]
+    $clock_input disconnect
+  }
+}
+if {![llength $memory_clocks]} {
+  error "cts: no SRAM clock pin found behind a clock gate"
+}
+puts "cts: [llength $memory_clocks] SRAM clock gates taken off their clocks while the trees are built"
 
 # Build the trees, estimating their wires on M5
 set_wire_rc -clock -layer M5
@@ -56,15 +78,17 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# Hang each memory clock pin, through a buffer of its own, on the net that feeds the nearest leaf of its register tree.
-# The memory is then clocked with the registers. A pin of 25 fF on the leaf itself would load it like fifty registers
-# and make that leaf's registers late.
+# Move each SRAM clock gate to its macro pin, where release 2.0 placed the pin's buffer, and feed its clock from the net
+# that feeds the nearest leaf of the register tree, so that the macro is clocked with the registers. Drive the pin from
+# the gate through a new leaf buffer of the leaf driver's master, placed just below the gate. A pin of 25 fF on the leaf
+# itself would load it like fifty registers and make that leaf's registers late.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set index 0
 foreach memory $memory_clocks {
-  lassign $memory iterm clock
+  lassign $memory iterm gate root
   lassign [$iterm getAvgXY] found x y
   set leaf_driver ""
-  foreach net [leaf_nets [[$block findBTerm $clock] getNet]] {
+  foreach net [leaf_nets $root] {
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} continue
       lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -75,16 +99,38 @@ foreach memory $memory_clocks {
       }
     }
   }
+  if {$leaf_driver eq ""} {
+    error "cts: no register leaf of [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+
+  # Feed the gate from the net one level above the leaf's input and place it at the pin. Fed from the leaf's input itself,
+  # the gate's delay of about 35 ps at SS made the pins that late against the registers and the skew 46 ps.
   set feed [[$leaf_driver findITerm A] getNet]
+  foreach driver [$feed getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set above [[$driver getInst] findITerm A]
+    if {$above ne "NULL" && [$above getNet] ne "NULL" && ![llength [[$above getNet] getBTerms]]} {
+      set feed [$above getNet]
+    }
+  }
+  [$gate findITerm CLK] connect $feed
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  # Drive the pin from the gate through a leaf buffer below it
+  set gated [[$gate findITerm GCLK] getNet]
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] memory_clock_buffer_$index]
   set net [odb::dbNet_create $block memory_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $net
+  $iterm disconnect
   $iterm connect $net
-  $buffer setLocation $x $y
+  $buffer setLocation $x [expr {$y - $row_height}]
   $buffer setPlacementStatus PLACED
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName] ([[$leaf_driver getMaster] getName]) from [$feed getName]"
+  puts [format "cts: %s/%s behind %s at (%.2f %.2f) um, fed from %s, driven by %s (%s)" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$gate getName] [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+    [expr {double($y) / [$block getDbUnitsPerMicron]}] [$feed getName] [$buffer getName] [[$leaf_driver getMaster] getName]]
   incr index
 }
 

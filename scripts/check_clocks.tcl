@@ -98,24 +98,39 @@ if {$mode ne "ideal"} {
   set_propagated_clock [all_clocks]
 }
 
-# Report the latest rising arrival at each domain's flops
-foreach clock {core_clk fabric_clk} {
-  set arrivals [lmap pin $domain_pins($clock) { get_property $pin arrival_max_rise }]
-  set arrivals [lsort -real $arrivals]
-  puts [format "clocks: %s %s %s clocks, %s, %d flops, arrival min %.1f max %.1f ps" $clock $corner $mode $parasitics \
-    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
-}
-
-# Collect the SRAM clock pins that each clock reaches, the FIFO's write clock among them, which has no clock-to-output arc
+# Collect every SRAM clock pin, as the macros' Liberty views mark them, with the clock that reaches it through its gate.
+# The FIFO's write clock has no clock-to-output arc, so it is found by its Liberty pin, not as a register's clock.
 foreach clock {core_clk fabric_clk} {
   set domain_macro_pins($clock) {}
 }
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
-    foreach clock [get_property $pin clocks] {
-      lappend domain_macro_pins([get_full_name $clock]) $pin
+  set cell [get_cells [$inst getName]]
+  foreach port [get_lib_pins -of_objects [get_lib_cells -of_objects $cell]] {
+    if {![get_property $port is_clock]} continue
+    set pin [get_pins [$inst getName]/[get_property $port name]]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      puts "clocks: ERROR [get_full_name $pin] is reached by [llength $clocks] clocks, not one"
+      exit 1
     }
+    lappend domain_macro_pins([get_full_name $clocks]) $pin
+  }
+}
+
+# Report the rising arrival at each domain's flops and SRAM clock pins together, which the skew limit covers
+foreach clock {core_clk fabric_clk} {
+  set pins [concat $domain_pins($clock) $domain_macro_pins($clock)]
+  set arrivals [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
+  puts [format "clocks: %s %s %s clocks, %s, %d flops and %d SRAM clock pins, arrival min %.1f max %.1f ps" $clock $corner \
+    $mode $parasitics [llength $domain_pins($clock)] [llength $domain_macro_pins($clock)] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+# Report each SRAM clock pin's slew and arrival
+foreach clock {core_clk fabric_clk} {
+  foreach pin $domain_macro_pins($clock) {
+    puts [format "clocks: SRAM %s %s %s slew %.1f ps, arrival late %.1f early %.1f ps" $clock $corner [get_full_name $pin] \
+      [get_property $pin slew_max_rise] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
   }
 }
 
