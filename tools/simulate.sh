@@ -9,6 +9,12 @@ if [ "${1:-}" = "--netlist" ]; then
   shift
 fi
 
+# Dump every signal of the run to a VCD file, where --dump names one
+if [ "${1:-}" = "--dump" ]; then
+  options+=(-vcd "$2")
+  shift 2
+fi
+
 # Simulate TOP from FILE_LIST in four states, with the plusargs that follow
 top="$1"
 file_list="$2"
