@@ -33,6 +33,15 @@ def moved_register(source, slices, target):
     print(f"bad_inputs: {name} moved one site east and PLACED in {target}")
 
 
+def unclocked_gate(source, target, gate):
+    """Take one SRAM clock gate's clock input off its net, so that its macro pin sees no clock."""
+    text, found = re.subn(rf" \( {re.escape(gate)} CLK \)", "", open(source).read())
+    if found != 1:
+        raise SystemExit(f"bad_inputs: {gate}/CLK is not on a net in {source}")
+    open(target, "w").write(text)
+    print(f"bad_inputs: {gate}/CLK taken off its clock in {target}")
+
+
 def small_core(source, target):
     """Drop the top tenth of the rows, so that the same cells fill a smaller core."""
     text = open(source).read()
@@ -55,14 +64,16 @@ def figures(target):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("damage", choices=["slvt", "moved-register", "small-core", "figures"])
-    parser.add_argument("paths", nargs="+", help="source and target, or the target alone for a report")
+    parser.add_argument("damage", choices=["slvt", "moved-register", "unclocked-gate", "small-core", "figures"])
+    parser.add_argument("paths", nargs="+", help="source and target, or the target alone for a report; a gate's name after them")
     parser.add_argument("--slices")
     args = parser.parse_args()
     if args.damage == "slvt":
         slvt(*args.paths)
     elif args.damage == "moved-register":
         moved_register(args.paths[0], args.slices, args.paths[1])
+    elif args.damage == "unclocked-gate":
+        unclocked_gate(*args.paths)
     elif args.damage == "small-core":
         small_core(*args.paths)
     else:
