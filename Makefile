@@ -250,3 +250,40 @@ views-commit:
 .PHONY: model-fault
 model-fault:
 	python3 model/early_path_faults.py
+
+# Power estimate of a stage on the workload's activity. A simulation of the stage's netlist dumps every net into a pipe,
+# from which the converter keeps each net's toggles and time high and writes them as SAIF on the nets and cell pins.
+# The timer reads that at the typical corner with the stage's estimated parasitics. The stage is not remade, so that a
+# layout of another checkout can be estimated with FLOW_DIR.
+STAGE ?= placed
+POWER_DIR = $(FLOW_DIR)/power/$(STAGE)
+ACTIVITY_CONVERTER = $(CHECK_DIR)/tools/vcd_to_saif
+
+$(ACTIVITY_CONVERTER): scripts/vcd_to_saif.cpp
+	@mkdir -p $(@D)
+	g++ -O2 -std=c++17 -Wall -o $@ $<
+
+.PHONY: power-estimate
+
+power-estimate: $(CHECK_CELLS) $(ACTIVITY_CONVERTER) flow/power.tcl
+	@test -f $(FLOW_DIR)/$(STAGE).odb -a -f $(FLOW_DIR)/$(STAGE).v || { echo "power-estimate: $(FLOW_DIR)/$(STAGE) is not built"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	@{ cat $(CHECK_CELLS); printf '%s\n' $(MACRO_MODELS) tb/zeravshan_rx_tb.sv $(FLOW_DIR)/$(STAGE).v; } > $(POWER_DIR)/files.f
+	@rm -f $(POWER_DIR)/workload.vcd $(POWER_DIR)/workload.saif
+	@mkfifo $(POWER_DIR)/workload.vcd
+	@echo "power-estimate: simulating the workload run on $(FLOW_DIR)/$(STAGE).v"
+	@$(ACTIVITY_CONVERTER) $(POWER_DIR)/workload.vcd $(POWER_DIR)/workload.saif zeravshan_rx_tb.dut > $(POWER_DIR)/activity.log 2>&1 & \
+	converter=$$!; \
+	$(SIM_NETLIST) --dump $(POWER_DIR)/workload.vcd zeravshan_rx_tb $(POWER_DIR)/files.f +test=workload > $(POWER_DIR)/workload.log 2>&1; \
+	simulation=$$?; \
+	timeout 10 sh -c ': > $(POWER_DIR)/workload.vcd' 2>/dev/null; \
+	wait $$converter; \
+	conversion=$$?; \
+	rm -f $(POWER_DIR)/workload.vcd; \
+	cat $(POWER_DIR)/activity.log; \
+	if [ $$simulation -ne 0 ] || ! grep -q "^BENCH PASS" $(POWER_DIR)/workload.log; then \
+	  tail -20 $(POWER_DIR)/workload.log; echo "power-estimate: the workload run failed on $(STAGE).v"; exit 1; fi; \
+	if [ $$conversion -ne 0 ]; then echo "power-estimate: no activity was taken from the run"; exit 1; fi
+	POWER_STAGE=$(STAGE) POWER_DIR=$(POWER_DIR) $(PNR) flow/power.tcl > $(POWER_DIR)/power.log 2>&1 || (tail -20 $(POWER_DIR)/power.log; exit 1)
+	@grep -h -A2 "^Annotated" $(POWER_DIR)/power.log
+	@grep -h "^power " $(POWER_DIR)/power.log
