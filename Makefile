@@ -285,5 +285,5 @@ power-estimate: $(CHECK_CELLS) $(ACTIVITY_CONVERTER) flow/power.tcl
 	  tail -20 $(POWER_DIR)/workload.log; echo "power-estimate: the workload run failed on $(STAGE).v"; exit 1; fi; \
 	if [ $$conversion -ne 0 ]; then echo "power-estimate: no activity was taken from the run"; exit 1; fi
 	POWER_STAGE=$(STAGE) POWER_DIR=$(POWER_DIR) $(PNR) flow/power.tcl > $(POWER_DIR)/power.log 2>&1 || (tail -20 $(POWER_DIR)/power.log; exit 1)
-	@grep -h -A2 "^Annotated" $(POWER_DIR)/power.log
+	@grep -h -E "^(Annotated|saif|unannotated) " $(POWER_DIR)/power.log
 	@grep -h "^power " $(POWER_DIR)/power.log
