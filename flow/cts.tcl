@@ -78,12 +78,12 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# Move each SRAM clock gate to its macro pin, where release 2.0 placed the pin's buffer, and feed its clock from the net
-# that feeds the nearest leaf of the register tree, so that the macro is clocked with the registers. Drive the pin from
-# the gate through a new leaf buffer of the leaf driver's master, placed just below the gate. A pin of 25 fF on the leaf
-# itself would load it like fifty registers and make that leaf's registers late.
+# Move each SRAM clock gate to its macro pin, where release 2.0 placed the pin's buffer, and find the nearest leaf of the
+# register tree. The pin is driven from the gate through a new leaf buffer of the leaf driver's master, placed just below
+# the gate. A pin of 25 fF on the gate, or on the leaf itself, would break the slew limit or make that leaf's registers
+# late.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set index 0
+set placed_memories {}
 foreach memory $memory_clocks {
   lassign $memory iterm gate root
   lassign [$iterm getAvgXY] found x y
@@ -103,21 +103,16 @@ foreach memory $memory_clocks {
     error "cts: no register leaf of [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 
-  # Feed the gate from the net one level above the leaf's input and place it at the pin. Fed from the leaf's input itself,
-  # the gate's delay of about 35 ps at SS made the pins that late against the registers and the skew 46 ps.
-  set feed [[$leaf_driver findITerm A] getNet]
-  foreach driver [$feed getITerms] {
-    if {![$driver isOutputSignal]} continue
-    set above [[$driver getInst] findITerm A]
-    if {$above ne "NULL" && [$above getNet] ne "NULL" && ![llength [[$above getNet] getBTerms]]} {
-      set feed [$above getNet]
-    }
-  }
-  [$gate findITerm CLK] connect $feed
+  # Place the gate at the pin
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+  lappend placed_memories [list $iterm $gate $leaf_driver $x $y]
+}
 
-  # Drive the pin from the gate through a leaf buffer below it
+# Drive each pin from its gate through a leaf buffer below it
+set index 0
+foreach memory $placed_memories {
+  lassign $memory iterm gate leaf_driver x y
   set gated [[$gate findITerm GCLK] getNet]
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] memory_clock_buffer_$index]
   set net [odb::dbNet_create $block memory_clock_$index]
@@ -128,11 +123,54 @@ foreach memory $memory_clocks {
   $iterm connect $net
   $buffer setLocation $x [expr {$y - $row_height}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/%s behind %s at (%.2f %.2f) um, fed from %s, driven by %s (%s)" [[$iterm getInst] getName] \
+  puts [format "cts: %s/%s behind %s at (%.2f %.2f) um, driven by %s (%s)" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$gate getName] [expr {double($x) / [$block getDbUnitsPerMicron]}] \
-    [expr {double($y) / [$block getDbUnitsPerMicron]}] [$feed getName] [$buffer getName] [[$leaf_driver getMaster] getName]]
+    [expr {double($y) / [$block getDbUnitsPerMicron]}] [$buffer getName] [[$leaf_driver getMaster] getName]]
   incr index
 }
+
+# Feed each gate from the tree net on the way from its nearest register leaf to the root that brings its pin closest to
+# the registers' mean arrival at SS. Fed from the leaf's input, the gate's own delay (about 35 ps) makes the pin late
+# against the registers; how many levels up make up for it depends on the gates and delay buffers of that branch.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach clock {core_clk fabric_clk} {
+  set arrivals [lmap pin [all_registers -clock $clock -clock_pins] { get_property $pin arrival_max_rise }]
+  set mean_arrival($clock) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+foreach memory $placed_memories {
+  lassign $memory iterm gate leaf_driver x y
+  set clock [expr {[string match *rclk [[$iterm getMTerm] getName]] ? "fabric_clk" : "core_clk"}]
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set candidates {}
+  set net [[$leaf_driver findITerm A] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    lappend candidates $net
+    set above "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+        set above [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    set net $above
+  }
+  set best ""
+  foreach candidate $candidates {
+    [$gate findITerm CLK] connect $candidate
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    set error [expr {abs($arrival - $mean_arrival($clock))}]
+    puts [format "cts: %s fed from %s arrives at %.1f ps, registers' mean %.1f ps" $pin_name [$candidate getName] \
+      $arrival $mean_arrival($clock)]
+    if {$best eq "" || $error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  [$gate findITerm CLK] connect $best
+  puts "cts: $pin_name behind [$gate getName] fed from [$best getName]"
+}
+estimate_parasitics -placement
 
 # Read the constraints again, so that the port budgets count from the built trees
 set ::clock_tree_built 1
