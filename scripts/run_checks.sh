@@ -30,6 +30,8 @@ step model-fault make model-fault
 step fault-2.0 make fault-2.0
 step lockstep make lockstep
 step lockstep-fault make lockstep-fault
+step gating-proofs make check-gating-proofs
+step gating-proof-faults make test-gating-proofs
 step flow make ci-flow
 step signoff-early make signoff-early
 step placed-checks make placed-checks

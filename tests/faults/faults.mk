@@ -6,6 +6,7 @@ FAULT_RTL_PATCH = tests/faults/release-2.0-rtl.patch
 FAULT_MODEL_PATCH = tests/faults/release-2.0-tracking.patch
 FAULT_BASE_SUMS = tests/faults/release-1.2-expected.sha256
 FAULT_BASE = 7cfd186
+FAULT_RTL_COMMIT = a90b30a
 
 # Runs whose expected streams stay as in release 1.2 but whose bench checks the capture-arm fix, each with the failure
 # that the release 1.2 RTL must give
@@ -18,7 +19,7 @@ FAULT_BENCH_CHECKS = core_reset:"capture arm written during core reset 3 was kep
 # 1.2 into the sources. The tracking patch is written by hand: it holds only the model's rule for the end of tracking,
 # since the case generator reads the PHR timing that the fix added.
 fault-patches:
-	git diff $(FAULT_BASE) HEAD -- rtl/ > $(FAULT_RTL_PATCH)
+	git diff $(FAULT_BASE) $(FAULT_RTL_COMMIT) -- rtl/ > $(FAULT_RTL_PATCH)
 	for case in $$(git ls-tree --name-only $(FAULT_BASE) tests/cases/); do \
 	  git cat-file -e $(FAULT_BASE):$$case/expected.hex 2>/dev/null || continue; \
 	  echo "$$(git show $(FAULT_BASE):$$case/expected.hex | sha256sum | cut -d' ' -f1)  $$(basename $$case)"; \
@@ -26,5 +27,5 @@ fault-patches:
 
 fault-2.0:
 	@FAULT_DIR=$(FAULT_DIR) FAULT_RTL_PATCH=$(FAULT_RTL_PATCH) FAULT_MODEL_PATCH=$(FAULT_MODEL_PATCH) \
-	  FAULT_BASE_SUMS=$(FAULT_BASE_SUMS) FAULT_BENCH_CHECKS='$(FAULT_BENCH_CHECKS)' SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_CORES=$(SIGNOFF_CORES) \
+	  FAULT_BASE_SUMS=$(FAULT_BASE_SUMS) FAULT_RTL_COMMIT=$(FAULT_RTL_COMMIT) FAULT_BENCH_CHECKS='$(FAULT_BENCH_CHECKS)' SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_CORES=$(SIGNOFF_CORES) \
 	  tests/faults/run_faults.sh

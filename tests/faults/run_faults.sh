@@ -56,11 +56,14 @@ if [ -z "${model_changed}" ] || [ "${model_failing}" != "${model_changed}" ]; th
   status=1
 fi
 
-# Reverse the RTL fixes and run the bench and cases of release 2.0 on them
+# Reverse the RTL fixes on release 2.0's RTL, taken from its release commit since later gates changed the lines around
+# them, and run the bench and cases of release 2.0 on them
 echo "fault-2.0: release 1.2 RTL against the release 2.0 bench"
 rtl_copy="${FAULT_DIR}/rtl"
 mkdir -p "${rtl_copy}/tests"
-cp -r rtl tb model "${rtl_copy}/"
+cp -r tb model "${rtl_copy}/"
+git archive "${FAULT_RTL_COMMIT}" rtl | tar -x -C "${rtl_copy}" || {
+  echo "fault-2.0: FAIL, no RTL at ${FAULT_RTL_COMMIT}"; exit 1; }
 cp -r tests/cases "${rtl_copy}/tests/"
 patch -R -d "${rtl_copy}" -p1 --no-backup-if-mismatch < "${FAULT_RTL_PATCH}" > "${rtl_copy}/patch.log" || {
   echo "fault-2.0: FAIL, ${FAULT_RTL_PATCH} does not reverse"; exit 1; }
