@@ -187,8 +187,9 @@ below was shown with a failing case and fixed. The last column names the bench r
      - The clock tree step found the SRAM clock pins on the clock port nets and hung each on a leaf buffer. Behind a gate the
        pins are on the gate's net, so the step found nothing, and the ICGx1 (not resized, as the ICG cells are kept out of
        repair) would drive a 25 fF pin with about 179 ps of delay and 357 ps of slew at SS, against the 320 ps limit.
-     - The step finds each pin behind its gate, places the gate where the release 2.0 memory buffer stood, feeds it from
-       the net that feeds the nearest register leaf, and drives the pin through a leaf buffer below it. The clock check
+     - The SRAM gates stay on the tree while it is built, and the builder places each beside its pin, where the release
+       2.0 memory buffer stood, with a buffer of the tree below it driving the pin. The step then finds each pin behind its
+       gate, adds a leaf buffer where a gate drives its pin itself, and stops on a gate far from its pin. The clock check
        measures the SRAM pins with the registers.
      - ``make check-clocks`` with the SRAM pins listed; slew and arrival at the SRAM pins in ``runs/release-2.1.rst``
    * - R23

@@ -642,12 +642,11 @@ Clocking
 ``fabric_clk`` enters on the east edge beside the fabric strip. Register groups that load under one enable are clocked through
 their own clock gate (``zrx_clock_gate``, the kit's latch-based ICG), and every SRAM port's clock passes a gate enabled by that
 port's own enable, so a macro sees an edge only in a cycle that accesses it. ``scan_en`` opens every gate, so shift is unchanged
-and every register stays on its chain. The clock tree step places each SRAM gate at its macro's clock pin, where release 2.0's memory
-buffer stood, and drives the pin through a leaf buffer below the gate, since an ICGx1 cannot drive a 25 fF macro clock pin
-within the slew limit. The gate is fed from the net, on the tree's path from the nearest register leaf to the root, that brings
-the pin closest to the registers' mean arrival at SS, which makes up for the gate's own delay (about 35 ps), so that the
-macros are clocked with their flops. Skew and insertion are measured over every register and SRAM clock pin, gated ones
-included.
+and every register stays on its chain. The tree builder places each SRAM gate beside its macro's
+clock pin, where release 2.0's memory buffer stood, and drives the pin through a buffer of the tree below the gate, since an
+ICGx1 cannot drive a 25 fF macro clock pin within the slew limit. The clock tree step checks every SRAM pin behind its gate,
+adds a leaf buffer where a gate drives its pin itself, and stops on a gate more than 20 um from its pin. Skew and insertion
+are measured over every register and SRAM clock pin, gated ones included, and the tree's own skew is bounded at 35 ps.
 
 A gate's enable is the OR of every condition under which any register of its group is assigned: the load, the domain's reset
 and every other synchronous clear (``core_peer_reset``, the FIFO flush, the decoder's clear, the allocator's take). A clear acts
