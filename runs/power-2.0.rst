@@ -50,8 +50,9 @@ You get these figures with ``make power-breakdown REPORT=<run>/report.json INSTA
      - 51.7
 
 The instance list adds up to 21.135 mW over the standard cells, exactly the figure above. Its five macro instances add up to
-15.176 mW, 4.600 mW less than ``macro_power_mw``. The power check's macro figure holds a part that the instance list does not
-carry per instance, and this record does not break that part down.
+15.176 mW, 4.600 mW less than ``macro_power_mw``. That part is the fixed power that ``[power] macro_mw`` in the limits gives
+each macro for the IR-drop analysis (1.2 mW for each 256 x 64 bank, 0.8 mW for each 256 x 32 bank and 0.6 mW for the FIFO,
+4.6 mW in all), which the power check adds to the macro figure and not to the instances.
 
 Units
 -----
