@@ -275,7 +275,7 @@ most 37, while the last step is at least 38. A later PHR of the same packet can 
 and that traceback starts before the new length lands.
 
 ``make check-mutant-proofs`` therefore proves 93 in four parts, and 93 passes only if all four pass. You can read the rules
-in ``scripts/mutant_proofs/traceback_harness.sv`` as assumptions and in ``decoder_premises.sv`` as assertions.
+in ``scripts/mutant_proofs/traceback_harness.sv`` as assumptions and in ``decoder_premises.sv`` as assertions, at commit a90b30a.
 
 .. list-table:: Proof of mutant 93, with times from ``make check-mutant-proofs``
    :header-rows: 1
@@ -362,3 +362,28 @@ same RTL and cases, sign-off runs 15 and 17 (the release bars) proved 8 equivale
 of 30 and passed, with the note that nothing failed under the pending row, while run 16, the release's ``make signoff``,
 left it undecided at 25 of 30. The row stays in ``signoff/pending``, since whether that proof ends in time is not in the
 project's hands.
+
+Release 2.1
+-----------
+
+The release 2.1 RTL, with its clock gates, draws other mutants (sign-off run 18, ``mutants/mutants.csv``). The check caught 25
+of the 30 over all modules, with 2 (2 and 11) proved equivalent by the check, where 26 are needed, and 19 of the 20 in control
+logic. The five survivors over all modules are the changes of the own proofs again, now drawn as 10 (the delay line's row 6
+write enable, 8 in release 2.0), 20, 21, 22 and 25. Mutant 10 is a change on a gate's enable: the row gate's enable compares
+the pointer without its bit 6, which differs only at pointer 70, so no output changes.
+
+Four mutants of the draw change a gate's enable or a gated group's load, and the bench catches the other three: 0 (the octet
+buffer's enable term inverted), 29 (the trace gate's enable held at 1, which loads the trace registers that lost their own
+enable) and 98 (the owner count's enable term held at 1).
+
+The control survivor is now 93, in ``zrx_fabric_if.sv``: bit 4 of a write command's count held at 0 when ``remaining`` loads.
+A write of 16 words then counts from 0 and takes the wrong words. The count may be 1 to 16 (``doc/interface.rst``), and no
+case writes 16 words in one command, so the locked bench cannot catch it. It is listed for the next release, whose bench can
+add such a write. The release 2.0 control survivor (the traceback's skip counter) is no longer drawn, and its own proof and
+premises left ``scripts/mutant_proofs`` with this release.
+
+``make check-mutant-proofs`` now proves 10, 20, 21, 22 and 25 on the release 2.1 RTL. The proof of 22 takes the 2.1
+``zrx_config_cdc``, with its gates and the cell model, and holds ``scan_en`` low as functional mode does. In the own checks of
+sign-off run 18 it failed, since its patch no longer applied to the gated file; with the patch taken again from the 2.1 file
+all five pass (``make check-mutant-proofs``, 61 s for the other four and 48 s for 22), and ``make
+test-check-mutant-proofs`` refutes all five observable changes.

@@ -204,9 +204,9 @@ OBSERVABLE_PATCHES = $(wildcard scripts/mutant_proofs/observable_*.patch)
 OBSERVABLE_ARGS = $(foreach patch,$(OBSERVABLE_PATCHES),--patch $(word 2,$(subst _, ,$(notdir $(patch))))=$(patch))
 
 test-check-mutant-proofs:
-	$(call expect_failure,check-mutant-proofs,observable changes beside the survivors,MUTANT_PROOF_ARGS="$(OBSERVABLE_ARGS)",0 of 6 proofs passed)
-	@if [ "$$(grep -c 'FAIL outputs differ' $(BAD)/check-mutant-proofs.log)" -ne 6 ]; then \
-	  echo "test-own-checks: check-mutant-proofs refuted fewer than 6 observable changes"; exit 1; fi
+	$(call expect_failure,check-mutant-proofs,observable changes beside the survivors,MUTANT_PROOF_ARGS="$(OBSERVABLE_ARGS)",0 of 5 proofs passed)
+	@if [ "$$(grep -c 'FAIL outputs differ' $(BAD)/check-mutant-proofs.log)" -ne 5 ]; then \
+	  echo "test-own-checks: check-mutant-proofs refuted fewer than 5 observable changes"; exit 1; fi
 
 test-own-checks: $(addprefix test-,$(OWN_CHECKS))
 	@echo "test-own-checks: all $(words $(OWN_CHECKS)) checks fail on their bad inputs"

@@ -39,8 +39,10 @@ module harness #(
     .fabric_core_reset (fabric_core_reset)
   );
 
-  // The miter's other inputs stay open, so the solver drives them freely at every step
+  // The miter's other inputs stay open, so the solver drives them freely at every step, but for scan_en, which
+  // functional mode holds low
   miter u_miter (
+    .in_scan_en         (1'b0),
     .in_fabric_clk      (fabric_clk),
     .in_fabric_rst      (fabric_rst),
     .in_fabric_hold     (fabric_hold),

@@ -25,51 +25,25 @@ class Proof:
     unit: str
     shared_top: str = ""
     shared_files: tuple = ()
-    miter_options: str = ""
     engine: str = "abc scorr; pdr"
-    depth: int = 0
-    premises: tuple = ()
-    compare_label: str = ""
-
-
-@dataclass
-class Premise:
-    name: str
-    top: str
-    files: list
-    harness: str
-    rule: str
-    engine: str = "abc pdr"
-    depth: int = 0
 
 
 DELAY_LINE_FILES = ["rtl/zrx_delay_line.sv", "rtl/zrx_clock_gate.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv"]
 
 PROOFS = [
-    Proof(8, "mutant_08_delay_line.patch", "zrx_delay_line", DELAY_LINE_FILES, "clocked_harness.sv",
+    Proof(10, "mutant_10_delay_line.patch", "zrx_delay_line", DELAY_LINE_FILES, "clocked_harness.sv",
           "zrx_delay_line"),
     Proof(20, "mutant_20_sample_in.patch", "zrx_sample_in_valid", ["groups.sv", "rtl/zrx_sample_in.sv"],
           "clocked_harness.sv", "zrx_sample_in (in_i and in_q when in_valid)"),
     Proof(21, "mutant_21_derotator.patch", "zrx_derotator", ["rtl/zrx_derotator.sv"], "clocked_harness.sv",
           "zrx_derotator"),
-    Proof(22, "mutant_22_config_cdc.patch", "zrx_config_cdc", ["rtl/zrx_config_cdc.sv", "rtl/zrx_sync.sv"],
+    Proof(22, "mutant_22_config_cdc.patch", "zrx_config_cdc", ["rtl/zrx_config_cdc.sv", "rtl/zrx_sync.sv",
+                                                              "rtl/zrx_clock_gate.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv"],
           "cdc_harness.sv", "zrx_config_cdc driven by zrx_reset_ctrl", "zrx_reset_ctrl",
           ("rtl/zrx_reset_ctrl.sv", "rtl/zrx_reset_sync.sv", "rtl/zrx_sync.sv")),
     Proof(25, "mutant_25_timing_nco.patch", "zrx_timing_to_line",
           ["groups.sv", "rtl/zrx_timing_nco.sv", "rtl/zrx_farrow.sv"] + DELAY_LINE_FILES,
           "clocked_harness.sv", "zrx_timing_nco, zrx_farrow and zrx_delay_line"),
-    Proof(93, "mutant_93_viterbi_traceback.patch", "zrx_viterbi_traceback_valid",
-          ["decoder_units.sv", "rtl/zrx_viterbi_traceback.sv"], "traceback_harness.sv",
-          "zrx_viterbi_traceback (octet and phr_bits when valid) under the decoder's length rule",
-          miter_options="-make_outputs", engine="smtbmc yices", depth=4, compare_label="outputs_equal", premises=(
-              Premise("length", "length_rule_harness", ["rtl/zrx_rx_ctrl.sv", "rtl/zrx_phr_check.sv"],
-                      "decoder_premises.sv", "zrx_rx_ctrl and zrx_phr_check load the PSDU length by the rule"),
-              Premise("first_phr", "first_phr_harness", ["decoder_units.sv", "rtl/zrx_viterbi_traceback.sv"],
-                      "decoder_premises.sv", "the first PHR's length lands before step 38",
-                      engine="smtbmc yices", depth=4),
-              Premise("acs_rate", "acs_rate_harness", ["rtl/zrx_viterbi_acs.sv"], "decoder_premises.sv",
-                      "zrx_viterbi_acs decides at most once in four cycles"),
-          )),
 ]
 
 
@@ -101,11 +75,10 @@ def read_copy(proof, copy):
     ]
 
 
-def sby_text(script, engine, depth, timeout, files):
+def sby_text(script, engine, timeout, files):
     text = [
         "[options]",
         "mode prove",
-        *([f"depth {depth}"] if depth else []),
         "multiclock on",
         "vcd_sim on",
         f"timeout {timeout}",
@@ -125,16 +98,14 @@ def sby_text(script, engine, depth, timeout, files):
 
 def write_sby(proof, folder, timeout, core_rises):
     script = read_copy(proof, "gold") + ["design -stash gold"] + read_copy(proof, "mutant")
-    options = f"-equiv -flatten {proof.miter_options}".strip()
-    script += ["design -copy-from gold -as gold gold", f"miter {options} gold mutant miter"]
+    script += ["design -copy-from gold -as gold gold", "miter -equiv -flatten gold mutant miter"]
     if proof.shared_top:
         script.append(f"read_slang --top {proof.shared_top} " + " ".join(f"gold/{name}" for name in proof.shared_files))
     script.append(f"read_verilog -formal -sv {proof.harness}")
     if proof.harness == "cdc_harness.sv":
         script.append(f"chparam -set CORE_RISES {core_rises} harness")
     script.append("prep -top harness")
-    (folder / "proof.sby").write_text(sby_text(script, proof.engine, proof.depth, timeout,
-                                               ["gold", "mutant", proof.harness]))
+    (folder / "proof.sby").write_text(sby_text(script, proof.engine, timeout, ["gold", "mutant", proof.harness]))
 
 
 # Make the original and the mutated copy, and return what went wrong, if anything
@@ -156,20 +127,6 @@ def prepare(proof, patch, folder):
     if not changed:
         return f"patch {patch.name} changes none of the unit's files"
     return None
-
-
-# Write a property proof of one premise on the original RTL, with the harness as its top
-def write_premise_sby(premise, folder, timeout):
-    script = [
-        "read_slang " + " ".join(f"gold/{name}" for name in premise.files),
-        f"read_verilog -formal -sv {premise.harness}",
-        f"hierarchy -top {premise.top}",
-        "flatten",
-        "setundef -init -zero",
-        f"prep -top {premise.top}",
-    ]
-    (folder / "proof.sby").write_text(sby_text(script, premise.engine, premise.depth, timeout,
-                                               ["gold", premise.harness]))
 
 
 # Run SymbiYosys in folder, with a limit of our own in case the solver overruns its timeout
@@ -201,29 +158,6 @@ def run_sby(folder, timeout):
     return verdict, f"{wall:.0f} s wall, {cpu:.0f} s CPU", failed
 
 
-def run_premise(proof, premise, out, timeout):
-    folder = out / f"{proof.number:02d}_{premise.name}"
-    if folder.exists():
-        shutil.rmtree(folder)
-    copy_sources(premise.files, folder / "gold")
-    shutil.copyfile(HERE / premise.harness, folder / premise.harness)
-    write_premise_sby(premise, folder, timeout)
-    log(f"{proof.number} proving its premise: {premise.rule}")
-    verdict, timing, failed = run_sby(folder, timeout)
-    if verdict == "PASS":
-        engine = f"{premise.engine}, induction over {premise.depth} steps" if premise.depth else premise.engine
-        log(f"{proof.number} premise PASS {premise.rule} ({engine}, {timing})")
-        return True
-    if verdict == "FAIL":
-        log(f"{proof.number} premise FAIL {premise.rule} does not hold ({timing}), counterexample "
-            f"{folder / 'proof' / 'engine_0' / 'trace.vcd'}")
-        for line in failed[:3]:
-            log(f"{proof.number}   {line}")
-        return False
-    log(f"{proof.number} premise FAIL undecided: {premise.rule}: {verdict} ({timing}), see {folder / 'sby.log'}")
-    return False
-
-
 def run_proof(proof, patch, out, timeout, core_rises):
     folder = out / f"{proof.number:02d}"
     error = prepare(proof, patch, folder)
@@ -234,14 +168,9 @@ def run_proof(proof, patch, out, timeout, core_rises):
     log(f"{proof.number} proving {proof.top} with {patch.name}")
 
     # Judge the proof by the exit code and the summary line together
-    # A harness with lemmas labels its output comparison, and a counterexample to a lemma alone shows no output change.
     verdict, timing, failed = run_sby(folder, timeout)
-    engine = f"{proof.engine}, induction over {proof.depth} steps" if proof.depth else proof.engine
     if verdict == "FAIL":
-        finding = "outputs differ"
-        if proof.compare_label and not any(f".{proof.compare_label} " in line for line in failed):
-            finding = "a lemma fails"
-        log(f"{proof.number} FAIL {finding} at {proof.unit} ({timing}), counterexample "
+        log(f"{proof.number} FAIL outputs differ at {proof.unit} ({timing}), counterexample "
             f"{folder / 'proof' / 'engine_0' / 'trace.vcd'}")
         for line in failed[:3]:
             log(f"{proof.number}   {line}")
@@ -249,14 +178,7 @@ def run_proof(proof, patch, out, timeout, core_rises):
     if verdict != "PASS":
         log(f"{proof.number} FAIL undecided at {proof.unit}: {verdict} ({timing}), see {folder / 'sby.log'}")
         return False
-
-    # Prove every rule that the harness assumes about the unit's inputs
-    held = sum(run_premise(proof, premise, out, timeout) for premise in proof.premises)
-    if held < len(proof.premises):
-        log(f"{proof.number} FAIL proved equal at {proof.unit} ({engine}, {timing}), but "
-            f"{len(proof.premises) - held} of {len(proof.premises)} premises are not proved")
-        return False
-    log(f"{proof.number} PASS proved equal at {proof.unit} ({engine}, {timing})")
+    log(f"{proof.number} PASS proved equal at {proof.unit} ({proof.engine}, {timing})")
     return True
 
 
