@@ -68,9 +68,8 @@ block bounds to one core period. The views give each a setup arc from its clock,
 netlist and parasitics with ``zeravshan_rx_shift.sdc``. The scan inputs and outputs are timed as in functional mode, at 500 ps
 against their chain's clock.
 
-The table gives the worst port slack of each interface, from the views of the release 2.0 layout as the ``make check-views``
-of sign-off run 14 printed them (runs 15 and 16 built the same views). Every one of the 244 outputs had a shorter clock-to-output time at
-FF than at SS.
+The table gives the worst port slack of each interface, from the views of the release 2.1 layout as the ``make check-views``
+of sign-off run 18 printed them. Every one of the 244 outputs had a shorter clock-to-output time at FF than at SS.
 
 .. list-table::
    :header-rows: 1
@@ -83,40 +82,40 @@ FF than at SS.
      - FF hold (ps)
    * - sample
      - 18
-     - 105.9
-     - 89.5
-     - 305.1
-     - 37.4
+     - 101.8
+     - 82.9
+     - 301.6
+     - 36.9
    * - chest
      - 67
-     - 66.3
-     - 78.7
-     - 281.3
-     - 44.4
+     - 95.5
+     - 91.4
+     - 302.0
+     - 35.8
    * - rng_corr
      - 384
-     - 233.8
-     - 91.6
-     - 330.3
-     - 35.8
+     - 245.1
+     - 87.4
+     - 336.6
+     - 31.0
    * - fab in
      - 35
-     - 733.8
-     - 60.6
-     - 1038.5
-     - 26.3
+     - 851.4
+     - 57.6
+     - 1098.4
+     - 26.9
    * - fab out
      - 35
-     - 808.2
-     - 97.9
-     - 1072.0
-     - 34.5
+     - 901.2
+     - 62.9
+     - 1104.1
+     - 30.1
    * - scan
      - 32
-     - 241.0
-     - 96.9
-     - 357.9
-     - 36.9
+     - 250.7
+     - 79.6
+     - 349.9
+     - 31.7
 
 Most of these figures are larger than the port slack in the block's own timing of the same layout, hold at SS the most. The
 block counts each budget from the register nearest the mean clock arrival, with that register's on-chip variation, whereas the
@@ -130,8 +129,8 @@ correlator bus ``rng_corr_in`` enters on the west edge and leaves as ``rng_corr_
 so that the bus passes straight through. The estimate port is on the north edge and the scan port and ``core_clk`` on the south.
 
 The die is 184.68 x 117.18 um. The table gives every signal pin by edge and layer, as read from the PINS section of the routed
-DEF (``build/flow/final/zeravshan_rx.def``) of the release 2.0 layout (sign-off runs 14 to 17). All 576 signal pins
-and both supply pins are those of release 1.0. The span runs between the first and the last pin
+DEF (``build/flow/final/zeravshan_rx.def``) of the release 2.1 layout (sign-off run 18). All 576 signal pins and both
+supply pins are those of release 1.0. The span runs between the first and the last pin
 centre along the edge, from the die's south-west corner, so it is a height on the west and east edges and a distance from the
 west on the north and south edges. The west and east pins stand at a 0.192 um pitch, the north and south pins at 0.48 um.
 
@@ -273,16 +272,16 @@ Clock insertion delay
 
 Your tree must reach the macro's clock pins early by the block's own insertion delay, so that your leaves and the block's flops
 see the same edge. Take the mean arrival at the flops as that delay, and the spread around it as skew that your top has to
-allow for. The SRAM clock pins hang on the same tree and are reached later, at SS up to 3.5 ps beyond the latest flop with
-the late derate and 8.4 ps with the early one.
+allow for. The SRAM clock pins hang on the same tree, each behind its port's clock gate and a tree buffer below the gate, and
+are reached within the spread of the flops. At SS the latest SRAM pin is reached 13.0 ps before the latest flop with the late
+derate and 11.2 ps before it with the early one.
 
 The table gives the arrival at the flops and at the SRAM clock pins of the routed trees. Late arrivals carry the 5% late derate
 and early ones the 5% early derate, with the specification's driver (``BUFx4_ASAP7_75t_R``) at the clock port. The figures come
-from the release 2.0 layout (sign-off runs 14 to 17), measured by
-``make check-clocks CHECK_CLOCK_DESIGN=build/flow/final/zeravshan_rx.odb CHECK_CLOCK_SPEF=build/flow/final/zeravshan_rx.spef``,
-which reads each corner in a session of its own. They are the lines that begin ``clocks:`` and name the insertion in
-``build/checks/clocks/SS.log`` and ``FF.log``. The own check of sign-off run 14 extracts the wires itself instead of reading
-the SPEF, and gives the same figures. The ``core_clk`` SRAM clock pins are the clocks of the four single-port
+from the release 2.1 layout, as the own ``make check-clocks`` of sign-off run 18 measured them on the routed database
+(``make check-clocks CHECK_CLOCK_DESIGN=build/flow/final/zeravshan_rx.odb``). The check extracts the wires itself and reads
+each corner in a session of its own. The figures are the lines that begin ``clocks:`` and name the insertion in
+``build/checks/clocks/SS.log`` and ``FF.log``. The ``core_clk`` SRAM clock pins are the clocks of the four single-port
 memories and the write clock of the output FIFO, and the ``fabric_clk`` one is the FIFO's read clock.
 
 .. list-table:: Insertion delay (ps)
@@ -300,80 +299,85 @@ memories and the write clock of the output FIFO, and the ``fabric_clk`` one is t
    * - ``core_clk``
      - SS
      - 8,717 flops
-     - 216.9
-     - 222.7
-     - 233.5
-     - 186.6
-     - 192.1
-     - 198.7
+     - 233.3
+     - 243.4
+     - 262.6
+     - 199.9
+     - 207.9
+     - 225.8
    * - ``core_clk``
      - SS
      - 5 SRAM pins
-     - 231.7
-     - 234.4
-     - 237.0
-     - 202.3
-     - 205.2
-     - 207.1
+     - 245.2
+     - 246.7
+     - 249.6
+     - 209.8
+     - 211.5
+     - 214.6
    * - ``core_clk``
      - FF
      - 8,717 flops
-     - 121.2
-     - 127.2
-     - 134.4
-     - 105.8
-     - 110.7
-     - 117.2
+     - 128.9
+     - 135.9
+     - 144.5
+     - 110.1
+     - 117.3
+     - 124.7
    * - ``core_clk``
      - FF
      - 5 SRAM pins
-     - 127.7
-     - 132.5
-     - 137.7
-     - 112.2
-     - 116.4
-     - 121.2
+     - 136.9
+     - 137.9
+     - 139.2
+     - 118.3
+     - 119.4
+     - 120.8
    * - ``fabric_clk``
      - SS
      - 517 flops
-     - 110.1
-     - 112.3
-     - 113.7
-     - 93.3
-     - 95.0
-     - 96.1
+     - 147.1
+     - 151.3
+     - 155.4
+     - 122.4
+     - 127.2
+     - 130.4
    * - ``fabric_clk``
      - SS
      - 1 SRAM pin
-     - 115.1
-     - 115.1
-     - 115.1
-     - 99.9
-     - 99.9
-     - 99.9
+     - 149.7
+     - 149.7
+     - 149.7
+     - 127.4
+     - 127.4
+     - 127.4
    * - ``fabric_clk``
      - FF
      - 517 flops
-     - 60.9
-     - 63.3
-     - 64.7
-     - 52.2
-     - 54.1
-     - 55.2
+     - 80.4
+     - 83.7
+     - 86.8
+     - 68.5
+     - 71.5
+     - 74.2
    * - ``fabric_clk``
      - FF
      - 1 SRAM pin
-     - 64.7
-     - 64.7
-     - 64.7
-     - 56.4
-     - 56.4
-     - 56.4
+     - 83.0
+     - 83.0
+     - 83.0
+     - 71.6
+     - 71.6
+     - 71.6
+
+Late at SS, the clock reaches the estimate banks at 245.7 and 245.2 ps, the survivor banks at 249.6 and 247.9 ps, the
+FIFO's write port at 245.3 ps and its read port at 149.7 ps. The slew at the SRAM clock pins is 27.5 to 30.9 ps at SS. Over
+every flop and SRAM clock pin, the ``core_clk`` skew is 29.3 ps at SS, 19.0 ps at TT and 15.6 ps at FF against the
+specification's 40 ps, and the ``fabric_clk`` skew is 8.3 ps at SS against 75 ps.
 
 The timing views carry the insertion as clock tree path arcs, indexed by the transition at the clock pin. ``make check-views``
-prints them at zero transition. For a like comparison the trees were measured again without the port driver, by the same
-command with ``CHECK_SDC=build/views/constraints/zeravshan_rx_func.sdc``, the functional constraints that ``make views`` writes
-without driving cells.
+prints them at zero transition. For a like comparison the trees of the same layout were measured again without the port
+driver, by the same command with ``CHECK_SDC=build/views/constraints/zeravshan_rx_func.sdc``, the functional constraints that
+``make views`` writes without driving cells.
 
 .. list-table:: Insertion at zero transition, views and routed trees (ps)
    :header-rows: 1
@@ -388,42 +392,41 @@ without driving cells.
      - SRAM pins, early
    * - ``core_clk``
      - SS
-     - 206.6
-     - 196.8 to 213.5
-     - 211.6 to 217.0
-     - 178.1
-     - 169.2 to 181.3
-     - 184.9 to 189.7
+     - 226.3
+     - 208.2 to 237.6
+     - 220.2 to 224.5
+     - 187.3
+     - 177.9 to 203.9
+     - 187.9 to 192.6
    * - ``core_clk``
      - FF
-     - 123.4
-     - 113.1 to 126.3
-     - 119.6 to 129.6
-     - 103.9
-     - 98.7 to 110.1
-     - 105.1 to 114.1
+     - 128.2
+     - 118.9 to 134.6
+     - 127.0 to 129.3
+     - 106.7
+     - 101.3 to 116.0
+     - 109.6 to 112.1
    * - ``fabric_clk``
      - SS
-     - 91.7
-     - 91.3 to 94.9
-     - 96.3
-     - 81.1
-     - 77.0 to 79.8
-     - 83.6
+     - 132.5
+     - 130.8 to 139.1
+     - 133.3
+     - 114.1
+     - 108.4 to 116.4
+     - 113.4
    * - ``fabric_clk``
      - FF
-     - 54.5
-     - 53.4 to 57.2
-     - 57.2
-     - 48.0
-     - 45.7 to 48.6
-     - 49.9
+     - 76.4
+     - 73.7 to 80.2
+     - 76.4
+     - 66.1
+     - 62.8 to 68.5
+     - 65.9
 
-The view arcs are those that sign-off run 14 printed, and the trees were measured on the same layout. Each arc falls within
-the range of the flops and SRAM pins together, and each but the early ``fabric_clk`` arc at SS, which is 1.3 ps above the
-latest flop, within that of the flops alone. An arc is a single value, so it carries neither the spread nor the later arrival
-at the SRAM pins. Take both from the first table. The port driver adds about 20 ps to the late ``core_clk`` insertion at SS
-and 8 ps at FF, which the arcs give you for your own transition.
+The view arcs are those that sign-off run 18 printed, and the trees were measured on run 18's layout. Each arc falls within
+the range of the flops alone. An arc is a single value, so it does not carry the spread, which you take from the first table.
+The port driver adds about 25 ps to the mean late ``core_clk`` insertion at SS and 10 ps at FF, which the arcs give you for
+your own transition.
 
 Throughput and loop latency
 ---------------------------
@@ -440,11 +443,11 @@ sign-off's gate-level check runs the same testbench on the final netlist.
      - RTL
      - Final netlist
    * - Throughput
-     - 1 sample a cycle (sign-off run 14, bench run ``workload``)
-     - 1 sample a cycle (sign-off run 14, gate-level run ``workload`` from every start)
+     - 1 sample a cycle (sign-off run 18, bench run ``workload``)
+     - 1 sample a cycle (sign-off run 18, gate-level run ``workload`` from every start)
    * - Loop latency
-     - 18 cycles (sign-off run 14, bench runs ``workload``, ``bubbles`` and ``window``)
-     - 18 cycles (sign-off run 14, gate-level runs ``workload``, ``bubbles`` and ``window`` from every start)
+     - 18 cycles (sign-off run 18, bench runs ``workload``, ``bubbles`` and ``window``)
+     - 18 cycles (sign-off run 18, gate-level runs ``workload``, ``bubbles`` and ``window`` from every start)
 
 Configuration at start-up
 -------------------------
@@ -480,10 +483,13 @@ Scan
 ----
 
 The block has 16 scan chains, 14 on ``core_clk`` of 622 or 623 flops and 2 on ``fabric_clk`` of 258 and 259 flops, from
-``scan_in[i]`` to ``scan_out[i]``, as traced in the release 2.0 layout (sign-off runs 14 to 17). The ASAP7 scan flop
-has only an inverted output, so a chain returns its pattern inverted or true depending on the number of inversions along it.
-``scripts/scan_shift_sim`` lists the polarity of each chain. Shift at 200 MHz with ``scan_en`` high, and leave one slow cycle
-between the last shift and the capture, which runs at the functional clocks.
+``scan_in[i]`` to ``scan_out[i]``, as traced in the release 2.1 layout by the ``make check-scan`` of sign-off run 18. The
+chains were stitched anew on release 2.1's placement, so the order of the flops along them is not release 2.0's. The ASAP7
+scan flop has only an inverted output, so a chain returns its pattern inverted or true depending on the number of inversions
+along it. ``scripts/scan_shift_sim`` lists the polarity of each chain. Shift at 200 MHz with ``scan_en`` high, and leave one
+slow cycle between the last shift and the capture, which runs at the functional clocks. ``scan_en`` is the test enable of
+every clock gate, so every gate passes the clock while you shift. In the capture cycle, with ``scan_en`` low, each gate
+follows its functional enable.
 
 Power
 -----
@@ -493,9 +499,10 @@ SRAMs at 1.2 mW (256 x 64), 0.8 mW (256 x 32) and 0.6 mW (64 x 64). The block's 
 in ``signoff/zeravshan_rx.toml``. The drop in your grid above the block adds to the block's own, so share the 3% between the two
 levels.
 
-In sign-off runs 14 to 17, on the release 2.0 layout, the block's worst drop was 1.41% (9.88 mV) on VDD and 1.36%
-(9.50 mV) on VSS, both at the output FIFO's memory in the east, which leaves 1.59% of the 3% on VDD and 1.64% on VSS to the
-package and your grid. Both figures are estimates, since the memories' power is the specification's and not their own views'.
+In sign-off run 18, on the release 2.1 layout, the block's worst drop was 0.59% (4.16 mV) on VDD and 0.66% (4.64 mV) on
+VSS, both at ``core_clk`` leaf buffers near the south edge, the VDD one at its east end and the VSS one at its west end. That
+leaves 2.41% of the 3% on VDD and 2.34% on VSS to the package and your grid. Both figures are estimates, since the memories'
+views are typical only and their power is the specification's and not their own views'.
 
 .. list-table::
    :header-rows: 1
@@ -503,32 +510,59 @@ package and your grid. Both figures are estimates, since the memories' power is 
    * - Rail
      - Block's drop
      - Left to the levels above
-   * - VDD, sign-off run 14
-     - 1.41% (9.88 mV)
-     - 1.59% (11.1 mV)
-   * - VSS, sign-off run 14
-     - 1.36% (9.50 mV)
-     - 1.64% (11.5 mV)
+   * - VDD, sign-off run 18
+     - 0.59% (4.16 mV)
+     - 2.41% (16.8 mV)
+   * - VSS, sign-off run 18
+     - 0.66% (4.64 mV)
+     - 2.34% (16.4 mV)
+
+The power check runs the bench's ``workload`` run on the final netlist at the typical corner. Release 2.1 draws about half
+of release 2.0's power, most of the saving in the memories.
+
+.. list-table:: Power on the ``workload`` run at TT (mW)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (sign-off run 16)
+     - Release 2.1 (sign-off run 18)
+   * - Standard cells
+     - 21.14
+     - 15.47
+   * - Macros
+     - 19.78
+     - 5.90
+   * - Total
+     - 40.91
+     - 21.37
+
+Both macro figures include 4.60 mW, the specification's fixed macro powers for the IR analysis, which the power check adds to
+the macro figure. Most of the macros' saving is that of the fakeram Liberty model, which charges the clock pin's energy on
+every edge, whatever the chip enable. A compiled SRAM's idle edge costs less than an access, so with real memories the saving
+would be smaller. ``runs/release-2.1.rst`` breaks the figures down.
 
 Slice placement
 ---------------
 
 You need this section only to harden the block again with another finger count or outline. ``flow/slice_place.py`` fixes the
-bit-sliced registers on computed sites before global placement, so that the delay line, the fingers and the combiner keep their
-bit order. It reads the floorplan DEF (``build/flow/floorplan.def``, with the macros, pins, taps and scan flops in place) and
-writes ``build/flow/slices.tcl``, which global placement sources. The registers are then fixed for the rest of the flow.
+bit-sliced registers and the delay line's row gates on computed sites before global placement, so that the delay line, the
+fingers and the combiner keep their bit order. It reads the floorplan DEF (``build/flow/floorplan.def``, with the macros, pins,
+taps and scan flops in place) and writes ``build/flow/slices.tcl``, which global placement sources. The registers and gates are
+then fixed for the rest of the flow.
 
 The script picks its registers from the unplaced scan flops of the floorplan by their instance names. The delay line's row and
 bit come from the indexes after ``row_data`` (or from a flat index, row times 20 plus bit). Each target site is snapped to the
 site and row grid, and where taps or earlier registers hold it the register goes to the nearest free site. The array spans the
 core height from 22 um above the south edge, which clears the feedthrough band, to 7 um below the estimate banks. Widths are
-shares of the core width, so the array follows the outline. The counts are those of the release 2.0 layout (sign-off runs 14
-to 17), with seven fingers.
+shares of the core width, so the array follows the outline. Each clock gate that drives slice registers is placed at the
+centre of the registers that it clocks, which puts the 65 row gates in a column through the middle of the delay line, each at
+the height of its row. The counts are those of the release 2.1 layout (sign-off run 18), with seven fingers, where 2,823
+registers and 65 clock gates are fixed on their scripted sites. The register counts are those of release 2.0.
 
 .. list-table::
    :header-rows: 1
 
-   * - Registers
+   * - Cells
      - Count
      - Sites
    * - Delay line, ``u_delay_line.row_data``, 65 rows of 20 bits
@@ -547,6 +581,9 @@ to 17), with seven fingers.
      - 384
      - three staggered columns beside the west edge (first stage) and the east edge (second stage), each bit on the row of its
        pin
+   * - Delay-line row gates, ``u_delay_line.g_row[r].u_row_gate``
+     - 65 gates
+     - one column through the middle of the delay-line columns, gate ``r`` at the height of row ``r``
 
 The script stops with a message if it finds other than 1,300 delay-line or 384 feedthrough registers, if no macro lies above
 the array, or if a register finds no free site.
@@ -572,10 +609,50 @@ at 48% utilization and 1.6 to 1, on whole row pairs and sites and with a 2.16 um
 ``flow/outline.tcl``, which is kept with the sources and stays frozen until you run it again. After ``make place``, run the same
 checks. ``make check-floorplan`` compares the core with ``flow/outline.tcl`` and holds the aspect to 1.55 to 1.65 and the
 floorplan's utilization to 46% to 50%, so an outline with another utilization or aspect fails it on purpose. It also checks
-the macros' faces, the pins' edges, the correlator pins in the south band and every slice register on its scripted site.
-``make check-slices`` compares the registers of the placed DEF with ``build/flow/slices.tcl`` and requires all 1,300
-delay-line registers among them. Sign-off holds the frozen outline as goals on die area (21,641 um2), width (184.7 um) and
-height (117.2 um), so a larger die misses them.
+the macros' faces, the pins' edges, the correlator pins in the south band and every slice register and gate on its scripted
+site. ``make check-slices`` compares the registers and gates of the placed DEF with ``build/flow/slices.tcl`` and requires all
+1,300 delay-line registers and their 65 row gates among them. Sign-off holds the frozen outline as goals on die area
+(21,641 um2), width (184.7 um) and height (117.2 um), so a larger die misses them.
+
+Release 2.1
+-----------
+
+Release 2.1 (commit fd15493) is the next tape-out of the same macro, with its power cut by clock gating. Besides the 65
+delay-line row gates of earlier releases, 68 register groups that load under one enable now pass their own clock gate
+(``zrx_clock_gate``, the kit's ICG), with 4,003 registers behind them, and each SRAM port's clock passes a gate enabled by that
+port's own enable. Of the 9,234 registers, 5,303 (57%) are behind the 139 gates, whose mean duty over the bench's ``workload``
+run is 0.054. ``doc/plan.rst`` (Clocking) lists every gate. What you receive against release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.1
+   * - Abstract
+     - unchanged. ``views/zeravshan_rx.lef`` equals that of release 1.0, and sign-off's rebuilt check compares it with the
+       one that ``make views`` builds
+   * - Timing, SS and FF
+     - new ``views/zeravshan_rx_ss.lib`` and ``views/zeravshan_rx_ff.lib``, with the same ports and arcs
+   * - Layout, netlist, parasitics
+     - new ``zeravshan_rx.gds``, ``zeravshan_rx.v`` and ``zeravshan_rx.spef`` in ``build/views/`` from ``make views``
+   * - Constraints
+     - unchanged
+
+Nothing changes at the ports. The function at every port in every cycle is that of release 2.0. ``make lockstep`` runs the
+RTL against release 2.0's RTL over every bench case and random traffic, with each domain's reset alone, and requires every
+output to be equal at every edge of both clocks. ``make check-gating-proofs`` proves each gated unit equal to its release 2.0
+form. Ports, pins, outline, constraints and the loop latency of 18 cycles are those of release 2.0, so the rules above hold as
+before. The block draws 21.37 mW on the ``workload`` run at TT, against 40.91 mW for release 2.0 (Power).
+
+The clock insertion moved, so balance your tree to the new figures (Clock insertion delay). The mean late ``core_clk``
+insertion at the flops at SS is 243.4 ps against 222.7 ps in release 2.0, and the SRAM clock pins are reached at 245.2 to
+249.6 ps against 231.7 to 237.0 ps. The tree builder now places each SRAM gate beside its macro's clock pin and drives the pin
+through a buffer below the gate. Each gated branch carries its gate's delay, and the tree's own skew bound is 35 ps against
+the 40 ps limit, so the latest insertion at SS rose from 233.5 ps to 262.6 ps.
+
+Scan shift keeps its rules and its 16 chains of the same lengths, but the chains were stitched anew on the new placement, so
+take the order of the flops and each chain's polarity from the release 2.1 netlist. The clock gates open with ``scan_en``
+(Scan).
 
 Release 2.0
 -----------
@@ -590,8 +667,7 @@ and fixes two faults that all three earlier releases share. What you receive aga
    * - View
      - Release 2.0
    * - Abstract
-     - unchanged. ``views/zeravshan_rx.lef`` equals that of release 1.0, and sign-off's rebuilt check compares it with the
-       one that ``make views`` builds
+     - unchanged. ``views/zeravshan_rx.lef`` equals that of release 1.0
    * - Timing, SS and FF
      - new ``views/zeravshan_rx_ss.lib`` and ``views/zeravshan_rx_ff.lib``, with the same ports and arcs
    * - Layout, netlist, parasitics
@@ -614,21 +690,33 @@ The function changes in these points:
   release 1.2.
 
 Against release 1.0, every insertion figure at the flops moved by 3.6 ps or less (the mean late ``core_clk`` insertion at SS
-is 222.7 ps against 225.8 ps), while the five ``core_clk`` SRAM clock pins now lie closer together, at 231.7 to 237.0 ps
-late at SS against 222.7 to 250.2 ps.
+is 222.7 ps against 225.8 ps), while the five ``core_clk`` SRAM clock pins lie closer together, at 231.7 to 237.0 ps late at
+SS against 222.7 to 250.2 ps.
 
 Earlier releases
 ----------------
 
-Releases 1.0 (commit 07afda3), 1.1 (c38368c) and 1.2 (169fcbd) stay buildable from their release commits with ``make
-signoff``. It builds release 1.0 at each of them, and at c38368c and 169fcbd also the ECO releases, with their views in
-``build/eco1/views/`` and ``build/eco2/views/``.
+Release 2.0 (commit a90b30a) stays buildable from its release commit with ``make signoff``. So do releases 1.0 (commit
+07afda3), 1.1 (c38368c) and 1.2 (169fcbd). ``make signoff`` builds release 1.0 at each of these three, and at c38368c and
+169fcbd also the ECO releases, with their views in ``build/eco1/views/`` and ``build/eco2/views/``.
 
 State of sign-off
 -----------------
 
+Release 2.1 is commit fd15493 (``runs/release-2.1.rst``). Sign-off run 18, ``make signoff SIGNOFF_ARGS=--record`` on the
+working tree of the release commit with the layout that the release rebuilds, ended SIGNOFF OPEN with 28 checks passing. Only
+the mutants check stayed open, with 25 of 30 mutants caught where 26 are needed, because its own proof of the delay-line survivor
+(mutant 10) did not end within its fixed CPU limit. The item is listed in ``signoff/pending`` with its tool reason, and the
+proofs of ``make check-mutant-proofs`` stand in for it. Of the 9 own checks, 8 passed in run 18. ``make check-mutant-proofs``
+failed there because the patch of mutant 22 no longer applied to the gated file. The release commit takes the patch from the
+release 2.1 file, and all five proofs pass (``runs/mutants.rst``). The mutants item touches none of the views, the timing or
+the layout that you receive.
+
+Run 18 has a worst setup slack of +27.7 ps at SS and a worst hold slack of +9.0 ps at FF (+19.4 ps at TT, +37.3 ps at SS).
+Scan shift has +623.4 ps of setup slack at SS.
+
+The release's ``make signoff`` from a clean checkout of fd15493 is sign-off run 19, and the release bars on its layout are
+sign-off run 20. Their figures and verdicts are in ``runs/release-2.1.rst``.
+
 Release 2.0 is commit a90b30a (``runs/release-2.0.rst``). Its ``make signoff`` from a clean checkout, sign-off run 16, ended
-SIGNOFF OPEN with 29 checks and all 9 own checks passing, and the release bars on the same layout, sign-off run 17, ended
-SIGNOFF PASS. The one item that differs between them is the mutants check, which passes only when its own proof shows mutant
-8 equivalent within a fixed CPU limit (runs 15 and 17, not runs 14 and 16). It stays listed in ``signoff/pending``, with the
-proofs of ``make check-mutant-proofs`` standing in. It touches none of the views, the timing or the layout that you receive.
+SIGNOFF OPEN on the same mutants item, and the release bars on the same layout, sign-off run 17, ended SIGNOFF PASS.

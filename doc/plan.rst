@@ -657,7 +657,7 @@ which the clock reaches before the registers below it. Registers that load in ev
 from the sample port's SOP (the fingers' staged sets, the loop filters, the packet frequency), stay ungated.
 
 Each gate is listed below with the registers behind it in the synthesized netlist, its enable and its duty, the share of clock
-cycles in which it passes the edge over the bench's ``workload`` run (``make gate-duty``, run 18).
+cycles in which it passes the edge over the bench's ``workload`` run (``make gate-duty`` on the RTL of commit fd15493).
 
 .. list-table::
    :header-rows: 1

@@ -219,6 +219,46 @@ area without taps or macros, in um2.
      - 0
      - 55,991
      - 8,298
+   * - Release 2.1, trial layout A, power check alone
+     - 723ff26 (working tree)
+     - final layout, power 15.75 mW in the standard cells
+     - +25.5
+     - 0
+     - +11.7 (FF, flow's timer)
+     - 
+     - 
+     - 
+     - 
+   * - Release 2.1, trial layout B, power check alone
+     - 92dab7c (working tree)
+     - final layout, power 16.21 mW in the standard cells (goal missed), core skew 28.8 ps
+     - +22.6
+     - 0
+     - +14.5 (FF, flow's timer)
+     - 
+     - 
+     - 
+     - 
+   * - Release 2.1 layout, flow's timer at placement and global route
+     - fd15493
+     - placement +23.8, global route +16.2, final +19.4 (SS) and +14.3 (FF hold)
+     - +16.2
+     - 0
+     - +15.0 (FF)
+     - 1
+     - 0
+     - 
+     - 
+   * - Release 2.1, sign-off run 18 (``--record``)
+     - fd15493 (working tree)
+     - GDS, whole sign-off (OPEN: mutants), own checks 8 of 9 (mutant proofs mended in fd15493)
+     - +27.7
+     - 0
+     - +9.0 (FF)
+     - 1
+     - 0
+     - 54,595
+     - 8,179
 
 Setup in the sign-off rows is the worst of the ``func`` corners on extracted wires, and the cell count is sign-off's
 ``placed_cells`` (taps excluded). Overflow is that of global routing after its second pass. DRC counts the markers that
@@ -228,8 +268,9 @@ The records that decided something are ``trial-synthesis.rst`` (the finger count
 ``mutants.rst``, ``first-full-pass.rst``, ``signoff-run3.rst``, ``review-cases.rst`` (the second review's cases on the frozen
 design) ``signoff-run6.rst`` (runs 4 to 6 on the fixed design), ``closure.rst`` (run 7, the closure run), ``release-1.0.rst``
 (run 8 and the release bars), ``eco-status-order.rst`` (the release 1.1 ECO, runs 9 and 10), ``release-1.1.rst`` (runs 10
-and 11), ``eco-follow-phase.rst`` (the release 1.2 ECO, runs 12 and 13), ``release-1.2.rst`` (run 13) and ``release-2.0.rst``
-(runs 14 to 17). ``signoff.csv`` holds the figures of sign-off run 15 for release 2.0 (``zeravshan_rx``), which the
+and 11), ``eco-follow-phase.rst`` (the release 1.2 ECO, runs 12 and 13), ``release-1.2.rst`` (run 13), ``release-2.0.rst``
+(runs 14 to 17), ``power-2.0.rst`` (release 2.0's power and register enables, before the gating) and ``release-2.1.rst``
+(runs 18 to 20 and the power trials). ``signoff.csv`` holds the figures of sign-off run 18 for release 2.1 (``zeravshan_rx``), which the
 sign-off's record check compares later runs with, and those of run 9 for release 1.1 (``zeravshan_rx_eco1``) and of run 12
 for release 1.2 (``zeravshan_rx_eco2``), whose configurations now live only at their release commits. The ECO's rows have no overflow, since its
 global routing was incremental. ``probes/drc_windows.py`` maps the windows that the drc check judged.
