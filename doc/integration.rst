@@ -715,8 +715,10 @@ the layout that you receive.
 Run 18 has a worst setup slack of +27.7 ps at SS and a worst hold slack of +9.0 ps at FF (+19.4 ps at TT, +37.3 ps at SS).
 Scan shift has +623.4 ps of setup slack at SS.
 
-The release's ``make signoff`` from a clean checkout of fd15493 is sign-off run 19, and the release bars on its layout are
-sign-off run 20. Their figures and verdicts are in ``runs/release-2.1.rst``.
+The release's ``make signoff`` from a clean checkout of fd15493, sign-off run 19, built the same layout byte for byte and ended
+SIGNOFF PASS with 30 checks and all 9 own checks passing, its figures equal to run 18's: there the mutants check set another
+survivor aside by its own rule and caught 26 of 30. The release bars on its layout are sign-off run 20
+(``runs/release-2.1.rst``).
 
 Release 2.0 is commit a90b30a (``runs/release-2.0.rst``). Its ``make signoff`` from a clean checkout, sign-off run 16, ended
 SIGNOFF OPEN on the same mutants item, and the release bars on the same layout, sign-off run 17, ended SIGNOFF PASS.

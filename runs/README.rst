@@ -259,6 +259,16 @@ area without taps or macros, in um2.
      - 0
      - 54,595
      - 8,179
+   * - Release 2.1, sign-off run 19
+     - fd15493
+     - GDS from a clean checkout, whole sign-off (PASS), own checks 9 of 9
+     - +27.7
+     - 0
+     - +9.0 (FF)
+     - 1
+     - 0
+     - 54,595
+     - 8,179
 
 Setup in the sign-off rows is the worst of the ``func`` corners on extracted wires, and the cell count is sign-off's
 ``placed_cells`` (taps excluded). Overflow is that of global routing after its second pass. DRC counts the markers that

@@ -387,3 +387,7 @@ premises left ``scripts/mutant_proofs`` with this release.
 sign-off run 18 it failed, since its patch no longer applied to the gated file; with the patch taken again from the 2.1 file
 all five pass (``make check-mutant-proofs``, 61 s for the other four and 48 s for 22), and ``make
 test-check-mutant-proofs`` refutes all five observable changes.
+
+In the release run of the same commit (sign-off run 19) the check set mutant 25 aside by its own rule, as a change of reset
+values seen only where nothing reads, and drew another in its place, which the bench caught: 26 of 30, and the item passed.
+The other survivors were those of run 18, and ``make check-mutant-proofs`` passed all five there.

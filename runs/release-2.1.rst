@@ -16,7 +16,7 @@ The release commit is fd15493. Its figures come from three sign-off runs on one 
      - SIGNOFF OPEN, 28 checks passing, open the mutants check alone; own checks 8 of 9 (the mutant proofs, mended in fd15493)
    * - 19
      - the release run: ``make signoff`` in a clean clone of fd15493 with an empty ``build/``
-     - see Release runs below
+     - SIGNOFF PASS, 30 checks passing; own checks 9 of 9
    * - 20
      - the release bars (``--release``) on run 19's layout
      - see Release runs below
@@ -340,7 +340,23 @@ release.
 Release runs
 ------------
 
-Runs 19 and 20 are recorded here when they end.
+Run 19 cloned the release commit into an empty folder, with an empty ``build/``, and ran ``make signoff`` at 8 threads
+(beside the CI run of the same commit at 4 threads and a drc draw at 2). It rebuilt release 2.1 from synthesis to GDS and views
+in 37 min 55 s and ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1894 s
+   SIGNOFF PASS zeravshan_rx: 30 passed; not applicable: frozen, antenna, levels, faults
+   own-checks: 0 of 9 checks failed
+
+Its routed DEF is byte for byte that of run 18, and every figure equals run 18's but the mutants': the check set mutant 25
+aside by its own rule (a change of reset values seen only where nothing reads) and drew another, which the bench caught, so
+26 of 30 were caught and the item passed. In run 18 the same mutant counted as a survivor. The item stays in
+``signoff/pending``, since its verdict still turns on the check's fixed limits and draws.
+
+CI (``.ci/run`` with an empty ``HOME`` in a clean clone of fd15493, at 4 threads beside run 19) passed all 13 steps of
+``make check`` in 33 min 36 s.
 
 Not done
 --------
