@@ -144,7 +144,7 @@ Equivalence in the flow
 -----------------------
 
 ``make check`` also proves the placed netlist equal to the RTL (``make equivalence``, part of ``make ci-flow``). On release
-2.0 that proof ended without an answer: with the reference's X taken as free values, eqcheck found no relation between the
+2.0 that proof ended without an answer: with the reference's X taken as free values, the equivalence checker found no relation between the
 registers within its 1,800 s, in CI at commit f0f665c and again in the working folder, and a run with both resets named
 ended the same way, with 84 points of ``u_psdu_out.data_q`` undecided. The five-place status queue of release 2.0 is read
 through a three-bit pointer, so the reference holds X for the pointer values 5 to 7, which the queue never reaches. With
