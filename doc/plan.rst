@@ -565,6 +565,10 @@ Known weaknesses
   RTL drops. The loops clear at that edge, so no output differs, and no case reaches the first.
 * The capture after the PHR-only packet of the ``errors`` case starts its records at sample 20, since a capture waits for
   the output FIFO to drain and the model does not time the crossing of that drain. Its SOP row is therefore not recorded.
+* No bench case writes 16 words in one command, though a count of 16 is allowed, so a write of 16 words is not tested. The
+  mutation check of release 2.1 found it (``runs/mutants.rst``), and the bench is locked for that release.
+* Release 2.1 holds its gated function to release 2.0's by per-unit proofs and by a lockstep run, which compares the ports
+  in functional mode from a zero start. Scan mode, and differences before the first reset, are not compared.
 
 Test
 ----
