@@ -717,8 +717,8 @@ Scan shift has +623.4 ps of setup slack at SS.
 
 The release's ``make signoff`` from a clean checkout of fd15493, sign-off run 19, built the same layout byte for byte and ended
 SIGNOFF PASS with 30 checks and all 9 own checks passing, its figures equal to run 18's: there the mutants check set another
-survivor aside by its own rule and caught 26 of 30. The release bars on its layout are sign-off run 20
-(``runs/release-2.1.rst``).
+survivor aside by its own rule and caught 26 of 30. The release bars on its layout, sign-off run 20, passed every
+check but the mutants item, which counted 25 of 30 again and so failed them (``runs/release-2.1.rst``).
 
 Release 2.0 is commit a90b30a (``runs/release-2.0.rst``). Its ``make signoff`` from a clean checkout, sign-off run 16, ended
 SIGNOFF OPEN on the same mutants item, and the release bars on the same layout, sign-off run 17, ended SIGNOFF PASS.

@@ -269,6 +269,16 @@ area without taps or macros, in um2.
      - 0
      - 54,595
      - 8,179
+   * - Release 2.1, release bars, sign-off run 20
+     - fd15493
+     - whole sign-off of run 19's layout with ``--release`` (FAIL: mutants, 25 of 30)
+     - +27.7
+     - 0
+     - +9.0 (FF)
+     - 
+     - 0
+     - 54,595
+     - 8,179
 
 Setup in the sign-off rows is the worst of the ``func`` corners on extracted wires, and the cell count is sign-off's
 ``placed_cells`` (taps excluded). Overflow is that of global routing after its second pass. DRC counts the markers that

@@ -19,7 +19,7 @@ The release commit is fd15493. Its figures come from three sign-off runs on one 
      - SIGNOFF PASS, 30 checks passing; own checks 9 of 9
    * - 20
      - the release bars (``--release``) on run 19's layout
-     - see Release runs below
+     - SIGNOFF FAIL on the mutants check alone (25 of 30), 29 checks passing
 
 Power
 -----
@@ -355,8 +355,48 @@ aside by its own rule (a change of reset values seen only where nothing reads) a
 26 of 30 were caught and the item passed. In run 18 the same mutant counted as a survivor. The item stays in
 ``signoff/pending``, since its verdict still turns on the check's fixed limits and draws.
 
+Run 20 ran the release bars (``signoff run --release``) on run 19's layout in 32 min 46 s:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1949 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   SIGNOFF FAIL zeravshan_rx (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+The release bars allow no open item, so the mutants item, open in run 18 and passing in run 19 on the same RTL and bench,
+fails them: this time the check counted mutant 25 as a survivor again. Every other check passed, with the figures of runs 18
+and 19. The mutants item is the check's own fault (``signoff/pending``), and ``make check-mutant-proofs`` proves that its
+survivors change no output; the release bars were not run again.
+
 CI (``.ci/run`` with an empty ``HOME`` in a clean clone of fd15493, at 4 threads beside run 19) passed all 13 steps of
 ``make check`` in 33 min 36 s.
+
+DRC
+---
+
+The drc check runs the kit's deck on 46 of the die's 228 windows a run, chosen by the run's seed. The default draw (runs 18 to
+20) and seeds 2, 3 and 4, each run alone with ``signoff run --only drc --seed N`` and its own ``--out``, all passed with no
+violation. ``runs/probes/drc_windows.py`` maps the windows that the four draws judged, north up, each with the number of the
+first draw that judged it (1 for the default):
+
+.. code-block:: text
+
+   drc_windows: 119 distinct windows of 228 judged over 4 runs
+   drc_windows: row 11  ...12.....41....1..
+   drc_windows: row 10  112.112..1.33......
+   drc_windows: row  9  1121242.1.3........
+   drc_windows: row  8  .1234......44...4..
+   drc_windows: row  7  ..22423...31....3..
+   drc_windows: row  6  11412.2.4213.124.1.
+   drc_windows: row  5  ...12.112.43..13...
+   drc_windows: row  4  .1.141312311.1....1
+   drc_windows: row  3  313211123.323.12.11
+   drc_windows: row  2  .2..22..21431.....2
+   drc_windows: row  1  ..443...4..2322.22.
+   drc_windows: row  0  .3...1.312.4.21.113
+
+109 windows were judged by none of the four draws, most of them in the four northern rows over the banks (46) and in the
+east. Four more seeds would be allowed; they were not run.
 
 Not done
 --------
@@ -367,3 +407,4 @@ Not done
 * The flow's power estimate was compared with sign-off's on release 2.0 (standard cells 21.42 against 21.13 mW) but not used
   to judge the attempts.
 * The lockstep compares functional mode only, from a zero start, and only the ports.
+* 109 of the 228 drc windows were not judged (DRC).
