@@ -369,7 +369,9 @@ and 19. The mutants item is the check's own fault (``signoff/pending``), and ``m
 survivors change no output; the release bars were not run again.
 
 CI (``.ci/run`` with an empty ``HOME`` in a clean clone of fd15493, at 4 threads beside run 19) passed all 13 steps of
-``make check`` in 33 min 36 s.
+``make check`` in 33 min 36 s. At commit 51080b1, which changes only records and documents after the release, it passed all
+13 at 8 threads alone in 27 min 4 s. The gating proofs take 331 s of it, most of that the proof of the whole decoder, which
+adds to the proofs of its gated units.
 
 DRC
 ---
