@@ -206,8 +206,8 @@ Clock gating
 The duties are the share of clock cycles in which each gate passes the edge on the ``workload`` run (``make gate-duty``), the
 mean weighted by the registers behind each gate. ``doc/plan.rst`` (Clocking) lists every gate with its group, width, enable
 and duty. The enable of every gate is the OR of every condition under which a register of its group is assigned in release
-2.0, clears included (R21), except three that are wider on purpose: the applied configuration, the allocator's best tap and
-the timing detector's mid value keep their own late conditions inside the gate.
+2.0, clears included (R21), except two that are wider on purpose: the applied configuration and the allocator's best tap
+keep their own late conditions (``early_sop`` from the sample port, a 24-bit compare) inside the gate.
 
 The function is held to release 2.0's by these checks, all passing on the release RTL:
 
