@@ -5,8 +5,33 @@ source flow/setup.tcl
 load_design $flow_dir/placed.odb
 set block [ord::get_db_block]
 
-# Remove the buffers that held the scan outputs low before the chains were stitched, which now drive nothing
-eliminate_dead_logic
+# Remove the buffers that held the scan outputs low before the chains were stitched, found on the nets that the ports
+# left, and the tie cells behind them. A sweep of every dead cell would take the spare cells too.
+set hold_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^scan_out\[[0-9]+\]$} [$net getName]] && ![llength [$net getBTerms]]} {
+    lappend hold_nets [$net getName]
+  }
+}
+set removed 0
+foreach name $hold_nets {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set buffer [$iterm getInst]
+    set source [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    incr removed
+    if {[llength [$source getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$source getITerms] 0] getInst]
+      odb::dbNet_destroy $source
+      incr removed
+    }
+  }
+  odb::dbNet_destroy $net
+}
+puts "cts: removed $removed scan output hold cells"
+check_spares swept
 
 # Buffer the ports, scan_en too, which the case analysis of functional mode hides from buffer_ports
 buffer_ports

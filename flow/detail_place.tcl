@@ -30,7 +30,9 @@ puts "scan_en tree: [llength $scan_tree] nets"
 set_dont_touch $scan_tree
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 unset_dont_touch $scan_tree
-detailed_placement
+
+# Add the spare cell islands, which the script legalizes with every other cell
+source flow/spares.tcl
 optimize_mirroring
 check_placement -verbose
 

@@ -13,6 +13,7 @@ global_connect
 check_placement -verbose
 
 # Write the final database, DEF and netlist, before extraction drops the router's patches
+check_spares final
 file mkdir $flow_dir/final
 write_db $flow_dir/final/zeravshan_rx.odb
 write_def $flow_dir/final/zeravshan_rx.def

@@ -45,8 +45,83 @@ proc load_design {database {sdc ""}} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
 }
 
+# Find the spare cells by their pins: every input on a tie cell's net and every output open. Tie cells count as spares
+# when every pin that they drive is a spare's.
+proc tied_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_cell {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL" || ![tied_net $net]} {
+        return 0
+      }
+      incr inputs
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        return 0
+      }
+    }
+  }
+  return [expr {$inputs > 0}]
+}
+
+proc find_spares {} {
+  set spares {}
+  set ties {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      lappend ties $inst
+    } elseif {[spare_cell $inst]} {
+      lappend spares $inst
+    }
+  }
+  foreach tie $ties {
+    set own 1
+    foreach output [$tie getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![spare_cell [$iterm getInst]]} {
+          set own 0
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        set own 0
+      }
+    }
+    if {$own} {
+      lappend spares $tie
+    }
+  }
+  return $spares
+}
+
+# Stop the flow if a stage has lost a spare cell, against the count that the spare script left in the database
+proc check_spares {stage} {
+  set block [ord::get_db_block]
+  set made [odb::dbIntProperty_find $block spare_cells]
+  if {$made eq "NULL"} {
+    return
+  }
+  set found [llength [find_spares]]
+  puts "spares $stage: $found of [$made getValue] spare cells in place"
+  if {$found < [$made getValue]} {
+    error "spares $stage: [expr {[$made getValue] - $found}] spare cells were lost"
+  }
+}
+
 # Save a stage as database, DEF and netlist
 proc save_stage {name} {
+  check_spares $name
   write_db $::flow_dir/$name.odb
   write_def $::flow_dir/$name.def
   write_verilog $::flow_dir/$name.v
