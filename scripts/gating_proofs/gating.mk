@@ -1,6 +1,9 @@
 # Equivalence proofs of the gated units
 
-GATING_REFERENCE ?= a90b30a
+# Release 2.1 (fd15493), whose gated units release 2.2 keeps. Release 2.1 proved its gates against release 2.0 (a90b30a),
+# so each unit stays proved equal to release 2.0 through release 2.1, and a fault patch that drops an enable term still
+# differs from the reference.
+GATING_REFERENCE ?= fd15493
 GATING_JOBS ?= 4
 GATING_OUT ?= build/gating_proofs
 

@@ -216,7 +216,7 @@ def run_unit(unit, out, reference, timeout, patch):
 def main():
     parser = argparse.ArgumentParser(description="Prove each gated unit equal to its form in a release commit")
     parser.add_argument("--out", default="build/gating_proofs", help="work folder")
-    parser.add_argument("--reference", default="a90b30a", help="release commit of the ungated units")
+    parser.add_argument("--reference", default="fd15493", help="release commit that each unit is proved equal to")
     parser.add_argument("--only", default="", help="comma-separated unit names")
     parser.add_argument("--patch", default="", metavar="UNIT=FILE", help="apply a fault to one unit's gated copy")
     parser.add_argument("--timeout", type=int, default=600, help="seconds a proof may take")

@@ -1,6 +1,8 @@
 # Cycle-by-cycle comparison of the working tree's RTL with a released one
 
-LOCKSTEP_REFERENCE ?= a90b30a
+# Release 2.1 (fd15493). Release 2.2 keeps its function cycle for cycle, so a difference must come from an RTL fix, and
+# the release record names the cycles that the fix explains. Release 2.1's gates were compared with release 2.0 (a90b30a).
+LOCKSTEP_REFERENCE ?= fd15493
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_THREADS ?= 4
 LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8

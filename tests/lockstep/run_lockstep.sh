@@ -3,9 +3,9 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-reference="${LOCKSTEP_REFERENCE:-a90b30a}"
-reference_prefix="${LOCKSTEP_REFERENCE_PREFIX:-r20_}"
-new_prefix="${LOCKSTEP_NEW_PREFIX:-r21_}"
+reference="${LOCKSTEP_REFERENCE:-fd15493}"
+reference_prefix="${LOCKSTEP_REFERENCE_PREFIX:-r21_}"
+new_prefix="${LOCKSTEP_NEW_PREFIX:-r22_}"
 out="${LOCKSTEP_DIR:-build/lockstep}"
 threads="${LOCKSTEP_THREADS:-4}"
 seeds="${LOCKSTEP_SEEDS:-1 2 3 4 5 6 7 8}"
