@@ -504,6 +504,12 @@ Where requests meet
    * - SOP while a packet is in progress, with a staged set
      - the current packet ends with ``aborted``. Octets already sent stay, and its status word counts them. Only whole
        decoded blocks of 192 steps have been sent by then. The new packet starts.
+   * - SOP with a staged set after the last pulse of a packet that ends with its PHR (``LEN`` 0 or ``phr_error``),
+       before its check gives the result
+     - the packet is still in progress and ends with ``aborted``. The decoder is cleared before the result, so the
+       packet writes no PHR word, and its status word, without ``phr_corrected`` or ``phr_error`` and with 0 octets,
+       is sent as a status packet. A SOP in the cycle of the result does not abort the packet, which ends with the
+       check's outcome.
    * - SOP with no staged set
      - skipped, a status packet with ``no_set`` is written, and a packet in progress goes on
    * - estimate completes while a set is staged

@@ -317,6 +317,10 @@ A SOP is accepted if ``sample_valid`` and ``sample_sop`` are high, the core is o
 set is staged. The SOP row then takes the newest staged set, which is no longer staged. A SOP with ``rx_enable`` clear is
 ignored. A SOP with no staged set is skipped, the current packet (if any) goes on, and a status packet with the ``no_set`` flag
 is written. An accepted SOP in mid-packet ends the current packet with the ``aborted`` flag and starts the new one.
+A packet that ends with its PHR stays in progress after its last pulse until the cycle in which its check gives the
+result, so a SOP in between aborts it (``doc/interface.rst``, Where requests meet). The pulse in the combiner output
+register in the cycle of an accepted SOP is applied to neither loop and is not despread, because the loops clear at
+the next edge.
 
 Burst and polarity
 ~~~~~~~~~~~~~~~~~~

@@ -217,6 +217,7 @@ class PhrTiming:
         self.writes = set()
         self.result = None
         self.pulses = 0
+        self.aborted = None
 
     def pulse(self, pulse_index, cycle, burst_length):
         self.pulses += 1
@@ -231,7 +232,13 @@ class PhrTiming:
         if self.reads == PHR_READS:
             self.result = cycle + PHR_CHECK_DELAY
 
+    def abort(self, cycle):
+        # A SOP before the result clears the decoder, so the check never gives one
+        self.aborted = cycle
+
     def tracks(self, cycle):
+        if self.aborted is not None and cycle >= self.aborted:
+            return False
         return self.result is None or cycle <= self.result
 
 
@@ -431,6 +438,8 @@ class Packet:
         self.chunks = []
         self.header = None
         self.phr_timing = None
+        self.phr_cycle = None
+        self.phr_value = None
 
     def delivered_octets(self):
         return len(self.octets) - self.lost_octets
@@ -569,6 +578,8 @@ class Receiver:
         sop_s0 = {}
         self.wraps = []
         self.row_grid = []
+        self.phase_steps = []
+        following = False
 
         trace_rows = [] if self.trace else None
 
@@ -583,6 +594,7 @@ class Receiver:
             s0_valid_now = s0_item is not None
             tracking_now = tracking
             staged_at_start = staged is not None
+            sop_taken = cycle < cycles and sample_valid and sample_sop and config.rx_enable and staged_at_start
 
             # Update the control registers and clear the loops for a SOP entering S0
             if cycle in control_updates:
@@ -617,7 +629,9 @@ class Receiver:
                     e_phase = sgn(comb_i) * comb_q
                     previous_pulse_i = comb_i
                     have_mid = False
-                    if row_pkt is packet and packet is not None and packet.tracks(row_pulse_index, cycle):
+                    # The loops clear at the edge of an accepted SOP, so that cycle takes no pulse of the old packet
+                    if row_pkt is packet and packet is not None and packet.tracks(row_pulse_index, cycle) and \
+                            not sop_taken:
                         applied = True
                         pc = packet.config
                         carrier_acc, carrier_out = loop_filter(carrier_acc, e_phase, pc.carrier_kp, pc.carrier_ki, 24)
@@ -650,7 +664,7 @@ class Receiver:
                 packet.phr_timing.advance(cycle)
                 if packet.phr_timing.result == cycle:
                     tracking = False
-                    self.time_status(packet, cycle + STATUS_WRITE_DELAY)
+                    self.close_phr_only(packet, cycle)
 
             # Start the capture when the trigger sample is in S0
             if s0_item is not None:
@@ -830,7 +844,7 @@ class Receiver:
             # Accept a SOP at the port
             sop_accepted = False
             if cycle < cycles and sample_valid and sample_sop and config.rx_enable:
-                if staged_now is not None:
+                if sop_taken:
                     sop_accepted = True
                 else:
                     self.margins.append(("no_set", cycle))
@@ -858,7 +872,14 @@ class Receiver:
                 taps = staged_now[0]
                 staged_now = None
                 staged = None
+                # A packet that ends with its PHR is in progress until its check's result, after its last pulse too.
+                # The PHR word of a packet with a PSDU is written at an estimated cycle, so no abort may come before it.
                 if packet is not None and not packet.ended:
+                    if packet.phr_timing is not None:
+                        packet.phr_timing.abort(cycle)
+                    elif packet.phr_cycle is not None and cycle < packet.phr_cycle + PHR_LATENCY:
+                        raise ModelError("abort at cycle %d before the PHR word of packet %d is written"
+                                         % (cycle, packet.number))
                     self.end_packet(packet, cycle, STATUS_ABORTED)
                     self.margins.append(("abort", cycle))
                 packet = Packet(accepted_sops, CorePacketConfig(config, allocate(taps, config.finger_count)),
@@ -876,6 +897,7 @@ class Receiver:
                 start_freq = (config_now.carrier_freq + staged_cfo) & 0xFFFFFF
                 start_phase = (staged_phase + (start_freq if s0_valid_now else 0)) & 0xFFFFFF
                 phase_load[cycle + 1] = (start_phase, start_freq)
+                self.phase_steps.append((cycle, "sop", (start_phase - phase) & 0xFFFFFF))
             # Advance the phase references of both banks and of the staged set
             bank_next = list(bank_phase)
             staged_next = staged_phase
@@ -890,7 +912,13 @@ class Receiver:
                 building.pop(0)
             build_bank = building[0][2] if building and building[0][0] <= cycle else None
             if not tracking_now and not sop_accepted and (build_bank is not None or staged_at_start):
-                phase = bank_phase[build_bank] if build_bank is not None else staged_phase
+                reference = bank_phase[build_bank] if build_bank is not None else staged_phase
+                if not following:
+                    self.phase_steps.append((cycle, "follow", (reference - phase) & 0xFFFFFF))
+                phase = reference
+                following = True
+            else:
+                following = False
 
             # Register a newly staged set; a set staged in this cycle replaces an untaken one
             for stage_cycle, bank, taps in released:
@@ -985,27 +1013,27 @@ class Receiver:
         outcome, header = phr_check(bits)
         packet.phr_bits = bits
         packet.phr_outcome = outcome
+        packet.phr_cycle = cycle
         write_cycle = cycle + PHR_LATENCY
         value = sum(bit << index for index, bit in enumerate(header))
+        packet.phr_value = value
+
+        # A packet that ends with its PHR ends at its check's result, which close_phr_only handles
         if outcome == "error" or (value >> 2) & 0x3FF == 0:
             packet.phr_timing = PhrTiming(cycle + DECISION_DELAY)
         if outcome == "error":
-            self.end_packet(packet, write_cycle, STATUS_PHR_ERROR)
             return
-        if outcome == "corrected":
-            packet.flags |= STATUS_PHR_CORRECTED
         packet.length = (value >> 2) & 0x3FF
         packet.header = value
         burst = packet.config.burst_length
         if packet.length == 0:
             packet.total_pulses = 2 * burst * 25
-        else:
-            packet.total_pulses = 2 * burst * (25 + 8 * packet.length + 6)
+            return
+        packet.total_pulses = 2 * burst * (25 + 8 * packet.length + 6)
+        if outcome == "corrected":
+            packet.flags |= STATUS_PHR_CORRECTED
         if not packet.capture:
             self.fifo.append(["phr", write_cycle, value, packet])
-        if packet.length == 0:
-            self.end_packet(packet, cycle + END_LATENCY, 0)
-            return
         packet.section = "psdu"
         packet.viterbi = Viterbi()
 
@@ -1052,14 +1080,17 @@ class Receiver:
             packet.flags |= STATUS_CAPTURE
         self.fifo.append(["status", cycle, None, packet, packet.flags, packet.number])
 
-    def time_status(self, packet, cycle):
-        # Move the status word of a packet that ended with its PHR to its write cycle, behind the PHR word if any
-        for entry in self.fifo:
-            if entry[3] is packet and entry[0] == "status":
-                entry[1] = cycle
-            elif entry[3] is packet and entry[0] == "phr":
-                entry[1] = min(entry[1], cycle - 1)
-        packet.end_cycle = cycle
+    def close_phr_only(self, packet, cycle):
+        # End a packet with its PHR check's result, its PHR word and status word following in fixed cycles
+        status_cycle = cycle + STATUS_WRITE_DELAY
+        if packet.phr_outcome == "error":
+            self.end_packet(packet, status_cycle, STATUS_PHR_ERROR)
+            return
+        if packet.phr_outcome == "corrected":
+            packet.flags |= STATUS_PHR_CORRECTED
+        if not packet.capture:
+            self.fifo.append(["phr", status_cycle - 1, packet.phr_value, packet])
+        self.end_packet(packet, status_cycle, 0)
 
     def write_status(self, cycle, flags, number, inside=None):
         entry = ["status", cycle, None, None, flags, number]
