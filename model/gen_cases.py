@@ -555,7 +555,7 @@ def case_wraps(seed=6):
 
 
 def case_errors(seed=7):
-    builder = CaseBuilder("errors", 28500, seed, noise_draws=ERRORS_DRAWS)
+    builder = CaseBuilder("errors", ERRORS_CYCLES, seed, noise_draws=ERRORS_DRAWS)
     builder.config = write_command(0x00, data_registers())
     psdus = []
 
@@ -626,15 +626,20 @@ def case_errors(seed=7):
     capture_sop = phr_check_cycle(phr_only_sop) + CAPTURE_GAP
     capture_burst(builder, capture_sop, two.taps)
 
+    # A PHR-only packet aborted after its last pulse, in the last cycle before its PHR check gives its result
+    # Its content comes from a generator of its own, so that the noise of the earlier samples stays.
+    empty, aborting = abort_before_check(builder, ABORT_CHECK_SOP, np.random.default_rng([seed, 1]), two.taps)
+    psdus.append(aborting.expected_psdu)
+
     builder.build()
-    check_clean(builder, [psdus[0], None, None, psdus[1], psdus[2], psdus[3], None, None, None])
+    check_clean(builder, [psdus[0], None, None, psdus[1], psdus[2], psdus[3], None, None, None, None, psdus[4]])
     check_margins(builder, inside=builder.receiver.packets[7])
     framing = [cycle for cycle, kind in builder.receiver.status_events if kind == "framing"]
-    if len(framing) != 2 or len(builder.receiver.stage_cycles) != 9:
+    if len(framing) != 2 or len(builder.receiver.stage_cycles) != 11:
         raise model.ModelError("errors: framing events %s, stages %s" % (framing, builder.receiver.stage_cycles))
     flags = [packet.flags for packet in builder.receiver.packets]
     wanted = [model.STATUS_PHR_CORRECTED, model.STATUS_PHR_ERROR, model.STATUS_ABORTED, 0, 0, 0, 0,
-              model.STATUS_PHR_ERROR, model.STATUS_CAPTURE]
+              model.STATUS_PHR_ERROR, model.STATUS_CAPTURE, model.STATUS_ABORTED, 0]
     if flags != wanted:
         raise model.ModelError("errors: packet flags %s, expected %s" % (flags, wanted))
     timing = check_phr_only(builder, builder.receiver.packets[7], builder.receiver.packets[8])
@@ -646,6 +651,7 @@ def case_errors(seed=7):
                        ("phr_only_check_result", timing.result), ("phr_only_pulses_after_phr", timing.pulses),
                        ("capture_sop", capture_sop), ("capture_gap", capture_sop - timing.result),
                        ("capture_trigger_cycle", capture_sop + 1 + CAPTURE_TRIGGER)]
+    builder.figures += check_abort_before_check(builder, builder.receiver.packets[9], builder.receiver.packets[10])
     return builder
 
 
@@ -1282,6 +1288,53 @@ def check_phr_only(builder, packet, capture):
     if len(records) != model.RECORD_COUNT:
         raise model.ModelError("errors: the capture writes %d records" % len(records))
     return timing
+
+
+# PHR-only packet aborted before its check in the errors case, after the capture
+# The errors case keeps its first 28,500 cycles, in which samples from ERRORS_DRAWS on carry no noise. The abort's
+# estimate is staged between the PHR-only packet's SOP and the abort, so that no set is replaced.
+ERRORS_CYCLES = 31500
+ABORT_CHECK_SOP = 29000
+ABORT_CHECK_LENGTH = 20
+ABORT_ESTIMATE_LEAD = 300
+
+
+def abort_before_check(builder, sop, rng, taps):
+    """Send a packet with LEN 0 from cycle `sop` and a data packet whose SOP comes one cycle before its PHR result."""
+    empty = tx.Burst(builder.sample_at(sop), tx.phr_bits(0), [], taps, amplitude=38.0, carrier_step=CARRIER_STEP,
+                     phase=rng.uniform(0, 2 * math.pi), drift=PPM_40)
+    builder.add_burst(empty, 8, noise=3.0)
+    builder.burst_estimate(sop - 1254, empty)
+    abort_sop = phr_check_cycle(sop) - 1
+    psdu = random_psdu(rng, ABORT_CHECK_LENGTH)
+    aborting = tx.Burst(builder.sample_at(abort_sop), tx.phr_bits(ABORT_CHECK_LENGTH), psdu, data_channel(rng),
+                        amplitude=38.0, carrier_step=CARRIER_STEP, phase=rng.uniform(0, 2 * math.pi), drift=PPM_40)
+    builder.add_burst(aborting, 8, noise=3.0)
+    builder.burst_estimate(sop - ABORT_ESTIMATE_LEAD - 254, aborting)
+    aborting.expected_psdu = psdu
+    return empty, aborting
+
+
+def check_abort_before_check(builder, empty, aborting):
+    """Check that the SOP lies between the last pulse and the PHR result and ends the packet as a status packet."""
+    receiver = builder.receiver
+    timing = empty.phr_timing
+    if timing is None or timing.aborted != aborting.sop_cycle or empty.phr_cycle is None:
+        raise model.ModelError("%s: the packet with LEN 0 is not aborted after its PHR" % builder.name)
+    result = phr_check_cycle(empty.sop_cycle)
+    if aborting.sop_cycle != result - 1 or aborting.sop_cycle <= empty.phr_cycle:
+        raise model.ModelError("%s: the abort at %d is not in the cycle before the PHR result at %d"
+                               % (builder.name, aborting.sop_cycle, result))
+    if empty.flags != model.STATUS_ABORTED or any(entry[0] == "phr" and entry[3] is empty for entry in receiver.fifo):
+        raise model.ModelError("%s: the aborted packet keeps flags 0x%02x or its PHR word"
+                               % (builder.name, empty.flags))
+    word = (empty.number & 31) << 27 | model.STATUS_ABORTED
+    packets = [(builder.receiver.stream[index - 1][1], data) for index, (last, data) in enumerate(receiver.stream)
+               if last and index > 0]
+    if (0x30000000, word) not in packets:
+        raise model.ModelError("%s: no status packet 0x%08x for the aborted packet" % (builder.name, word))
+    return [("abort_check_sop", empty.sop_cycle), ("abort_check_last_pulse", empty.phr_cycle),
+            ("abort_check_result", result), ("abort_check_abort_sop", aborting.sop_cycle)]
 
 
 def check_window(builder):
