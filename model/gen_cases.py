@@ -1076,11 +1076,22 @@ def place_early(seed, plans):
 
 def case_channel(seed=12):
     plans = place_early(seed, early_plans(seed))
-    builder, old, bursts = channel_builder(seed, plans, plans[-1].sop + 2000)
-    builder.build()
+
+    # Packets whose rows before the SOP keep the old carrier phase, after the early-path packets
+    # A first build gives the phase steps, from which the estimates' lags are chosen to put the old phase half a turn
+    # from the new one.
+    start = plans[-1].sop + KEPT_START
+    lags = (0, 0)
+    receivers = []
+    for attempt in range(2):
+        builder, old, bursts = channel_builder(seed, plans, start + KEPT_CYCLES)
+        kept = kept_phase_packets(builder, start, np.random.default_rng([seed, 2]), lags)
+        builder.build()
+        receivers.append(builder.receiver)
+        lags = kept_phase_lags(builder, kept, lags)
     receiver = builder.receiver
-    check_clean(builder, [burst.expected_psdu for burst in old + bursts])
-    check_margins(builder)
+    check_clean(builder, [burst.expected_psdu for burst in old + bursts] + [None] * 4)
+    check_margins(builder, inside=receiver.packets[-2])
     fingers = receiver.packets[1].config.fingers
     if max(delay for delay, tap_i, tap_q in fingers if tap_i or tap_q) != 41 or \
             tx.allocation_latest(old[1].estimate_taps(), model.NUM_FINGERS) != 141:
@@ -1097,6 +1108,7 @@ def case_channel(seed=12):
         if failures:
             raise model.ModelError("channel: packet %d (%s): %s" % (packet.number, plan.name(), "; ".join(failures)))
     builder.figures = early_figures(receiver, plans, early)
+    builder.figures += check_kept_phase(builder, kept, receivers[0])
     return builder
 
 
@@ -1153,6 +1165,152 @@ def early_figures(receiver, plans, packets):
                         % (plan.sop, plan.spread, plan.lead, plan.capture, plan.mu_init, mean, min(plan.grid),
                            max(plan.grid), min(softs), mu_excursion(early_mu(receiver, packet, plan), plan.mu_init))))
     return figures
+
+
+# Rows that keep the old carrier phase, at the end of the channel case
+# A 40-octet packet, whose signal ends after 120 coded bits, is aborted in its PSDU by an early-path packet over the
+# seven paths of spread 63, whose first 32 pulses come through the strongest path in rows derotated with the aborted
+# packet's phase. A PHR-only packet is then followed by an impulse capture whose SOP comes KEPT_CAPTURE_GAP cycles
+# after the PHR check's result, while the impulse through the strongest path lies in the rows around the start of
+# following, centred on the last row before it.
+KEPT_START = 2500
+KEPT_CYCLES = 4500
+KEPT_ABORTED_LENGTH = 40
+KEPT_ABORTED_BITS = 120
+KEPT_ABORT_DELAY = 600
+KEPT_CHECK_DELAY = 2500
+KEPT_CAPTURE_GAP = 10
+KEPT_IMPULSE_ROW = -KEPT_CAPTURE_GAP
+KEPT_IMPULSE_SPREAD = 40
+KEPT_ESTIMATE_LEAD = 300
+KEPT_IMPULSE_AMPLITUDE = 20.0
+KEPT_PHASE_TOLERANCE = 1 << 19
+
+
+def kept_phase_packets(builder, start, rng, lags):
+    """Add the abort and the capture after a PHR-only packet from cycle `start`, with the estimates' lags given."""
+    abort_lag, check_lag = lags
+    aborted_psdu = random_psdu(rng, KEPT_ABORTED_LENGTH)
+    aborted = tx.Burst(builder.sample_at(start), tx.phr_bits(KEPT_ABORTED_LENGTH), aborted_psdu, data_channel(rng),
+                       mu_init=EARLY_MU_HIGH, amplitude=38.0, carrier_step=CARRIER_STEP,
+                       phase=rng.uniform(0, 2 * math.pi), drift=PPM_40, coded_limit=KEPT_ABORTED_BITS)
+    builder.add_burst(aborted, model.NUM_FINGERS, noise=3.0)
+    builder.burst_estimate(start - 1254, aborted)
+
+    # Take the early packet's set after the aborted packet has taken its own
+    abort_sop = start + KEPT_ABORT_DELAY
+    early_taps = {delay: gain * cmath.exp(1j * rng.uniform(0, 2 * math.pi))
+                  for delay, gain in zip(EARLY_PATHS[63], EARLY_GAINS)}
+    early_psdu = random_psdu(rng, EARLY_LENGTH)
+    early = tx.Burst(builder.sample_at(abort_sop), tx.phr_bits(EARLY_LENGTH), early_psdu, early_taps,
+                     mu_init=EARLY_MU_HIGH, amplitude=EARLY_AMPLITUDE, carrier_step=CARRIER_STEP,
+                     phase=rng.uniform(0, 2 * math.pi), drift=PPM_40)
+    builder.add_burst(early, model.NUM_FINGERS, noise=3.0)
+    builder.burst_estimate(abort_sop - EARLY_LEADS[0] - 254, early, lag=abort_lag)
+
+    # A PHR with two errors, and the arm and the capture's set while it is received
+    check_sop = abort_sop + KEPT_CHECK_DELAY
+    phr = tx.phr_bits(EARLY_LENGTH)
+    for index in (2, 11):
+        phr[index] ^= 1
+    check = tx.Burst(builder.sample_at(check_sop), phr, [], data_channel(rng), mu_init=EARLY_MU_HIGH, amplitude=38.0,
+                     carrier_step=CARRIER_STEP, phase=rng.uniform(0, 2 * math.pi), drift=PPM_40, coded_limit=50)
+    builder.add_burst(check, model.NUM_FINGERS, noise=3.0)
+    builder.burst_estimate(check_sop - 1254, check, lag=check_lag)
+    builder.late_cycles.append(check_sop + ARM_LATE)
+
+    # An impulse through a strong early path and a weaker latest one, the SOP marking neither
+    capture_sop = phr_check_cycle(check_sop) + KEPT_CAPTURE_GAP
+    capture_taps = {100: 1.0, 100 + KEPT_IMPULSE_SPREAD: 0.3 * cmath.exp(1j * rng.uniform(0, 2 * math.pi))}
+    builder.add_estimate(check_sop - KEPT_ESTIMATE_LEAD - 254, capture_estimate(capture_taps))
+    impulse_sample = builder.sample_at(capture_sop) + KEPT_IMPULSE_ROW + KEPT_IMPULSE_SPREAD
+    impulse = tx.Burst(impulse_sample, tx.phr_bits(0), [], capture_taps, mu_init=EARLY_MU_HIGH,
+                       amplitude=KEPT_IMPULSE_AMPLITUDE, phase=rng.uniform(0, 2 * math.pi), impulse=True)
+    builder.add_burst(impulse, model.NUM_FINGERS, sop=False)
+    builder.add_sop(builder.sample_at(capture_sop))
+    return {"abort_sop": abort_sop, "check_sop": check_sop, "capture_sop": capture_sop, "lags": lags,
+            "early_psdu": early_psdu}
+
+
+def phase_step(receiver, kind, cycle):
+    steps = [step for at, step_kind, step in receiver.phase_steps if step_kind == kind and at == cycle]
+    if len(steps) != 1:
+        raise model.ModelError("channel: no %s phase step at cycle %d" % (kind, cycle))
+    return steps[0]
+
+
+def kept_phase_lags(builder, kept, lags):
+    """Lags that put the phase steps at the abort and at the start of following half a turn off.
+
+    A lag of L samples raises the early packet's reference, and with it the step at its SOP, by about ENGINE_CFO * L.
+    It raises the PHR-only packet's phase, so it lowers the step from it to the capture's reference.
+    """
+    receiver = builder.receiver
+    abort_step = phase_step(receiver, "sop", kept["abort_sop"])
+    follow_step = phase_step(receiver, "follow", phr_check_cycle(kept["check_sop"]) + 1)
+    abort_lag = lags[0] + ((1 << 23) - abort_step) % (1 << 24) // ENGINE_CFO
+    check_lag = lags[1] + (follow_step - (1 << 23)) % (1 << 24) // ENGINE_CFO
+    print("    kept phase: steps %.1f and %.1f degrees with lags %s" % (abort_step * 360.0 / (1 << 24),
+                                                                      follow_step * 360.0 / (1 << 24), lags))
+    return abort_lag, check_lag
+
+
+def check_kept_phase(builder, kept, first):
+    """Check that the abort and the capture read rows that keep the old phase, half a turn from the new one.
+
+    `first` is the model's run with both lags 0, whose old phases lie elsewhere. The capture's records must differ
+    from those of that run, since the capture's own estimate is the same in both.
+    """
+    receiver = builder.receiver
+    aborted, early, check, capture = receiver.packets[-4:]
+    failures = []
+    if aborted.flags != model.STATUS_ABORTED or aborted.sop_cycle + KEPT_ABORT_DELAY != early.sop_cycle or \
+            aborted.phr_value is None:
+        failures.append("the 40-octet packet is not aborted after its PHR")
+    abort_step = phase_step(receiver, "sop", early.sop_cycle)
+    if abs(abort_step - (1 << 23)) > KEPT_PHASE_TOLERANCE:
+        failures.append("the phase steps by 0x%06x at the abort" % abort_step)
+
+    # The early packet's first 32 pulses come through the strongest path in rows before its SOP
+    softs = early_softs(early)
+    wrong = sum(1 for value in softs if value < 0)
+    if wrong < EARLY_BITS // 2 or early.octets != kept["early_psdu"] or early.flags & model.STATUS_PHR_ERROR:
+        failures.append("the early packet decides %d of its first %d coded bits wrong, flags 0x%02x, octets %s"
+                        % (wrong, EARLY_BITS, early.flags, early.octets))
+
+    # The capture's SOP follows the PHR check closely, and the impulse lies in rows on both sides of following
+    result = check.phr_timing.result if check.phr_timing is not None else None
+    if check.flags != model.STATUS_PHR_ERROR or result != phr_check_cycle(check.sop_cycle):
+        failures.append("the PHR-only packet ends with flags 0x%02x at %s" % (check.flags, result))
+    elif not capture.capture or capture.sop_cycle != result + KEPT_CAPTURE_GAP:
+        failures.append("the capture's SOP at %d is not %d cycles after the result" % (capture.sop_cycle,
+                                                                                      KEPT_CAPTURE_GAP))
+    else:
+        follow_step = phase_step(receiver, "follow", result + 1)
+        if abs(follow_step - (1 << 23)) > KEPT_PHASE_TOLERANCE:
+            failures.append("the phase steps by 0x%06x where following starts" % follow_step)
+        # P takes the reference from the cycle after the result on, so the row whose sample is at the port in the
+        # cycle of the result is the last one with the old phase
+        center = builder.sample_at(capture.sop_cycle) + KEPT_IMPULSE_ROW
+        if builder.cycle_of(center) != result:
+            failures.append("the impulse's centre row is not the last one before following")
+    records = [entry[2] for entry in receiver.fifo if entry[0] == "record" and entry[3] is capture]
+    first_records = [entry[2] for entry in first.fifo if entry[0] == "record" and entry[3] is first.packets[-1]]
+    changed = sum(1 for value, other in zip(records, first_records) if value != other)
+    if len(records) != model.RECORD_COUNT or len(first_records) != model.RECORD_COUNT or changed == 0:
+        failures.append("%d capture records, %d changed by the old phase" % (len(records), changed))
+    if failures:
+        raise model.ModelError("channel: " + "; ".join(failures))
+
+    def degrees(step):
+        return "%.1f" % (step * 360.0 / (1 << 24))
+
+    return [("kept_abort_sop", early.sop_cycle), ("kept_abort_lag", kept["lags"][0]),
+            ("kept_abort_step_degrees", degrees(abort_step)), ("kept_abort_wrong_bits", wrong),
+            ("kept_abort_soft_max", max(softs)), ("kept_abort_flags", "0x%02x" % early.flags),
+            ("kept_check_sop", check.sop_cycle), ("kept_check_lag", kept["lags"][1]), ("kept_check_result", result),
+            ("kept_capture_sop", capture.sop_cycle), ("kept_capture_gap", capture.sop_cycle - result),
+            ("kept_follow_step_degrees", degrees(follow_step)), ("kept_records_changed_from_lag_0", changed)]
 
 
 def stall_many(builder, start):
