@@ -1457,13 +1457,14 @@ ABORT_CHECK_LENGTH = 20
 ABORT_ESTIMATE_LEAD = 300
 
 
-def abort_before_check(builder, sop, rng, taps):
-    """Send a packet with LEN 0 from cycle `sop` and a data packet whose SOP comes one cycle before its PHR result."""
+def abort_before_check(builder, sop, rng, taps, before_result=1):
+    """Send a packet with LEN 0 from cycle `sop` and a data packet whose SOP comes `before_result` cycles before the
+    first packet's PHR result."""
     empty = tx.Burst(builder.sample_at(sop), tx.phr_bits(0), [], taps, amplitude=38.0, carrier_step=CARRIER_STEP,
                      phase=rng.uniform(0, 2 * math.pi), drift=PPM_40)
     builder.add_burst(empty, 8, noise=3.0)
     builder.burst_estimate(sop - 1254, empty)
-    abort_sop = phr_check_cycle(sop) - 1
+    abort_sop = phr_check_cycle(sop) - before_result
     psdu = random_psdu(rng, ABORT_CHECK_LENGTH)
     aborting = tx.Burst(builder.sample_at(abort_sop), tx.phr_bits(ABORT_CHECK_LENGTH), psdu, data_channel(rng),
                         amplitude=38.0, carrier_step=CARRIER_STEP, phase=rng.uniform(0, 2 * math.pi), drift=PPM_40)

@@ -343,3 +343,93 @@ def test_status_words_leave_in_event_order():
     receiver.stream = stream
     with pytest.raises(model.ModelError, match="event order"):
         gen_cases.check_event_order(builder, packets, skips, stalled=True)
+
+
+# SOPs that meet a packet's end
+
+def abort_case(before_result, seed=33):
+    builder = gen_cases.CaseBuilder("abort", 4500, seed)
+    builder.config = gen_cases.write_command(0x00, gen_cases.data_registers())
+    rng = np.random.default_rng(seed)
+    empty, aborting = gen_cases.abort_before_check(builder, 1500, rng, gen_cases.data_channel(rng), before_result)
+    builder.build()
+    first, second = builder.receiver.packets
+    return builder, first, second, gen_cases.phr_check_cycle(1500)
+
+
+def status_packets(stream):
+    return [(stream[index - 1][1], data) for index, (last, data) in enumerate(stream) if last and index > 0]
+
+
+def test_sop_before_phr_result_aborts_packet_without_phr_word():
+    builder, first, second, result = abort_case(1)
+    assert first.phr_cycle < second.sop_cycle == result - 1
+    assert first.flags == model.STATUS_ABORTED
+    assert not any(entry[0] == "phr" and entry[3] is first for entry in builder.receiver.fifo)
+    assert (0x30000000, (first.number << 27) | model.STATUS_ABORTED) in status_packets(builder.receiver.stream)
+    assert second.flags == 0
+
+
+def test_sop_in_cycle_of_phr_result_ends_packet_with_its_check():
+    builder, first, second, result = abort_case(0)
+    assert second.sop_cycle == result
+    assert first.flags == 0
+    assert first.end_cycle == result + model.STATUS_WRITE_DELAY
+    assert (0x10000000, first.number << 27) in status_packets(builder.receiver.stream)
+    with pytest.raises(model.ModelError, match="not aborted after its PHR"):
+        gen_cases.check_abort_before_check(builder, first, second)
+
+
+def test_sop_with_last_phr_pulse_takes_no_pulse_of_the_old_packet():
+    # The last PHR pulse is at the combiner output in the SOP cycle, so the PHR is never complete
+    builder, first, second, result = abort_case(1 + 45)
+    assert first.phr_cycle is None and first.phr_timing is None
+    assert first.flags == model.STATUS_ABORTED
+    assert first.pulses == 2 * 2 * 25 - 1
+
+
+def test_abort_before_phr_word_of_a_packet_with_psdu_is_refused():
+    builder = gen_cases.CaseBuilder("early_abort", 4500, 34)
+    builder.config = gen_cases.write_command(0x00, gen_cases.data_registers())
+    first = gen_cases.data_burst(builder, 1500, 20, noise=3.0)
+    builder.burst_estimate(1500 - 1254, first)
+    second = gen_cases.data_burst(builder, gen_cases.phr_check_cycle(1500) + 20, 4, noise=3.0)
+    builder.burst_estimate(1500 - 300 - 254, second)
+    with pytest.raises(model.ModelError, match="before the PHR word"):
+        builder.build()
+
+
+def test_rows_keep_the_old_phase_until_following_starts():
+    builder = gen_cases.case_errors()
+    receiver = builder.receiver
+    phr_only, capture, empty, aborting = receiver.packets[7:11]
+    follows = [cycle for cycle, kind, _ in receiver.phase_steps if kind == "follow"]
+    sops = [cycle for cycle, kind, _ in receiver.phase_steps if kind == "sop"]
+    assert phr_only.phr_timing.result + 1 in follows
+    assert capture.sop_cycle in sops and aborting.sop_cycle in sops
+    assert not any(empty.sop_cycle < cycle <= aborting.sop_cycle for cycle in follows)
+
+
+def kept_phase_case(lags, seed=12):
+    builder = gen_cases.CaseBuilder("channel", 6500, seed)
+    builder.config = gen_cases.write_command(0x00, gen_cases.data_registers(mu_init=gen_cases.EARLY_MU_HIGH))
+    builder.config_late = gen_cases.write_command(0x00, gen_cases.data_registers(
+        ctrl=0x3, mu_init=gen_cases.EARLY_MU_HIGH, trigger=gen_cases.EARLY_TRIGGER))
+    kept = gen_cases.kept_phase_packets(builder, 1500, np.random.default_rng([seed, 2]), lags)
+    builder.build()
+    return builder, kept
+
+
+def test_kept_phase_lags_turn_the_old_phase_half_a_turn():
+    first, kept = kept_phase_case((0, 0))
+    lags = gen_cases.kept_phase_lags(first, kept, (0, 0))
+    builder, kept = kept_phase_case(lags)
+    figures = dict(gen_cases.check_kept_phase(builder, kept, first.receiver))
+    assert abs(float(figures["kept_abort_step_degrees"]) - 180.0) < 11.25
+    assert abs(float(figures["kept_follow_step_degrees"]) - 180.0) < 11.25
+    assert figures["kept_abort_wrong_bits"] >= gen_cases.EARLY_BITS // 2
+    assert figures["kept_records_changed_from_lag_0"] > 0
+
+    # The untuned run has its steps elsewhere and its records equal to themselves
+    with pytest.raises(model.ModelError, match="phase steps by"):
+        gen_cases.check_kept_phase(first, kept, first.receiver)
