@@ -542,7 +542,12 @@ Known weaknesses
   all 16 wrong (``runs/eco-follow-phase.rst``).
 * Rows older than the start of following keep the old phase: after a SOP in mid-packet, after a packet whose tracking
   ended fewer than 68 valid samples before the next SOP, when a set is replaced within that span, and when a SOP takes an
-  older staged set while a newer one is being built. No bench case reaches these.
+  older staged set while a newer one is being built. From release 2.2 the ``channel`` run reaches the first two with the
+  old phase half a turn from the new one (``tests/cases/channel/figures.txt``). An early-path packet at a spread of 63
+  samples whose SOP aborts another packet decides all of its first 16 coded bits wrong and keeps its PHR only by
+  correcting one bit (``phr_corrected``). A capture whose SOP comes 10 cycles after the PHR check of a packet that ends
+  with its PHR records an impulse in the rows on both sides of the start of following. No bench case reaches the last
+  two.
 * The rows before the SOP still lie on the timing NCO's previous grid, so early fingers read them with the amplitude loss
   of that grid. At offsets of +0.9 and -0.9 samples and a spread of 63 the lowest soft bit of the first 16 coded bits fell to
   2 to 5 of 15, and on one packet (spread 63, lead 1000, -0.9) the check's limit of 2 holds with no margin.
@@ -564,9 +569,12 @@ Known weaknesses
   fabric reset that starts with the core reset, but the proof has not been run again on release 2.0. A fabric reset that
   ends inside the core's hold is not tried, and in the overlapping trials every arm waits for the span, so that group
   passes on release 1.2 too.
-* The model does not model a SOP that comes between a PHR-only packet's last pulse and its PHR check, which the RTL takes
-  as an abort of that packet, and in the SOP cycle that aborts a packet it still takes a pulse of the old packet, which the
-  RTL drops. The loops clear at that edge, so no output differs, and no case reaches the first.
+* Up to release 2.1 the model did not model a SOP that comes between the last pulse of a packet that ends with its PHR
+  and its check's result, which the RTL takes as an abort of that packet, and in the SOP cycle of an abort it took a
+  pulse of the old packet, which the RTL drops. Release 2.2 models both (Packets, and Where requests meet in
+  ``doc/interface.rst``), and every earlier expected stream stays as it was. The ``errors`` run aborts a packet with
+  ``LEN`` 0 in the cycle before its result. A SOP in the cycle of the result, or in that of the last pulse, is in no
+  bench case, only in the model's tests.
 * The capture after the PHR-only packet of the ``errors`` case starts its records at sample 20, since a capture waits for
   the output FIFO to drain and the model does not time the crossing of that drain. Its SOP row is therefore not recorded.
 * No bench case writes 16 words in one command, though a count of 16 is allowed, so a write of 16 words is not tested. The
