@@ -5,33 +5,9 @@ source flow/setup.tcl
 load_design $flow_dir/placed.odb
 set block [ord::get_db_block]
 
-# Remove the buffers that held the scan outputs low before the chains were stitched, found on the nets that the ports
-# left, and the tie cells behind them. A sweep of every dead cell would take the spare cells too.
-set hold_nets {}
-foreach net [$block getNets] {
-  if {[regexp {^scan_out\[[0-9]+\]$} [$net getName]] && ![llength [$net getBTerms]]} {
-    lappend hold_nets [$net getName]
-  }
-}
-set removed 0
-foreach name $hold_nets {
-  set net [$block findNet $name]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set buffer [$iterm getInst]
-    set source [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    incr removed
-    if {[llength [$source getITerms]] == 1} {
-      odb::dbInst_destroy [[lindex [$source getITerms] 0] getInst]
-      odb::dbNet_destroy $source
-      incr removed
-    }
-  }
-  odb::dbNet_destroy $net
-}
-puts "cts: removed $removed scan output hold cells"
-check_spares swept
+# Remove the buffers that held the scan outputs low before the chains were stitched, which now drive nothing. The spare
+# cells, whose outputs are open too, are made after this sweep.
+eliminate_dead_logic
 
 # Buffer the ports, scan_en too, which the case analysis of functional mode hides from buffer_ports
 buffer_ports
@@ -125,6 +101,25 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin 5 -skip_pin_swap
 detailed_placement
 optimize_mirroring
+
+# Remove the tie cells that fed the swept buffers, the only cells without loads before the spares exist
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  if {!$loads} {
+    puts "cts: removed the unloaded tie cell [$inst getName]"
+    odb::dbInst_destroy $inst
+  }
+}
+
+# Add the spare cell islands on the built trees, so that they leave the trees and their hold repair as they were
+source flow/spares.tcl
 check_placement -verbose
 
 estimate_parasitics -placement

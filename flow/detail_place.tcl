@@ -30,9 +30,7 @@ puts "scan_en tree: [llength $scan_tree] nets"
 set_dont_touch $scan_tree
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 unset_dont_touch $scan_tree
-
-# Add the spare cell islands, which the script legalizes with every other cell
-source flow/spares.tcl
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

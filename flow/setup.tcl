@@ -117,6 +117,9 @@ proc check_spares {stage} {
   if {$found < [$made getValue]} {
     error "spares $stage: [expr {[$made getValue] - $found}] spare cells were lost"
   }
+  if {$found > [$made getValue]} {
+    error "spares $stage: [expr {$found - [$made getValue]}] cells besides the spares match the spare rule"
+  }
 }
 
 # Save a stage as database, DEF and netlist

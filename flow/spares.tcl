@@ -7,7 +7,8 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 source flow/spare_mix.tcl
 
-# Keep islands off the macros and their halos and pin channels, and off the columns of the slice array
+# Keep islands off the macros and their halos, and off the columns of the slice array. The soft blockages before the
+# macro pins may hold an island, since the detailed placer still puts buffers beside it.
 set halo [expr {round(2.16 * $dbu)}]
 set keep_out {}
 foreach inst [$block getInsts] {
@@ -15,10 +16,6 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set columns {}
 foreach inst [$block getInsts] {
@@ -74,11 +71,34 @@ proc island_clear {x y} {
   }
   return 1
 }
+
+# Move a grid point that falls in a keep-out by a quarter or half pitch, first north or south, then east or west, to the
+# first clear place that no other island holds, so that the slice array and the macros get islands along their edges
+proc island_near {x y} {
+  set quarter [expr {$::pitch / 4}]
+  foreach {dx dy} [list 0 0 0 $quarter 0 -$quarter 0 [expr {2 * $quarter}] 0 [expr {-2 * $quarter}] \
+    $quarter 0 -$quarter 0 [expr {2 * $quarter}] 0 [expr {-2 * $quarter}] 0] {
+    set place_x [expr {$x + $dx}]
+    set place_y [expr {$y + $dy}]
+    if {![island_clear $place_x $place_y]} continue
+    set taken 0
+    foreach island $::islands {
+      if {abs([lindex $island 0] - $place_x) + abs([lindex $island 1] - $place_y) < $::pitch / 2} {
+        set taken 1
+      }
+    }
+    if {!$taken} {
+      return [list $place_x $place_y]
+    }
+  }
+  return {}
+}
 set islands {}
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
   for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    if {[island_clear $x $y]} {
-      lappend islands [list $x $y base]
+    set place [island_near $x $y]
+    if {[llength $place]} {
+      lappend islands [list {*}$place base]
     }
     set offset_x [expr {$x + $pitch / 2}]
     set offset_y [expr {$y + $pitch / 2}]
@@ -174,7 +194,8 @@ foreach island $order cells $contents number [lsearch -all $order *] {
 }
 puts "spares: $spare_count logic cells and flops, $tie_count tie cells"
 
-# Legalize every cell with the islands in place, then fix the spares where they landed
+# Join the spares to the supply, legalize every cell with the islands in place, then fix the spares where they landed
+global_connect
 detailed_placement
 set moved 0.0
 foreach inst $spare_insts {
@@ -185,5 +206,12 @@ foreach inst $spare_insts {
 }
 puts [format "spares: legalized, the farthest spare moved %.2f um" $moved]
 
-# Keep the count in the database, for every later stage to check
+# Keep the count in the database, for every later stage to check, and list the islands for the spare reports
 odb::dbIntProperty_create $block spare_cells [llength $spare_insts]
+set table [open $flow_dir/spare_islands.tsv w]
+puts $table "island\tx_um\ty_um\tkind\tcells"
+foreach place $spare_places {
+  lassign $place number x y kind cells
+  puts $table [format "%d\t%.3f\t%.3f\t%s\t%d" $number [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $kind $cells]
+}
+close $table
