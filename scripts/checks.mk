@@ -55,7 +55,7 @@ $(CHECK_CELLS): $(KIT_CELL_MODELS) scripts/checks.mk
 # Scan shift of the stitched netlist
 check-scan: $(CHECK_CELLS)
 	scripts/scan_shift_sim $(CHECK_NETLIST) --stitch-log $(CHECK_STITCH_LOG) --cells $(CHECK_CELLS) --macros $(MACRO_MODELS) \
-	  --testbench tests/scan/scan_shift_tb.sv --out $(CHECK_OUT)/scan --simulator "$(SIM_NETLIST)"
+	  --testbench tests/scan/scan_shift_tb.sv --out $(CHECK_OUT)/scan --simulator "$(SIM_NETLIST)" $(CHECK_LEFS)
 
 # Known control outputs after reset, in the RTL, the synthesized netlist and the stitched one
 check-xprop: $(CHECK_CELLS)
@@ -151,11 +151,15 @@ define expect_failure
 	@echo "test-own-checks: $(1) fails on $(2), as it should"
 endef
 
-# A netlist copy with the SI nets of two scan flops swapped
+# A netlist copy with the SI nets of two scan flops swapped, and copies with a spare flop clocked but on no chain
 test-check-scan:
 	@mkdir -p $(BAD)
 	python3 tests/scan/swap_scan_input.py $(CHECK_NETLIST) $(BAD)/scan_swapped.v
 	$(call expect_failure,check-scan,a netlist with two scan inputs swapped,CHECK_NETLIST=$(BAD)/scan_swapped.v,SCAN FAIL)
+	python3 tests/checks/bad_inputs.py gated-spare-clock $(CHECK_NETLIST) $(BAD)/gated_spare_clock.v $(CHECK_LEFS)
+	$(call expect_failure,check-scan,a netlist with a spare flop on a gated clock and on no chain,CHECK_NETLIST=$(BAD)/gated_spare_clock.v,scan flops are on no chain and are no spares)
+	python3 tests/checks/bad_inputs.py ungated-spare-clock $(CHECK_NETLIST) $(BAD)/ungated_spare_clock.v $(CHECK_LEFS)
+	$(call expect_failure,check-scan,a netlist with a spare flop on an ungated clock and on no chain,CHECK_NETLIST=$(BAD)/ungated_spare_clock.v,scan flops are on no chain and are no spares)
 
 # An RTL copy in which a state register of the fabric interface has no reset
 test-check-xprop:

@@ -2,9 +2,17 @@
 # Damaged copies of layouts and reports for the own checks
 
 import argparse
+import collections
 import json
+import pathlib
 import re
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "scripts"))
+from layout_reader import Def, lef_pins, lef_sizes, netlist_connectivity, unescape  # noqa: E402
+from spare_cells import SpareRule  # noqa: E402
+
+INSTANCE = re.compile(r"^(\s*[A-Za-z]\w*\s+)(\\\S+|\w+)(\s*\()(\s*\..*?)\);", re.M | re.S)
 
 
 def slvt(source, target):
@@ -42,6 +50,60 @@ def unclocked_gate(source, target, gate):
     print(f"bad_inputs: {gate}/CLK taken off its clock in {target}")
 
 
+def spare_flops(design, pins):
+    """Spare scan flops, found by their pins, in name order."""
+    spares = SpareRule(design, pins).spares()
+    flops = sorted(name for name in spares if {"SI", "SE"} <= set(pins[design.masters[name]]))
+    if not flops:
+        raise SystemExit("bad_inputs: the design has no spare flop")
+    return flops
+
+
+def clocked_spare(source, target, gated, lefs):
+    """Put the first spare flop's clock pin on the clock net of a working flop, behind a clock gate or not, and leave
+    the flop off the chains."""
+    design = netlist_connectivity(source)
+    pins = lef_pins(lefs)
+    spare = spare_flops(design, pins)[0]
+
+    # Count the working flops on each clock net, and find the nets that a clock gate drives
+    drivers = {}
+    for name, master in design.masters.items():
+        for pin, net in design.pins[name].items():
+            if pins[master].get(pin) and pins[master][pin].direction == "OUTPUT":
+                drivers[net] = master
+    flop_clocks = collections.Counter(design.pins[name]["CLK"] for name, master in design.masters.items()
+                                      if {"SI", "SE"} <= set(pins[master]) and name != spare and "CLK" in design.pins[name])
+    nets = [net for net, _ in flop_clocks.most_common() if drivers.get(net, "").startswith("ICG") == gated]
+    if not nets:
+        raise SystemExit(f"bad_inputs: no {'gated' if gated else 'ungated'} flop clock net in {source}")
+
+    # Copy the clock net's spelling from a flop on it, and put it on the spare's clock pin
+    text = open(source).read()
+    spelling = {}
+    for match in INSTANCE.finditer(text):
+        clock = re.search(r"\.CLK\((.*?)\)", match.group(4))
+        if clock and unescape(clock.group(1).strip()) == nets[0]:
+            spelling = clock.group(1)
+            break
+    found = 0
+
+    def reclock(match):
+        nonlocal found
+        if unescape(match.group(2)) != spare:
+            return match.group(0)
+        found += 1
+        body = re.sub(r"\.CLK\((.*?)\)", lambda pin: f".CLK({spelling})", match.group(4))
+        return f"{match.group(1)}{match.group(2)}{match.group(3)}{body});"
+
+    text = INSTANCE.sub(reclock, text)
+    if found != 1 or not spelling:
+        raise SystemExit(f"bad_inputs: cannot put {spare}/CLK on {nets[0]} in {source}")
+    open(target, "w").write(text)
+    print(f"bad_inputs: {spare}/CLK put on the {'gated' if gated else 'ungated'} clock net {nets[0]} "
+          f"of {flop_clocks[nets[0]]} flops, off the chains, in {target}")
+
+
 def small_core(source, target):
     """Drop the top tenth of the rows, so that the same cells fill a smaller core."""
     text = open(source).read()
@@ -64,9 +126,11 @@ def figures(target):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("damage", choices=["slvt", "moved-register", "unclocked-gate", "small-core", "figures"])
+    parser.add_argument("damage", choices=["slvt", "moved-register", "unclocked-gate", "small-core", "figures", "gated-spare-clock",
+                                           "ungated-spare-clock"])
     parser.add_argument("paths", nargs="+", help="source and target, or the target alone for a report; a gate's name after them")
     parser.add_argument("--slices")
+    parser.add_argument("--lef", action="append", default=[])
     args = parser.parse_args()
     if args.damage == "slvt":
         slvt(*args.paths)
@@ -74,6 +138,8 @@ def main():
         moved_register(args.paths[0], args.slices, args.paths[1])
     elif args.damage == "unclocked-gate":
         unclocked_gate(*args.paths)
+    elif args.damage in ("gated-spare-clock", "ungated-spare-clock"):
+        clocked_spare(*args.paths, args.damage == "gated-spare-clock", args.lef)
     elif args.damage == "small-core":
         small_core(*args.paths)
     else:

@@ -9,8 +9,10 @@ def main():
     source, target = sys.argv[1:3]
     text = open(source).read()
 
-    # Swap the SI nets of the first and the last scan flop
-    flops = list(re.finditer(r"^\s*SDFH\w+\s+(\\\S+|\w+)\s*\([^;]*?\.SI\(([^)]*)\)", text, re.M | re.S))
+    # Swap the SI nets of the first and the last scan flop whose scan input is not on a tie cell's net
+    tied = set(re.findall(r"^\s*TIE\w+\s+\S+\s*\(\s*\.[HL]\(([^)]*)\)", text, re.M))
+    flops = [flop for flop in re.finditer(r"^\s*SDFH\w+\s+(\\\S+|\w+)\s*\([^;]*?\.SI\(([^)]*)\)", text, re.M | re.S)
+             if flop.group(2) not in tied]
     if len(flops) < 2:
         raise SystemExit(f"swap_scan_input: {source} has {len(flops)} scan flops")
     first, last = flops[0], flops[-1]
