@@ -19,7 +19,7 @@ FLOW_SCRIPTS = flow/setup.tcl $(wildcard flow/constraints/*.sdc)
 LEF_ARGS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: synth outline floorplan global-place place checks test-checks check-floorplan test-check-floorplan equivalence picture routed-picture ci-flow clean-flow signoff-ci signoff-early placed-checks check views
+.PHONY: synth outline floorplan global-place place checks test-checks test-check-spares check-floorplan test-check-floorplan equivalence picture routed-picture ci-flow clean-flow signoff-ci signoff-early placed-checks check views
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -60,13 +60,36 @@ checks: $(FLOW_DIR)/placed.odb flow/checks.tcl
 	@grep -h "check:" $(FLOW_DIR)/checks_func.log $(FLOW_DIR)/checks_shift.log
 	$(call no_unmatched_names,$(FLOW_DIR)/checks_func.log $(FLOW_DIR)/checks_shift.log)
 
-# The checks must fail on overlapping macros and a cell off its supply
-test-checks: $(FLOW_DIR)/placed.odb flow/checks.tcl tests/floorplan/bad_macro.tcl
+# The checks must fail on overlapping macros and a cell off its supply, and on a spare flop whose clock pin is on an
+# undriven net
+test-checks: $(FLOW_DIR)/placed.odb flow/checks.tcl tests/floorplan/bad_macro.tcl tests/checks/spare_damage.tcl
 	$(PNR) tests/floorplan/bad_macro.tcl > $(FLOW_DIR)/bad_macro.log 2>&1
 	@if CHECK_STAGE=bad_macro CHECK_MODE=func $(PNR) flow/checks.tcl > $(FLOW_DIR)/bad_macro_checks.log 2>&1; then \
 	  echo "test-checks: the checks passed overlapping macros"; exit 1; fi
 	@grep "check: FAIL" $(FLOW_DIR)/bad_macro_checks.log
 	@echo "test-checks: the checks fail on the bad layout, as they should"
+	SPARE_STAGE=placed SPARE_DAMAGE=open-clock $(PNR) tests/checks/spare_damage.tcl > $(FLOW_DIR)/spare_open_clock.log 2>&1 || \
+	  (tail -20 $(FLOW_DIR)/spare_open_clock.log; exit 1)
+	@grep "^spare_damage:" $(FLOW_DIR)/spare_open_clock.log
+	@for mode in func shift; do \
+	  if CHECK_STAGE=spare_open_clock CHECK_MODE=$$mode $(PNR) flow/checks.tcl > $(FLOW_DIR)/spare_open_clock_$$mode.log 2>&1; then \
+	    echo "test-checks: the checks passed a spare flop with an undriven clock pin in $$mode"; exit 1; fi; \
+	  grep "reached by no clock" $(FLOW_DIR)/spare_open_clock_$$mode.log || \
+	    { echo "test-checks: the checks failed in $$mode without naming the unclocked flop"; exit 1; }; \
+	done
+	@echo "test-checks: the checks fail on a spare flop with an undriven clock pin, as they should"
+
+# The spare count of a stage must stop the flow when a spare flop is removed
+SPARE_TEST_STAGE ?= placed
+
+test-check-spares: $(FLOW_DIR)/$(SPARE_TEST_STAGE).odb tests/checks/spare_damage.tcl
+	@if SPARE_STAGE=$(SPARE_TEST_STAGE) SPARE_DAMAGE=lost $(PNR) tests/checks/spare_damage.tcl > $(FLOW_DIR)/spare_lost.log 2>&1; then \
+	  grep "^spare" $(FLOW_DIR)/spare_lost.log; \
+	  echo "test-check-spares: the spare count passed $(SPARE_TEST_STAGE) with a spare flop removed"; exit 1; fi
+	@grep "^spare" $(FLOW_DIR)/spare_lost.log
+	@grep -q "spare cells were lost" $(FLOW_DIR)/spare_lost.log || \
+	  { echo "test-check-spares: the test failed without the spare count stopping it"; exit 1; }
+	@echo "test-check-spares: the spare count stops $(SPARE_TEST_STAGE) with a spare flop removed, as it should"
 
 # Floorplan, pins, macros, slices and chains of the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(FLOW_DIR)/floorplan.def --outline $(OUTLINE) \
@@ -100,7 +123,7 @@ picture: $(FLOW_DIR)/placed.odb flow/picture.tcl
 
 
 # Flow through placement with every check
-ci-flow: checks test-checks check-floorplan test-check-floorplan equivalence
+ci-flow: checks test-checks check-floorplan test-check-floorplan equivalence test-check-spares
 	@echo "ci-flow: the placed design for early sign-off is $(FLOW_DIR)/placed.def"
 
 clean-flow:

@@ -10,9 +10,50 @@ proc fail {message} {
   incr ::failures
 }
 
-# Constraints reach every endpoint and clock every register
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
-  fail "timing setup in $mode: unconstrained endpoints, unclocked registers or loops"
+# Constraints reach every endpoint, with one clock at each register and no loops
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks]} {
+  fail "timing setup in $mode: unconstrained endpoints, registers on several clocks, loops or generated clocks"
+}
+
+# Clock every register but the spare flops, found by their pins, whose clock pin is on a tie cell's net
+set unclocked {}
+set spare_flops 0
+set stray 0
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]]} continue
+  lappend unclocked [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [tied_net $net] && [spare_cell [$iterm getInst]]} {
+    incr spare_flops
+    continue
+  }
+  incr stray
+  if {$stray <= 10} {
+    puts "check: [get_full_name $pin] is reached by no clock, and its cell is no spare"
+  }
+}
+puts "check: $spare_flops spare flops set aside in $mode, each with its clock pin tied"
+if {$stray} {
+  fail "$stray register clock pins are reached by no clock in $mode"
+}
+
+# Compare with the timer's own list of unclocked register pins, which must be the same pins
+sta::with_output_to_variable report { check_setup -verbose -no_clock }
+set listed {}
+set count 0
+foreach line [split $report \n] {
+  if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line -> count]} continue
+  if {[regexp {^  (\S+)$} $line -> pin]} {
+    lappend listed [string map {\\ {}} $pin]
+  } elseif {[string trim $line] ne ""} {
+    fail "timing setup in $mode printed a line that this check does not read: $line"
+  }
+}
+if {$count != [llength $listed] || [lsort $listed] ne [lsort [lmap pin $unclocked { string map {\\ {}} $pin }]]} {
+  fail "timing setup in $mode lists $count unclocked register pins, the register scan [llength $unclocked]"
+} else {
+  puts "check: timing setup in $mode lists the same $count unclocked register pins"
 }
 
 set block [ord::get_db_block]
