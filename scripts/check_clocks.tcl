@@ -50,6 +50,53 @@ proc unbuffered {net} {
   set ::unbuffered_net($net) $result
 }
 
+# Find a spare cell by its pins: every input on a tie cell's net and every output open
+proc tied_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_cell {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL" || ![tied_net $net]} {
+        return 0
+      }
+      incr inputs
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        return 0
+      }
+    }
+  }
+  return [expr {$inputs > 0}]
+}
+
+# Require a clock at every flop but the spares, whose clock pin is tied; the SRAM pins are checked below
+set spare_flops 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock] || [llength [get_property $pin clocks]]} continue
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [tied_net $net] && [spare_cell [$iterm getInst]]} {
+    incr spare_flops
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "clocks: $corner $spare_flops spare flops reached by no clock, each with its clock pin tied"
+if {[llength $unclocked]} {
+  puts "clocks: ERROR [llength $unclocked] flop clock pins are reached by no clock and are no spares: [join [lrange $unclocked 0 9] {, }]"
+  exit 1
+}
+
 # Collect each domain's flop clock pins, without the macros
 set block [ord::get_db_block]
 set mode $::env(CLOCK_TREE)

@@ -179,11 +179,14 @@ test-check-slices:
 	python3 tests/checks/bad_inputs.py moved-register $(CHECK_DEF) $(BAD)/moved_register.def --slices $(CHECK_SLICES)
 	$(call expect_failure,check-slices,a layout with a slice register moved,CHECK_DEF=$(BAD)/moved_register.def,slice cells are off their sites)
 
-# The placed layout, which has no clock tree, and a copy of it with one SRAM clock gate off its clock
+# The placed layout, which has no clock tree, and copies of it with one SRAM clock gate off its clock and with a spare
+# flop's clock pin on an undriven net
 test-check-clocks:
 	$(call expect_failure,check-clocks,a layout without a clock tree,CHECK_CLOCK_DESIGN=$(CHECK_FLOW_DIR)/placed.def,has no built tree)
 	python3 tests/checks/bad_inputs.py unclocked-gate $(CHECK_FLOW_DIR)/placed.def $(BAD)/unclocked_gate.def u_chest_bank1.u_clock_gate.u_icg
 	$(call expect_failure,try-check-clocks,a layout with an SRAM clock gate off its clock,CHECK_CLOCK_DESIGN=$(BAD)/unclocked_gate.def,reached by 0 clocks)
+	python3 tests/checks/bad_inputs.py open-spare-clock $(CHECK_FLOW_DIR)/placed.def $(BAD)/open_spare_clock.def $(CHECK_LEFS)
+	$(call expect_failure,try-check-clocks,a layout with a spare flop's clock pin on an undriven net,CHECK_CLOCK_DESIGN=$(BAD)/open_spare_clock.def,reached by no clock and are no spares)
 
 # A floorplan with its top rows dropped
 test-check-utilization:

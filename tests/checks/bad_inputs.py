@@ -104,6 +104,25 @@ def clocked_spare(source, target, gated, lefs):
           f"of {flop_clocks[nets[0]]} flops, off the chains, in {target}")
 
 
+def open_spare_clock(source, target, lefs):
+    """Move the first spare flop's clock pin from its tie cell's net to a net of its own that nothing drives."""
+    layout = Def(source)
+    design = layout.connectivity()
+    pins = lef_pins(lefs)
+    spare = spare_flops(design, pins)[0]
+    clock = next(pin for pin, kind in pins[design.masters[spare]].items() if kind.use == "CLOCK")
+    spelling = re.sub(r"([\[\]])", r"\\\1", spare)
+    text, found = re.subn(rf" \( {re.escape(spelling)} {clock} \)", "", layout.text)
+    if found != 1:
+        raise SystemExit(f"bad_inputs: {spare} {clock} is not on a net in {source}")
+    text, found = re.subn(r"^NETS (\d+) ;\n", lambda nets: f"NETS {int(nets.group(1)) + 1} ;\n    - spare_clock_open ( {spelling} {clock} ) "
+                          "+ USE SIGNAL ;\n", text, flags=re.M)
+    if found != 1:
+        raise SystemExit(f"bad_inputs: {source} has no NETS section")
+    open(target, "w").write(text)
+    print(f"bad_inputs: {spare}/{clock} moved from {design.pins[spare][clock]} to the undriven net spare_clock_open in {target}")
+
+
 def small_core(source, target):
     """Drop the top tenth of the rows, so that the same cells fill a smaller core."""
     text = open(source).read()
@@ -127,7 +146,7 @@ def figures(target):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("damage", choices=["slvt", "moved-register", "unclocked-gate", "small-core", "figures", "gated-spare-clock",
-                                           "ungated-spare-clock"])
+                                           "ungated-spare-clock", "open-spare-clock"])
     parser.add_argument("paths", nargs="+", help="source and target, or the target alone for a report; a gate's name after them")
     parser.add_argument("--slices")
     parser.add_argument("--lef", action="append", default=[])
@@ -140,6 +159,8 @@ def main():
         unclocked_gate(*args.paths)
     elif args.damage in ("gated-spare-clock", "ungated-spare-clock"):
         clocked_spare(*args.paths, args.damage == "gated-spare-clock", args.lef)
+    elif args.damage == "open-spare-clock":
+        open_spare_clock(*args.paths, args.lef)
     elif args.damage == "small-core":
         small_core(*args.paths)
     else:
