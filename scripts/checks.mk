@@ -74,7 +74,7 @@ check-vt:
 
 # Slice array registers on their sites
 check-slices:
-	python3 scripts/check_slices.py $(CHECK_DEF) --slices $(CHECK_SLICES)
+	python3 scripts/check_slices.py $(CHECK_DEF) --slices $(CHECK_SLICES) $(CHECK_LEFS)
 
 # Clock skew and insertion delay, which need a built tree, on extracted wires unless CHECK_CLOCK_SPEF names a SPEF
 check-clocks: export CLOCK_SPEF = $(CHECK_CLOCK_SPEF)
@@ -173,11 +173,16 @@ test-check-vt:
 	python3 tests/checks/bad_inputs.py slvt $(CHECK_DEF) $(BAD)/slvt.def
 	$(call expect_failure,check-vt,a layout with too many SLVT cells,CHECK_DEF=$(BAD)/slvt.def,FAIL SLVT share)
 
-# A layout with one slice register moved and released
+# A layout with one slice register moved and released, one with a spare flop in a slice column, and one with an
+# inverter on a slice register's site
 test-check-slices:
 	@mkdir -p $(BAD)
 	python3 tests/checks/bad_inputs.py moved-register $(CHECK_DEF) $(BAD)/moved_register.def --slices $(CHECK_SLICES)
 	$(call expect_failure,check-slices,a layout with a slice register moved,CHECK_DEF=$(BAD)/moved_register.def,slice cells are off their sites)
+	python3 tests/checks/bad_inputs.py spare-in-column $(CHECK_DEF) $(BAD)/spare_in_column.def --slices $(CHECK_SLICES) $(CHECK_LEFS)
+	$(call expect_failure,check-slices,a layout with a spare flop in a slice column,CHECK_DEF=$(BAD)/spare_in_column.def,spare cells lie in slice columns)
+	python3 tests/checks/bad_inputs.py slice-site-taken $(CHECK_DEF) $(BAD)/slice_site_taken.def --slices $(CHECK_SLICES) $(CHECK_LEFS)
+	$(call expect_failure,check-slices,a layout with an inverter on a slice register's site,CHECK_DEF=$(BAD)/slice_site_taken.def,slice sites are taken by other cells)
 
 # The placed layout, which has no clock tree, and copies of it with one SRAM clock gate off its clock and with a spare
 # flop's clock pin on an undriven net

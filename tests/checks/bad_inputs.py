@@ -123,6 +123,46 @@ def open_spare_clock(source, target, lefs):
     print(f"bad_inputs: {spare}/{clock} moved from {design.pins[spare][clock]} to the undriven net spare_clock_open in {target}")
 
 
+def move_component(text, name, x, y, source):
+    """Put a component of a DEF text at a new place, keeping its status and orientation."""
+    spelling = re.escape(re.sub(r"([\[\]])", r"\\\1", name))
+    text, found = re.subn(rf"(\n    - {spelling} \S+ [^;]*?\+ (?:PLACED|FIXED) )\( -?\d+ -?\d+ \)", rf"\1( {x} {y} )", text)
+    if found != 1:
+        raise SystemExit(f"bad_inputs: {name} is not placed in {source}")
+    return text
+
+
+def spare_in_column(source, slices, target, lefs):
+    """Move the first spare flop into a slice column, between two scripted registers on one x."""
+    layout = Def(source)
+    spare = spare_flops(layout.connectivity(), lef_pins(lefs))[0]
+    stacks = collections.defaultdict(list)
+    for x, y in re.findall(r"^fix_register \{.+\} (-?\d+) (-?\d+) \w+", open(slices).read(), re.M):
+        stacks[int(x)].append(int(y))
+    for x, heights in sorted(stacks.items()):
+        heights.sort()
+        gaps = [low for low, high in zip(heights, heights[1:]) if high - low >= 2 * layout.row_height]
+        if gaps:
+            y = gaps[0] + layout.row_height
+            break
+    else:
+        raise SystemExit(f"bad_inputs: {slices} has no two registers on one x with a free row between them")
+    open(target, "w").write(move_component(layout.text, spare, x, y, source))
+    print(f"bad_inputs: spare {spare} moved into the slice column at x = {x}, y = {y} in {target}")
+
+
+def slice_site_taken(source, slices, target, lefs):
+    """Move the first working inverter onto the site of the first scripted slice register."""
+    layout = Def(source)
+    design = layout.connectivity()
+    spares = SpareRule(design, lef_pins(lefs)).spares()
+    name, x, y = re.search(r"^fix_register \{(.+)\} (-?\d+) (-?\d+) \w+", open(slices).read(), re.M).groups()
+    cell = sorted(other for other, component in layout.components.items()
+                  if component.master.startswith("INV") and component.status == "PLACED" and other not in spares)[0]
+    open(target, "w").write(move_component(layout.text, cell, x, y, source))
+    print(f"bad_inputs: {cell} moved onto the site of slice register {name} at ({x} {y}) in {target}")
+
+
 def small_core(source, target):
     """Drop the top tenth of the rows, so that the same cells fill a smaller core."""
     text = open(source).read()
@@ -146,7 +186,8 @@ def figures(target):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("damage", choices=["slvt", "moved-register", "unclocked-gate", "small-core", "figures", "gated-spare-clock",
-                                           "ungated-spare-clock", "open-spare-clock"])
+                                           "ungated-spare-clock", "open-spare-clock", "spare-in-column",
+                                           "slice-site-taken"])
     parser.add_argument("paths", nargs="+", help="source and target, or the target alone for a report; a gate's name after them")
     parser.add_argument("--slices")
     parser.add_argument("--lef", action="append", default=[])
@@ -161,6 +202,10 @@ def main():
         clocked_spare(*args.paths, args.damage == "gated-spare-clock", args.lef)
     elif args.damage == "open-spare-clock":
         open_spare_clock(*args.paths, args.lef)
+    elif args.damage == "spare-in-column":
+        spare_in_column(args.paths[0], args.slices, args.paths[1], args.lef)
+    elif args.damage == "slice-site-taken":
+        slice_site_taken(args.paths[0], args.slices, args.paths[1], args.lef)
     elif args.damage == "small-core":
         small_core(*args.paths)
     else:
