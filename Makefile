@@ -98,13 +98,21 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(FLOW_DIR)
 check-floorplan: $(FLOW_DIR)/placed.odb scripts/check_floorplan.py
 	$(CHECK_FLOORPLAN) $(FLOW_DIR)/placed.def
 
-# The floorplan check must fail on a port moved to the wrong edge
-test-check-floorplan: $(FLOW_DIR)/placed.odb scripts/check_floorplan.py tests/floorplan/wrong_edge.py
+# The floorplan check must fail on a port moved to the wrong edge, and on a spare flop whose clock pin is on an
+# undriven net, which makes it a flop on no chain
+test-check-floorplan: $(FLOW_DIR)/placed.odb scripts/check_floorplan.py tests/floorplan/wrong_edge.py tests/checks/bad_inputs.py
 	python3 tests/floorplan/wrong_edge.py $(FLOW_DIR)/placed.def $(FLOW_DIR)/wrong_edge.def sample_valid
 	@if $(CHECK_FLOORPLAN) $(FLOW_DIR)/wrong_edge.def > $(FLOW_DIR)/wrong_edge.log; then \
 	  echo "test-check-floorplan: the check passed a port on the wrong edge"; exit 1; fi
 	@grep "FAIL" $(FLOW_DIR)/wrong_edge.log
 	@echo "test-check-floorplan: the check fails on a port on the wrong edge, as it should"
+	python3 tests/checks/bad_inputs.py open-spare-clock $(FLOW_DIR)/placed.def $(FLOW_DIR)/open_spare_clock.def $(LEF_ARGS)
+	@if $(CHECK_FLOORPLAN) $(FLOW_DIR)/open_spare_clock.def > $(FLOW_DIR)/open_spare_clock.log; then \
+	  echo "test-check-floorplan: the check passed a flop with an undriven clock pin on no chain"; exit 1; fi
+	@grep "FAIL" $(FLOW_DIR)/open_spare_clock.log
+	@grep -q "FAIL each of .* scan flops in one chain (1 left out)" $(FLOW_DIR)/open_spare_clock.log || \
+	  { echo "test-check-floorplan: the check failed without naming the flop left out"; exit 1; }
+	@echo "test-check-floorplan: the check fails on a flop with an undriven clock pin on no chain, as it should"
 
 # Equivalence of the placed netlist, stitched, with the RTL
 EQUIVALENCE_THREADS ?= 4

@@ -6,6 +6,9 @@ import collections
 import re
 import sys
 
+from layout_reader import Def as Layout, ReadError, lef_pins
+from spare_cells import SpareRule
+
 UTILIZATION = (0.46, 0.50)
 ASPECT = (1.55, 1.65)
 MACRO_FACES = {"u_chest_bank0": "east", "u_chest_bank1": "west", "u_tb_bank0": "east", "u_tb_bank1": "west",
@@ -232,6 +235,15 @@ def main():
         return None
 
     scan_flops = {name for name, (master, _, _) in placed.components.items() if master.startswith("SDFH")}
+
+    # Set aside the spare flops, found by their pins, which stay off the chains and scan_en
+    try:
+        spares = SpareRule(Layout(args.placed_def).connectivity(), lef_pins(args.lef)).spares()
+    except (OSError, ReadError) as error:
+        raise SystemExit(f"check_floorplan: cannot find the spare cells: {error}")
+    spare_flops = scan_flops & spares
+    scan_flops -= spare_flops
+    print(f"check_floorplan: {len(spare_flops)} spare scan flops set aside, every input tied and every output open")
     repeaters = {name for name, (master, _, _) in placed.components.items() if re.match(r"(BUF|INV|HB)", master)}
 
     def reached(net, pin_name, depth=0):
