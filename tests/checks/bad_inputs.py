@@ -9,7 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "scripts"))
-from layout_reader import Def, lef_pins, lef_sizes, netlist_connectivity, unescape  # noqa: E402
+from layout_reader import Def, lef_pins, netlist_connectivity, unescape  # noqa: E402
 from spare_cells import SpareRule  # noqa: E402
 
 INSTANCE = re.compile(r"^(\s*[A-Za-z]\w*\s+)(\\\S+|\w+)(\s*\()(\s*\..*?)\);", re.M | re.S)
@@ -80,7 +80,7 @@ def clocked_spare(source, target, gated, lefs):
 
     # Copy the clock net's spelling from a flop on it, and put it on the spare's clock pin
     text = open(source).read()
-    spelling = {}
+    spelling = ""
     for match in INSTANCE.finditer(text):
         clock = re.search(r"\.CLK\((.*?)\)", match.group(4))
         if clock and unescape(clock.group(1).strip()) == nets[0]:
