@@ -151,7 +151,8 @@ define expect_failure
 	@echo "test-own-checks: $(1) fails on $(2), as it should"
 endef
 
-# A netlist copy with the SI nets of two scan flops swapped, and copies with a spare flop clocked but on no chain
+# A netlist copy with the SI nets of two scan flops swapped, copies with a spare flop clocked but on no chain, and one
+# with a chain flop clocked from the other domain
 test-check-scan:
 	@mkdir -p $(BAD)
 	python3 tests/scan/swap_scan_input.py $(CHECK_NETLIST) $(BAD)/scan_swapped.v
@@ -160,6 +161,8 @@ test-check-scan:
 	$(call expect_failure,check-scan,a netlist with a spare flop on a gated clock and on no chain,CHECK_NETLIST=$(BAD)/gated_spare_clock.v,scan flops are on no chain and are no spares)
 	python3 tests/checks/bad_inputs.py ungated-spare-clock $(CHECK_NETLIST) $(BAD)/ungated_spare_clock.v $(CHECK_LEFS)
 	$(call expect_failure,check-scan,a netlist with a spare flop on an ungated clock and on no chain,CHECK_NETLIST=$(BAD)/ungated_spare_clock.v,scan flops are on no chain and are no spares)
+	python3 tests/checks/bad_inputs.py foreign-clock $(CHECK_NETLIST) $(BAD)/foreign_clock.v
+	$(call expect_failure,check-scan,a netlist with a core_clk chain flop moved to fabric_clk,CHECK_NETLIST=$(BAD)/foreign_clock.v,flops are on a chain of another clock domain)
 
 # An RTL copy in which a state register of the fabric interface has no reset
 test-check-xprop:

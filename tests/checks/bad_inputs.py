@@ -104,6 +104,24 @@ def clocked_spare(source, target, gated, lefs):
           f"of {flop_clocks[nets[0]]} flops, off the chains, in {target}")
 
 
+def foreign_clock(source, target):
+    """Move the first flop on core_clk's port net to fabric_clk, which leaves it on a chain of the other domain."""
+    text = open(source).read()
+    found = []
+
+    def reclock(match):
+        if found or not re.search(r"\.CLK\(core_clk\)", match.group(4)) or not re.search(r"\.SI\(", match.group(4)):
+            return match.group(0)
+        found.append(unescape(match.group(2)))
+        return f"{match.group(1)}{match.group(2)}{match.group(3)}{match.group(4).replace('.CLK(core_clk)', '.CLK(fabric_clk)')});"
+
+    text = INSTANCE.sub(reclock, text)
+    if not found:
+        raise SystemExit(f"bad_inputs: no scan flop on the core_clk port net in {source}")
+    open(target, "w").write(text)
+    print(f"bad_inputs: {found[0]}/CLK moved from core_clk to fabric_clk in {target}")
+
+
 def open_spare_clock(source, target, lefs):
     """Move the first spare flop's clock pin from its tie cell's net to a net of its own that nothing drives."""
     layout = Def(source)
@@ -187,7 +205,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("damage", choices=["slvt", "moved-register", "unclocked-gate", "small-core", "figures", "gated-spare-clock",
                                            "ungated-spare-clock", "open-spare-clock", "spare-in-column",
-                                           "slice-site-taken"])
+                                           "slice-site-taken", "foreign-clock"])
     parser.add_argument("paths", nargs="+", help="source and target, or the target alone for a report; a gate's name after them")
     parser.add_argument("--slices")
     parser.add_argument("--lef", action="append", default=[])
@@ -200,6 +218,8 @@ def main():
         unclocked_gate(*args.paths)
     elif args.damage in ("gated-spare-clock", "ungated-spare-clock"):
         clocked_spare(*args.paths, args.damage == "gated-spare-clock", args.lef)
+    elif args.damage == "foreign-clock":
+        foreign_clock(*args.paths)
     elif args.damage == "open-spare-clock":
         open_spare_clock(*args.paths, args.lef)
     elif args.damage == "spare-in-column":
