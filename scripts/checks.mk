@@ -55,7 +55,7 @@ $(CHECK_CELLS): $(KIT_CELL_MODELS) scripts/checks.mk
 # Scan shift of the stitched netlist
 check-scan: $(CHECK_CELLS)
 	scripts/scan_shift_sim $(CHECK_NETLIST) --stitch-log $(CHECK_STITCH_LOG) --cells $(CHECK_CELLS) --macros $(MACRO_MODELS) \
-	  --testbench tests/scan/scan_shift_tb.sv --out $(CHECK_OUT)/scan --simulator "$(SIM_NETLIST)"
+	  --testbench tests/scan/scan_shift_tb.sv --out $(CHECK_OUT)/scan --simulator "$(SIM_NETLIST)" $(CHECK_LEFS)
 
 # Known control outputs after reset, in the RTL, the synthesized netlist and the stitched one
 check-xprop: $(CHECK_CELLS)
@@ -74,7 +74,7 @@ check-vt:
 
 # Slice array registers on their sites
 check-slices:
-	python3 scripts/check_slices.py $(CHECK_DEF) --slices $(CHECK_SLICES)
+	python3 scripts/check_slices.py $(CHECK_DEF) --slices $(CHECK_SLICES) $(CHECK_LEFS)
 
 # Clock skew and insertion delay, which need a built tree, on extracted wires unless CHECK_CLOCK_SPEF names a SPEF
 check-clocks: export CLOCK_SPEF = $(CHECK_CLOCK_SPEF)
@@ -151,11 +151,18 @@ define expect_failure
 	@echo "test-own-checks: $(1) fails on $(2), as it should"
 endef
 
-# A netlist copy with the SI nets of two scan flops swapped
+# A netlist copy with the SI nets of two scan flops swapped, copies with a spare flop clocked but on no chain, and one
+# with a chain flop clocked from the other domain
 test-check-scan:
 	@mkdir -p $(BAD)
 	python3 tests/scan/swap_scan_input.py $(CHECK_NETLIST) $(BAD)/scan_swapped.v
 	$(call expect_failure,check-scan,a netlist with two scan inputs swapped,CHECK_NETLIST=$(BAD)/scan_swapped.v,SCAN FAIL)
+	python3 tests/checks/bad_inputs.py gated-spare-clock $(CHECK_NETLIST) $(BAD)/gated_spare_clock.v $(CHECK_LEFS)
+	$(call expect_failure,check-scan,a netlist with a spare flop on a gated clock and on no chain,CHECK_NETLIST=$(BAD)/gated_spare_clock.v,scan flops are on no chain and are no spares)
+	python3 tests/checks/bad_inputs.py ungated-spare-clock $(CHECK_NETLIST) $(BAD)/ungated_spare_clock.v $(CHECK_LEFS)
+	$(call expect_failure,check-scan,a netlist with a spare flop on an ungated clock and on no chain,CHECK_NETLIST=$(BAD)/ungated_spare_clock.v,scan flops are on no chain and are no spares)
+	python3 tests/checks/bad_inputs.py foreign-clock $(CHECK_NETLIST) $(BAD)/foreign_clock.v
+	$(call expect_failure,check-scan,a netlist with a core_clk chain flop moved to fabric_clk,CHECK_NETLIST=$(BAD)/foreign_clock.v,flops are on a chain of another clock domain)
 
 # An RTL copy in which a state register of the fabric interface has no reset
 test-check-xprop:
@@ -169,17 +176,25 @@ test-check-vt:
 	python3 tests/checks/bad_inputs.py slvt $(CHECK_DEF) $(BAD)/slvt.def
 	$(call expect_failure,check-vt,a layout with too many SLVT cells,CHECK_DEF=$(BAD)/slvt.def,FAIL SLVT share)
 
-# A layout with one slice register moved and released
+# A layout with one slice register moved and released, one with a spare flop in a slice column, and one with an
+# inverter on a slice register's site
 test-check-slices:
 	@mkdir -p $(BAD)
 	python3 tests/checks/bad_inputs.py moved-register $(CHECK_DEF) $(BAD)/moved_register.def --slices $(CHECK_SLICES)
 	$(call expect_failure,check-slices,a layout with a slice register moved,CHECK_DEF=$(BAD)/moved_register.def,slice cells are off their sites)
+	python3 tests/checks/bad_inputs.py spare-in-column $(CHECK_DEF) $(BAD)/spare_in_column.def --slices $(CHECK_SLICES) $(CHECK_LEFS)
+	$(call expect_failure,check-slices,a layout with a spare flop in a slice column,CHECK_DEF=$(BAD)/spare_in_column.def,spare cells lie in slice columns)
+	python3 tests/checks/bad_inputs.py slice-site-taken $(CHECK_DEF) $(BAD)/slice_site_taken.def --slices $(CHECK_SLICES) $(CHECK_LEFS)
+	$(call expect_failure,check-slices,a layout with an inverter on a slice register's site,CHECK_DEF=$(BAD)/slice_site_taken.def,slice sites are taken by other cells)
 
-# The placed layout, which has no clock tree, and a copy of it with one SRAM clock gate off its clock
+# The placed layout, which has no clock tree, and copies of it with one SRAM clock gate off its clock and with a spare
+# flop's clock pin on an undriven net
 test-check-clocks:
 	$(call expect_failure,check-clocks,a layout without a clock tree,CHECK_CLOCK_DESIGN=$(CHECK_FLOW_DIR)/placed.def,has no built tree)
 	python3 tests/checks/bad_inputs.py unclocked-gate $(CHECK_FLOW_DIR)/placed.def $(BAD)/unclocked_gate.def u_chest_bank1.u_clock_gate.u_icg
 	$(call expect_failure,try-check-clocks,a layout with an SRAM clock gate off its clock,CHECK_CLOCK_DESIGN=$(BAD)/unclocked_gate.def,reached by 0 clocks)
+	python3 tests/checks/bad_inputs.py open-spare-clock $(CHECK_FLOW_DIR)/placed.def $(BAD)/open_spare_clock.def $(CHECK_LEFS)
+	$(call expect_failure,try-check-clocks,a layout with a spare flop's clock pin on an undriven net,CHECK_CLOCK_DESIGN=$(BAD)/open_spare_clock.def,reached by no clock and are no spares)
 
 # A floorplan with its top rows dropped
 test-check-utilization:
