@@ -19,7 +19,7 @@ FLOW_SCRIPTS = flow/setup.tcl $(wildcard flow/constraints/*.sdc)
 LEF_ARGS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: synth outline floorplan global-place place checks test-checks test-check-spares check-floorplan test-check-floorplan equivalence picture routed-picture ci-flow clean-flow signoff-ci signoff-early placed-checks check views
+.PHONY: synth outline floorplan global-place place checks spare-checks test-checks test-check-spares check-floorplan test-check-floorplan equivalence picture routed-picture ci-flow clean-flow signoff-ci signoff-early placed-checks check views
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -60,15 +60,24 @@ checks: $(FLOW_DIR)/placed.odb flow/checks.tcl
 	@grep -h "check:" $(FLOW_DIR)/checks_func.log $(FLOW_DIR)/checks_shift.log
 	$(call no_unmatched_names,$(FLOW_DIR)/checks_func.log $(FLOW_DIR)/checks_shift.log)
 
+# The same checks on the first stage with spare cells, the clock trees, where the islands are made
+SPARE_STAGE ?= cts
+
+spare-checks: $(FLOW_DIR)/$(SPARE_STAGE).odb flow/checks.tcl
+	CHECK_STAGE=$(SPARE_STAGE) CHECK_MODE=func $(PNR) flow/checks.tcl > $(FLOW_DIR)/checks_spares_func.log 2>&1 || (grep "check:" $(FLOW_DIR)/checks_spares_func.log; exit 1)
+	CHECK_STAGE=$(SPARE_STAGE) CHECK_MODE=shift $(PNR) flow/checks.tcl > $(FLOW_DIR)/checks_spares_shift.log 2>&1 || (grep "check:" $(FLOW_DIR)/checks_spares_shift.log; exit 1)
+	@grep -h "check:" $(FLOW_DIR)/checks_spares_func.log $(FLOW_DIR)/checks_spares_shift.log
+	$(CHECK_FLOORPLAN) $(FLOW_DIR)/$(SPARE_STAGE).def
+
 # The checks must fail on overlapping macros and a cell off its supply, and on a spare flop whose clock pin is on an
 # undriven net
-test-checks: $(FLOW_DIR)/placed.odb flow/checks.tcl tests/floorplan/bad_macro.tcl tests/checks/spare_damage.tcl
+test-checks: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/$(SPARE_STAGE).odb flow/checks.tcl tests/floorplan/bad_macro.tcl tests/checks/spare_damage.tcl
 	$(PNR) tests/floorplan/bad_macro.tcl > $(FLOW_DIR)/bad_macro.log 2>&1
 	@if CHECK_STAGE=bad_macro CHECK_MODE=func $(PNR) flow/checks.tcl > $(FLOW_DIR)/bad_macro_checks.log 2>&1; then \
 	  echo "test-checks: the checks passed overlapping macros"; exit 1; fi
 	@grep "check: FAIL" $(FLOW_DIR)/bad_macro_checks.log
 	@echo "test-checks: the checks fail on the bad layout, as they should"
-	SPARE_STAGE=placed SPARE_DAMAGE=open-clock $(PNR) tests/checks/spare_damage.tcl > $(FLOW_DIR)/spare_open_clock.log 2>&1 || \
+	SPARE_STAGE=$(SPARE_STAGE) SPARE_DAMAGE=open-clock $(PNR) tests/checks/spare_damage.tcl > $(FLOW_DIR)/spare_open_clock.log 2>&1 || \
 	  (tail -20 $(FLOW_DIR)/spare_open_clock.log; exit 1)
 	@grep "^spare_damage:" $(FLOW_DIR)/spare_open_clock.log
 	@for mode in func shift; do \
@@ -80,7 +89,7 @@ test-checks: $(FLOW_DIR)/placed.odb flow/checks.tcl tests/floorplan/bad_macro.tc
 	@echo "test-checks: the checks fail on a spare flop with an undriven clock pin, as they should"
 
 # The spare count of a stage must stop the flow when a spare flop is removed
-SPARE_TEST_STAGE ?= placed
+SPARE_TEST_STAGE ?= $(SPARE_STAGE)
 
 test-check-spares: $(FLOW_DIR)/$(SPARE_TEST_STAGE).odb tests/checks/spare_damage.tcl
 	@if SPARE_STAGE=$(SPARE_TEST_STAGE) SPARE_DAMAGE=lost $(PNR) tests/checks/spare_damage.tcl > $(FLOW_DIR)/spare_lost.log 2>&1; then \
@@ -100,13 +109,13 @@ check-floorplan: $(FLOW_DIR)/placed.odb scripts/check_floorplan.py
 
 # The floorplan check must fail on a port moved to the wrong edge, and on a spare flop whose clock pin is on an
 # undriven net, which makes it a flop on no chain
-test-check-floorplan: $(FLOW_DIR)/placed.odb scripts/check_floorplan.py tests/floorplan/wrong_edge.py tests/checks/bad_inputs.py
+test-check-floorplan: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/$(SPARE_STAGE).odb scripts/check_floorplan.py tests/floorplan/wrong_edge.py tests/checks/bad_inputs.py
 	python3 tests/floorplan/wrong_edge.py $(FLOW_DIR)/placed.def $(FLOW_DIR)/wrong_edge.def sample_valid
 	@if $(CHECK_FLOORPLAN) $(FLOW_DIR)/wrong_edge.def > $(FLOW_DIR)/wrong_edge.log; then \
 	  echo "test-check-floorplan: the check passed a port on the wrong edge"; exit 1; fi
 	@grep "FAIL" $(FLOW_DIR)/wrong_edge.log
 	@echo "test-check-floorplan: the check fails on a port on the wrong edge, as it should"
-	python3 tests/checks/bad_inputs.py open-spare-clock $(FLOW_DIR)/placed.def $(FLOW_DIR)/open_spare_clock.def $(LEF_ARGS)
+	python3 tests/checks/bad_inputs.py open-spare-clock $(FLOW_DIR)/$(SPARE_STAGE).def $(FLOW_DIR)/open_spare_clock.def $(LEF_ARGS)
 	@if $(CHECK_FLOORPLAN) $(FLOW_DIR)/open_spare_clock.def > $(FLOW_DIR)/open_spare_clock.log; then \
 	  echo "test-check-floorplan: the check passed a flop with an undriven clock pin on no chain"; exit 1; fi
 	@grep "FAIL" $(FLOW_DIR)/open_spare_clock.log
@@ -130,8 +139,8 @@ picture: $(FLOW_DIR)/placed.odb flow/picture.tcl
 	@echo "picture: $(FLOW_DIR)/placed.png"
 
 
-# Flow through placement with every check
-ci-flow: checks test-checks check-floorplan test-check-floorplan equivalence test-check-spares
+# Flow through placement and the clock trees, where the spare cells are made, with every check
+ci-flow: checks test-checks check-floorplan test-check-floorplan equivalence spare-checks test-check-spares
 	@echo "ci-flow: the placed design for early sign-off is $(FLOW_DIR)/placed.def"
 
 clean-flow:
