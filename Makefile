@@ -205,6 +205,9 @@ include scripts/power/power.mk
 # Lockstep of the working tree's RTL with release 2.0's
 include tests/lockstep/lockstep.mk
 
+# Spare cell islands and the binding of functional patches to them
+include scripts/spares/spares.mk
+
 # Whole sign-off of the final layout, then the own checks on the routed outputs; both run before the verdict
 ROUTED_CHECKS = CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_CLOCK_DESIGN=$(FINAL).odb \
   CHECK_FLOW_DIR=$(FLOW_DIR) BENCH_FIGURES=build/signoff/zeravshan_rx/report.json
