@@ -1,11 +1,26 @@
 # Spare cell islands: the patch cell table and mix, the island table and the binding of functional patches
 
+SPARES_DB ?= $(FLOW_DIR)/cts.odb
+SPARES_SPEF ?=
 SPARES_DIR ?= $(FLOW_DIR)/spares
+SPARES_THREADS ?= 4
 SPARE_PATCH_CELLS = eco/spares/patch_cells.tsv
+SPARE_DATA = $(SPARES_DIR)/data
 
-.PHONY: spare-patch-cells spare-mix test-spare-mix
+# Island grid pitch of flow/spares.tcl, which tells base islands from dense ones
+SPARE_PITCH ?= 16.2
 
-spare-patch-cells spare-mix test-spare-mix: export PYTHONDONTWRITEBYTECODE = 1
+# Distance in um that a spare of another master than the patch cell's must save to be chosen
+SPARE_PENALTY ?= 10
+
+SPARE_SCENARIOS = --scenario 1.1=1.1 --scenario 1.2=1.2 --scenario 1.1+1.2=1.1,1.2
+SPARE_REPORT = python3 scripts/spares/spare_report.py
+
+.PHONY: spare-patch-cells spare-mix test-spare-mix spare-data spare-islands spare-binding
+
+spare-patch-cells spare-mix test-spare-mix spare-data spare-islands spare-binding: \
+  export PYTHONDONTWRITEBYTECODE = 1
+spare-data: PNR_THREADS = $(SPARES_THREADS)
 
 # Patch cells of releases 1.1 and 1.2, from the folders of make eco-plan and make eco-layout of each release
 spare-patch-cells:
@@ -23,3 +38,24 @@ test-spare-mix:
 	python3 scripts/spares/spare_mix.py $(SPARE_PATCH_CELLS) $(SPARES_DIR)/spare_mix.tcl
 	diff $(SPARES_DIR)/spare_mix.tcl flow/spare_mix.tcl
 	@echo "test-spare-mix: flow/spare_mix.tcl is the generator's output"
+
+# Layout facts: spares, registers, leaf clock nets and the patch cells' anchors. The database is not remade, so that a
+# layout of another checkout can be read with FLOW_DIR or SPARES_DB.
+spare-data:
+	@test -f $(SPARES_DB) || { echo "spare-data: $(SPARES_DB) is not built"; exit 2; }
+	@test -z "$(SPARES_SPEF)" -o -f "$(SPARES_SPEF)" || { echo "spare-data: $(SPARES_SPEF) is missing"; exit 2; }
+	@mkdir -p $(SPARE_DATA)
+	@echo "spare-data: reading $(SPARES_DB)"
+	@SPARES_DB=$(SPARES_DB) SPARES_SPEF=$(SPARES_SPEF) SPARES_DATA=$(SPARE_DATA) SPARES_PATCH_CELLS=$(SPARE_PATCH_CELLS) \
+	  $(PNR) scripts/spares/spare_data.tcl > $(SPARES_DIR)/spare_data.log 2>&1 || \
+	  { tail -20 $(SPARES_DIR)/spare_data.log; echo "spare-data: the layout could not be read"; exit 2; }
+	@grep -h "^spare data:" $(SPARES_DIR)/spare_data.log
+
+# Island table; fails on a lost spare, an island without logic or flops, or a clock without an ungated leaf net
+spare-islands: spare-data
+	$(SPARE_REPORT) islands --data $(SPARE_DATA) --out-dir $(SPARES_DIR) --pitch $(SPARE_PITCH)
+
+# Binding of each patch, alone and both together; fails where a patch cell finds no free spare of its function
+spare-binding: spare-data
+	$(SPARE_REPORT) binding --data $(SPARE_DATA) --out-dir $(SPARES_DIR) --pitch $(SPARE_PITCH) \
+	  --patch-cells $(SPARE_PATCH_CELLS) --penalty $(SPARE_PENALTY) $(SPARE_SCENARIOS)
