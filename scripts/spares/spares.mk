@@ -16,11 +16,11 @@ SPARE_PENALTY ?= 10
 SPARE_SCENARIOS = --scenario 1.1=1.1 --scenario 1.2=1.2 --scenario 1.1+1.2=1.1,1.2
 SPARE_REPORT = python3 scripts/spares/spare_report.py
 
-.PHONY: spare-patch-cells spare-mix test-spare-mix spare-data spare-islands spare-binding
+.PHONY: spare-patch-cells spare-mix test-spare-mix spare-data spare-islands spare-binding test-spares
 
-spare-patch-cells spare-mix test-spare-mix spare-data spare-islands spare-binding: \
+spare-patch-cells spare-mix test-spare-mix spare-data spare-islands spare-binding test-spares: \
   export PYTHONDONTWRITEBYTECODE = 1
-spare-data: PNR_THREADS = $(SPARES_THREADS)
+spare-data test-spares: PNR_THREADS = $(SPARES_THREADS)
 
 # Patch cells of releases 1.1 and 1.2, from the folders of make eco-plan and make eco-layout of each release
 spare-patch-cells:
@@ -59,3 +59,34 @@ spare-islands: spare-data
 spare-binding: spare-data
 	$(SPARE_REPORT) binding --data $(SPARE_DATA) --out-dir $(SPARES_DIR) --pitch $(SPARE_PITCH) \
 	  --patch-cells $(SPARE_PATCH_CELLS) --penalty $(SPARE_PENALTY) $(SPARE_SCENARIOS)
+
+# The reports on two broken copies of the layout. One spare with an input untied must drop out of the island table with
+# its island's tie-low cell, which then holds a cell that is no spare, while the binding still passes. With every NOR2
+# spare untied, the binding must fail on the NOR2 patch cell.
+SPARE_TEST_DIR = $(SPARES_DIR)/test
+SPARE_TEST_MAKE = $(MAKE) --no-print-directory SPARES_SPEF=$(SPARES_SPEF) SPARES_THREADS=$(SPARES_THREADS)
+
+test-spares: test-spare-mix
+	@mkdir -p $(SPARE_TEST_DIR)
+	@echo "test-spares: untying one input of one AO32 spare"
+	@SPARES_DB=$(SPARES_DB) UNTIE_MASTERS='AO32*' UNTIE_LIMIT=1 UNTIE_OUT=$(SPARE_TEST_DIR)/one.odb \
+	  $(PNR) tests/spares/untie_spares.tcl > $(SPARE_TEST_DIR)/one.log 2>&1 || { tail -20 $(SPARE_TEST_DIR)/one.log; exit 1; }
+	@grep "^untie:" $(SPARE_TEST_DIR)/one.log
+	@status=0; $(SPARE_TEST_MAKE) spare-islands SPARES_DB=$(SPARE_TEST_DIR)/one.odb SPARES_DIR=$(SPARE_TEST_DIR)/one \
+	  > $(SPARE_TEST_DIR)/one_islands.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "test-spares: the island table passed a database with an untied spare"; exit 1; fi
+	@grep "FAIL: 2 of the" $(SPARE_TEST_DIR)/one_islands.log
+	@untied=$$(sed -n 's/^untie: //p' $(SPARE_TEST_DIR)/one.log); \
+	  if cut -f1 $(SPARE_TEST_DIR)/one/data/spares.tsv | grep -qx "$$untied"; then \
+	    echo "test-spares: $$untied still counts as a spare"; exit 1; fi
+	$(SPARE_TEST_MAKE) spare-binding SPARES_DB=$(SPARE_TEST_DIR)/one.odb SPARES_DIR=$(SPARE_TEST_DIR)/one \
+	  > $(SPARE_TEST_DIR)/one_binding.log 2>&1 || { tail -20 $(SPARE_TEST_DIR)/one_binding.log; exit 1; }
+	@echo "test-spares: untying every NOR2 spare"
+	@SPARES_DB=$(SPARES_DB) UNTIE_MASTERS='NOR2*' UNTIE_LIMIT=0 UNTIE_OUT=$(SPARE_TEST_DIR)/nor2.odb \
+	  $(PNR) tests/spares/untie_spares.tcl > $(SPARE_TEST_DIR)/nor2.log 2>&1 || { tail -20 $(SPARE_TEST_DIR)/nor2.log; exit 1; }
+	@grep "^untie:" $(SPARE_TEST_DIR)/nor2.log
+	@status=0; $(SPARE_TEST_MAKE) spare-binding SPARES_DB=$(SPARE_TEST_DIR)/nor2.odb SPARES_DIR=$(SPARE_TEST_DIR)/nor2 \
+	  > $(SPARE_TEST_DIR)/nor2_binding.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "test-spares: the binding passed without a NOR2 spare"; exit 1; fi
+	@grep -e "missing a spare of their function (NOR2" -e "without a spare: NOR2" $(SPARE_TEST_DIR)/nor2_binding.log
+	@echo "test-spares: the reports fail on the broken layouts, as they should"
