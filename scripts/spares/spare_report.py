@@ -114,51 +114,51 @@ class Library:
 
 def read_design(data):
     design = {row["key"]: row["value"] for row in read_table(os.path.join(data, "design.tsv"))}
-    for key in ("database", "core_um", "spares_made", "spares_found", "wire_resistance_kohm_per_um",
+    for key in ("database", "spares_made", "spares_found", "wire_resistance_kohm_per_um",
                 "wire_capacitance_ff_per_um"):
         if key not in design:
             raise InputError("design.tsv has no %s" % key)
     return design
 
 
-def find_islands(spares, core, pitch):
-    """Group the spares by the tie cell on their inputs, give each tie-high cell to the nearest group, and number the
-    islands by rows of half the pitch from the bottom up, left to right."""
-    groups = collections.defaultdict(list)
-    loose = []
-    for spare in spares:
-        if spare["tie"] == "-":
-            loose.append(spare)
-        else:
-            groups[spare["tie"]].append(spare)
-    if not groups:
-        raise InputError("no spare is held by a tie cell")
-
-    def middle(members):
-        xs = [member["place"][0] for member in members]
-        ys = [member["place"][1] for member in members]
-        return ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
-
-    centres = {tie: middle(members) for tie, members in groups.items()}
-    for spare in loose:
-        tie = min(centres, key=lambda key: manhattan(centres[key], spare["place"]))
-        groups[tie].append(spare)
+def read_island_list(path):
+    """The islands as the flow listed them: number, centre, kind and count of cells."""
+    if not os.path.exists(path):
+        raise InputError("the island list %s is missing" % path)
     islands = []
-    for tie, members in groups.items():
-        centre = middle(members)
-        fractions = [((centre[axis] - core[axis]) / pitch) % 1.0 for axis in (0, 1)]
-        if all(abs(fraction - 0.5) < 0.2 for fraction in fractions):
-            kind = "base"
-        elif all(min(fraction, 1.0 - fraction) < 0.2 for fraction in fractions):
-            kind = "dense"
-        else:
-            kind = "off-grid"
-        islands.append({"tie": tie, "members": members, "centre": centre, "kind": kind})
-    islands.sort(key=lambda island: (round((island["centre"][1] - core[1]) / (pitch / 2)), island["centre"][0]))
-    for index, island in enumerate(islands):
-        island["number"] = index
-        for member in island["members"]:
-            member["island"] = index
+    for row in read_table(path):
+        try:
+            islands.append({"number": int(row["island"]), "centre": (float(row["x_um"]), float(row["y_um"])),
+                            "kind": row["kind"], "listed": int(row["cells"]), "members": []})
+        except (KeyError, ValueError):
+            raise InputError("%s does not list island, x_um, y_um, kind and cells on every line" % path)
+    if len(set(island["number"] for island in islands)) != len(islands):
+        raise InputError("%s lists an island number twice" % path)
+    return sorted(islands, key=lambda island: island["number"])
+
+
+def find_islands(spares, path):
+    """Give each spare to the nearest listed island centre. Every spare held by one tie cell must fall to one island,
+    and no island may take spares of two tie cells, or the list does not describe the layout."""
+    islands = read_island_list(path)
+    if not spares:
+        raise InputError("no spare cell was found by its pins")
+    ties = collections.defaultdict(set)
+    for spare in spares:
+        island = min(islands, key=lambda item: (manhattan(item["centre"], spare["place"]), item["number"]))
+        island["members"].append(spare)
+        spare["island"] = island["number"]
+        spare["offset"] = manhattan(island["centre"], spare["place"])
+        if spare["tie"] != "-":
+            ties[spare["tie"]].add(island["number"])
+    split = sorted(tie for tie, numbers in ties.items() if len(numbers) > 1)
+    if split:
+        raise InputError("the spares held by %s fall to several islands of %s" % (split[0], path))
+    for island in islands:
+        held = sorted(set(member["tie"] for member in island["members"] if member["tie"] != "-"))
+        if len(held) > 1:
+            raise InputError("island %d of %s takes the spares of %s" % (island["number"], path, " and ".join(held)))
+        island["tie"] = held[0] if held else "-"
     return islands
 
 
@@ -182,9 +182,8 @@ def percentile(values, fraction):
 def islands_command(arguments):
     library = Library(os.path.join(arguments.data, "cells.tsv"))
     design = read_design(arguments.data)
-    core = [float(value) for value in design["core_um"].split()]
     spares = read_spares(arguments.data, library)
-    islands = find_islands(spares, core, arguments.pitch)
+    islands = find_islands(spares, arguments.islands)
 
     # Read the leaf clock nets. An ungated one is driven from its port through buffers and inverters alone.
     leaves = []
@@ -225,6 +224,9 @@ def islands_command(arguments):
             functions[library.name(member["master"])] += 1
         if not logic or not flops:
             problems.append("island %d holds %d logic cells and %d flops" % (island["number"], logic, flops))
+        if len(island["members"]) < island["listed"]:
+            problems.append("island %d holds %d of the %d spare cells that the flow listed"
+                            % (island["number"], len(island["members"]), island["listed"]))
         row = [island["number"], "%.1f" % island["centre"][0], "%.1f" % island["centre"][1], island["kind"],
                island["tie"], len(island["members"]), logic, flops]
         for clock in clocks:
@@ -270,8 +272,10 @@ def islands_command(arguments):
     found = int(design["spares_found"])
     summary = [
         "database %s, parasitics from %s" % (design["database"], design["parasitics"]),
+        "island list %s" % arguments.islands,
         "%d islands: %s; %d spare cells found by their pins, %s made by the flow"
         % (len(islands), ", ".join("%d %s" % (count, kind) for kind, count in sorted(kinds.items())), found, made),
+        "every spare lies within %.1f um of its island's listed centre" % max(spare["offset"] for spare in spares),
         "logic cells per island %d to %d, flops per island %d to %d"
         % (min(row[6] for row in rows), max(row[6] for row in rows), min(row[7] for row in rows),
            max(row[7] for row in rows)),
@@ -359,9 +363,8 @@ def bind(cells, spares, library, anchors, wire, penalty):
 def binding_command(arguments):
     library = Library(os.path.join(arguments.data, "cells.tsv"))
     design = read_design(arguments.data)
-    core = [float(value) for value in design["core_um"].split()]
     spares = read_spares(arguments.data, library)
-    find_islands(spares, core, arguments.pitch)
+    find_islands(spares, arguments.islands)
     logic_spares = [spare for spare in spares if library.kind[spare["master"]] == "logic"
                     and not library.constant(spare["master"])]
     wire = (float(design["wire_resistance_kohm_per_um"]), float(design["wire_capacitance_ff_per_um"]))
@@ -499,7 +502,7 @@ def main():
         command = commands.add_parser(name)
         command.add_argument("--data", required=True, help="folder of the layout facts from spare_data.tcl")
         command.add_argument("--out-dir", required=True)
-        command.add_argument("--pitch", type=float, default=16.2, help="island grid pitch in um")
+        command.add_argument("--islands", required=True, help="island list of the flow: number, centre, kind, cells")
     commands.choices["binding"].add_argument("--patch-cells", required=True)
     commands.choices["binding"].add_argument("--scenario", action="append", required=True,
                                              help="NAME=RELEASES, the releases separated by commas")

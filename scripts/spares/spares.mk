@@ -2,13 +2,11 @@
 
 SPARES_DB ?= $(FLOW_DIR)/cts.odb
 SPARES_SPEF ?=
+SPARE_ISLANDS ?= $(FLOW_DIR)/spare_islands.tsv
 SPARES_DIR ?= $(FLOW_DIR)/spares
 SPARES_THREADS ?= 4
 SPARE_PATCH_CELLS = eco/spares/patch_cells.tsv
 SPARE_DATA = $(SPARES_DIR)/data
-
-# Island grid pitch of flow/spares.tcl, which tells base islands from dense ones
-SPARE_PITCH ?= 16.2
 
 # Distance in um that a spare of another master than the patch cell's must save to be chosen
 SPARE_PENALTY ?= 10
@@ -53,11 +51,11 @@ spare-data:
 
 # Island table; fails on a lost spare, an island without logic or flops, or a clock without an ungated leaf net
 spare-islands: spare-data
-	$(SPARE_REPORT) islands --data $(SPARE_DATA) --out-dir $(SPARES_DIR) --pitch $(SPARE_PITCH)
+	$(SPARE_REPORT) islands --data $(SPARE_DATA) --islands $(SPARE_ISLANDS) --out-dir $(SPARES_DIR)
 
 # Binding of each patch, alone and both together; fails where a patch cell finds no free spare of its function
 spare-binding: spare-data
-	$(SPARE_REPORT) binding --data $(SPARE_DATA) --out-dir $(SPARES_DIR) --pitch $(SPARE_PITCH) \
+	$(SPARE_REPORT) binding --data $(SPARE_DATA) --islands $(SPARE_ISLANDS) --out-dir $(SPARES_DIR) \
 	  --patch-cells $(SPARE_PATCH_CELLS) --penalty $(SPARE_PENALTY) $(SPARE_SCENARIOS)
 
 # The reports on two broken copies of the layout. One spare with an input untied must drop out of the island table with
