@@ -225,45 +225,85 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
+
+# Index the instances by their names without synthesis's cell-type suffix ($_DFFE_PP_, $_DFF_P_), which changes with
+# clock gating while the RTL name of the register stays. Replicated registers share a name, so each keeps every copy.
+set by_register_name {}
+foreach inst [$block getInsts] {
+  set name [plain [$inst getName]]
+  set suffix [string first {$_} $name]
+  set register [expr {$suffix > 0 ? [string range $name 0 [expr {$suffix - 1}]] : $name}]
+  dict lappend by_register_name $register [list $name $inst]
+}
+
+# Find an anchor's instance by its exact name, or else by its register name, taking the first copy by name
+proc find_anchor {inst_name} {
+  set inst [$::block findInst [escape $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $inst_name]
+  }
+  if {$inst ne "NULL"} {
+    return [list $inst exact 1]
+  }
+  set suffix [string first {$_} $inst_name]
+  if {$suffix <= 0} {
+    return {}
+  }
+  set register [string range $inst_name 0 [expr {$suffix - 1}]]
+  if {![dict exists $::by_register_name $register]} {
+    return {}
+  }
+  set copies [lsort -index 0 [dict get $::by_register_name $register]]
+  return [list [lindex $copies 0 1] base [llength $copies]]
+}
+
 set rows {}
+set by_name 0
+set copied 0
 foreach anchor [dict keys $anchors] {
   set slash [string last / $anchor]
   if {$slash < 0} {
     set bterm [$block findBTerm $anchor]
     if {$bterm eq "NULL"} {
-      lappend rows [list $anchor missing port - - - - - -]
+      lappend rows [list $anchor missing - - port - - - - - -]
       continue
     }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set port [get_ports $anchor]
-    lappend rows [list $anchor found port [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    lappend rows [list $anchor found exact $anchor port [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
       [um [expr {([$box yMin] + [$box yMax]) / 2}]] [get_property $port direction] \
       [value [get_property $port slack_max]] 0 0]
     continue
   }
   set inst_name [string range $anchor 0 [expr {$slash - 1}]]
   set pin_name [string range $anchor [expr {$slash + 1}] end]
-  set inst [$block findInst [escape $inst_name]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst $inst_name]
-  }
-  if {$inst eq "NULL"} {
-    lappend rows [list $anchor missing - - - - - - -]
+  set match [find_anchor $inst_name]
+  if {![llength $match]} {
+    lappend rows [list $anchor missing - - - - - - - - -]
     continue
   }
+  lassign $match inst kind copies
   set master [[$inst getMaster] getName]
   set iterm [$inst findITerm $pin_name]
   set pin [sta_pin $inst $pin_name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || $pin eq ""} {
-    lappend rows [list $anchor missing $master - - - - - -]
+    lappend rows [list $anchor missing $kind [plain [$inst getName]] $master - - - - - -]
     continue
   }
+  if {$kind eq "base"} {
+    incr by_name
+    if {$copies > 1} {
+      incr copied
+    }
+  }
   set lib_pin [get_lib_pins $master/$pin_name]
-  lappend rows [list $anchor found $master {*}[pin_place $iterm] [get_property $pin direction] \
-    [value [get_property $pin slack_max]] [format %.4f [get_property $lib_pin capacitance]] \
-    [format %.4f [get_property $lib_pin drive_resistance]]]
+  lappend rows [list $anchor found $kind [plain [$inst getName]] $master {*}[pin_place $iterm] \
+    [get_property $pin direction] [value [get_property $pin slack_max]] \
+    [format %.4f [get_property $lib_pin capacitance]] [format %.4f [get_property $lib_pin drive_resistance]]]
 }
-write_rows anchors.tsv {anchor status master x_um y_um direction slack_ps capacitance_ff resistance_kohm} $rows
+write_rows anchors.tsv {anchor status match instance master x_um y_um direction slack_ps capacitance_ff resistance_kohm} \
+  $rows
+puts "spare data: $by_name anchors found by register name, $copied of them among replicated copies"
 
 # Record the design, the wire values and the count of spares that the flow made
 set made [odb::dbIntProperty_find $block spare_cells]

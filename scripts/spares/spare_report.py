@@ -374,9 +374,12 @@ def binding_command(arguments):
         if row["status"] != "found":
             missing_anchors.add(row["anchor"])
             continue
+        if row["match"] not in ("exact", "base"):
+            raise InputError("anchor %s was found by an unknown match, %s" % (row["anchor"], row["match"]))
         anchors[row["anchor"]] = {"place": (float(row["x_um"]), float(row["y_um"])), "slack": number(row["slack_ps"]),
                                   "capacitance": float(row["capacitance_ff"]),
-                                  "resistance": float(row["resistance_kohm"])}
+                                  "resistance": float(row["resistance_kohm"]), "match": row["match"],
+                                  "instance": row["instance"]}
     patch_rows = read_table(arguments.patch_cells)
     for row in patch_rows:
         if row["master"] not in library.function:
@@ -412,8 +415,8 @@ def binding_command(arguments):
                                        "worst_slack_ps", "margin_ps", "missing_anchors"]) + "\n")
             anchor_file.write("# Anchors of the release %s patch cells and their wires from the bound spares\n"
                               % " and ".join(releases))
-            anchor_file.write("\t".join(["cell", "spare", "side", "anchor", "distance_um", "delay_ps", "slack_ps",
-                                         "margin_ps"]) + "\n")
+            anchor_file.write("\t".join(["cell", "spare", "side", "anchor", "match", "instance", "distance_um",
+                                         "delay_ps", "slack_ps", "margin_ps"]) + "\n")
             for cell in sorted(cells, key=lambda item: (item["release"], item["cell"])):
                 spare = cell["spare"]
                 missing = [item for item in cell["fanin"] + cell["fanout"] if item not in anchors]
@@ -438,8 +441,9 @@ def binding_command(arguments):
                     "%.1f" % cell["margin"] if cell["margin"] is not None else "-",
                     " ".join(missing) or "-"]) + "\n")
                 for side, anchor, length, delay, slack in rows:
+                    match = anchors[anchor] if anchor in anchors else {"match": "missing", "instance": "-"}
                     anchor_file.write("\t".join([
-                        cell["cell"], spare["cell"], side, anchor,
+                        cell["cell"], spare["cell"], side, anchor, match["match"], match["instance"],
                         "-" if length is None else "%.1f" % length, "-" if delay is None else "%.1f" % delay,
                         "-" if slack is None else "%.1f" % slack,
                         "-" if slack is None or delay is None else "%.1f" % (slack - delay)]) + "\n")
@@ -451,13 +455,16 @@ def binding_command(arguments):
         unanchored = [cell for cell in cells if cell["centroid"] is None]
         used = set(item for cell in cells for item in cell["fanin"] + cell["fanout"])
         lost = sorted(used - set(anchors))
+        exact = sum(1 for name in used if name in anchors and anchors[name]["match"] == "exact")
         placed = [cell for cell in bound if cell["centroid"]]
         short = collections.Counter(library.name(cell["master"]) for cell in unbound)
         lines = ["release %s: %d cells, %d bound (%d to the same master), %d missing a spare of their function%s"
                  % (" and ".join(releases), len(cells), len(bound), same, len(unbound),
                     " (%s)" % ", ".join("%s %d" % item for item in sorted(short.items())) if short else "")]
-        lines.append("release %s: %d of %d anchors missing from the database, %d cells with none found and bound "
-                     "without a place" % (" and ".join(releases), len(lost), len(used), len(unanchored)))
+        lines.append("release %s: %d anchors, %d matched exactly, %d by register name without the cell-type suffix, "
+                     "%d missing from the database; %d cells with none found and bound without a place"
+                     % (" and ".join(releases), len(used), exact, len(used) - exact - len(lost), len(lost),
+                        len(unanchored)))
         if placed:
             worst_distance = max(placed, key=lambda cell: manhattan(cell["spare"]["place"], cell["centroid"]))
             with_delay = [cell for cell in placed if cell["worst_delay"] is not None]
