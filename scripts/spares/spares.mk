@@ -60,7 +60,8 @@ spare-binding: spare-data
 
 # The reports on two broken copies of the layout. One spare with an input untied must drop out of the island table with
 # its island's tie-low cell, which then holds a cell that is no spare, while the binding still passes. With every NOR2
-# spare untied, the binding must fail on the NOR2 patch cell.
+# spare untied, the binding must fail on the NOR2 patch cell. The island table must also stop, as on an unreadable
+# input, without the flow's island list and with a list that lacks one island.
 SPARE_TEST_DIR = $(SPARES_DIR)/test
 SPARE_TEST_MAKE = $(MAKE) --no-print-directory SPARES_SPEF=$(SPARES_SPEF) SPARES_THREADS=$(SPARES_THREADS)
 
@@ -79,6 +80,17 @@ test-spares: test-spare-mix
 	    echo "test-spares: $$untied still counts as a spare"; exit 1; fi
 	$(SPARE_TEST_MAKE) spare-binding SPARES_DB=$(SPARE_TEST_DIR)/one.odb SPARES_DIR=$(SPARE_TEST_DIR)/one \
 	  > $(SPARE_TEST_DIR)/one_binding.log 2>&1 || { tail -20 $(SPARE_TEST_DIR)/one_binding.log; exit 1; }
+	@echo "test-spares: reading the layout without its island list, and with one island left out of it"
+	@rm -f $(SPARE_TEST_DIR)/none.tsv
+	@status=0; $(SPARE_REPORT) islands --data $(SPARE_TEST_DIR)/one/data --islands $(SPARE_TEST_DIR)/none.tsv \
+	  --out-dir $(SPARE_TEST_DIR)/none > $(SPARE_TEST_DIR)/none.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 2 ]; then cat $(SPARE_TEST_DIR)/none.log; echo "test-spares: exit $$status without the island list"; exit 1; fi
+	@grep "island list .* is missing" $(SPARE_TEST_DIR)/none.log
+	@awk -F'\t' '$$1 != 12' $(SPARE_ISLANDS) > $(SPARE_TEST_DIR)/short.tsv
+	@status=0; $(SPARE_REPORT) islands --data $(SPARE_TEST_DIR)/one/data --islands $(SPARE_TEST_DIR)/short.tsv \
+	  --out-dir $(SPARE_TEST_DIR)/short > $(SPARE_TEST_DIR)/short.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 2 ]; then cat $(SPARE_TEST_DIR)/short.log; echo "test-spares: exit $$status with island 12 left out"; exit 1; fi
+	@grep -e "takes the spares of" -e "fall to several islands" $(SPARE_TEST_DIR)/short.log
 	@echo "test-spares: untying every NOR2 spare"
 	@SPARES_DB=$(SPARES_DB) UNTIE_MASTERS='NOR2*' UNTIE_LIMIT=0 UNTIE_OUT=$(SPARE_TEST_DIR)/nor2.odb \
 	  $(PNR) tests/spares/untie_spares.tcl > $(SPARE_TEST_DIR)/nor2.log 2>&1 || { tail -20 $(SPARE_TEST_DIR)/nor2.log; exit 1; }
