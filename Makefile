@@ -300,6 +300,16 @@ views-commit:
 model-fault:
 	python3 model/early_path_faults.py
 
+# Cells, area, SLVT share and leakage at TT of a layout, with and without its spare cells
+SPARE_COST_DB ?= $(FINAL).odb
+
+.PHONY: spare-cost
+spare-cost:
+	@test -f $(SPARE_COST_DB) || { echo "spare-cost: $(SPARE_COST_DB) is not built"; exit 1; }
+	SPARE_COST_DB=$(SPARE_COST_DB) $(PNR) scripts/spares/spare_cost.tcl > $(FLOW_DIR)/spare_cost.log 2>&1 || \
+	  (tail -20 $(FLOW_DIR)/spare_cost.log; exit 1)
+	@grep "^spare_cost:" $(FLOW_DIR)/spare_cost.log
+
 # Power estimate of a stage on the workload's activity. A simulation of the stage's netlist dumps every net into a pipe,
 # from which the converter keeps each net's toggles and time high and writes them as SAIF on the nets and cell pins.
 # The timer reads that at the typical corner with the stage's estimated parasitics. The stage is not remade, so that a
