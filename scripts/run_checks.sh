@@ -33,6 +33,7 @@ step lockstep-fault make lockstep-fault
 step gating-proofs make check-gating-proofs
 step gating-proof-faults make test-gating-proofs
 step flow make ci-flow
+step spare-tests make test-spares
 step signoff-early make signoff-early
 step placed-checks make placed-checks
 step own-check-tests make test-own-checks
