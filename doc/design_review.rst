@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by workin
 from a second pass of the same kind after the first full layout, and were fixed in the plan, the model and the RTL. R16 to
 R18 came from the review of the change for release 1.2, and were fixed before it was made. R19 and R20 came from the review of
 release 2.0, and were fixed in its plan before the RTL changed. R21 to R24 came from the review of release 2.1's clock gating,
-and were fixed in its plan before the RTL changed. Every fault
+and were fixed in its plan before the RTL changed. R25 to R28 came from the review of release 2.2's spare cells and bench
+cases, and were fixed in its plan before the layout changed. Every fault
 below was shown with a failing case and fixed. The last column names the bench run (``tb/README.rst``) or the run record
 (``runs/``) that covers the fix.
 
@@ -209,3 +210,47 @@ below was shown with a failing case and fixed. The last column names the bench r
      - The standard cells' power, ``power_mw - macro_power_mw``, is a goal of its own at 0.75 times release 2.0's
        (15.85 mW), and it binds. The total stays a goal, and the records give the macros' part apart, as the model's.
      - the goals check of the release sign-off; the breakdowns in ``runs/power-2.0.rst`` and ``runs/release-2.1.rst``
+   * - R25
+     - high
+     - Spares made after global placement are in the database when the clock tree step sweeps dead cells, which keeps only
+       cells that drive a port, a macro or a ``dont_touch`` cell. Spare flops cannot be ``dont_touch``, since the tree
+       builder stops on them, so the sweep would remove every one, and the flow's ``check_setup -no_clock`` fails on every
+       tied spare clock pin.
+     - The islands are made after the sweep, at the end of the clock tree step, and every later stage counts the spares by
+       their pins and stops on a loss. The flow's timing checks and the project's clock, scan, slice and floorplan checks
+       recognize a spare by its tied pins. Equivalence and the sign-off command's early checks ran on a placed database
+       with spares before the layout went on.
+     - the spare count in every stage's log from the clock trees on; ``make test-check-spares``, ``make test-checks``,
+       ``make test-check-floorplan`` and ``make test-own-checks`` (a removed spare, a spare clock on an undriven net, a
+       spare on a clock net off the chains, a spare in a slice column); ``runs/release-2.2.rst``
+   * - R26
+     - high
+     - An ECO that takes a spare flop's clock from the nearest leaf net may land below one of the 139 clock gates (57% of
+       the registers are gated, at duties of 0.002 to 0.011 in the output and configuration units), so the new register
+       loads only when that group does. Its scan inputs stay tied, so it joins no chain, and checks that leave spares out by
+       name keep leaving it out. A spare clock gate hung on a leaf would add about 60 ps against the 10.7 ps of skew left.
+     - A used spare flop takes an ungated leaf net of its domain, or a gated one only where the gate's enable covers its
+       loads, and is stitched into its chain in metal. Each island's nearest ungated leaf net of each clock and its
+       arrival at SS are listed. The checks find spares by their tied pins, and no clock gate is a spare.
+     - ``make spare-islands`` and the island table in ``runs/release-2.2.rst``; ``make spare-binding``
+   * - R27
+     - medium
+     - Sizing the spares from the patches' gate counts misses the repair cells. Release 1.2 placed 74 gates and 76 repair
+       buffers and inverters, since three of its selects drive 24 gates each, and a metal-only ECO can add none. Its gates
+       lay at the carrier NCO, phase reference and phasor registers, outside the listed dense regions, and its first
+       placement missed setup by 9.8 ps when gates moved off their nets.
+     - The mix counts the placed cells of both patches, repair cells at their sizes included. The loop path's units join
+       the dense regions. The binding analysis runs on the 2.2 layout, anchored on register names, and gives each bound
+       net's distance and estimated wire delay at SS against its path's slack.
+     - ``make spare-binding`` on the release 1.1 and 1.2 patches, in ``runs/release-2.2.rst``
+   * - R28
+     - medium
+     - The bench has the twelve runs that the sign-off command allows, so new cases join existing runs. The own check that
+       runs release 2.0's reversed fixes requires exactly the runs whose streams differ from release 1.2 to fail, so a
+       16-word write added to ``config`` would make it fail with no RTL change, and the lockstep and the gating proofs,
+       compared with release 2.0, would break on any RTL fix.
+     - Checks pinned to an earlier release move their reference with a written reason. Each new case states its expected
+       outcome on the older RTL, the lockstep and the gating proofs take release 2.1, the cycles that any fix changes are
+       named, and each own mutant proof's patch is seen to apply. New cases stay out of ``workload``.
+     - ``make fault-2.0``, ``make lockstep``, ``make check-gating-proofs`` and ``make check-mutant-proofs`` in ``make
+       check``; the reference table in ``runs/release-2.2.rst``

@@ -879,6 +879,70 @@ high. The register file has separate write and read ports with a 64-bit write ma
 macros' Liberty views are typical only, so every timing and power figure that rests on them is an estimate, and sign-off derates
 them by 10%.
 
+Spare cells
+-----------
+
+A fault found after tape-out can be fixed in the metal layers alone only with cells that are already placed, since a
+metal-only ECO can rewire cells but neither add nor resize one. The ECOs of releases 1.1 and 1.2 added 241 and 150 cells
+and needed new base layers. From release 2.2 the layout carries islands of spare cells for such fixes.
+
+The mix comes from those two patches. Each island holds one TIEHIx1 and one TIELOx1 cell and two SDFHx1 scan flops, and the
+islands share 1,173 logic cells, three for every cell that the 1.1 and 1.2 patches placed, with the master (function, drive
+and Vt) that the patch used. The repair buffers and inverters are counted at the sizes that repair chose, since release
+1.2 placed 76 of them beside its 74 gates (three of its selects drive 24 gates each). ``scripts/spares/spare_mix.py`` writes
+``flow/spare_mix.tcl`` from the table of the patch cells in ``eco/spares/patch_cells.tsv``. The factor of three makes the
+spares about 2% of the cell area. No clock gate is a spare, since a gate hung on a leaf adds its delay to the tree, whose
+skew has about 10 ps left below the 40 ps limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares
+     - Cells
+     - Area (um2)
+   * - logic cells of 74 masters (buffers, inverters, AO, OA and simple gates)
+     - 1,173
+     - 124.3
+   * - scan flops, two an island
+     - 150
+     - 54.7
+   * - tie cells, one high and one low an island
+     - 150
+     - 6.6
+   * - total, 2.2% of the standard cell area
+     - 1,473
+     - 185.5
+
+``flow/spares.tcl`` lays the islands on a grid of 16.2 um over the core, with each island's cells in rows about its centre.
+A grid point that falls on a macro with its halo, or on a column of the slice array, moves by a quarter or half pitch north or
+south, then east or west, to the first clear place that no other island holds, so that islands line the slice array and the
+macros. A second grid, offset by half a pitch, adds an island wherever at least 12 registers of the units where functional
+changes have landed lie within 8.1 um: the fabric interface and output FIFO, the receive control, PSDU output and PHR check,
+the configuration registers and crossing, and the loop path's carrier NCO with its phasor registers and the phase reference.
+That gives 75 islands, 11 of them on the second grid, and every register lies within 32 um of an island's centre
+(Manhattan distance).
+
+Every input of a spare is tied to its island's tie-low cell and every output is open. The gates and tie cells are
+``dont_touch``. The spare flops are not, because the tree builder stops on a ``dont_touch`` flop, and their clock, data and
+scan inputs are tied, so they are off the clock tree and off the chains and draw leakage alone. The islands are made at the
+end of the clock tree step, after the sweep of dead cells at its start, which would remove every spare flop, and after the
+tree's hold repair, so the tree and its hold buffers are those of the layout without spares. The script legalizes every cell
+with the islands in place, fixes the spares and keeps their count in the database, and every later stage finds the spares
+again and stops if one is lost.
+
+A spare is recognized by its pins, never by its name: every input is on a net driven by a tie cell and every output is open,
+and a tie cell is a spare's when every pin that it drives is a spare's. The flow's timing checks, ``check-clocks``,
+``check-scan``, ``check-slices`` and the floorplan check set spares aside by that rule, so a spare that an ECO has connected is
+checked as any other cell.
+
+When you use spares for a fix, take a spare flop's clock from an ungated leaf net of its domain, or from a gated leaf net only
+where that gate's enable covers every load of the new register, and stitch the flop into its domain's chain in metal.
+``make spare-islands`` lists each island with its nearest ungated leaf net of each clock and its arrival at SS. All ungated
+leaf nets of ``fabric_clk`` lie near the fabric interface, so a spare flop in that domain belongs in the east.
+``make spare-binding`` binds each cell of a patch to the nearest free spare of its function, anchored on the registers that
+the patch connects, which keep their names, and gives each bound net's estimated wire delay at SS against its path's slack.
+It is the first step of a metal-only ECO, which sign-off then judges with the ``frozen`` check, base layers kept.
+
 Unit boundaries
 ---------------
 
