@@ -196,6 +196,9 @@ include eco/eco.mk
 # Release 2.0 fixes reversed, for the bench
 include tests/faults/faults.mk
 
+# Mutants that the bench must catch
+include tests/mutants/mutants.mk
+
 # Equivalence of the gated units with release 2.0
 include scripts/gating_proofs/gating.mk
 

@@ -68,6 +68,9 @@ EARLY_SEARCH = 70000
 GRID_MEAN_TOLERANCE = 0.05
 GRID_ROW_TOLERANCE = 0.1
 
+# Register values of the 16-word write in the config case, in range and, CTRL aside, other than the packets'
+LONG_WRITE_VALUES = [0x1, 0x0ABCDE, 0x0005, 0x4000, 0x0E0C0A06, 0x05040609, 0x2B5A, 0x0116]
+
 
 def gains_word(carrier_kp, carrier_ki, timing_kp, timing_ki):
     return carrier_kp | (carrier_ki << 8) | (timing_kp << 16) | (timing_ki << 24)
@@ -663,6 +666,18 @@ def case_config(seed=8):
     builder.config += read_command(0x10, 1)
     builder.config += read_command(0x13, 2)
     builder.config += read_command(0x15, 1)
+
+    # Writes of the longest count and their neighbours, each read back
+    # The 16-word write sets other values in 0x00 to 0x07 and runs over the unused 0x08 to 0x0F. The 15-word write puts
+    # back the packets' values, the 1-word write right after it sets CAPTURE_TRIGGER, and RX_ERRORS must still be 2.
+    builder.config += write_command(0x00, LONG_WRITE_VALUES + [0xA5A50000 | address for address in range(0x08, 0x10)])
+    builder.config += read_command(0x00, 16)
+    builder.config += write_command(0x00, data_registers(trigger=0x0177) + [0x5A5A0000 | address
+                                                                              for address in range(0x08, 0x0F)])
+    builder.config += write_command(0x07, [0x66])
+    builder.config += read_command(0x00, 16)
+    builder.config += read_command(0x10, 2)
+    builder.config += read_command(0x13, 2)
 
     # A packet during which the scrambler seed is changed for the next packet
     first = data_burst(builder, 1000, 30, noise=3.0)
