@@ -44,6 +44,14 @@ module zeravshan_rx_tb;
   localparam int KIND_NO_SET    = 4;
   localparam int KIND_ID        = 5;
   localparam int KIND_BOTH_RPT  = 6;
+  localparam int KIND_READ      = 7;
+
+  // Fabric_clk cycles from a fabric reset to a core reset that ends the fabric reset inside the core reset's hold, and
+  // from a core reset to a fabric reset whose hold the core reset ends in
+  localparam int FABRIC_FIRST_LATEST   = 7;
+  localparam int FABRIC_FIRST_EARLIEST = 4;
+  localparam int CORE_FIRST_LATEST     = 6;
+  localparam int CORE_FIRST_EARLIEST   = 2;
 
   // Ports
   logic         core_clk;
@@ -222,6 +230,22 @@ module zeravshan_rx_tb;
   int     trial_header;
   bit     trial_edge_seen [64];
   bit     trial_edge_lost [64];
+
+  // Overlapping resets
+  int          overlaps;
+  bit          watch_on;
+  longint      watch_edge [$];
+  bit          watch_in_ready [$];
+  bit          watch_chest_ready [$];
+  string       watch_reports;
+  int          first_word_index;
+  longint      first_word_edges;
+  bit          core_report_optional;
+  int          readback_due;
+  logic [31:0] readback_header;
+  logic [31:0] readback_value;
+  bit          trial_closing;
+  int          trial_number;
 
   // Output checker
   bit     exact_on;
@@ -507,6 +531,17 @@ module zeravshan_rx_tb;
     trial_return_edges  = 0;
     trial_watch         = 1'b0;
     trial_header        = 0;
+    overlaps            = 0;
+    watch_on            = 1'b0;
+    watch_reports       = "";
+    first_word_index    = -1;
+    first_word_edges    = 0;
+    core_report_optional = 1'b0;
+    readback_due        = 0;
+    readback_header     = '0;
+    readback_value      = '0;
+    trial_closing       = 1'b0;
+    trial_number        = -1;
     exact_on            = 1'b1;
     exact_off_at_report = 1'b0;
     loose_on            = 1'b0;
@@ -764,6 +799,13 @@ module zeravshan_rx_tb;
     in_taken  = fab_in_valid && fab_in_ready;
     out_taken = fab_out_valid && fab_out_ready;
 
+    // Record both ready ports at each edge of an overlap trial
+    if (watch_on) begin
+      watch_edge.push_back(fabric_edges + 1);
+      watch_in_ready.push_back(fab_in_ready);
+      watch_chest_ready.push_back(chest_ready);
+    end
+
     // Check the ports during a fabric reset
     since_fall  = fabric_edges - fabric_fall_edges;
     since_rise  = fabric_edges - fabric_rise_edges;
@@ -773,6 +815,10 @@ module zeravshan_rx_tb;
         fabric_window_seen = 1'b1;
         outputs_live       = 1'b1;
         out_waiting        = 1'b0;
+        // Note a reset report that the fabric reset cuts, and forget a cut trial packet
+        if (watch_on && frame_type == 4)
+          watch_reports = {watch_reports, " (cut)"};
+        trial_closing      = 1'b0;
         frame_type         = 0;
         mid_packet         = 1'b0;
       end
@@ -823,6 +869,8 @@ module zeravshan_rx_tb;
           check_arm_window();
         if (fab_in_accepted == trial_word_index)
           note_trial_taken();
+        if (fab_in_accepted == first_word_index)
+          first_word_edges = fabric_edges;
       end
     end
 
@@ -952,16 +1000,23 @@ module zeravshan_rx_tb;
     if (cut_quiet && frame_type >= 1 && frame_type <= 3)
       fail($sformatf("%s packet %08h came after the fabric reset that cut its packet, with no SOP since",
                      type_name(frame_type), data));
+    if (watch_on && frame_type == 4)
+      watch_reports = {watch_reports, $sformatf(" %08h", data)};
 
     // Take the first packet after the SOP of an arm trial
     if (trial_watch && frame_type >= 1 && frame_type <= 3) begin
       trial_watch  = 1'b0;
       trial_header = frame_type;
+      // Check the packet number at the end of an overlap trial's packet
+      trial_closing = trial_number >= 0;
     end
 
     // Decide how to judge the packet
     if (frame_type == 4 && fabric_reports_due > 0 && core_reports_due > 0 && data == 32'h4000_0003) begin
       kind = KIND_BOTH_RPT;
+    end else if (frame_type == 4 && core_report_optional && core_reports_due > 0 && data == 32'h4000_0001) begin
+      // A core reset that comes first may be reported before the fabric reset that follows it
+      kind = KIND_CORE_RPT;
     end else if (frame_type == 4 && fabric_reports_due > 0) begin
       kind = KIND_FAB_RPT;
       if (data != 32'h4000_0002)
@@ -972,6 +1027,8 @@ module zeravshan_rx_tb;
         fail($sformatf("core reset report header is %08h, expected 40000001", data));
     end else if (frame_type == 5 && id_read_due > 0 && !exact_on && data == 32'h5000_0114) begin
       kind = KIND_ID;
+    end else if (frame_type == 5 && readback_due > 0 && !exact_on && data == readback_header) begin
+      kind = KIND_READ;
     end else if (frame_type == 3 && no_set_due > 0 && !exact_on) begin
       kind = KIND_NO_SET;
     end else if (exact_on) begin
@@ -1108,6 +1165,11 @@ module zeravshan_rx_tb;
         if (data != 32'h5A52_0000 + NUM_FINGERS)
           fail($sformatf("ID read returned %08h, expected %08h", data, 32'h5A52_0000 + NUM_FINGERS));
       end
+      KIND_READ: begin
+        if (data != readback_value)
+          fail($sformatf("read of register %02h returned %08h, but %08h was written", readback_header[7:0], data,
+                         readback_value));
+      end
       default: ;
     endcase
     if (!last)
@@ -1122,6 +1184,12 @@ module zeravshan_rx_tb;
       restart_order();
     else if (frame_type >= 1 && frame_type <= 3 && !trailer)
       check_order(data);
+    if (trial_closing && !trailer && frame_type >= 1 && frame_type <= 3) begin
+      trial_closing = 1'b0;
+      if (data[31:27] != 5'(trial_number))
+        fail($sformatf("status %08h of the first packet after the core reset has packet number %0d, not %0d", data,
+                       data[31:27], trial_number));
+    end
     if (trailer) begin
       trailers++;
       report_next = 1'b1;
@@ -1142,6 +1210,12 @@ module zeravshan_rx_tb;
         drop_words_seen = 0;
         trailers        = 0;
         note("fabric reset report ok");
+        // A fabric reset that follows a core reset may clear its flag before a report carries it
+        if (core_report_optional && core_reports_due > 0) begin
+          core_reports_due--;
+          note("the fabric reset report stands for the core reset too");
+        end
+        core_report_optional = 1'b0;
       end
       KIND_BOTH_RPT: begin
         fabric_reports_due--;
@@ -1156,6 +1230,10 @@ module zeravshan_rx_tb;
       KIND_ID: begin
         id_read_due--;
         note("ID read response ok");
+      end
+      KIND_READ: begin
+        readback_due--;
+        note($sformatf("read of register %02h ok", readback_header[7:0]));
       end
       default: begin
         if (!trailer && frame_type <= 3) begin
@@ -1733,6 +1811,253 @@ module zeravshan_rx_tb;
     note($sformatf("%0d arm trials ok", trials));
   endtask
 
+  // Overlap trials
+
+  // Start recording both ready ports at each fabric_clk edge
+  function automatic void watch_start();
+    watch_edge.delete();
+    watch_in_ready.delete();
+    watch_chest_ready.delete();
+    watch_reports = "";
+    watch_on      = 1'b1;
+  endfunction
+
+  // Index of the first recorded edge from a given edge on with a port at a level, -1 if there is none
+  function automatic int watch_find(input bit chest, input longint from, input bit level);
+    for (int k = 0; k < watch_edge.size(); k++)
+      if (watch_edge[k] >= from && (chest ? watch_chest_ready[k] : watch_in_ready[k]) == level)
+        return k;
+    return -1;
+  endfunction
+
+  // Index of the first recorded edge at which a port is back high after being low from a given edge on
+  function automatic int watch_return(input bit chest, input longint from);
+    int low;
+    low = watch_find(chest, from, 1'b0);
+    return low < 0 ? -1 : watch_find(chest, watch_edge[low], 1'b1);
+  endfunction
+
+  // Settling span bound after the hold for a core reset, in fabric_clk cycles
+  function automatic int span_after_hold();
+    return int'($floor(6.0 * core_period / FABRIC_PERIOD)) + 3;
+  endfunction
+
+  // Offer a command word and note it, to check the cycle in which it is taken
+  function automatic void queue_first(input logic [31:0] command);
+    fab_queue.push_back({1'b0, command});
+    first_word_index = fab_in_accepted + fab_queue.size();
+    first_word_edges = 0;
+  endfunction
+
+  // Read a register back once the words before it are taken, and expect a value
+  function automatic void queue_readback(input logic [7:0] address, input logic [31:0] value);
+    fab_queue.push_back({1'b1, 32'h0200_0100 | 32'(address)});
+    readback_due++;
+    readback_header = 32'h5000_0100 | 32'(address);
+    readback_value  = value;
+  endfunction
+
+  // Wait until a reset has reached its ports, so that a transfer offered from then on waits for the first cycle
+  // after it
+  task automatic wait_core_taken();
+    while (core_edges - core_fall_edges < RESET_EDGES)
+      @(core_tick);
+  endtask
+
+  task automatic wait_fabric_taken();
+    while (fabric_edges - fabric_fall_edges < RESET_EDGES)
+      @(posedge fabric_clk);
+  endtask
+
+  // Reset at a fabric_clk edge of one alignment to core_clk, after moving fabric_clk so that consecutive trials meet
+  // core_clk at three phases
+  task automatic align_overlap();
+    shift_fabric_clock(0.17);
+    @(posedge fabric_clk);
+    while ($realtime - core_edge_time < core_period / 2.0)
+      @(posedge fabric_clk);
+  endtask
+
+  // A fabric reset of two fabric_clk cycles, then a core reset of two core_clk cycles the given number of fabric_clk
+  // cycles later, while the fabric reset's handshake is still open, so that the fabric reset ends inside the fabric
+  // side's hold for the core reset. The bench writes CAPTURE_TRIGGER in the first cycle after the fabric reset, sends
+  // an estimate beat and a SOP in the first cycle after the core reset, and offers a capture arm once chest_ready is
+  // back, which must wait for the settling span and be applied.
+  task automatic fabric_ends_in_core_hold(input int delay);
+    string       what;
+    logic [15:0] trigger;
+    int          up;
+    int          chest_up;
+    int          span_first;
+    int          span_end;
+    int          guard;
+
+    overlaps++;
+    what    = $sformatf("overlap %0d (core reset %0d fabric_clk cycles after the fabric reset)", overlaps, delay);
+    trigger = 16'(1 + overlaps % 15);
+    align_overlap();
+    watch_start();
+    fork
+      begin
+        pulse_fabric_reset(0.90, 2);
+        wait_fabric_taken();
+        queue_first(32'h0100_0107);
+        fab_queue.push_back({1'b1, 16'h0000, trigger});
+      end
+      begin
+        repeat (delay) @(posedge fabric_clk);
+        pulse_core_reset(0.90, 1'b0);
+        trial_release_edges = fabric_edges;
+        wait_core_taken();
+        access_after_core_reset();
+      end
+    join
+
+    // Offer the arm once chest_ready is back
+    while (core_waiting)
+      @(core_tick);
+    fab_queue.push_back({1'b0, 32'h0100_0100});
+    queue_trial_arm();
+    guard = 0;
+    while (!trial_taken) begin
+      @(core_tick);
+      guard++;
+      if (guard > 2000)
+        fail($sformatf("%s: the arm word was not taken in 2000 cycles", what));
+    end
+    watch_on = 1'b0;
+
+    // The fabric reset ends while the core is still in reset, and its first cycle takes the write
+    up       = watch_return(1'b0, fabric_rise_edges);
+    chest_up = watch_return(1'b1, trial_release_edges);
+    if (up < 0 || chest_up < 0)
+      fail($sformatf("bench: %s: fab_in_ready or chest_ready not seen back", what));
+    if (watch_chest_ready[up])
+      fail($sformatf("bench: %s: chest_ready was back before fab_in_ready, so the resets did not overlap as planned",
+                     what));
+    if (first_word_edges != watch_edge[up])
+      fail({$sformatf("%s: the write offered from the fabric reset was taken at fabric_clk edge %0d after the ", what,
+                      first_word_edges - fabric_rise_edges),
+            $sformatf("release, not in the first ready cycle at edge %0d", watch_edge[up] - fabric_rise_edges)});
+
+    // A settling span follows the hold, and chest_ready returns inside it
+    span_first = watch_find(1'b0, watch_edge[up], 1'b0);
+    span_end   = span_first < 0 ? -1 : watch_find(1'b0, watch_edge[span_first], 1'b1);
+    if (span_first < 0 || span_end < 0 || watch_edge[chest_up] < watch_edge[span_first] ||
+        watch_edge[chest_up] >= watch_edge[span_end])
+      fail({$sformatf("%s: chest_ready returned at fabric_clk edge %0d after the fabric release, outside a ", what,
+                      watch_edge[chest_up] - fabric_rise_edges),
+            $sformatf("settling span (fab_in_ready back at edge %0d, then low from edge %0d to %0d)",
+                      watch_edge[up] - fabric_rise_edges,
+                      span_first < 0 ? -1 : watch_edge[span_first] - fabric_rise_edges,
+                      span_end < 0 ? -1 : watch_edge[span_end] - fabric_rise_edges - 1)});
+    if (watch_edge[span_end] - watch_edge[span_first] > span_after_hold())
+      fail($sformatf("%s: fab_in_ready low for %0d fabric_clk cycles after the hold, more than %0d", what,
+                     watch_edge[span_end] - watch_edge[span_first], span_after_hold()));
+    note($sformatf("%s: fab_in_ready back at edge %0d after the fabric release, low from %0d to %0d, chest_ready %0d",
+                   what, watch_edge[up] - fabric_rise_edges, watch_edge[span_first] - fabric_rise_edges,
+                   watch_edge[span_end] - fabric_rise_edges - 1, watch_edge[chest_up] - fabric_rise_edges));
+
+    // The arm is applied, the first packet is number 1, and the write reads back
+    trial_number = 1;
+    judge_arm(what);
+    queue_readback(8'h07, {16'h0000, trigger});
+    wait_specials(what);
+    trial_number = -1;
+    note($sformatf("%s: reset reports%s", what, watch_reports));
+  endtask
+
+  // A core reset of two core_clk cycles, then a fabric reset of two fabric_clk cycles the given number of fabric_clk
+  // cycles later, so that the core reset ends inside the core side's hold for the fabric reset. The bench sends an
+  // estimate beat and a SOP in the first cycle after the core reset, and writes CTRL with capture_arm in the first
+  // cycle after the fabric reset, which must be applied.
+  task automatic core_ends_in_fabric_hold(input int delay);
+    string what;
+    int    up;
+    int    chest_up;
+    int    guard;
+
+    overlaps++;
+    what = $sformatf("overlap %0d (fabric reset %0d fabric_clk cycles after the core reset)", overlaps, delay);
+    align_overlap();
+    watch_start();
+    core_report_optional = 1'b1;
+    fork
+      begin
+        pulse_core_reset(0.90, 1'b0);
+        trial_release_edges = fabric_edges;
+        wait_core_taken();
+        access_after_core_reset();
+      end
+      begin
+        repeat (delay) @(posedge fabric_clk);
+        pulse_fabric_reset(0.90, 2);
+        wait_fabric_taken();
+        queue_first(32'h0100_0100);
+        queue_trial_arm();
+        fab_queue.push_back({1'b1, 32'h0200_0114});
+        id_read_due++;
+      end
+    join
+    guard = 0;
+    while (!trial_taken) begin
+      @(core_tick);
+      guard++;
+      if (guard > 2000)
+        fail($sformatf("%s: the arm word was not taken in 2000 cycles", what));
+    end
+    watch_on = 1'b0;
+
+    // The core is back at least three fabric_clk edges before the fabric side, which then still holds the core
+    up       = watch_return(1'b0, fabric_rise_edges);
+    chest_up = watch_return(1'b1, trial_release_edges);
+    if (up < 0 || chest_up < 0)
+      fail($sformatf("bench: %s: fab_in_ready or chest_ready not seen back", what));
+    if (watch_edge[chest_up] + 3 > watch_edge[up])
+      fail($sformatf("bench: %s: chest_ready back at edge %0d, fab_in_ready at %0d, not the planned overlap", what,
+                     watch_edge[chest_up] - trial_release_edges, watch_edge[up] - trial_release_edges));
+    if (first_word_edges != watch_edge[up])
+      fail({$sformatf("%s: the CTRL write offered from the fabric reset was taken at fabric_clk edge %0d after the ",
+                      what, first_word_edges - fabric_rise_edges),
+            $sformatf("release, not in the first ready cycle at edge %0d", watch_edge[up] - fabric_rise_edges)});
+    note($sformatf("%s: chest_ready back at fabric_clk edge %0d after the core release, fab_in_ready at %0d", what,
+                   watch_edge[chest_up] - trial_release_edges, watch_edge[up] - trial_release_edges));
+
+    // The arm is applied and the first packet is number 1
+    trial_number = 1;
+    judge_arm(what);
+    wait_specials(what);
+    trial_number = -1;
+    note($sformatf("%s: reset reports%s", what, watch_reports));
+  endtask
+
+  // Fabric resets that end inside the hold for a core reset, from late to early in the fabric reset's handshake, each
+  // at three phases
+  task automatic run_fabric_in_core_hold();
+    note("fabric resets that end inside the hold for a core reset");
+    exact_on     = 1'b0;
+    loose_on     = 1'b1;
+    quiet_active = 1'b1;
+    for (int delay = FABRIC_FIRST_LATEST; delay >= FABRIC_FIRST_EARLIEST; delay--)
+      for (int phase = 0; phase < 3; phase++)
+        fabric_ends_in_core_hold(delay);
+    quiet_active = 1'b0;
+    note($sformatf("%0d overlap trials ok", overlaps));
+  endtask
+
+  // Core resets that end inside the hold for a fabric reset, each at three phases
+  task automatic run_core_in_fabric_hold();
+    note("core resets that end inside the hold for a fabric reset");
+    exact_on     = 1'b0;
+    loose_on     = 1'b1;
+    quiet_active = 1'b1;
+    for (int delay = CORE_FIRST_LATEST; delay >= CORE_FIRST_EARLIEST; delay--)
+      for (int phase = 0; phase < 3; phase++)
+        core_ends_in_fabric_hold(delay);
+    quiet_active = 1'b0;
+    note($sformatf("%0d overlap trials ok", overlaps));
+  endtask
+
   task automatic release_stall(input int fabric_cycles);
     repeat (fabric_cycles) @(posedge fabric_clk);
     force_stall = 1'b0;
@@ -1741,7 +2066,9 @@ module zeravshan_rx_tb;
   task automatic wait_specials(input string what);
     int guard;
     guard = 0;
-    while (core_reports_due + fabric_reports_due + no_set_due + id_read_due > 0 || frame_type != 0) begin
+    // Wait for the read-backs of the overlap trials too
+    while (core_reports_due + fabric_reports_due + no_set_due + id_read_due + readback_due > 0 ||
+           frame_type != 0) begin
       @(core_tick);
       guard++;
       if (guard > 20000)
@@ -1819,6 +2146,7 @@ module zeravshan_rx_tb;
       fail("no data or capture packet followed the capture arm written during core reset 3");
 
     run_arm_trials();
+    run_fabric_in_core_hold();
   endtask
 
   // Fabric reset in the middle of an output packet, then the case from the start
@@ -1870,6 +2198,7 @@ module zeravshan_rx_tb;
     start_stimulus();
     wait_stimulus();
     finish_output();
+    run_core_in_fabric_hold();
   endtask
 
   // Watchdog
