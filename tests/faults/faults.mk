@@ -1,5 +1,5 @@
 # Release 2.0's fixes reversed on copies, each of which the bench must catch in exactly the runs whose expected streams
-# the fix changes
+# the fix changes, and in the runs of later cases that FAULT_NEW_CASES expects to fail
 
 FAULT_DIR = build/fault
 FAULT_RTL_PATCH = tests/faults/release-2.0-rtl.patch
@@ -7,6 +7,14 @@ FAULT_MODEL_PATCH = tests/faults/release-2.0-tracking.patch
 FAULT_BASE_SUMS = tests/faults/release-1.2-expected.sha256
 FAULT_BASE = 7cfd186
 FAULT_RTL_COMMIT = a90b30a
+
+# Release 2.1, whose expected streams differ from release 1.2's only where release 2.0's fixes change them. Cases added
+# since then are listed with their outcome on the older RTL in FAULT_NEW_CASES.
+FAULT_CASES_COMMIT = fd15493
+FAULT_NEW_CASES = tests/faults/new-cases.txt
+
+# Runs that fail on the working tree's RTL, each with its failure, listed as open findings in doc/design_review.rst
+FAULT_KNOWN_MISSES = core_reset:"outside a settling span"
 
 # Runs whose expected streams stay as in release 1.2 but whose bench checks the capture-arm fix, each with the failure
 # that the release 1.2 RTL must give
@@ -27,5 +35,7 @@ fault-patches:
 
 fault-2.0:
 	@FAULT_DIR=$(FAULT_DIR) FAULT_RTL_PATCH=$(FAULT_RTL_PATCH) FAULT_MODEL_PATCH=$(FAULT_MODEL_PATCH) \
-	  FAULT_BASE_SUMS=$(FAULT_BASE_SUMS) FAULT_RTL_COMMIT=$(FAULT_RTL_COMMIT) FAULT_BENCH_CHECKS='$(FAULT_BENCH_CHECKS)' SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_CORES=$(SIGNOFF_CORES) \
+	  FAULT_BASE_SUMS=$(FAULT_BASE_SUMS) FAULT_RTL_COMMIT=$(FAULT_RTL_COMMIT) FAULT_BENCH_CHECKS='$(FAULT_BENCH_CHECKS)' \
+	  FAULT_CASES_COMMIT=$(FAULT_CASES_COMMIT) FAULT_NEW_CASES=$(FAULT_NEW_CASES) FAULT_KNOWN_MISSES='$(FAULT_KNOWN_MISSES)' \
+	  SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_CORES=$(SIGNOFF_CORES) \
 	  tests/faults/run_faults.sh

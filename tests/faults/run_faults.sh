@@ -23,6 +23,19 @@ bench_failures() {
   grep -L "BENCH PASS" "${logs[@]}" | sed 's/.*run.test=\([a-z_]*\).*/\1/' | sort | tr '\n' ' '
 }
 
+# Check that each listed run fails with its message in a copy's logs
+check_messages() {
+  local copy="$1"
+  shift
+  local entry
+  for entry in "$@"; do
+    if ! grep -q "${entry#*:}" "${copy}"/signoff/bench/run.test="${entry%%:*}",*.log; then
+      echo "fault-2.0: FAIL, the ${entry%%:*} run does not fail with: ${entry#*:}"
+      status=1
+    fi
+  done
+}
+
 # Compare two case folders and print the runs whose expected streams differ
 changed_cases() {
   for folder in "$1"/*/; do
@@ -49,12 +62,27 @@ for folder in "${model_copy}"/tests/cases/*/; do
 done
 model_changed=$(changed_cases tests/cases "${model_copy}/tests/cases")
 echo "fault-2.0: runs whose expected streams the tracking end changes: ${model_changed:-none}"
+
+# The working tree's RTL also fails the runs of its open findings, which must not hide a changed stream
+eval "misses=(${FAULT_KNOWN_MISSES})"
+model_expected="${model_changed}"
+for miss in "${misses[@]}"; do
+  case " ${model_changed} " in
+    *" ${miss%%:*} "*)
+      echo "fault-2.0: FAIL, the ${miss%%:*} run is an open finding and changes with the tracking end too"
+      status=1 ;;
+  esac
+  model_expected="${model_expected}${miss%%:*} "
+done
+model_expected=$(printf '%s\n' ${model_expected} | sort -u | tr '\n' ' ')
+echo "fault-2.0: with the runs of open findings: ${model_expected}"
 model_failing=$(bench_failures "${model_copy}") || { echo "fault-2.0: FAIL, no verdict for the tracking copy"; exit 1; }
 echo "fault-2.0: failing runs of the RTL against those cases: ${model_failing:-none}"
-if [ -z "${model_changed}" ] || [ "${model_failing}" != "${model_changed}" ]; then
-  echo "fault-2.0: FAIL, the bench must fail in exactly the runs whose expected streams change"
+if [ -z "${model_changed}" ] || [ "${model_failing}" != "${model_expected}" ]; then
+  echo "fault-2.0: FAIL, the bench must fail in exactly the runs whose streams change and those of open findings"
   status=1
 fi
+check_messages "${model_copy}" "${misses[@]}"
 
 # Reverse the RTL fixes on release 2.0's RTL, taken from its release commit since later gates changed the lines around
 # them, and run the bench and cases of release 2.0 on them
@@ -68,9 +96,58 @@ cp -r tests/cases "${rtl_copy}/tests/"
 patch -R -d "${rtl_copy}" -p1 --no-backup-if-mismatch < "${FAULT_RTL_PATCH}" > "${rtl_copy}/patch.log" || {
   echo "fault-2.0: FAIL, ${FAULT_RTL_PATCH} does not reverse"; exit 1; }
 
-# Runs whose expected streams differ from release 1.2's, less those that the tracking end alone changes
-release_changed=$(cd tests/cases && sha256sum */expected.hex | awk '{print $1 "  " substr($2, 1, index($2, "/") - 1)}' \
-  | sort -k2 | diff - <(sort -k2 "../../${FAULT_BASE_SUMS}") | awk '/^[<>]/ {print $3}' | sort -u | tr '\n' ' ')
+# Strip the blanks around a field of the table
+trim() {
+  local value="$1"
+  value="${value#"${value%%[![:space:]]*}"}"
+  printf '%s' "${value%"${value##*[![:space:]]}"}"
+}
+
+# Read the cases added since the release whose streams carry only release 2.0's changes
+new_runs=()
+new_markers=()
+new_outcomes=()
+new_texts=()
+while IFS='|' read -r run marker outcome text reason; do
+  run=$(trim "${run}")
+  case "${run}" in ''|'#'*) continue ;; esac
+  marker=$(trim "${marker}")
+  outcome=$(trim "${outcome}")
+  text=$(trim "${text}")
+  if [ ! -d "tests/cases/${run}" ] || [ -z "$(trim "${reason}")" ]; then
+    echo "fault-2.0: FAIL, ${FAULT_NEW_CASES} names no run or no reason in: ${run} | ${marker} | ${outcome}"
+    exit 1
+  fi
+  case "${outcome}" in
+    pass) [ "${text}" = "-" ] ;;
+    fail|unreached) [ "${text}" != "-" ] && [ -n "${text}" ] && [ "${marker}" != "-" ] ;;
+    *) false ;;
+  esac || { echo "fault-2.0: FAIL, ${FAULT_NEW_CASES} has an outcome that it cannot check for the ${run} run"; exit 1; }
+  new_runs+=("${run}")
+  new_markers+=("${marker}")
+  new_outcomes+=("${outcome}")
+  new_texts+=("${text}")
+done < "${FAULT_NEW_CASES}"
+new_list=$(printf '%s\n' "${new_runs[@]}" | sort -u | tr '\n' ' ')
+echo "fault-2.0: ${#new_runs[@]} cases added since ${FAULT_CASES_COMMIT}, in: ${new_list}"
+
+# Every run whose expected stream changed since then must hold a listed case
+for folder in tests/cases/*/; do
+  case=$(basename "${folder}")
+  if ! git show "${FAULT_CASES_COMMIT}:tests/cases/${case}/expected.hex" | cmp -s - "${folder}expected.hex"; then
+    case " ${new_runs[*]} " in
+      *" ${case} "*) ;;
+      *) echo "fault-2.0: FAIL, the ${case} run's stream changed since ${FAULT_CASES_COMMIT}, with no case listed"
+         status=1 ;;
+    esac
+  fi
+done
+
+# Runs whose expected streams differ from release 1.2's at that release, less those that the tracking end alone changes
+release_changed=$(for case in $(git ls-tree --name-only "${FAULT_CASES_COMMIT}" tests/cases/); do
+    git cat-file -e "${FAULT_CASES_COMMIT}:${case}/expected.hex" 2>/dev/null || continue
+    echo "$(git show "${FAULT_CASES_COMMIT}:${case}/expected.hex" | sha256sum | cut -d' ' -f1)  $(basename "${case}")"
+  done | sort -k2 | diff - <(sort -k2 "${FAULT_BASE_SUMS}") | awk '/^[<>]/ {print $3}' | sort -u | tr '\n' ' ')
 rtl_changed=""
 for case in ${release_changed}; do
   case " ${model_changed} " in
@@ -80,7 +157,7 @@ for case in ${release_changed}; do
 done
 echo "fault-2.0: runs whose expected streams change from release 1.2, the tracking end's aside: ${rtl_changed:-none}"
 
-# Add the runs whose own bench checks test the capture-arm fix
+# Add the runs whose own bench checks test the capture-arm fix, and those of added cases that must fail
 eval "checks=(${FAULT_BENCH_CHECKS})"
 rtl_expected="${rtl_changed}"
 for check in "${checks[@]}"; do
@@ -88,6 +165,19 @@ for check in "${checks[@]}"; do
 done
 rtl_expected=$(printf '%s\n' ${rtl_expected} | sort -u | tr '\n' ' ')
 echo "fault-2.0: with the runs whose bench checks the capture-arm fix: ${rtl_expected}"
+for k in "${!new_runs[@]}"; do
+  if [ "${new_outcomes[k]}" = "pass" ]; then
+    case " ${rtl_expected} " in
+      *" ${new_runs[k]} "*)
+        echo "fault-2.0: FAIL, ${new_runs[k]} is listed to pass but must fail for release 2.0's fixes"
+        status=1 ;;
+    esac
+  else
+    rtl_expected="${rtl_expected}${new_runs[k]} "
+  fi
+done
+rtl_expected=$(printf '%s\n' ${rtl_expected} | sort -u | tr '\n' ' ')
+echo "fault-2.0: with the runs of added cases that must fail: ${rtl_expected}"
 rtl_failing=$(bench_failures "${rtl_copy}") || { echo "fault-2.0: FAIL, no verdict for the RTL copy"; exit 1; }
 echo "fault-2.0: failing runs of the release 1.2 RTL: ${rtl_failing:-none}"
 if [ -z "${rtl_changed}" ] || [ "${rtl_failing}" != "${rtl_expected}" ]; then
@@ -96,14 +186,27 @@ if [ -z "${rtl_changed}" ] || [ "${rtl_failing}" != "${rtl_expected}" ]; then
 fi
 
 # Each of those runs must fail on its own check
-for check in "${checks[@]}"; do
-  run="${check%%:*}"
-  reason="${check#*:}"
-  if ! grep -q "${reason}" "${rtl_copy}"/signoff/bench/run.test="${run}",*.log; then
-    echo "fault-2.0: FAIL, the ${run} run does not fail with: ${reason}"
+check_messages "${rtl_copy}" "${checks[@]}"
+
+# Each added case must give its outcome: reached or not, and failing with its text
+for k in "${!new_runs[@]}"; do
+  log=$(ls "${rtl_copy}"/signoff/bench/run.test="${new_runs[k]}",*.log)
+  reached=yes
+  if [ "${new_markers[k]}" != "-" ] && ! grep -q "${new_markers[k]}" "${log}"; then
+    reached=no
+  fi
+  case "${new_outcomes[k]}:${reached}" in
+    pass:yes|fail:yes|unreached:no) ;;
+    *) echo "fault-2.0: FAIL, the case of the ${new_runs[k]} run is listed ${new_outcomes[k]}, reached ${reached}"
+       status=1 ;;
+  esac
+  if [ "${new_outcomes[k]}" != "pass" ] && ! grep "FAIL at" "${log}" | grep -q "${new_texts[k]}"; then
+    echo "fault-2.0: FAIL, the ${new_runs[k]} run does not fail with: ${new_texts[k]}"
     status=1
   fi
+  echo "fault-2.0: added case in ${new_runs[k]}: listed ${new_outcomes[k]}, reached ${reached}"
 done
 
-[ "${status}" -eq 0 ] && echo "fault-2.0: each reversed fix fails in exactly the runs whose expected streams it changes"
+[ "${status}" -eq 0 ] && echo "fault-2.0: each reversed fix fails in exactly the runs whose expected streams it changes," \
+  "and each added case gives its listed outcome"
 exit "${status}"
