@@ -28,6 +28,7 @@ step model-tests python3 -m pytest -q model/test_model.py
 step signoff-function make signoff-ci
 step model-fault make model-fault
 step fault-2.0 make fault-2.0
+step mutant-93 make test-mutant-93
 step lockstep make lockstep
 step lockstep-fault make lockstep-fault
 step gating-proofs make check-gating-proofs
