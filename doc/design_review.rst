@@ -209,3 +209,32 @@ below was shown with a failing case and fixed. The last column names the bench r
      - The standard cells' power, ``power_mw - macro_power_mw``, is a goal of its own at 0.75 times release 2.0's
        (15.85 mW), and it binds. The total stays a goal, and the records give the macros' part apart, as the model's.
      - the goals check of the release sign-off; the breakdowns in ``runs/power-2.0.rst`` and ``runs/release-2.1.rst``
+
+Open findings
+-------------
+
+The bench cases for overlapping resets found one fault in release 2.1, which is not fixed. The ``core_reset`` run fails
+on it, as a listed miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Cause
+     - Covered by
+   * - R25
+     - high
+     - A fabric reset of two ``fabric_clk`` cycles, then a core reset of two ``core_clk`` cycles 4 ``fabric_clk`` cycles
+       later, with the ``fabric_clk`` edges 0.07 and 0.57 ns after the ``core_clk`` edges. ``fab_in_ready`` returns
+       while the core is in reset and takes a write command, falls for one cycle and rises again with no settling span.
+       ``chest_ready`` returns while ``fab_in_ready`` is high. The only reset report is ``0x40000002``, the write of the
+       first cycle reads back as the default, and a ``CTRL`` arm taken after ``chest_ready`` is back is lost, since the
+       core takes its copy as the reference.
+     - The core's port reset clears ``core_ack`` in ``zrx_reset_ctrl`` while the fabric side's handshake is still open.
+       The fabric side sees the acknowledge fall, rise and fall again, and ``fabric_rst`` follows it: low for one cycle,
+       high for one, then low. That second cycle of reset clears the register written in the first, the core flag of
+       the pending report, the settling span's flop and the pending copy.
+     - bench run ``core_reset``, the eleventh overlap trial (``tb/README.rst``, Reset runs)

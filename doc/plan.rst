@@ -557,16 +557,19 @@ Known weaknesses
   words of earlier packets first, and the ``capture_stall`` case of its bench reaches the case.
 * With free clocks and overlapping core and fabric resets, an exploratory proof on release 1.2 found arms in reset taking
   effect. Release 2.0's ``core_reset`` bench run checks the settling span at three phases of ``fabric_clk`` and with a
-  fabric reset that starts with the core reset, but the proof has not been run again on release 2.0. A fabric reset that
-  ends inside the core's hold is not tried, and in the overlapping trials every arm waits for the span, so that group
-  passes on release 1.2 too.
+  fabric reset that starts with the core reset, but the proof has not been run again on release 2.0. In the overlapping
+  trials every arm waits for the span, so that group passes on release 1.2 too. After release 2.1 the ``core_reset`` run
+  adds fabric resets that end inside the fabric side's hold for a core reset, and release 2.1 fails one of them: at
+  some phases the fabric side leaves reset for one cycle, enters it again, and loses the core's report flag, the
+  settling span and a write taken in that cycle (R25 in ``doc/design_review.rst``, open).
 * The model does not model a SOP that comes between a PHR-only packet's last pulse and its PHR check, which the RTL takes
   as an abort of that packet, and in the SOP cycle that aborts a packet it still takes a pulse of the old packet, which the
   RTL drops. The loops clear at that edge, so no output differs, and no case reaches the first.
 * The capture after the PHR-only packet of the ``errors`` case starts its records at sample 20, since a capture waits for
   the output FIFO to drain and the model does not time the crossing of that drain. Its SOP row is therefore not recorded.
-* No bench case writes 16 words in one command, though a count of 16 is allowed, so a write of 16 words is not tested. The
-  mutation check of release 2.1 found it (``runs/mutants.rst``), and the bench is locked for that release.
+* Up to release 2.1 no bench case wrote 16 words in one command, though a count of 16 is allowed. The mutation check of
+  release 2.1 found it (``runs/mutants.rst``). The ``config`` case now writes 16, 15 and 1 words and reads them back,
+  and ``make test-mutant-93`` shows that its run fails on that mutant.
 * Release 2.1 holds its gated function to release 2.0's by per-unit proofs and by a lockstep run, which compares the ports
   in functional mode from a zero start. Scan mode, and differences before the first reset, are not compared.
 
