@@ -199,6 +199,9 @@ include tests/faults/faults.mk
 # Equivalence of the gated units with release 2.0
 include scripts/gating_proofs/gating.mk
 
+# Capture arms around resets
+include scripts/reset_proofs/reset_proofs.mk
+
 # Power breakdown and enable duty
 include scripts/power/power.mk
 
