@@ -3,7 +3,6 @@
 
 import argparse
 import concurrent.futures
-import os
 import re
 import shutil
 import subprocess
@@ -173,7 +172,8 @@ def summarize_trace(vcd, out):
         for signal in TRACE_SIGNALS:
             value = values.get(signal)
             if value is None:
-                events.append(f"{signal}=missing")
+                if previous is None:
+                    events.append(f"{signal}=missing")
             elif previous is None or previous.get(signal) != value:
                 events.append(f"{signal.split('.')[-1]}={int(value, 2)}")
         if previous is not None:
@@ -197,7 +197,7 @@ def run_job(job, out, patch, timeout):
     with open(folder / "sby.log", "w") as sby_log:
         try:
             result = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, stdout=sby_log, stderr=subprocess.STDOUT,
-                                    timeout=timeout + 60, env=dict(os.environ, TMPDIR="/tmp"))
+                                    timeout=timeout + 60)
             code = result.returncode
         except subprocess.TimeoutExpired:
             code = None
