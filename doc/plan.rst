@@ -555,11 +555,16 @@ Known weaknesses
 * Up to release 1.0, a packet that closed after a long ``fab_out_ready`` stall, while older status words still waited in the
   core's queue, took the hold, which went out before the queue, so its status word overtook theirs. Release 1.1 sent queued
   words of earlier packets first, and the ``capture_stall`` case of its bench reaches the case.
-* With free clocks and overlapping core and fabric resets, an exploratory proof on release 1.2 found arms in reset taking
-  effect. Release 2.0's ``core_reset`` bench run checks the settling span at three phases of ``fabric_clk`` and with a
-  fabric reset that starts with the core reset, but the proof has not been run again on release 2.0. A fabric reset that
-  ends inside the core's hold is not tried, and in the overlapping trials every arm waits for the span, so that group
-  passes on release 1.2 too.
+* Arms in reset still take effect in release 2.1 when a core reset overlaps a fabric reset. ``make check-reset-proof``
+  (``scripts/reset_proofs``) fails on the reset controller, the registers and the crossing, with free reset ports held
+  for their minimum widths and one reset of each domain after power-on, at 2 or 3 ``core_clk`` rises in every
+  ``fabric_clk`` period. A port reset that comes while the other side's reset handshake is open makes
+  ``zrx_reset_ctrl`` acknowledge a request twice, or take a standing acknowledge for a new request. In the trace the
+  fabric domain enters reset again for one cycle after leaving it, which clears the note of the core reset and the
+  registers. No settling span follows the hold, and an arm taken at its last edge travels in the second copy and arms a
+  capture. With a ``core_clk`` slower than ``fabric_clk``, a fabric reset can also clear a copy's toggle before the core
+  takes it, which arms a capture with no arm written. With resets that do not overlap and the specified clocks the
+  property is proved. The ``core_reset`` bench run does not reach these cases.
 * The model does not model a SOP that comes between a PHR-only packet's last pulse and its PHR check, which the RTL takes
   as an abort of that packet, and in the SOP cycle that aborts a packet it still takes a pulse of the old packet, which the
   RTL drops. The loops clear at that edge, so no output differs, and no case reaches the first.
