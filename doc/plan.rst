@@ -564,13 +564,14 @@ Known weaknesses
 * Up to release 1.0, a packet that closed after a long ``fab_out_ready`` stall, while older status words still waited in the
   core's queue, took the hold, which went out before the queue, so its status word overtook theirs. Release 1.1 sent queued
   words of earlier packets first, and the ``capture_stall`` case of its bench reaches the case.
-* With free clocks and overlapping core and fabric resets, an exploratory proof on release 1.2 found arms in reset taking
-  effect. Release 2.0's ``core_reset`` bench run checks the settling span at three phases of ``fabric_clk`` and with a
-  fabric reset that starts with the core reset, but the proof has not been run again on release 2.0. In the overlapping
-  trials every arm waits for the span, so that group passes on release 1.2 too. After release 2.1 the ``core_reset`` run
-  adds fabric resets that end inside the fabric side's hold for a core reset, and release 2.1 fails one of them: at
-  some phases the fabric side leaves reset for one cycle, enters it again, and loses the core's report flag, the
-  settling span and a write taken in that cycle (R25 in ``doc/design_review.rst``, open).
+* Up to release 2.1, a port reset that came while the other domain's reset handshake was open could make
+  ``zrx_reset_ctrl`` acknowledge a request twice. The fabric domain then left reset for one cycle and entered it again,
+  which cleared the note of the core reset, a register written in that cycle and the settling span, and an arm taken at
+  the last edge of the hold armed a capture. The overlap trials of the ``core_reset`` run and ``make check-reset-proof``
+  found it (R29 in ``doc/design_review.rst``). From release 2.2 each domain's reset stays released once its handshake has
+  ended, and the proof holds with free reset ports at 2 or 3 ``core_clk`` rises in every ``fabric_clk`` period. With a
+  ``core_clk`` slower than ``fabric_clk``, which the specification's clocks exclude, a fabric reset can clear a copy's
+  toggle before the core takes it and arm a capture with no arm written.
 * Up to release 2.1 the model did not model a SOP that comes between the last pulse of a packet that ends with its PHR
   and its check's result, which the RTL takes as an abort of that packet, and in the SOP cycle of an abort it took a
   pulse of the old packet, which the RTL drops. Release 2.2 models both (Packets, and Where requests meet in
