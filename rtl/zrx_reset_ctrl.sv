@@ -83,12 +83,15 @@ module zrx_reset_ctrl (
     end
   end
 
-  // Hold the core reset until the acknowledge has returned and dropped
+  // Hold the core reset until the acknowledge has returned and dropped. Once
+  // released it stays released: a fabric port reset in mid-handshake clears the
+  // acknowledge early, and the acknowledge of the request that the fabric still
+  // saw can return after that.
   always_ff @(posedge core_clk) begin
     if (core_port_rst) begin
       core_rst <= 1'b1;
     end else begin
-      core_rst <= core_request | core_sees_fabric_ack;
+      core_rst <= core_request | (core_rst & core_sees_fabric_ack);
     end
   end
 
@@ -108,7 +111,7 @@ module zrx_reset_ctrl (
     if (fabric_port_rst) begin
       fabric_rst <= 1'b1;
     end else begin
-      fabric_rst <= fabric_request | fabric_sees_core_ack;
+      fabric_rst <= fabric_request | (fabric_rst & fabric_sees_core_ack);
     end
   end
 
