@@ -6,7 +6,8 @@ from a second pass of the same kind after the first full layout, and were fixed 
 R18 came from the review of the change for release 1.2, and were fixed before it was made. R19 and R20 came from the review of
 release 2.0, and were fixed in its plan before the RTL changed. R21 to R24 came from the review of release 2.1's clock gating,
 and were fixed in its plan before the RTL changed. R25 to R28 came from the review of release 2.2's spare cells and bench
-cases, and were fixed in its plan before the layout changed. Every fault
+cases, and were fixed in its plan before the layout changed. R29 was found by release 2.2's new bench cases and proof on
+release 2.1's RTL, and was fixed in release 2.2's RTL. Every fault
 below was shown with a failing case and fixed. The last column names the bench run (``tb/README.rst``) or the run record
 (``runs/``) that covers the fix.
 
@@ -254,3 +255,14 @@ below was shown with a failing case and fixed. The last column names the bench r
        named, and each own mutant proof's patch is seen to apply. New cases stay out of ``workload``.
      - ``make fault-2.0``, ``make lockstep``, ``make check-gating-proofs`` and ``make check-mutant-proofs`` in ``make
        check``; the reference table in ``runs/release-2.2.rst``
+   * - R29
+     - high
+     - A fabric reset of two ``fabric_clk`` cycles, then a core reset of two ``core_clk`` cycles 4 ``fabric_clk`` cycles
+       later, while the fabric's reset handshake is still open. The core's port reset clears its acknowledge early, and
+       the core then acknowledges the request that its synchronizer still holds a second time. The fabric domain leaves
+       reset for one cycle and enters it again, which clears a register written in that cycle, the core flag of the
+       pending reset report and the settling span, and an arm taken at the last edge of the hold arms a capture.
+     - Each domain's reset stays released once its handshake has ended (``zrx_reset_ctrl``), so a late acknowledge
+       cannot bring it back.
+     - bench run ``core_reset``, the eleventh overlap trial, which fails on release 2.1; ``make check-reset-proof``, which
+       finds the capture armed on release 2.1 and proves the arm outcomes on release 2.2

@@ -403,7 +403,17 @@ a read response, then a packet from the FIFO. The first word is a header, and it
      - ``count`` register values
 
 The reset at power-on, with both reset ports asserted, is reported too, so the stream always starts with a reset report with
-both flag bits set (``0x40000003``). A capture packet reports 0 octets and has no PHR word.
+both flag bits set (``0x40000003``), and ``CORE_RESETS`` reads 1 after it. A capture packet reports 0 octets and has no PHR
+word.
+
+When the two domains' resets overlap, each flag still reaches the stream, but the number of reports depends on the phase.
+A fabric reset that ends inside the fabric side's hold for a core reset gives either one report ``0x40000003`` or
+``0x40000002`` followed by ``0x40000001``. A fabric reset that starts while the core's report is being sent, up to about six
+``fabric_clk`` cycles after a core reset, cuts that report like any other packet, and the core flag may then be lost, so
+the stream shows ``0x40000002`` alone. In every case the next packet carries packet number 1. After a core reset that ends
+inside the hold for a fabric reset, ``fab_in_ready`` is high in the first cycle after the fabric reset, no settling span
+follows, and an arm taken in that cycle is applied. A ``no_set`` status word of a SOP taken while the
+fabric side holds for a core reset is sent after the hold.
 
 Status words leave in the order of the events that make them, after a long ``fab_out_ready`` stall too. The event of a
 packet's status word is the packet's end or its abort, and the event of a ``no_set`` status word is its skipped SOP. A packet

@@ -682,7 +682,7 @@ def case_config(seed=8):
                                                                               for address in range(0x08, 0x0F)])
     builder.config += write_command(0x07, [0x66])
     builder.config += read_command(0x00, 16)
-    builder.config += read_command(0x10, 2)
+    builder.config += read_command(0x10, 3)
     builder.config += read_command(0x13, 2)
 
     # A packet during which the scrambler seed is changed for the next packet

@@ -321,7 +321,8 @@ class FabricRegisters:
         self.rx_errors = 0
         self.drop_words = 0
         self.drop_packets = 0
-        self.core_resets = 0
+        # Power-on resets both domains, and the fabric side counts its core reset too
+        self.core_resets = 1
         self.arms = 0
 
     def read(self, address):

@@ -13,8 +13,9 @@ FAULT_RTL_COMMIT = a90b30a
 FAULT_CASES_COMMIT = fd15493
 FAULT_NEW_CASES = tests/faults/new-cases.txt
 
-# Runs that fail on the working tree's RTL, each with its failure, listed as open findings in doc/design_review.rst
-FAULT_KNOWN_MISSES = core_reset:"outside a settling span"
+# Runs that fail on the working tree's RTL, each with its failure, listed as open findings in doc/design_review.rst. None
+# is open: the overlap trial of core_reset that failed on release 2.1 passes since the fix of R29.
+FAULT_KNOWN_MISSES =
 
 # Runs whose expected streams stay as in release 1.2 but whose bench checks the capture-arm fix, each with the failure
 # that the release 1.2 RTL must give

@@ -3,12 +3,17 @@
 # Release 2.1 (fd15493). Release 2.2 keeps its function cycle for cycle, so a difference must come from an RTL fix, and
 # the release record names the cycles that the fix explains. Release 2.1's gates were compared with release 2.0 (a90b30a).
 LOCKSTEP_REFERENCE ?= fd15493
+
+# Fixes of release 2.2 applied to the reference, so that the comparison holds every other cycle. Release 2.2 keeps each
+# domain's reset released once its handshake has ended (R29), which changes the ports only where a port reset meets the
+# other domain's handshake. Give LOCKSTEP_REFERENCE_PATCHES= to compare with release 2.1 itself and see those cycles.
+LOCKSTEP_REFERENCE_PATCHES ?= tests/lockstep/reference/reset-release.patch
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_THREADS ?= 4
 LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
 LOCKSTEP_CYCLES ?= 250000
 
-LOCKSTEP_ENV = LOCKSTEP_REFERENCE=$(LOCKSTEP_REFERENCE) LOCKSTEP_DIR=$(LOCKSTEP_DIR) LOCKSTEP_THREADS=$(LOCKSTEP_THREADS) \
+LOCKSTEP_ENV = LOCKSTEP_REFERENCE=$(LOCKSTEP_REFERENCE) LOCKSTEP_REFERENCE_PATCHES="$(LOCKSTEP_REFERENCE_PATCHES)" LOCKSTEP_DIR=$(LOCKSTEP_DIR) LOCKSTEP_THREADS=$(LOCKSTEP_THREADS) \
   LOCKSTEP_SEEDS="$(LOCKSTEP_SEEDS)" LOCKSTEP_CYCLES=$(LOCKSTEP_CYCLES)
 
 .PHONY: lockstep lockstep-fault

@@ -4,6 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 reference="${LOCKSTEP_REFERENCE:-fd15493}"
+reference_patches="${LOCKSTEP_REFERENCE_PATCHES:-}"
 reference_prefix="${LOCKSTEP_REFERENCE_PREFIX:-r21_}"
 new_prefix="${LOCKSTEP_NEW_PREFIX:-r22_}"
 out="${LOCKSTEP_DIR:-build/lockstep}"
@@ -36,6 +37,11 @@ prepare() {
   # Take the reference RTL from its commit and the new RTL from the working tree, each as its design.json lists it
   git archive "${reference}" rtl design.json | tar -x -C "${dir}/reference" || {
     echo "lockstep: FAIL cannot read rtl/ of ${reference}"; return 1; }
+  local fix
+  for fix in ${reference_patches}; do
+    patch -p1 -d "${dir}/reference" --no-backup-if-mismatch < "${fix}" > "${dir}/reference_patch.log" 2>&1 || {
+      cat "${dir}/reference_patch.log"; echo "lockstep: FAIL ${fix} does not apply to ${reference}"; return 1; }
+  done
   local reference_files new_files
   reference_files=$(design_list "${dir}/reference/design.json" "design['files']") || return 1
   new_files=$(design_list design.json "design['files']") || return 1
