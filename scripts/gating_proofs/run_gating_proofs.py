@@ -122,8 +122,9 @@ def write_harness(unit, path):
 
 
 def write_sby(unit, folder, timeout):
-    script = read_copy(unit, "reference", {}) + ["design -stash reference"] + read_copy(unit, "gated",
-                                                                                         unit["constants"])
+    # Hold the same ports constant in both copies: the reference, release 2.1, has the gates' scan_en ports too
+    script = read_copy(unit, "reference", unit["constants"]) + ["design -stash reference"] + read_copy(
+        unit, "gated", unit["constants"])
     script += ["design -copy-from reference -as reference reference", "miter -equiv -flatten reference gated miter",
                "read_verilog -formal -sv harness.sv", "prep -top harness"]
     text = [
