@@ -6,9 +6,9 @@ from a second pass of the same kind after the first full layout, and were fixed 
 R18 came from the review of the change for release 1.2, and were fixed before it was made. R19 and R20 came from the review of
 release 2.0, and were fixed in its plan before the RTL changed. R21 to R24 came from the review of release 2.1's clock gating,
 and were fixed in its plan before the RTL changed. R25 to R28 came from the review of release 2.2's spare cells and bench
-cases, and were fixed in its plan before the layout changed. R29 was found by release 2.2's new bench cases and proof on
-release 2.1's RTL, and was fixed in release 2.2's RTL. Every fault
-below was shown with a failing case and fixed. The last column names the bench run (``tb/README.rst``) or the run record
+cases, and were fixed in its plan before the layout changed. R29 and R30 were found by release 2.2's new bench cases and
+proof on release 2.1's RTL. R29 was fixed in release 2.2's RTL, and R30 is open. Every other fault below was shown with a
+failing case and fixed. The last column names the bench run (``tb/README.rst``) or the run record
 (``runs/``) that covers the fix.
 
 .. list-table::
@@ -265,4 +265,20 @@ below was shown with a failing case and fixed. The last column names the bench r
      - Each domain's reset stays released once its handshake has ended (``zrx_reset_ctrl``), so a late acknowledge
        cannot bring it back.
      - bench run ``core_reset``, the eleventh overlap trial, which fails on release 2.1; ``make check-reset-proof``, which
-       finds the capture armed on release 2.1 and proves the arm outcomes on release 2.2
+       finds the capture armed on release 2.1 with one reset of each port, and on release 2.2 proves the arm outcomes
+       with one reset of each port at a time (``arms-once``) and with resets apart (``arms-apart-clocks``)
+   * - R30
+     - high
+     - With the free reset ports of ``make check-reset-proof``, a second reset of the core that comes while the handshake of
+       its first is still open makes the core take the standing acknowledge of the first request for the second. The core
+       leaves reset before the fabric side has held for its latest reset, takes the copy that the fabric sends after the
+       first hold as its reference, and an arm taken at the last edge of the second hold arms a capture. A fabric port
+       reset in the middle of the core's handshake clears the acknowledge early in the same way. With a ``core_clk``
+       slower than ``fabric_clk``, which the specification excludes, a fabric reset can also clear a copy's toggle before
+       the core takes it.
+     - Open. With R29's fix the arm outcomes are proved for one reset of each port at a time and for resets apart, at the
+       specified clocks. A four-phase handshake whose acknowledges a port reset leaves alone was tried: it proved the
+       free-reset properties at the specified clocks, but two of its proofs did not end within 1,500 s and it moved the
+       release after power-on by a few cycles, so it is not in release 2.2 (Known weaknesses in ``doc/plan.rst``).
+     - ``make check-reset-proof``, which requires counterexamples for ``arms``, ``arms-clocks``, ``span``,
+       ``span-clocks`` and ``arms-apart`` and proofs or reached targets for the other six jobs

@@ -569,9 +569,19 @@ Known weaknesses
   which cleared the note of the core reset, a register written in that cycle and the settling span, and an arm taken at
   the last edge of the hold armed a capture. The overlap trials of the ``core_reset`` run and ``make check-reset-proof``
   found it (R29 in ``doc/design_review.rst``). From release 2.2 each domain's reset stays released once its handshake has
-  ended, and the proof holds with free reset ports at 2 or 3 ``core_clk`` rises in every ``fabric_clk`` period. With a
-  ``core_clk`` slower than ``fabric_clk``, which the specification's clocks exclude, a fabric reset can clear a copy's
-  toggle before the core takes it and arm a capture with no arm written.
+  ended. At 2 or 3 ``core_clk`` rises in every ``fabric_clk`` period the proof then holds with each reset port asserted at
+  most once until every reset is over, and with resets apart.
+* With free reset ports the proof still finds arms in reset taking effect on release 2.2 (R30, open). A second core reset
+  while the handshake of the first is still open, or a fabric port reset in the middle of the core's handshake, lets the
+  core take a standing acknowledge and leave reset before the fabric side has held for its latest reset. With a
+  ``core_clk`` slower than ``fabric_clk``, which the specification's clocks exclude, a fabric reset can also clear a copy's
+  toggle before the core takes it. No bench case reaches these. A four-phase handshake whose acknowledges a port reset
+  leaves alone, with a note of each port reset sent to the other side and a settling span that stays open through a later
+  hold, proved the free-reset properties at the specified clocks in a study on top of release 2.2. Two of its proofs
+  (``arms-once`` and a reach target) did not end within 1,500 s, a power-on with the ports overlapping only for their
+  minimum widths failed with free clocks, and it moved the release after power-on by a few cycles, so it waits for a
+  later release. With R30 open, mutant 22 of the mutation check, the arm pending inverted in the hold, is observable
+  with repeated resets, and its own proof no longer holds (``runs/mutants.rst``).
 * Up to release 2.1 the model did not model a SOP that comes between the last pulse of a packet that ends with its PHR
   and its check's result, which the RTL takes as an abort of that packet, and in the SOP cycle of an abort it took a
   pulse of the old packet, which the RTL drops. Release 2.2 models both (Packets, and Where requests meet in

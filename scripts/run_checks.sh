@@ -33,6 +33,8 @@ step lockstep make lockstep
 step lockstep-fault make lockstep-fault
 step gating-proofs make check-gating-proofs
 step gating-proof-faults make test-gating-proofs
+step reset-proofs make check-reset-proof RESET_PROOF_JOBS=6
+step reset-proof-fault make test-check-reset-proof
 step flow make ci-flow
 step spare-tests make test-spares
 step signoff-early make signoff-early

@@ -6,12 +6,16 @@ RESET_PROOF_TIMEOUT ?= 1200
 RESET_PROOF_ARGS ?=
 RESET_PROOF_FAULT ?= scripts/reset_proofs/faults/first_copy_applied.patch
 
+# Proofs that still give a counterexample on the release RTL, listed as open finding R30 in doc/design_review.rst. Each
+# must keep failing with a counterexample, and one that passes must leave the list.
+RESET_PROOF_KNOWN_MISSES ?= arms,arms-clocks,span,span-clocks,arms-apart
+
 .PHONY: check-reset-proof test-check-reset-proof
 
 # Every proof must pass and every target be reached, each job within RESET_PROOF_TIMEOUT seconds
 check-reset-proof:
 	python3 scripts/reset_proofs/run_reset_proofs.py --out $(RESET_PROOF_OUT) --jobs $(RESET_PROOF_JOBS) \
-	  --timeout $(RESET_PROOF_TIMEOUT) $(RESET_PROOF_ARGS)
+	  --timeout $(RESET_PROOF_TIMEOUT) --known-misses "$(RESET_PROOF_KNOWN_MISSES)" $(RESET_PROOF_ARGS)
 
 # With the core applying the first copy after its reset, the proof with resets apart must find a counterexample
 test-check-reset-proof:

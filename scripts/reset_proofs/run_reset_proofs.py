@@ -226,6 +226,8 @@ def main():
     parser.add_argument("--patch", default="", help="patch applied to the copied RTL, to see the proofs fail")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds a job may take")
     parser.add_argument("--jobs", type=int, default=4, help="jobs run side by side, one thread each")
+    parser.add_argument("--known-misses", default="",
+                        help="comma-separated proofs listed as open findings, which must still give a counterexample")
     args = parser.parse_args()
 
     if shutil.which("sby") is None or shutil.which("yosys") is None:
@@ -234,6 +236,11 @@ def main():
     selected = [job for job in JOBS if not args.only or job.name in args.only.split(",")]
     if not selected or (args.only and len(selected) != len(args.only.split(","))):
         log(f"FAIL --only {args.only} names an unknown job")
+        return 1
+    misses = [name for name in args.known_misses.split(",") if name]
+    unknown = [name for name in misses if name not in [job.name for job in JOBS if not job.reach]]
+    if unknown:
+        log(f"FAIL --known-misses names an unknown proof: {', '.join(unknown)}")
         return 1
     patch = Path(args.patch).resolve() if args.patch else None
     if patch and not patch.exists():
@@ -256,6 +263,11 @@ def main():
                 good = verdict == "FAIL"
                 word = "REACHED" if good else ("NOT REACHED" if verdict == "PASS" else verdict)
                 log(f"{job.name} {word} ({wall}): {job.text}" + (f", trace at {detail}" if good else ""))
+            elif job.name in misses:
+                good = verdict == "FAIL"
+                word = {"PASS": "PASS, but it is listed as an open finding: take it off the list",
+                        "FAIL": "FAIL counterexample, listed as an open finding"}.get(verdict, verdict)
+                log(f"{job.name} {word} ({wall}): {job.text}" + (f", {detail}" if detail else ""))
             else:
                 good = verdict == "PASS"
                 word = {"PASS": "PASS", "FAIL": "FAIL counterexample"}.get(verdict, verdict)
