@@ -184,7 +184,7 @@ finish: $(FINAL).odb
 gds: $(FINAL).gds
 
 # Clock trees and repair against them
-$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb flow/cts.tcl $(FLOW_SCRIPTS)
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb flow/cts.tcl flow/spares.tcl flow/spare_mix.tcl $(FLOW_SCRIPTS)
 	$(PNR) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -30 $(FLOW_DIR)/cts.log; exit 1)
 	@grep -h "^timing cts" $(FLOW_DIR)/cts.log
 
