@@ -918,14 +918,14 @@ skew has about 10 ps left below the 40 ps limit.
      - 1,173
      - 124.3
    * - scan flops, two an island
-     - 150
-     - 54.7
+     - 152
+     - 55.4
    * - tie cells, one high and one low an island
-     - 150
+     - 152
      - 6.6
    * - total, 2.2% of the standard cell area
-     - 1,473
-     - 185.5
+     - 1,477
+     - 186.4
 
 ``flow/spares.tcl`` lays the islands on a grid of 16.2 um over the core, with each island's cells in rows about its centre.
 A grid point that falls on a macro with its halo, or on a column of the slice array, moves by a quarter or half pitch north or
@@ -933,7 +933,7 @@ south, then east or west, to the first clear place that no other island holds, s
 macros. A second grid, offset by half a pitch, adds an island wherever at least 12 registers of the units where functional
 changes have landed lie within 8.1 um: the fabric interface and output FIFO, the receive control, PSDU output and PHR check,
 the configuration registers and crossing, and the loop path's carrier NCO with its phasor registers and the phase reference.
-That gives 75 islands, 11 of them on the second grid, and every register lies within 32 um of an island's centre
+That gives 76 islands, 12 of them on the second grid, and every register lies within 32 um of an island's centre
 (Manhattan distance).
 
 Every input of a spare is tied to its island's tie-low cell and every output is open. The gates and tie cells are
