@@ -288,6 +288,35 @@ already out of reset, and the span starts in the first cycle after the fabric re
 T_f) + 5`` cycles, 6 cycles at the same clocks, and ``fab_in_ready`` stays low from the fabric reset to the end of the
 span. A configuration that you send once ``chest_ready`` is back after power-on thus waits on ``fab_in_ready``.
 
+After a fabric reset alone, ``fab_in_ready`` returns when the fabric domain leaves reset. The fabric domain stays in
+reset until the core's acknowledge of its reset request has dropped, not only until the request drops, so the release
+takes a round trip through both synchronizers. The core raises that acknowledge while ``fabric_rst_n`` is still low,
+because the minimum reset of two ``fabric_clk`` cycles is longer than the three ``core_clk`` edges it needs. Counting the
+``fabric_clk`` edges from the first one after ``fabric_rst_n`` rises, the steps are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edges
+   * - the reset port's two-flop synchronizer releases the fabric side's handshake
+     - edges 1 and 2
+   * - the fabric's two-flop synchronizer passes the core's acknowledge, and the fabric side drops its request
+     - edges 3 to 5
+   * - the core's two-flop synchronizer passes the drop, and the acknowledge flop follows
+     - 3 ``core_clk`` edges after edge 5
+   * - the first ``fabric_clk`` edge after that
+     - edge ``floor(2 T_c / T_f) + 6`` to ``floor(3 T_c / T_f) + 6``
+   * - the fabric's two-flop synchronizer, then the flop that raises ``fab_in_ready``
+     - 2 ``fabric_clk``
+
+``fab_in_ready`` therefore rises at edge ``floor(2 T_c / T_f) + 8`` at the earliest and at edge ``floor(3 T_c / T_f) + 8``
+at the latest, edge 8 or 9 at 1.0 ns and 2.5 ns, and a word offered from the release is taken at the next edge. The two
+ends come from the first ``core_clk`` edge after edge 5, which can follow it at once or a whole ``T_c`` later. These
+edges hold for a fabric reset that starts after any core reset has left the core's reset synchronizer and meets no core
+reset until ``fab_in_ready`` returns. A core reset that starts inside the fabric reset's handshake clears the
+acknowledge early. Such overlaps are described under Output stream.
+
 Registers
 ---------
 
