@@ -197,6 +197,7 @@ module zeravshan_rx_tb;
   longint fabric_rise_edges;
   bit     fabric_waiting;
   bit     fabric_window_seen;
+  bit     fabric_alone;
   int     fabric_resets;
   longint core_ready_edges;
 
@@ -506,6 +507,7 @@ module zeravshan_rx_tb;
     fabric_rise_edges   = 0;
     fabric_waiting      = 1'b1;
     fabric_window_seen  = 1'b0;
+    fabric_alone        = 1'b0;
     fabric_resets       = 0;
     core_ready_edges    = 0;
     edge_core_edges     = 0;
@@ -827,11 +829,23 @@ module zeravshan_rx_tb;
       if (fab_out_valid)
         fail($sformatf("fab_out_valid is high %0d fabric edges after the fabric reset was asserted", since_fall + 1));
     end
+
+    // Check the return after a fabric reset alone, which waits for the core's acknowledge to drop
+    if (fabric_waiting && fabric_alone && !fabric_rst_low && since_fall >= RESET_EDGES) begin
+      if (fab_in_ready && since_rise < alone_first_edge())
+        fail($sformatf("fab_in_ready is high %0d fabric edges after the release of fabric reset %0d, before edge %0d",
+                       since_rise, fabric_resets, alone_first_edge()));
+      if (!fab_in_ready && since_rise >= alone_last_edge())
+        fail($sformatf("fab_in_ready is low %0d fabric edges after the release of fabric reset %0d, after edge %0d",
+                       since_rise, fabric_resets, alone_last_edge()));
+    end
+
     if (fabric_waiting && !fabric_rst_low && since_rise >= 3 && fab_in_ready) begin
       fabric_waiting = 1'b0;
       if (fabric_resets > 0)
-        note($sformatf("fabric reset %0d: fab_in_ready back %0d fabric cycles after the release", fabric_resets,
-                       since_rise));
+        note($sformatf("fabric reset %0d: fab_in_ready back %0d fabric cycles after the release%s", fabric_resets,
+                       since_rise, fabric_alone ? $sformatf(", alone, edges %0d to %0d allowed", alone_first_edge(),
+                                                            alone_last_edge()) : ""));
     end
     if (fabric_waiting && !fabric_rst_low && since_rise > 2000)
       fail("fab_in_ready did not return within 2000 fabric cycles of the fabric reset release");
@@ -1619,11 +1633,13 @@ module zeravshan_rx_tb;
                      since_fall));
   endfunction
 
-  // Reset for a number of fabric_clk cycles, at a given offset after a fabric edge
-  task automatic pulse_fabric_reset(input real phase, input int cycles);
+  // Reset for a number of fabric_clk cycles, at a given offset after a fabric edge. A reset alone, which no core
+  // reset meets in its handshake, gets the check of the edge at which fab_in_ready returns.
+  task automatic pulse_fabric_reset(input real phase, input int cycles, input bit alone);
     @(posedge fabric_clk);
     #(phase);
     fabric_resets++;
+    fabric_alone       = alone;
     fabric_rst_n       = 1'b0;
     fabric_rst_low     = 1'b1;
     fabric_fall_edges  = fabric_edges;
@@ -1736,7 +1752,7 @@ module zeravshan_rx_tb;
       @(posedge fabric_clk);
     fork
       if (fabric_cycles > 0)
-        pulse_fabric_reset(0.90, fabric_cycles);
+        pulse_fabric_reset(0.90, fabric_cycles, 1'b0);
     join_none
     pulse_core_reset(0.90, 1'b0);
     trial_release_edges = fabric_edges;
@@ -1837,6 +1853,15 @@ module zeravshan_rx_tb;
     return low < 0 ? -1 : watch_find(chest, watch_edge[low], 1'b1);
   endfunction
 
+  // First and last fabric_clk edge after the release of a fabric reset alone at which fab_in_ready may rise
+  function automatic int alone_first_edge();
+    return int'($floor(2.0 * core_period / FABRIC_PERIOD)) + 8;
+  endfunction
+
+  function automatic int alone_last_edge();
+    return int'($floor(3.0 * core_period / FABRIC_PERIOD)) + 8;
+  endfunction
+
   // Settling span bound after the hold for a core reset, in fabric_clk cycles
   function automatic int span_after_hold();
     return int'($floor(6.0 * core_period / FABRIC_PERIOD)) + 3;
@@ -1899,7 +1924,7 @@ module zeravshan_rx_tb;
     watch_start();
     fork
       begin
-        pulse_fabric_reset(0.90, 2);
+        pulse_fabric_reset(0.90, 2, 1'b0);
         wait_fabric_taken();
         queue_first(32'h0100_0107);
         fab_queue.push_back({1'b1, 16'h0000, trigger});
@@ -1991,7 +2016,7 @@ module zeravshan_rx_tb;
       end
       begin
         repeat (delay) @(posedge fabric_clk);
-        pulse_fabric_reset(0.90, 2);
+        pulse_fabric_reset(0.90, 2, 1'b1);
         wait_fabric_taken();
         queue_first(32'h0100_0100);
         queue_trial_arm();
@@ -2164,6 +2189,7 @@ module zeravshan_rx_tb;
     fabric_fall_edges  = fabric_edges;
     fabric_waiting     = 1'b1;
     fabric_window_seen = 1'b0;
+    fabric_alone       = 1'b1;
     fabric_reports_due++;
     exact_on  = 1'b0;
     loose_on  = 1'b1;
