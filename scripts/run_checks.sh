@@ -29,6 +29,7 @@ step signoff-function make signoff-ci
 step model-fault make model-fault
 step fault-2.0 make fault-2.0
 step mutant-93 make test-mutant-93
+step mutant-103 make test-mutant-103
 step lockstep make lockstep
 step lockstep-fault make lockstep-fault
 step gating-proofs make check-gating-proofs
