@@ -583,6 +583,10 @@ Known weaknesses
 * Up to release 2.1 no bench case wrote 16 words in one command, though a count of 16 is allowed. The mutation check of
   release 2.1 found it (``runs/mutants.rst``). The ``config`` case now writes 16, 15 and 1 words and reads them back,
   and ``make test-mutant-93`` shows that its run fails on that mutant.
+* The control draw of the mutation check on the release 2.2 RTL left mutant 103 alive, a fabric domain released when its
+  request drops, before the core's acknowledge drops. The bench then checked only that ``fab_in_ready`` stays low until
+  three edges after a fabric reset's release. The ``fabric_reset`` run now checks the edge at which ``fab_in_ready``
+  returns after a fabric reset alone, and ``make test-mutant-103`` shows that the run fails on that mutant.
 * Release 2.1 holds its gated function to release 2.0's by per-unit proofs and by a lockstep run, which compares the ports
   in functional mode from a zero start. Scan mode, and differences before the first reset, are not compared.
 
