@@ -836,8 +836,8 @@ module zeravshan_rx_tb;
         fail($sformatf("fab_in_ready is high %0d fabric edges after the release of fabric reset %0d, before edge %0d",
                        since_rise, fabric_resets, alone_first_edge()));
       if (!fab_in_ready && since_rise >= alone_last_edge())
-        fail($sformatf("fab_in_ready is low %0d fabric edges after the release of fabric reset %0d, after edge %0d",
-                       since_rise, fabric_resets, alone_last_edge()));
+        fail($sformatf("fab_in_ready is low at edge %0d after the release of fabric reset %0d, the last one allowed",
+                       since_rise, fabric_resets));
     end
 
     if (fabric_waiting && !fabric_rst_low && since_rise >= 3 && fab_in_ready) begin
