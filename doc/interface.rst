@@ -290,9 +290,10 @@ span. A configuration that you send once ``chest_ready`` is back after power-on 
 
 After a fabric reset alone, ``fab_in_ready`` returns when the fabric domain leaves reset. The fabric domain stays in
 reset until the core's acknowledge of its reset request has dropped, not only until the request drops, so the release
-takes a round trip through both synchronizers. The core raises that acknowledge while ``fabric_rst_n`` is still low,
-because the minimum reset of two ``fabric_clk`` cycles is longer than the three ``core_clk`` edges it needs. Counting the
-``fabric_clk`` edges from the first one after ``fabric_rst_n`` rises, the steps are these.
+takes a round trip through both synchronizers. The request rises at the third ``fabric_clk`` edge after
+``fabric_rst_n`` falls. That is at least two ``fabric_clk`` cycles before the fabric side starts to sample the
+acknowledge, which is longer than the three ``core_clk`` edges in which the core raises it. Counting the ``fabric_clk``
+edges from the first one after ``fabric_rst_n`` rises, the steps are these.
 
 .. list-table::
    :header-rows: 1
