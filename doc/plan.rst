@@ -599,6 +599,16 @@ Known weaknesses
   returns after a fabric reset alone, and ``make test-mutant-103`` shows that the run fails on that mutant.
 * Release 2.1 holds its gated function to release 2.0's by per-unit proofs and by a lockstep run, which compares the ports
   in functional mode from a zero start. Scan mode, and differences before the first reset, are not compared.
+* The spares are spread over the die at about 2% of the cell area, so a patch of release 1.2's size at one place uses up
+  the islands beside it. On the release 2.2 layout ``make spare-binding`` binds every cell of the 1.1 and 1.2 patches to a
+  spare of its function, at a median of 19 and 15 um from its registers but up to 121 um. By its estimate, one straight
+  wire from the spare to each register pin it joins, 80 of the 391 bound cells would miss their path's slack at SS, by up
+  to 258 ps. The estimate bounds the delay from above, but a fix of that size would need repair as well as spares, and no
+  metal-only ECO was tried.
+* 191 of the 402 registers that the release 1.1 patch connected, those of release 1.0's status queue and hold in
+  ``u_decoder.u_psdu_out``, no longer exist in release 2.2, so its cells are anchored on the rest.
+* All ten ungated leaf nets of ``fabric_clk`` lie beside the fabric interface, so a spare flop in that domain far from
+  the east edge needs a long clock wire or a gated leaf net whose enable covers it.
 
 Test
 ----
