@@ -14,6 +14,9 @@ CHECK_FLOW_DIR ?= build/flow
 CHECK_NETLIST ?= $(CHECK_FLOW_DIR)/placed.v
 CHECK_DEF ?= $(CHECK_FLOW_DIR)/placed.def
 CHECK_CLOCK_DESIGN ?= $(CHECK_FLOW_DIR)/placed.def
+# The first stage with spare cells, which the clock tree step makes, for the bad inputs that damage a spare
+CHECK_SPARE_NETLIST ?= $(CHECK_FLOW_DIR)/cts.v
+CHECK_SPARE_DEF ?= $(CHECK_FLOW_DIR)/cts.def
 CHECK_CLOCK_SPEF ?=
 CHECK_FLOORPLAN_DEF ?= $(CHECK_FLOW_DIR)/floorplan.def
 CHECK_SLICES ?= $(CHECK_FLOW_DIR)/slices.tcl
@@ -151,15 +154,15 @@ define expect_failure
 	@echo "test-own-checks: $(1) fails on $(2), as it should"
 endef
 
-# A netlist copy with the SI nets of two scan flops swapped, copies with a spare flop clocked but on no chain, and one
-# with a chain flop clocked from the other domain
+# A netlist copy with the SI nets of two scan flops swapped, copies of the clock tree stage's netlist with a spare flop
+# clocked but on no chain, and one with a chain flop clocked from the other domain
 test-check-scan:
 	@mkdir -p $(BAD)
 	python3 tests/scan/swap_scan_input.py $(CHECK_NETLIST) $(BAD)/scan_swapped.v
 	$(call expect_failure,check-scan,a netlist with two scan inputs swapped,CHECK_NETLIST=$(BAD)/scan_swapped.v,SCAN FAIL)
-	python3 tests/checks/bad_inputs.py gated-spare-clock $(CHECK_NETLIST) $(BAD)/gated_spare_clock.v $(CHECK_LEFS)
+	python3 tests/checks/bad_inputs.py gated-spare-clock $(CHECK_SPARE_NETLIST) $(BAD)/gated_spare_clock.v $(CHECK_LEFS)
 	$(call expect_failure,check-scan,a netlist with a spare flop on a gated clock and on no chain,CHECK_NETLIST=$(BAD)/gated_spare_clock.v,scan flops are on no chain and are no spares)
-	python3 tests/checks/bad_inputs.py ungated-spare-clock $(CHECK_NETLIST) $(BAD)/ungated_spare_clock.v $(CHECK_LEFS)
+	python3 tests/checks/bad_inputs.py ungated-spare-clock $(CHECK_SPARE_NETLIST) $(BAD)/ungated_spare_clock.v $(CHECK_LEFS)
 	$(call expect_failure,check-scan,a netlist with a spare flop on an ungated clock and on no chain,CHECK_NETLIST=$(BAD)/ungated_spare_clock.v,scan flops are on no chain and are no spares)
 	python3 tests/checks/bad_inputs.py foreign-clock $(CHECK_NETLIST) $(BAD)/foreign_clock.v
 	$(call expect_failure,check-scan,a netlist with a core_clk chain flop moved to fabric_clk,CHECK_NETLIST=$(BAD)/foreign_clock.v,flops are on a chain of another clock domain)
@@ -176,24 +179,24 @@ test-check-vt:
 	python3 tests/checks/bad_inputs.py slvt $(CHECK_DEF) $(BAD)/slvt.def
 	$(call expect_failure,check-vt,a layout with too many SLVT cells,CHECK_DEF=$(BAD)/slvt.def,FAIL SLVT share)
 
-# A layout with one slice register moved and released, one with a spare flop in a slice column, and one with an
-# inverter on a slice register's site
+# A layout with one slice register moved and released, the clock tree stage's layout with a spare flop in a slice
+# column, and a layout with an inverter on a slice register's site
 test-check-slices:
 	@mkdir -p $(BAD)
 	python3 tests/checks/bad_inputs.py moved-register $(CHECK_DEF) $(BAD)/moved_register.def --slices $(CHECK_SLICES)
 	$(call expect_failure,check-slices,a layout with a slice register moved,CHECK_DEF=$(BAD)/moved_register.def,slice cells are off their sites)
-	python3 tests/checks/bad_inputs.py spare-in-column $(CHECK_DEF) $(BAD)/spare_in_column.def --slices $(CHECK_SLICES) $(CHECK_LEFS)
+	python3 tests/checks/bad_inputs.py spare-in-column $(CHECK_SPARE_DEF) $(BAD)/spare_in_column.def --slices $(CHECK_SLICES) $(CHECK_LEFS)
 	$(call expect_failure,check-slices,a layout with a spare flop in a slice column,CHECK_DEF=$(BAD)/spare_in_column.def,spare cells lie in slice columns)
 	python3 tests/checks/bad_inputs.py slice-site-taken $(CHECK_DEF) $(BAD)/slice_site_taken.def --slices $(CHECK_SLICES) $(CHECK_LEFS)
 	$(call expect_failure,check-slices,a layout with an inverter on a slice register's site,CHECK_DEF=$(BAD)/slice_site_taken.def,slice sites are taken by other cells)
 
-# The placed layout, which has no clock tree, and copies of it with one SRAM clock gate off its clock and with a spare
-# flop's clock pin on an undriven net
+# The placed layout, which has no clock tree, a copy of it with one SRAM clock gate off its clock, and a copy of the clock
+# tree stage's layout with a spare flop's clock pin on an undriven net
 test-check-clocks:
 	$(call expect_failure,check-clocks,a layout without a clock tree,CHECK_CLOCK_DESIGN=$(CHECK_FLOW_DIR)/placed.def,has no built tree)
 	python3 tests/checks/bad_inputs.py unclocked-gate $(CHECK_FLOW_DIR)/placed.def $(BAD)/unclocked_gate.def u_chest_bank1.u_clock_gate.u_icg
 	$(call expect_failure,try-check-clocks,a layout with an SRAM clock gate off its clock,CHECK_CLOCK_DESIGN=$(BAD)/unclocked_gate.def,reached by 0 clocks)
-	python3 tests/checks/bad_inputs.py open-spare-clock $(CHECK_FLOW_DIR)/placed.def $(BAD)/open_spare_clock.def $(CHECK_LEFS)
+	python3 tests/checks/bad_inputs.py open-spare-clock $(CHECK_SPARE_DEF) $(BAD)/open_spare_clock.def $(CHECK_LEFS)
 	$(call expect_failure,try-check-clocks,a layout with a spare flop's clock pin on an undriven net,CHECK_CLOCK_DESIGN=$(BAD)/open_spare_clock.def,reached by no clock and are no spares)
 
 # A floorplan with its top rows dropped

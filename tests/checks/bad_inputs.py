@@ -66,15 +66,30 @@ def clocked_spare(source, target, gated, lefs):
     pins = lef_pins(lefs)
     spare = spare_flops(design, pins)[0]
 
-    # Count the working flops on each clock net, and find the nets that a clock gate drives
+    # Count the working flops on each clock net, and find the nets behind a clock gate: a gate drives the net, or
+    # drives it through the clock tree's buffers and inverters
     drivers = {}
     for name, master in design.masters.items():
         for pin, net in design.pins[name].items():
             if pins[master].get(pin) and pins[master][pin].direction == "OUTPUT":
-                drivers[net] = master
+                drivers[net] = name
+
+    def behind_gate(net):
+        for _ in range(64):
+            if net not in drivers:
+                return False
+            driver = drivers[net]
+            master = design.masters[driver]
+            if master.startswith("ICG"):
+                return True
+            if not master.startswith(("BUF", "INV", "CKINV", "HB")) or "A" not in design.pins[driver]:
+                return False
+            net = design.pins[driver]["A"]
+        return False
+
     flop_clocks = collections.Counter(design.pins[name]["CLK"] for name, master in design.masters.items()
                                       if {"SI", "SE"} <= set(pins[master]) and name != spare and "CLK" in design.pins[name])
-    nets = [net for net, _ in flop_clocks.most_common() if drivers.get(net, "").startswith("ICG") == gated]
+    nets = [net for net, _ in flop_clocks.most_common() if behind_gate(net) == gated]
     if not nets:
         raise SystemExit(f"bad_inputs: no {'gated' if gated else 'ungated'} flop clock net in {source}")
 
