@@ -309,6 +309,13 @@ model-fault:
 # Cells, area, SLVT share and leakage at TT of a layout, with and without its spare cells
 SPARE_COST_DB ?= $(FINAL).odb
 
+# Worst setup and hold checks at the clock gates' enable pins of the routed layout, at SS with extracted wires
+.PHONY: gating-checks
+gating-checks:
+	@test -f $(FINAL).odb || { echo "gating-checks: $(FINAL).odb is not built"; exit 1; }
+	$(PNR) scripts/gating_checks.tcl > $(FLOW_DIR)/gating_checks.log 2>&1 || (tail -20 $(FLOW_DIR)/gating_checks.log; exit 1)
+	@grep "^gating_checks:" $(FLOW_DIR)/gating_checks.log
+
 .PHONY: spare-cost
 spare-cost:
 	@test -f $(SPARE_COST_DB) || { echo "spare-cost: $(SPARE_COST_DB) is not built"; exit 1; }
