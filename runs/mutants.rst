@@ -391,3 +391,33 @@ test-check-mutant-proofs`` refutes all five observable changes.
 In the release run of the same commit (sign-off run 19) the check set mutant 25 aside by its own rule, as a change of reset
 values seen only where nothing reads, and drew another in its place, which the bench caught: 26 of 30, and the item passed.
 The other survivors were those of run 18, and ``make check-mutant-proofs`` passed all five there.
+
+Release 2.2
+-----------
+
+The release 2.2 RTL differs from release 2.1's in one term of ``zrx_reset_ctrl`` (R29), and its bench has the new cases of
+``runs/release-2.2.rst``. The check of sign-off run 21 (``mutants/mutants.csv``) caught 26 of the 30 over all modules,
+with 3 (2, 11 and 25) proved equivalent by the check, and all 20 in control logic, with 1 (96) proved equivalent. The
+survivors over all modules are 10, 20, 21 and 22, the changes of the own proofs, drawn with the numbers of release 2.1.
+In the release run of the release commit (sign-off run 22), on the same RTL and bench and the same draw, the check did
+not prove 25 equivalent within its limit, so 25 of 30 were caught with 2 proved equivalent, and the item was open, as in
+release 2.1's runs 18 and 20 (``signoff/pending``).
+
+What the new cases gained:
+
+* Control mutant 93 (bit 4 of a write command's count held at 0) is caught by the ``config`` run's 16-word write, in the
+  release draw and in ``make test-mutant-93``, which runs the twelve runs on a copy with the mutant's patch and requires
+  the ``config`` run to fail at the read response of that write.
+* The first control draw on the release 2.2 RTL, before the ``fabric_reset`` run checked the edge at which
+  ``fab_in_ready`` returns after a fabric reset alone, left mutant 103 alive: the fabric domain released when its request
+  drops, before the core's acknowledge drops. The run now requires the return no earlier than edge
+  ``floor(2 T_c / T_f) + 8``, and ``make test-mutant-103`` shows that it fails at edge 6 on that mutant. Mutant 103 is
+  caught in run 21's draw.
+* Lines and branches covered rose from 96.5% and 95.2% to 96.7% and 95.5%.
+
+``make check-mutant-proofs`` applies each of its five patches to the release 2.2 files; all apply. The proofs of 10, 20,
+21 and 25 hold (59 s for all five in the own checks of run 21). The proof of 22, the arm pending inverted during the
+fabric's hold, finds a counterexample at step 81 with its free reset ports, which reset a domain again inside the other
+domain's handshake, the case of R30. The bench has no such case,
+so mutant 22 survives there, and the item is listed in ``signoff/pending`` with R30. ``make test-check-mutant-proofs``
+still refutes all five observable changes.
