@@ -68,8 +68,8 @@ block bounds to one core period. The views give each a setup arc from its clock,
 netlist and parasitics with ``zeravshan_rx_shift.sdc``. The scan inputs and outputs are timed as in functional mode, at 500 ps
 against their chain's clock.
 
-The table gives the worst port slack of each interface, from the views of the release 2.1 layout as the ``make check-views``
-of sign-off run 18 printed them. Every one of the 244 outputs had a shorter clock-to-output time at FF than at SS.
+The table gives the worst port slack of each interface, from the views of the release 2.2 layout as the ``make check-views``
+of sign-off run 22 printed them. Every one of the 244 outputs had a shorter clock-to-output time at FF than at SS.
 
 .. list-table::
    :header-rows: 1
@@ -82,40 +82,40 @@ of sign-off run 18 printed them. Every one of the 244 outputs had a shorter cloc
      - FF hold (ps)
    * - sample
      - 18
-     - 101.8
-     - 82.9
-     - 301.6
-     - 36.9
+     - 90.0
+     - 97.8
+     - 296.7
+     - 49.0
    * - chest
      - 67
-     - 95.5
-     - 91.4
-     - 302.0
-     - 35.8
+     - 66.2
+     - 103.5
+     - 273.9
+     - 42.6
    * - rng_corr
      - 384
-     - 245.1
-     - 87.4
-     - 336.6
-     - 31.0
+     - 202.7
+     - 123.2
+     - 320.9
+     - 49.2
    * - fab in
      - 35
-     - 851.4
-     - 57.6
-     - 1098.4
-     - 26.9
+     - 823.9
+     - 69.5
+     - 1090.2
+     - 27.5
    * - fab out
      - 35
-     - 901.2
-     - 62.9
-     - 1104.1
-     - 30.1
+     - 808.8
+     - 72.5
+     - 1070.4
+     - 29.6
    * - scan
      - 32
-     - 250.7
-     - 79.6
-     - 349.9
-     - 31.7
+     - 229.6
+     - 71.9
+     - 359.0
+     - 26.7
 
 Most of these figures are larger than the port slack in the block's own timing of the same layout, hold at SS the most. The
 block counts each budget from the register nearest the mean clock arrival, with that register's on-chip variation, whereas the
@@ -129,7 +129,7 @@ correlator bus ``rng_corr_in`` enters on the west edge and leaves as ``rng_corr_
 so that the bus passes straight through. The estimate port is on the north edge and the scan port and ``core_clk`` on the south.
 
 The die is 184.68 x 117.18 um. The table gives every signal pin by edge and layer, as read from the PINS section of the routed
-DEF (``build/flow/final/zeravshan_rx.def``) of the release 2.1 layout (sign-off run 18). All 576 signal pins and both
+DEF (``build/flow/final/zeravshan_rx.def``) of the release 2.2 layout (sign-off run 22). All 576 signal pins and both
 supply pins are those of release 1.0. The span runs between the first and the last pin
 centre along the edge, from the die's south-west corner, so it is a height on the west and east edges and a distance from the
 west on the north and south edges. The west and east pins stand at a 0.192 um pitch, the north and south pins at 0.48 um.
@@ -273,12 +273,12 @@ Clock insertion delay
 Your tree must reach the macro's clock pins early by the block's own insertion delay, so that your leaves and the block's flops
 see the same edge. Take the mean arrival at the flops as that delay, and the spread around it as skew that your top has to
 allow for. The SRAM clock pins hang on the same tree, each behind its port's clock gate and a tree buffer below the gate, and
-are reached within the spread of the flops. At SS the latest SRAM pin is reached 13.0 ps before the latest flop with the late
-derate and 11.2 ps before it with the early one.
+are reached within the spread of the flops. At SS the latest SRAM pin is reached 2.1 ps before the latest flop with the late
+derate and 1.7 ps before it with the early one.
 
 The table gives the arrival at the flops and at the SRAM clock pins of the routed trees. Late arrivals carry the 5% late derate
 and early ones the 5% early derate, with the specification's driver (``BUFx4_ASAP7_75t_R``) at the clock port. The figures come
-from the release 2.1 layout, as the own ``make check-clocks`` of sign-off run 18 measured them on the routed database
+from the release 2.2 layout, as the own ``make check-clocks`` of sign-off run 22 measured them on the routed database
 (``make check-clocks CHECK_CLOCK_DESIGN=build/flow/final/zeravshan_rx.odb``). The check extracts the wires itself and reads
 each corner in a session of its own. The figures are the lines that begin ``clocks:`` and name the insertion in
 ``build/checks/clocks/SS.log`` and ``FF.log``. The ``core_clk`` SRAM clock pins are the clocks of the four single-port
@@ -299,80 +299,80 @@ memories and the write clock of the output FIFO, and the ``fabric_clk`` one is t
    * - ``core_clk``
      - SS
      - 8,717 flops
-     - 233.3
-     - 243.4
-     - 262.6
-     - 199.9
-     - 207.9
-     - 225.8
+     - 219.6
+     - 235.5
+     - 250.3
+     - 187.1
+     - 200.5
+     - 214.3
    * - ``core_clk``
      - SS
      - 5 SRAM pins
-     - 245.2
-     - 246.7
-     - 249.6
-     - 209.8
-     - 211.5
-     - 214.6
+     - 235.1
+     - 242.8
+     - 248.2
+     - 201.4
+     - 207.6
+     - 212.6
    * - ``core_clk``
      - FF
      - 8,717 flops
-     - 128.9
-     - 135.9
-     - 144.5
-     - 110.1
-     - 117.3
-     - 124.7
+     - 122.5
+     - 134.2
+     - 143.9
+     - 105.4
+     - 115.4
+     - 123.1
    * - ``core_clk``
      - FF
      - 5 SRAM pins
-     - 136.9
-     - 137.9
-     - 139.2
-     - 118.3
-     - 119.4
+     - 131.5
+     - 138.1
+     - 140.2
+     - 113.5
+     - 118.9
+     - 120.5
+   * - ``fabric_clk``
+     - SS
+     - 517 flops
+     - 144.1
+     - 149.0
+     - 153.2
      - 120.8
-   * - ``fabric_clk``
-     - SS
-     - 517 flops
-     - 147.1
-     - 151.3
-     - 155.4
-     - 122.4
-     - 127.2
-     - 130.4
+     - 124.9
+     - 128.5
    * - ``fabric_clk``
      - SS
      - 1 SRAM pin
-     - 149.7
-     - 149.7
-     - 149.7
-     - 127.4
-     - 127.4
-     - 127.4
+     - 151.6
+     - 151.6
+     - 151.6
+     - 129.9
+     - 129.9
+     - 129.9
    * - ``fabric_clk``
      - FF
      - 517 flops
-     - 80.4
-     - 83.7
-     - 86.8
-     - 68.5
-     - 71.5
-     - 74.2
+     - 79.6
+     - 82.5
+     - 84.5
+     - 67.1
+     - 70.3
+     - 71.7
    * - ``fabric_clk``
      - FF
      - 1 SRAM pin
-     - 83.0
-     - 83.0
-     - 83.0
-     - 71.6
-     - 71.6
-     - 71.6
+     - 84.0
+     - 84.0
+     - 84.0
+     - 72.9
+     - 72.9
+     - 72.9
 
-Late at SS, the clock reaches the estimate banks at 245.7 and 245.2 ps, the survivor banks at 249.6 and 247.9 ps, the
-FIFO's write port at 245.3 ps and its read port at 149.7 ps. The slew at the SRAM clock pins is 27.5 to 30.9 ps at SS. Over
-every flop and SRAM clock pin, the ``core_clk`` skew is 29.3 ps at SS, 19.0 ps at TT and 15.6 ps at FF against the
-specification's 40 ps, and the ``fabric_clk`` skew is 8.3 ps at SS against 75 ps.
+Late at SS, the clock reaches the estimate banks at 248.2 and 235.1 ps, the survivor banks at 244.2 and 242.5 ps, the
+FIFO's write port at 244.2 ps and its read port at 151.6 ps. The slew at the SRAM clock pins is 27.4 to 28.7 ps at SS. Over
+every flop and SRAM clock pin, the ``core_clk`` skew is 30.7 ps at SS, 23.4 ps at TT and 21.4 ps at FF against the
+specification's 40 ps, and the ``fabric_clk`` skew is 9.1 ps at SS against 75 ps. The 152 spare flops are on no clock.
 
 The timing views carry the insertion as clock tree path arcs, indexed by the transition at the clock pin. ``make check-views``
 prints them at zero transition. For a like comparison the trees of the same layout were measured again without the port
@@ -392,41 +392,41 @@ driver, by the same command with ``CHECK_SDC=build/views/constraints/zeravshan_r
      - SRAM pins, early
    * - ``core_clk``
      - SS
-     - 226.3
-     - 208.2 to 237.6
-     - 220.2 to 224.5
-     - 187.3
-     - 177.9 to 203.9
-     - 187.9 to 192.6
+     - 219.5
+     - 199.7 to 230.5
+     - 215.3 to 228.3
+     - 178.8
+     - 169.9 to 197.1
+     - 184.1 to 195.4
    * - ``core_clk``
      - FF
-     - 128.2
-     - 118.9 to 134.6
-     - 127.0 to 129.3
-     - 106.7
-     - 101.3 to 116.0
-     - 109.6 to 112.1
+     - 129.4
+     - 114.4 to 135.8
+     - 123.5 to 132.1
+     - 103.5
+     - 98.4 to 116.0
+     - 106.5 to 113.5
    * - ``fabric_clk``
      - SS
-     - 132.5
-     - 130.8 to 139.1
-     - 133.3
-     - 114.1
-     - 108.4 to 116.4
-     - 113.4
+     - 131.5
+     - 129.0 to 138.0
+     - 136.4
+     - 113.5
+     - 107.9 to 115.6
+     - 116.9
    * - ``fabric_clk``
      - FF
-     - 76.4
-     - 73.7 to 80.2
-     - 76.4
-     - 66.1
-     - 62.8 to 68.5
-     - 65.9
+     - 74.6
+     - 73.4 to 78.3
+     - 77.8
+     - 65.0
+     - 61.8 to 66.4
+     - 67.5
 
-The view arcs are those that sign-off run 18 printed, and the trees were measured on run 18's layout. Each arc falls within
-the range of the flops alone. An arc is a single value, so it does not carry the spread, which you take from the first table.
-The port driver adds about 25 ps to the mean late ``core_clk`` insertion at SS and 10 ps at FF, which the arcs give you for
-your own transition.
+The view arcs are those that sign-off run 22 printed, and the trees were measured on the same layout (run 21's, which
+run 22 rebuilt). Each arc falls within the range of the flops alone. An arc is a single value, so it does not carry the
+spread, which you take from the first table. The port driver adds about 20 ps to the mean late ``core_clk`` insertion at SS
+and 8 ps at FF, which the arcs give you for your own transition.
 
 Throughput and loop latency
 ---------------------------
@@ -443,11 +443,11 @@ sign-off's gate-level check runs the same testbench on the final netlist.
      - RTL
      - Final netlist
    * - Throughput
-     - 1 sample a cycle (sign-off run 18, bench run ``workload``)
-     - 1 sample a cycle (sign-off run 18, gate-level run ``workload`` from every start)
+     - 1 sample a cycle (sign-off run 22, bench run ``workload``)
+     - 1 sample a cycle (sign-off run 22, gate-level run ``workload`` from every start)
    * - Loop latency
-     - 18 cycles (sign-off run 18, bench runs ``workload``, ``bubbles`` and ``window``)
-     - 18 cycles (sign-off run 18, gate-level runs ``workload``, ``bubbles`` and ``window`` from every start)
+     - 18 cycles (sign-off run 22, bench runs ``workload``, ``bubbles`` and ``window``)
+     - 18 cycles (sign-off run 22, gate-level runs ``workload``, ``bubbles`` and ``window`` from every start)
 
 Configuration at start-up
 -------------------------
@@ -483,8 +483,9 @@ Scan
 ----
 
 The block has 16 scan chains, 14 on ``core_clk`` of 622 or 623 flops and 2 on ``fabric_clk`` of 258 and 259 flops, from
-``scan_in[i]`` to ``scan_out[i]``, as traced in the release 2.1 layout by the ``make check-scan`` of sign-off run 18. The
-chains were stitched anew on release 2.1's placement, so the order of the flops along them is not release 2.0's. The ASAP7
+``scan_in[i]`` to ``scan_out[i]``, as traced in the release 2.2 layout by the ``make check-scan`` of sign-off run 22. The
+chains were stitched anew on release 2.2's placement, so the order of the flops along them is not release 2.1's. The 152
+spare scan flops are on no chain. The ASAP7
 scan flop has only an inverted output, so a chain returns its pattern inverted or true depending on the number of inversions
 along it. ``scripts/scan_shift_sim`` lists the polarity of each chain. Shift at 200 MHz with ``scan_en`` high, and leave one
 slow cycle between the last shift and the capture, which runs at the functional clocks. ``scan_en`` is the test enable of
@@ -499,9 +500,9 @@ SRAMs at 1.2 mW (256 x 64), 0.8 mW (256 x 32) and 0.6 mW (64 x 64). The block's 
 in ``signoff/zeravshan_rx.toml``. The drop in your grid above the block adds to the block's own, so share the 3% between the two
 levels.
 
-In sign-off run 18, on the release 2.1 layout, the block's worst drop was 0.59% (4.16 mV) on VDD and 0.66% (4.64 mV) on
-VSS, both at ``core_clk`` leaf buffers near the south edge, the VDD one at its east end and the VSS one at its west end. That
-leaves 2.41% of the 3% on VDD and 2.34% on VSS to the package and your grid. Both figures are estimates, since the memories'
+In sign-off run 22, on the release 2.2 layout, the block's worst drop was 0.59% (4.15 mV) on VDD, at a ``core_clk`` leaf
+buffer at the east end of the south edge, and 0.61% (4.30 mV) on VSS, at a correlator feedthrough register at the west end
+of the south edge. That leaves 2.41% of the 3% on VDD and 2.39% on VSS to the package and your grid. Both figures are estimates, since the memories'
 views are typical only and their power is the specification's and not their own views'.
 
 .. list-table::
@@ -510,15 +511,15 @@ views are typical only and their power is the specification's and not their own 
    * - Rail
      - Block's drop
      - Left to the levels above
-   * - VDD, sign-off run 18
-     - 0.59% (4.16 mV)
-     - 2.41% (16.8 mV)
-   * - VSS, sign-off run 18
-     - 0.66% (4.64 mV)
-     - 2.34% (16.4 mV)
+   * - VDD, sign-off run 22
+     - 0.59% (4.15 mV)
+     - 2.41% (16.9 mV)
+   * - VSS, sign-off run 22
+     - 0.61% (4.30 mV)
+     - 2.39% (16.7 mV)
 
-The power check runs the bench's ``workload`` run on the final netlist at the typical corner. Release 2.1 draws about half
-of release 2.0's power, most of the saving in the memories.
+The power check runs the bench's ``workload`` run on the final netlist at the typical corner. Releases 2.1 and 2.2 draw about
+half of release 2.0's power, most of the saving in the memories.
 
 .. list-table:: Power on the ``workload`` run at TT (mW)
    :header-rows: 1
@@ -526,20 +527,24 @@ of release 2.0's power, most of the saving in the memories.
    * - Figure
      - Release 2.0 (sign-off run 16)
      - Release 2.1 (sign-off run 18)
+     - Release 2.2 (sign-off run 22)
    * - Standard cells
      - 21.14
      - 15.47
+     - 15.54
    * - Macros
      - 19.78
+     - 5.90
      - 5.90
    * - Total
      - 40.91
      - 21.37
+     - 21.44
 
 Both macro figures include 4.60 mW, the specification's fixed macro powers for the IR analysis, which the power check adds to
 the macro figure. Most of the macros' saving is that of the fakeram Liberty model, which charges the clock pin's energy on
 every edge, whatever the chip enable. A compiled SRAM's idle edge costs less than an access, so with real memories the saving
-would be smaller. ``runs/release-2.1.rst`` breaks the figures down.
+would be smaller. ``runs/release-2.1.rst`` and ``runs/release-2.2.rst`` break the figures down.
 
 Slice placement
 ---------------
@@ -556,7 +561,7 @@ site and row grid, and where taps or earlier registers hold it the register goes
 core height from 22 um above the south edge, which clears the feedthrough band, to 7 um below the estimate banks. Widths are
 shares of the core width, so the array follows the outline. Each clock gate that drives slice registers is placed at the
 centre of the registers that it clocks, which puts the 65 row gates in a column through the middle of the delay line, each at
-the height of its row. The counts are those of the release 2.1 layout (sign-off run 18), with seven fingers, where 2,823
+the height of its row. The counts are those of the release 2.2 layout (sign-off run 22), with seven fingers, where 2,823
 registers and 65 clock gates are fixed on their scripted sites. The register counts are those of release 2.0.
 
 .. list-table::
@@ -613,6 +618,58 @@ the macros' faces, the pins' edges, the correlator pins in the south band and ev
 site. ``make check-slices`` compares the registers and gates of the placed DEF with ``build/flow/slices.tcl`` and requires all
 1,300 delay-line registers and their 65 row gates among them. Sign-off holds the frozen outline as goals on die area
 (21,641 um2), width (184.7 um) and height (117.2 um), so a larger die misses them.
+
+Release 2.2
+-----------
+
+Release 2.2 (commit 1a94f72) is the next tape-out of the same macro, with islands of spare cells for metal-only ECOs after
+tape-out, and with one fault of release 2.1's reset controller fixed (R29 in ``doc/design_review.rst``). What you receive
+against release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.2
+   * - Abstract
+     - unchanged. ``views/zeravshan_rx.lef`` equals that of release 1.0, and sign-off's rebuilt check compares it with the
+       one that ``make views`` builds
+   * - Timing, SS and FF
+     - new ``views/zeravshan_rx_ss.lib`` and ``views/zeravshan_rx_ff.lib``, with the same ports and arcs
+   * - Layout, netlist, parasitics
+     - new ``zeravshan_rx.gds``, ``zeravshan_rx.v`` and ``zeravshan_rx.spef`` in ``build/views/`` from ``make views``,
+       with 1,477 spare cells in 76 islands
+   * - Constraints
+     - unchanged
+
+The function changes in one case only. Up to release 2.1, a core reset that came while a fabric reset's handshake was
+still open could make the reset controller acknowledge a request twice: the fabric domain left reset for one cycle and
+entered it again, which cleared a register written in that cycle, the note of the core reset and the settling span, and
+an arm taken at the last edge of the hold armed a capture. From release 2.2 each domain's reset stays released once its
+handshake has ended. In every other cycle every output port carries what it carries in release 2.1 (``make lockstep``
+against release 2.1 with that fix applied, and ``make check-gating-proofs``). ``doc/interface.rst`` now also states what you
+see when the resets overlap, that ``CORE_RESETS`` reads 1 after power-on, and when ``fab_in_ready`` returns after a fabric
+reset alone: at ``fabric_clk`` edge ``floor(2 T_c / T_f) + 8`` to ``floor(3 T_c / T_f) + 8`` after the release, which
+release 2.1 also met. A second reset of a domain while a reset handshake is still open is not yet safe (R30, open): until
+it is fixed, assert each reset port at most once until both ``fab_in_ready`` and ``chest_ready`` have returned. One reset
+of each port, overlapping in any way, as at power-on, and resets apart are proved at the specified clocks (``make
+check-reset-proof``).
+
+The spare cells change nothing at the ports. Each is an ordinary kit cell named ``spare_N_M`` (island ``N``), with every
+input tied to its island's tie-low cell ``spare_N_tie_low``, beside a tie-high cell ``spare_N_tie_high``, and every
+output open. The 152
+spare flops are scan flops on no clock and no chain, so your test tools see them as flops with a constant clock, which
+hold no state and need no pattern. The logic spares and tie cells are ``dont_touch`` in the block's database. Keep them in your netlist
+and layout: a later fix of the block may rewire them in the metal layers, and your top then takes new block views with
+the same base layers. Leakage rises by 0.011 mW at TT, and the standard cells draw 15.54 mW on the ``workload`` run
+against 15.47 mW in release 2.1.
+
+The clock insertion moved, so balance your tree to the new figures (Clock insertion delay). The mean late ``core_clk``
+insertion at the flops at SS is 235.5 ps against 243.4 ps in release 2.1, the latest 250.3 ps against 262.6 ps, and the
+SRAM clock pins are reached at 235.1 to 248.2 ps against 245.2 to 249.6 ps.
+
+Scan shift keeps its rules and its 16 chains of the same lengths, but the chains were stitched anew on the new placement,
+so take the order of the flops and each chain's polarity from the release 2.2 netlist.
 
 Release 2.1
 -----------
@@ -702,6 +759,18 @@ Release 2.0 (commit a90b30a) stays buildable from its release commit with ``make
 
 State of sign-off
 -----------------
+
+Release 2.2 is commit 1a94f72 (``runs/release-2.2.rst``). Its ``make signoff`` from a clean checkout, sign-off run 22,
+ended SIGNOFF OPEN with 28 checks passing. Open were the mutants check, with 25 of 30 caught where 26 are needed, since its
+own proof of a survivor that changes no output did not end within its fixed CPU limit, and of the 9 own checks
+``check-mutant-proofs``, whose proof of mutant 22 fails with repeated resets inside a reset handshake, the open finding R30
+(Release 2.2, above). Both are listed in ``signoff/pending``, and neither touches the views, the timing or the layout that
+you receive, but with R30 open release 2.2 is not signed off. Sign-off run 21, the same command at commit 208d2ca, built the same layout and ended SIGNOFF PASS, with the
+mutants check passing at 26 of 30. The release bars on run 22's layout, sign-off run 23,
+ended SIGNOFF PASS with 30 checks passing, the mutants check among them (``runs/release-2.2.rst``).
+
+Run 22 has a worst setup slack of +25.6 ps at SS and a worst hold slack of +14.0 ps at FF (+23.4 ps at TT, +29.8 ps at
+SS). Scan shift has +702.9 ps of setup slack at SS.
 
 Release 2.1 is commit fd15493 (``runs/release-2.1.rst``). Sign-off run 18, ``make signoff SIGNOFF_ARGS=--record`` on the
 working tree of the release commit with the layout that the release rebuilds, ended SIGNOFF OPEN with 28 checks passing. Only
