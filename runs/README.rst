@@ -279,6 +279,67 @@ area without taps or macros, in um2.
      - 0
      - 54,595
      - 8,179
+   * - Release 2.2, trial layout A, islands after placement repair
+     - 656b84f
+     - global route, flow's power estimate 16.09 mW in the standard cells, 606 clock and 5,387 hold buffers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Release 2.2, trial layout C, islands after the clock trees
+     - cfe63db
+     - global route, flow's power estimate 15.67 mW in the standard cells, 554 clock and 4,285 hold buffers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Release 2.2 layout, flow's timer at placement and global route
+     - 208d2ca and 1a94f72
+     - placement +30.0, trees +24.0, global route +10.6, final +19.6 (SS) and +14.4 (FF hold); flow's power estimate
+       15.76 mW in the standard cells
+     - +10.6
+     - 0
+     - +15.0 (FF)
+     - 11
+     - 0
+     - 
+     - 
+   * - Release 2.2, sign-off run 21 (``--record``)
+     - 208d2ca
+     - GDS from a clean checkout, whole sign-off (PASS), own checks 8 of 9 (mutant proofs, R30)
+     - +25.6
+     - 0
+     - +14.0 (FF)
+     - 11
+     - 0
+     - 55,928
+     - 8,354
+   * - Release 2.2, sign-off run 22 (``--record``)
+     - 1a94f72
+     - GDS from a clean checkout, whole sign-off (OPEN: mutants, 25 of 30), own checks 8 of 9 (mutant proofs, R30)
+     - +25.6
+     - 0
+     - +14.0 (FF)
+     - 11
+     - 0
+     - 55,928
+     - 8,354
+   * - Release 2.2, release bars, sign-off run 23
+     - 1a94f72
+     - whole sign-off of run 22's layout with ``--release`` (PASS, 30 checks)
+     - +25.6
+     - 0
+     - +14.0 (FF)
+     - 
+     - 0
+     - 55,928
+     - 8,354
 
 Setup in the sign-off rows is the worst of the ``func`` corners on extracted wires, and the cell count is sign-off's
 ``placed_cells`` (taps excluded). Overflow is that of global routing after its second pass. DRC counts the markers that
@@ -289,8 +350,9 @@ The records that decided something are ``trial-synthesis.rst`` (the finger count
 design) ``signoff-run6.rst`` (runs 4 to 6 on the fixed design), ``closure.rst`` (run 7, the closure run), ``release-1.0.rst``
 (run 8 and the release bars), ``eco-status-order.rst`` (the release 1.1 ECO, runs 9 and 10), ``release-1.1.rst`` (runs 10
 and 11), ``eco-follow-phase.rst`` (the release 1.2 ECO, runs 12 and 13), ``release-1.2.rst`` (run 13), ``release-2.0.rst``
-(runs 14 to 17), ``power-2.0.rst`` (release 2.0's power and register enables, before the gating) and ``release-2.1.rst``
-(runs 18 to 20 and the power trials). ``signoff.csv`` holds the figures of sign-off run 18 for release 2.1 (``zeravshan_rx``), which the
+(runs 14 to 17), ``power-2.0.rst`` (release 2.0's power and register enables, before the gating), ``release-2.1.rst``
+(runs 18 to 20 and the power trials) and ``release-2.2.rst`` (runs 21 to 23, the spare cells and the layout trials), with the spare
+reports of the release layout in ``spares-2.2/``. ``signoff.csv`` holds the figures of sign-off run 22 for release 2.2 (``zeravshan_rx``), which the
 sign-off's record check compares later runs with, and those of run 9 for release 1.1 (``zeravshan_rx_eco1``) and of run 12
 for release 1.2 (``zeravshan_rx_eco2``), whose configurations now live only at their release commits. The ECO's rows have no overflow, since its
 global routing was incremental. ``probes/drc_windows.py`` maps the windows that the drc check judged.
