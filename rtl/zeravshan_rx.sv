@@ -38,6 +38,7 @@ module zeravshan_rx #(
   logic core_peer_reset;
   logic fabric_rst;
   logic fabric_hold;
+  logic fabric_reset_acked;
   logic fabric_core_reset;
 
   // Loop path and decoder
@@ -144,6 +145,7 @@ module zeravshan_rx #(
     .core_peer_reset   (core_peer_reset),
     .fabric_rst        (fabric_rst),
     .fabric_hold       (fabric_hold),
+    .fabric_reset_acked (fabric_reset_acked),
     .fabric_core_reset (fabric_core_reset)
   );
 
@@ -388,6 +390,7 @@ module zeravshan_rx #(
     .fabric_clk          (fabric_clk),
     .fabric_rst          (fabric_rst),
     .fabric_hold         (fabric_hold),
+    .fabric_reset_acked  (fabric_reset_acked),
     .settings            (settings),
     .settings_written    (settings_written),
     .capture_arm         (capture_arm),

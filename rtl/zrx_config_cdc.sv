@@ -7,6 +7,7 @@ module zrx_config_cdc #(
   input  logic         fabric_clk,
   input  logic         fabric_rst,
   input  logic         fabric_hold,
+  input  logic         fabric_reset_acked,
   input  logic [124:0] settings,
   input  logic         settings_written,
   input  logic         capture_arm,
@@ -49,6 +50,7 @@ module zrx_config_cdc #(
   logic         fabric_sees_ack;
   logic         reference_open;
   logic         send_enable;
+  logic         copy_clear;
   logic         send_clock;
 
   // Core side
@@ -125,8 +127,13 @@ module zrx_config_cdc #(
     end
   end
 
-  // Clock the held copy only on a fabric reset and at the start of a copy
-  assign send_enable = fabric_rst | send_start;
+  // Clear the held copy in a fabric reset only once the core has acknowledged the reset, since the core holds its
+  // side from then on. Before that a core with a slower clock may still be taking the copy whose request it has
+  // seen, and a cleared toggle would differ from the one it holds.
+  assign copy_clear = fabric_rst & fabric_reset_acked;
+
+  // Clock the held copy only on that clear and at the start of a copy
+  assign send_enable = copy_clear | send_start;
 
   zrx_clock_gate u_send_gate (
     .clk         (fabric_clk),
@@ -137,7 +144,7 @@ module zrx_config_cdc #(
 
   // Hold the copy and its arm toggle for the core
   always_ff @(posedge send_clock) begin
-    if (fabric_rst) begin
+    if (copy_clear) begin
       send_settings <= SETTINGS_DEFAULT;
       send_toggle   <= 1'b0;
     end else begin

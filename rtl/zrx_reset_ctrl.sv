@@ -10,6 +10,7 @@ module zrx_reset_ctrl (
   output logic core_peer_reset,
   output logic fabric_rst,
   output logic fabric_hold,
+  output logic fabric_reset_acked,
   output logic fabric_core_reset
 );
 
@@ -18,12 +19,18 @@ module zrx_reset_ctrl (
   logic core_ack;
   logic core_sees_fabric_request;
   logic core_sees_fabric_ack;
+  logic core_waiting;
+  logic core_raise;
+  logic core_again;
 
   logic fabric_port_rst;
   logic fabric_request;
   logic fabric_ack;
   logic fabric_sees_core_request;
   logic fabric_sees_core_ack;
+  logic fabric_waiting;
+  logic fabric_raise;
+  logic fabric_again;
   logic fabric_core_reset_pending;
 
   // Synchronize the reset ports
@@ -47,9 +54,12 @@ module zrx_reset_ctrl (
     .q   (fabric_sees_core_request)
   );
 
+  // Each acknowledge synchronizer is held clear in a port reset while the
+  // request is raised, as before, and follows the acknowledge while the side
+  // waits for the acknowledge of its last request to drop
   zrx_sync u_fabric_ack_sync (
     .clk (core_clk),
-    .rst (core_port_rst),
+    .rst (core_port_rst & core_request),
     .d   (fabric_ack),
     .q   (core_sees_fabric_ack)
   );
@@ -63,47 +73,81 @@ module zrx_reset_ctrl (
 
   zrx_sync u_core_ack_sync (
     .clk (fabric_clk),
-    .rst (fabric_port_rst),
+    .rst (fabric_port_rst & fabric_request),
     .d   (core_ack),
     .q   (fabric_sees_core_ack)
   );
 
   // Request while the core port is in reset, until the fabric has answered.
-  // The acknowledge flops follow only the port reset, so two domains that reset
-  // together never wait on each other.
+  // The request follows a four-phase handshake: it rises only while the
+  // acknowledge of the last request is seen low, so a standing acknowledge is
+  // never taken for a new request. A port reset that comes while the side
+  // waits for that acknowledge to drop is kept, and the request rises again
+  // once it has dropped. The acknowledge flops follow only the port reset, so
+  // two domains that reset together never wait on each other.
+  assign core_waiting = ~core_request & core_sees_fabric_ack;
+  assign core_raise   = (core_port_rst | core_again) & ~core_waiting;
+
   always_ff @(posedge core_clk) begin
     if (core_port_rst) begin
-      core_request <= 1'b1;
+      core_request <= ~core_waiting;
       core_ack     <= 1'b0;
     end else begin
       if (core_sees_fabric_ack) begin
         core_request <= 1'b0;
+      end else if (core_raise) begin
+        core_request <= 1'b1;
       end
       core_ack <= core_sees_fabric_request;
     end
   end
 
-  // Hold the core reset until the acknowledge has returned and dropped. Once
-  // released it stays released: a fabric port reset in mid-handshake clears the
+  // A port reset that comes while the side waits for the acknowledge to drop is
+  // kept until the request rises again
+  always_ff @(posedge core_clk) begin
+    if (core_raise) begin
+      core_again <= 1'b0;
+    end else if (core_port_rst) begin
+      core_again <= 1'b1;
+    end
+  end
+
+  // Hold the core reset until the acknowledge has returned and dropped, and
+  // while a kept port reset waits to raise the request again. Once released it
+  // stays released: a fabric port reset in mid-handshake clears the
   // acknowledge early, and the acknowledge of the request that the fabric still
   // saw can return after that.
   always_ff @(posedge core_clk) begin
     if (core_port_rst) begin
       core_rst <= 1'b1;
     end else begin
-      core_rst <= core_request | (core_rst & core_sees_fabric_ack);
+      core_rst <= core_request | core_again | (core_rst & core_sees_fabric_ack);
     end
   end
 
+  // The fabric side requests and holds its reset by the same rules
+  assign fabric_waiting = ~fabric_request & fabric_sees_core_ack;
+  assign fabric_raise   = (fabric_port_rst | fabric_again) & ~fabric_waiting;
+
   always_ff @(posedge fabric_clk) begin
     if (fabric_port_rst) begin
-      fabric_request <= 1'b1;
+      fabric_request <= ~fabric_waiting;
       fabric_ack     <= 1'b0;
     end else begin
       if (fabric_sees_core_ack) begin
         fabric_request <= 1'b0;
+      end else if (fabric_raise) begin
+        fabric_request <= 1'b1;
       end
       fabric_ack <= fabric_sees_core_request;
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_raise) begin
+      fabric_again <= 1'b0;
+    end else if (fabric_port_rst) begin
+      fabric_again <= 1'b1;
     end
   end
 
@@ -111,7 +155,7 @@ module zrx_reset_ctrl (
     if (fabric_port_rst) begin
       fabric_rst <= 1'b1;
     end else begin
-      fabric_rst <= fabric_request | (fabric_rst & fabric_sees_core_ack);
+      fabric_rst <= fabric_request | fabric_again | (fabric_rst & fabric_sees_core_ack);
     end
   end
 
@@ -134,5 +178,9 @@ module zrx_reset_ctrl (
   assign core_peer_reset   = core_sees_fabric_request | core_ack;
   assign core_hold         = core_rst | core_peer_reset;
   assign fabric_hold       = fabric_rst | fabric_sees_core_request | fabric_ack;
+
+  // The core has seen the fabric's reset request and holds its side of the
+  // configuration handshake
+  assign fabric_reset_acked = fabric_sees_core_ack;
 
 endmodule

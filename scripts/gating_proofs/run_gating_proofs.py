@@ -27,6 +27,7 @@ def load_unit(path):
     unit.setdefault("depth", 0)
     unit.setdefault("constants", {"scan_en": 0})
     unit.setdefault("patch", "")
+    unit.setdefault("reference_patch", "")
     for key in ("top", "files", "clocks"):
         if key not in unit:
             raise ValueError(f"{path.name} has no '{key}'")
@@ -189,6 +190,19 @@ def run_unit(unit, out, reference, timeout, patch):
         if error:
             log(f"{unit['name']} FAIL {error}")
             return False
+
+    # Apply a later release's functional fix to the reference copy, with no fuzz, so that the proof compares the gates
+    # alone. The unit names the patch and the reason.
+    if unit["reference_patch"]:
+        reference_patch = ROOT / unit["reference_patch"]
+        result = subprocess.run(["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "-d", str(folder / "reference"),
+                                 "-i", str(reference_patch)], capture_output=True, text=True)
+        (folder / "reference_patch.log").write_text(result.stdout + result.stderr)
+        if result.returncode != 0:
+            log(f"{unit['name']} FAIL reference patch {reference_patch.name} does not apply, see "
+                f"{folder / 'reference_patch.log'}")
+            return False
+        log(f"{unit['name']} reference patched with {reference_patch.name}")
 
     # Apply a fault to the gated copy only, with no fuzz, to see the proof fail
     if patch:

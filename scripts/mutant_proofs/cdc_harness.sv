@@ -14,6 +14,7 @@ module harness #(
   logic       core_peer_reset;
   logic       fabric_rst;
   logic       fabric_hold;
+  logic       fabric_reset_acked;
   logic       fabric_core_reset;
   logic       trigger;
   logic       core_reset_done = 1'b0;
@@ -36,6 +37,7 @@ module harness #(
     .core_peer_reset   (core_peer_reset),
     .fabric_rst        (fabric_rst),
     .fabric_hold       (fabric_hold),
+    .fabric_reset_acked (fabric_reset_acked),
     .fabric_core_reset (fabric_core_reset)
   );
 
@@ -46,6 +48,7 @@ module harness #(
     .in_fabric_clk      (fabric_clk),
     .in_fabric_rst      (fabric_rst),
     .in_fabric_hold     (fabric_hold),
+    .in_fabric_reset_acked (fabric_reset_acked),
     .in_core_reset_seen (fabric_core_reset),
     .in_core_clk        (core_clk),
     .in_core_rst        (core_rst),

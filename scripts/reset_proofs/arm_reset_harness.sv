@@ -31,6 +31,7 @@ module arm_reset_harness #(
   logic         core_peer_reset;
   logic         fabric_rst;
   logic         fabric_hold;
+  logic         fabric_reset_acked;
   logic         fabric_core_reset;
   logic         fab_in_ready;
   logic         register_write;
@@ -52,6 +53,7 @@ module arm_reset_harness #(
     .core_peer_reset   (core_peer_reset),
     .fabric_rst        (fabric_rst),
     .fabric_hold       (fabric_hold),
+    .fabric_reset_acked (fabric_reset_acked),
     .fabric_core_reset (fabric_core_reset),
     .fabric_sees_core_request (fabric_sees_request)
   );
@@ -84,6 +86,7 @@ module arm_reset_harness #(
     .fabric_clk          (fabric_clk),
     .fabric_rst          (fabric_rst),
     .fabric_hold         (fabric_hold),
+    .fabric_reset_acked  (fabric_reset_acked),
     .settings            (settings),
     .settings_written    (settings_written),
     .capture_arm         (capture_arm),
@@ -271,6 +274,13 @@ module arm_reset_harness #(
   // starts the settling span, and a later hold, of either kind, puts the window back before its last edge. The window
   // closes at the first fabric edge that samples both the hold and the core reset low, since the core leaves its
   // reset only after the hold for it has ended.
+  // A fabric reset that the core domain meets once it is out of its own reset ends the need for a settling span: the
+  // core then takes the default configuration of that fabric reset as its reference, as the fabric side sends it, so
+  // after a core reset that ends inside the core side's hold for a fabric reset, fab_in_ready returns with the fabric
+  // reset's release (doc/interface.rst, Output stream). It is noted at a core rise that finds the core out of reset
+  // and in that hold, the edge at which zrx_config_cdc takes the default as known.
+  logic ended_in_fabric_hold = 1'b0;
+  logic core_peer_reset_last = 1'b0;
   logic core_window = 1'b1;
   logic reset_seen = 1'b0;
   logic request_seen = 1'b0;
@@ -283,7 +293,20 @@ module arm_reset_harness #(
   assign window = core_window | ~core_rst_n;
   assign hold_ending = fabric_rise & request_seen & ~fabric_hold_last;
   assign window_closing = core_window & core_rst_n & fabric_rise & reset_seen & ~fabric_hold_last & ~core_rst_last;
-  assign span_edge = window & fabric_rise & (hold_ended | hold_ending) & ~power_on;
+  // A span edge samples the hold low: an edge that samples a later hold high is in that hold, where the specification
+  // keeps fab_in_ready high. It is taken in an open window only (core_window, not the port), since the notes of an
+  // ended window are cleared one step after the core reset port falls, and that step's edge is no span edge.
+  assign span_edge = core_window & fabric_rise & ~fabric_hold_last & (hold_ended | hold_ending) & ~ended_in_fabric_hold &
+                     ~power_on;
+
+  always @($global_clock) begin
+    core_peer_reset_last <= core_peer_reset;
+    if (!core_rst_n) begin
+      ended_in_fabric_hold <= 1'b0;
+    end else if (core_rise && reset_seen && !core_rst_last && core_peer_reset_last) begin
+      ended_in_fabric_hold <= 1'b1;
+    end
+  end
 
   always @($global_clock) begin
     sees_request_last <= fabric_sees_request;

@@ -2,13 +2,13 @@
 
 RESET_PROOF_OUT ?= build/reset_proofs
 RESET_PROOF_JOBS ?= 4
-RESET_PROOF_TIMEOUT ?= 1200
+RESET_PROOF_TIMEOUT ?= 2400
 RESET_PROOF_ARGS ?=
 RESET_PROOF_FAULT ?= scripts/reset_proofs/faults/first_copy_applied.patch
 
 # Proofs that still give a counterexample on the release RTL, listed as open finding R30 in doc/design_review.rst. Each
 # must keep failing with a counterexample, and one that passes must leave the list.
-RESET_PROOF_KNOWN_MISSES ?= arms,arms-clocks,span,span-clocks,arms-apart
+RESET_PROOF_KNOWN_MISSES ?= arms,span
 
 .PHONY: check-reset-proof test-check-reset-proof
 

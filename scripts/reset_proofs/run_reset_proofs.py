@@ -53,6 +53,8 @@ JOBS = [
         "the same with 2 or 3 core_clk rises in every fabric_clk period"),
     Job("arms-once", ARMS, SPEC_CLOCKS, 1, False,
         "arms at those clocks, each reset port asserted at most once until every reset is over"),
+    Job("arms-once-free", ARMS, FREE_CLOCKS, 1, False,
+        "arms with free clocks, each reset port asserted at most once until every reset is over"),
     Job("arms-lost-only", ARMS, SPEC_CLOCKS, 1, False,
         "arms-once with only lost arms taken and no reset after their window, for a short trace", 1),
     Job("arms-apart", ARMS, FREE_CLOCKS, 2, False,
@@ -72,10 +74,12 @@ JOBS = [
 # Signals of the trace summary, in the order they are printed
 TRACE_SIGNALS = [
     "core_rst_n", "fabric_rst_n", "u_reset_ctrl.core_port_rst", "u_reset_ctrl.core_request", "u_reset_ctrl.core_ack",
+    "u_reset_ctrl.core_sees_fabric_ack", "u_reset_ctrl.core_again", "u_reset_ctrl.fabric_again",
     "core_rst", "core_peer_reset", "u_reset_ctrl.fabric_port_rst", "u_reset_ctrl.fabric_request",
     "u_reset_ctrl.fabric_sees_core_ack", "u_reset_ctrl.fabric_sees_core_request", "u_reset_ctrl.fabric_ack",
     "fabric_rst", "fabric_hold", "u_config_cdc.reference_open", "fab_in_ready", "arm_taken", "lost_taken", "window",
     "capture_arm", "u_config_cdc.arm_pending", "u_config_cdc.send_toggle", "u_config_cdc.send_request",
+    "u_config_cdc.core_sees_request", "u_config_cdc.core_ack", "u_config_cdc.fabric_sees_ack", "core_hold",
     "u_config_cdc.toggle_last", "u_config_cdc.toggle_known", "u_config_cdc.arm_request", "cfg_capture_arm", "credit",
 ]
 
