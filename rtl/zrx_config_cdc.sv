@@ -50,7 +50,7 @@ module zrx_config_cdc #(
   logic         fabric_sees_ack;
   logic         reference_open;
   logic         send_enable;
-  logic         copy_clear;
+  logic         toggle_clear;
   logic         send_clock;
 
   // Core side
@@ -127,13 +127,8 @@ module zrx_config_cdc #(
     end
   end
 
-  // Clear the held copy in a fabric reset only once the core has acknowledged the reset, since the core holds its
-  // side from then on. Before that a core with a slower clock may still be taking the copy whose request it has
-  // seen, and a cleared toggle would differ from the one it holds.
-  assign copy_clear = fabric_rst & fabric_reset_acked;
-
-  // Clock the held copy only on that clear and at the start of a copy
-  assign send_enable = copy_clear | send_start;
+  // Clock the held settings only on a fabric reset and at the start of a copy
+  assign send_enable = fabric_rst | send_start;
 
   zrx_clock_gate u_send_gate (
     .clk         (fabric_clk),
@@ -142,14 +137,26 @@ module zrx_config_cdc #(
     .gated_clk   (send_clock)
   );
 
-  // Hold the copy and its arm toggle for the core
+  // Hold the copy for the core
   always_ff @(posedge send_clock) begin
-    if (copy_clear) begin
+    if (fabric_rst) begin
       send_settings <= SETTINGS_DEFAULT;
-      send_toggle   <= 1'b0;
     end else begin
       send_settings <= settings;
-      send_toggle   <= send_toggle ^ (arm_pending | (capture_arm & reference_open));
+    end
+  end
+
+  // Hold its arm toggle, and clear it in a fabric reset only once the core has acknowledged the reset, since the core
+  // holds its side from then on. Before that a core with a slower clock may still be taking the copy whose request it
+  // has seen, and a cleared toggle would differ from the one that it holds. Settings taken then are the defaults, which
+  // the reset gives the core anyway.
+  assign toggle_clear = fabric_rst & fabric_reset_acked;
+
+  always_ff @(posedge fabric_clk) begin
+    if (toggle_clear) begin
+      send_toggle <= 1'b0;
+    end else if (send_start) begin
+      send_toggle <= send_toggle ^ (arm_pending | (capture_arm & reference_open));
     end
   end
 
