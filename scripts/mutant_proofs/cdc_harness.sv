@@ -72,6 +72,35 @@ module harness #(
     end
   end
 
+  // Hold each reset port, once asserted, until two rises of its clock have sampled it low, the minimum width of the
+  // port table in doc/interface.rst, as the arm proofs of scripts/reset_proofs do. Without it a port could pulse for
+  // one sampling edge, which the specification excludes.
+  logic       core_rst_n_last = 1'b1;
+  logic       fabric_rst_n_last = 1'b1;
+  logic [1:0] core_low_rises = 2'd0;
+  logic [1:0] fabric_low_rises = 2'd0;
+  logic [1:0] core_held;
+  logic [1:0] fabric_held;
+
+  assign core_held   = core_low_rises + {1'b0, core_rise & ~core_rst_n_last & (core_low_rises != 2'd3)};
+  assign fabric_held = fabric_low_rises + {1'b0, fabric_rise & ~fabric_rst_n_last & (fabric_low_rises != 2'd3)};
+
+  always @($global_clock) begin
+    core_rst_n_last   <= core_rst_n;
+    fabric_rst_n_last <= fabric_rst_n;
+    core_low_rises    <= core_rst_n ? 2'd0 : core_held;
+    fabric_low_rises  <= fabric_rst_n ? 2'd0 : fabric_held;
+  end
+
+  always @* begin
+    if (!core_rst_n_last && core_held < 2'd2) begin
+      assume (!core_rst_n);
+    end
+    if (!fabric_rst_n_last && fabric_held < 2'd2) begin
+      assume (!fabric_rst_n);
+    end
+  end
+
   // Note the first edge of each clock that finds its domain in reset
   always @(posedge core_clk) begin
     if (core_rst) begin
@@ -92,6 +121,11 @@ module harness #(
   always @* begin
     if (fabric_rise && fabric_started) begin
       assume (core_rises >= CORE_RISES);
+    end
+    // and no more than three, as the comment above states: without this bound the core could run at any speed above
+    // 2.5 times the fabric's, outside the specification (R30 in doc/design_review.rst)
+    if (core_rise && !fabric_rise && fabric_started) begin
+      assume (core_rises != 2'd3);
     end
     if (!core_reset_done) begin
       assume (!core_rst_n);
