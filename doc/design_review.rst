@@ -7,7 +7,8 @@ R18 came from the review of the change for release 1.2, and were fixed before it
 release 2.0, and were fixed in its plan before the RTL changed. R21 to R24 came from the review of release 2.1's clock gating,
 and were fixed in its plan before the RTL changed. R25 to R28 came from the review of release 2.2's spare cells and bench
 cases, and were fixed in its plan before the layout changed. R29 and R30 were found by release 2.2's new bench cases and
-proof on release 2.1's RTL. R29 was fixed in release 2.2's RTL, and R30 is open. Every other fault below was shown with a
+proof on release 2.1's RTL. R29 was fixed in release 2.2's RTL, and R30 is fixed in part: at the specified clocks, and at
+any clocks with one reset of each port or with resets apart; the case that remains is open. Every other fault below was shown with a
 failing case and fixed. The last column names the bench run (``tb/README.rst``) or the run record
 (``runs/``) that covers the fix.
 
@@ -274,11 +275,21 @@ failing case and fixed. The last column names the bench run (``tb/README.rst``) 
        leaves reset before the fabric side has held for its latest reset, takes the copy that the fabric sends after the
        first hold as its reference, and an arm taken at the last edge of the second hold arms a capture. A fabric port
        reset in the middle of the core's handshake clears the acknowledge early in the same way. With a ``core_clk``
-       slower than ``fabric_clk``, which the specification excludes, a fabric reset can also clear a copy's toggle before
-       the core takes it.
-     - Open. With R29's fix the arm outcomes are proved for one reset of each port at a time and for resets apart, at the
-       specified clocks. A four-phase handshake whose acknowledges a port reset leaves alone was tried: it proved the
-       free-reset properties at the specified clocks, but two of its proofs did not end within 1,500 s and it moved the
-       release after power-on by a few cycles, so it is not in release 2.2 (Known weaknesses in ``doc/plan.rst``).
-     - ``make check-reset-proof``, which requires counterexamples for ``arms``, ``arms-clocks``, ``span``,
-       ``span-clocks`` and ``arms-apart`` and proofs or reached targets for the other six jobs
+       slower than ``fabric_clk`` a fabric reset can also clear a copy's arm toggle before the core takes it.
+     - Fixed in part in release 2.2 (``zrx_reset_ctrl``, ``zrx_config_cdc``). Each side's reset request is strictly
+       four-phase: it rises only while the acknowledge of its last request is seen low, and a port reset that comes while
+       the side waits for that acknowledge to drop is kept, and raises the request again once it has dropped, so the other
+       side holds again after the latest reset. The acknowledge synchronizer follows the acknowledge in that wait instead
+       of being held clear. The fabric side clears the held copy's arm toggle in a fabric reset only once the core has
+       acknowledged the reset. Open: with free reset ports and clocks outside 2 or 3 ``core_clk`` rises in every
+       ``fabric_clk`` period, a port reset of the acknowledging side still clears its acknowledge, and in the traces read,
+       with the acknowledging side's clock fast against the other's, it then acknowledges again a request that the other
+       side has just dropped and holds once more after the other domain has left its reset (``arms`` and ``span``). A fix
+       needs a note of each port reset across the crossing, which a study on release 2.2 tried without deciding its proofs
+       in time.
+     - ``make check-reset-proof``: ``arms-clocks`` and ``span-clocks`` (free reset ports at 2 or 3 ``core_clk`` rises in
+       every ``fabric_clk`` period), ``arms-once-free`` (one reset of each port, free clocks) and ``arms-apart`` (resets
+       apart, free clocks) hold on release 2.2, and all but ``arms-once-free``, a new job, gave counterexamples on the
+       release 2.2 RTL before the fix; ``arms`` and
+       ``span`` (free clocks, free reset ports) are the known misses that must still fail; ``make check-mutant-proofs``
+       proves mutant 22 equal

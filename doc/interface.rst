@@ -318,6 +318,12 @@ edges hold for a fabric reset that starts after any core reset has left the core
 reset until ``fab_in_ready`` returns. A core reset that starts inside the fabric reset's handshake clears the
 acknowledge early. Such overlaps are described under Output stream.
 
+A reset port may be asserted again before its domain's reset handshake has ended. Each domain's reset request is
+four-phase: it rises only while the other side's acknowledge of the previous request is seen low. A port reset that comes
+after the request has dropped, while the domain waits for that acknowledge to drop, keeps the domain in reset, and the
+request rises again once the acknowledge has dropped, so that the other side holds again for the latest reset. The domain
+then leaves reset at the end of that second handshake, and the edges above count from it.
+
 Registers
 ---------
 

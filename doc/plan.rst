@@ -571,17 +571,23 @@ Known weaknesses
   found it (R29 in ``doc/design_review.rst``). From release 2.2 each domain's reset stays released once its handshake has
   ended. At 2 or 3 ``core_clk`` rises in every ``fabric_clk`` period the proof then holds with each reset port asserted at
   most once until every reset is over, and with resets apart.
-* With free reset ports the proof still finds arms in reset taking effect on release 2.2 (R30, open). A second core reset
-  while the handshake of the first is still open, or a fabric port reset in the middle of the core's handshake, lets the
-  core take a standing acknowledge and leave reset before the fabric side has held for its latest reset. With a
-  ``core_clk`` slower than ``fabric_clk``, which the specification's clocks exclude, a fabric reset can also clear a copy's
-  toggle before the core takes it. No bench case reaches these. A four-phase handshake whose acknowledges a port reset
-  leaves alone, with a note of each port reset sent to the other side and a settling span that stays open through a later
-  hold, proved the free-reset properties at the specified clocks in a study on top of release 2.2. Two of its proofs
-  (``arms-once`` and a reach target) did not end within 1,500 s, a power-on with the ports overlapping only for their
-  minimum widths failed with free clocks, and it moved the release after power-on by a few cycles, so it waits for a
-  later release. With R30 open, mutant 22 of the mutation check, the arm pending inverted in the hold, is observable
-  with repeated resets, and its own proof no longer holds (``runs/mutants.rst``).
+* With free reset ports the proof found arms in reset taking effect on release 2.2's first RTL (R30). A second core reset
+  while the handshake of the first was still open, or a fabric port reset in the middle of the core's handshake, let the
+  core take a standing acknowledge and leave reset before the fabric side had held for its latest reset, and with a
+  ``core_clk`` slower than ``fabric_clk`` a fabric reset could clear a copy's toggle before the core took it. Release
+  2.2's reset requests are now strictly four-phase: a request rises only while the acknowledge of the last one is seen
+  low, and a port reset that comes while the side waits for that acknowledge to drop raises the request again once it
+  has dropped, so the other side holds again after the latest reset. The held copy's arm toggle is cleared in a fabric
+  reset only once the core has acknowledged the reset. No port changes in any bench case or random lockstep seed. The
+  proofs now hold with free reset ports at the specified clocks, and at free clocks with one reset of each port or with
+  resets apart, and mutant 22 of the mutation check is proved equal again (``runs/mutants.rst``).
+* What remains of R30 is open: with free reset ports and clocks outside 2 or 3 ``core_clk`` rises in every
+  ``fabric_clk`` period, a port reset of the acknowledging side clears its acknowledge, and it can then acknowledge again
+  a request that the other side has just dropped, so it holds once more after the other domain has left its reset.
+  ``arms`` and ``span`` of ``make check-reset-proof`` still give counterexamples, listed as known misses. No bench case
+  reaches it. An earlier study on top of release 2.2 sent a note of each port reset to the other side and left the
+  acknowledges alone in a port reset; two of its proofs did not end within 1,500 s, a power-on with the ports overlapping
+  only for their minimum widths failed with free clocks, and it moved the release after power-on by a few cycles.
 * Up to release 2.1 the model did not model a SOP that comes between the last pulse of a packet that ends with its PHR
   and its check's result, which the RTL takes as an abort of that packet, and in the SOP cycle of an abort it took a
   pulse of the old packet, which the RTL drops. Release 2.2 models both (Packets, and Where requests meet in
