@@ -130,7 +130,8 @@ reason = "each reset port is asynchronous and enters only its domain's two-flop 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reset_ctrl.core_request", "u_reset_ctrl.fabric_request", "u_reset_ctrl.core_ack", "u_reset_ctrl.fabric_ack"]
-reason = "four-phase reset handshake between the domains, each level through a zrx_sync"
+gated_by = ["u_reset_ctrl.core_request", "u_reset_ctrl.fabric_request"]
+reason = "four-phase reset handshake between the domains, each level through a zrx_sync; a port reset clears the acknowledge's synchroniser only while its own side's request is raised, so it follows the acknowledge while the side waits for it to drop (R30)"
 
 [[crossing]]
 scheme = "synchroniser"
