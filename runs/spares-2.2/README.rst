@@ -2,7 +2,7 @@ Spare cell reports of release 2.2
 =================================
 
 Generated files, written by ``scripts/spares/spare_report.py`` through these targets on the routed layout of sign-off
-run 21 (commit 208d2ca), whose layout release 2.2 (commit 1a94f72) rebuilds::
+run 24 (commit e4d4db2), whose layout release 2.2 (commit b5f9eb9, sign-off run 25) rebuilds::
 
     make spare-islands spare-binding SPARES_DB=build/flow/final/zeravshan_rx.odb \
       SPARES_SPEF=build/flow/final/zeravshan_rx.spef SPARES_DIR=build/flow/spares_final
