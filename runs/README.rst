@@ -340,6 +340,36 @@ area without taps or macros, in um2.
      - 0
      - 55,928
      - 8,354
+   * - Release 2.2 with R30's fix, sign-off run 24 (``--record``)
+     - e4d4db2
+     - GDS from a clean checkout, whole sign-off (FAIL: rebuilt, crossings), own checks 9 of 9
+     - +28.8
+     - 0
+     - +13.7 (FF)
+     - 3
+     - 0
+     - 56,031
+     - 8,363
+   * - Release 2.2, sign-off run 25 (``--record``)
+     - b5f9eb9
+     - GDS from a clean checkout, whole sign-off (PASS, 29 checks), own checks 9 of 9
+     - +28.8
+     - 0
+     - +13.7 (FF)
+     - 3
+     - 0
+     - 56,031
+     - 8,363
+   * - Release 2.2, release bars, sign-off run 26
+     - b5f9eb9
+     - whole sign-off of run 25's layout with ``--release`` (PASS, 30 checks)
+     - +28.8
+     - 0
+     - +13.7 (FF)
+     - 
+     - 0
+     - 56,031
+     - 8,363
 
 Setup in the sign-off rows is the worst of the ``func`` corners on extracted wires, and the cell count is sign-off's
 ``placed_cells`` (taps excluded). Overflow is that of global routing after its second pass. DRC counts the markers that
@@ -351,8 +381,9 @@ design) ``signoff-run6.rst`` (runs 4 to 6 on the fixed design), ``closure.rst`` 
 (run 8 and the release bars), ``eco-status-order.rst`` (the release 1.1 ECO, runs 9 and 10), ``release-1.1.rst`` (runs 10
 and 11), ``eco-follow-phase.rst`` (the release 1.2 ECO, runs 12 and 13), ``release-1.2.rst`` (run 13), ``release-2.0.rst``
 (runs 14 to 17), ``power-2.0.rst`` (release 2.0's power and register enables, before the gating), ``release-2.1.rst``
-(runs 18 to 20 and the power trials) and ``release-2.2.rst`` (runs 21 to 23, the spare cells and the layout trials), with the spare
-reports of the release layout in ``spares-2.2/``. ``signoff.csv`` holds the figures of sign-off run 22 for release 2.2 (``zeravshan_rx``), which the
+(runs 18 to 20 and the power trials) and ``release-2.2.rst`` (runs 21 to 26, R30's fix, the spare cells and the layout
+trials), with the spare reports of the release layout in ``spares-2.2/``. ``signoff.csv`` holds the figures of sign-off run
+25 for release 2.2 (``zeravshan_rx``), which the
 sign-off's record check compares later runs with, and those of run 9 for release 1.1 (``zeravshan_rx_eco1``) and of run 12
 for release 1.2 (``zeravshan_rx_eco2``), whose configurations now live only at their release commits. The ECO's rows have no overflow, since its
 global routing was incremental. ``probes/drc_windows.py`` maps the windows that the drc check judged.
