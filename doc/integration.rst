@@ -69,7 +69,7 @@ netlist and parasitics with ``zeravshan_rx_shift.sdc``. The scan inputs and outp
 against their chain's clock.
 
 The table gives the worst port slack of each interface, from the views of the release 2.2 layout as the ``make check-views``
-of sign-off run 22 printed them. Every one of the 244 outputs had a shorter clock-to-output time at FF than at SS.
+of sign-off run 25 printed them. Every one of the 244 outputs had a shorter clock-to-output time at FF than at SS.
 
 .. list-table::
    :header-rows: 1
@@ -82,40 +82,40 @@ of sign-off run 22 printed them. Every one of the 244 outputs had a shorter cloc
      - FF hold (ps)
    * - sample
      - 18
-     - 90.0
-     - 97.8
-     - 296.7
-     - 49.0
+     - 86.7
+     - 97.1
+     - 297.0
+     - 46.4
    * - chest
      - 67
-     - 66.2
-     - 103.5
-     - 273.9
-     - 42.6
+     - 68.8
+     - 99.6
+     - 278.4
+     - 44.9
    * - rng_corr
      - 384
-     - 202.7
-     - 123.2
-     - 320.9
-     - 49.2
+     - 210.2
+     - 118.7
+     - 324.4
+     - 43.9
    * - fab in
      - 35
-     - 823.9
-     - 69.5
-     - 1090.2
-     - 27.5
+     - 840.5
+     - 68.1
+     - 1097.0
+     - 27.2
    * - fab out
      - 35
-     - 808.8
-     - 72.5
-     - 1070.4
-     - 29.6
+     - 809.5
+     - 78.9
+     - 1071.4
+     - 33.5
    * - scan
      - 32
-     - 229.6
-     - 71.9
-     - 359.0
-     - 26.7
+     - 242.2
+     - 88.1
+     - 359.8
+     - 35.9
 
 Most of these figures are larger than the port slack in the block's own timing of the same layout, hold at SS the most. The
 block counts each budget from the register nearest the mean clock arrival, with that register's on-chip variation, whereas the
@@ -129,7 +129,7 @@ correlator bus ``rng_corr_in`` enters on the west edge and leaves as ``rng_corr_
 so that the bus passes straight through. The estimate port is on the north edge and the scan port and ``core_clk`` on the south.
 
 The die is 184.68 x 117.18 um. The table gives every signal pin by edge and layer, as read from the PINS section of the routed
-DEF (``build/flow/final/zeravshan_rx.def``) of the release 2.2 layout (sign-off run 22). All 576 signal pins and both
+DEF (``build/flow/final/zeravshan_rx.def``) of the release 2.2 layout (sign-off run 25). All 576 signal pins and both
 supply pins are those of release 1.0. The span runs between the first and the last pin
 centre along the edge, from the die's south-west corner, so it is a height on the west and east edges and a distance from the
 west on the north and south edges. The west and east pins stand at a 0.192 um pitch, the north and south pins at 0.48 um.
@@ -273,12 +273,12 @@ Clock insertion delay
 Your tree must reach the macro's clock pins early by the block's own insertion delay, so that your leaves and the block's flops
 see the same edge. Take the mean arrival at the flops as that delay, and the spread around it as skew that your top has to
 allow for. The SRAM clock pins hang on the same tree, each behind its port's clock gate and a tree buffer below the gate, and
-are reached within the spread of the flops. At SS the latest SRAM pin is reached 2.1 ps before the latest flop with the late
-derate and 1.7 ps before it with the early one.
+are reached within the spread of the flops. At SS the latest SRAM pin is reached 5.4 ps before the latest flop with the late
+derate and 4.6 ps before it with the early one.
 
 The table gives the arrival at the flops and at the SRAM clock pins of the routed trees. Late arrivals carry the 5% late derate
 and early ones the 5% early derate, with the specification's driver (``BUFx4_ASAP7_75t_R``) at the clock port. The figures come
-from the release 2.2 layout, as the own ``make check-clocks`` of sign-off run 22 measured them on the routed database
+from the release 2.2 layout, as the own ``make check-clocks`` of sign-off run 25 measured them on the routed database
 (``make check-clocks CHECK_CLOCK_DESIGN=build/flow/final/zeravshan_rx.odb``). The check extracts the wires itself and reads
 each corner in a session of its own. The figures are the lines that begin ``clocks:`` and name the insertion in
 ``build/checks/clocks/SS.log`` and ``FF.log``. The ``core_clk`` SRAM clock pins are the clocks of the four single-port
@@ -298,81 +298,81 @@ memories and the write clock of the output FIFO, and the ``fabric_clk`` one is t
      - Early max
    * - ``core_clk``
      - SS
-     - 8,717 flops
-     - 219.6
-     - 235.5
-     - 250.3
-     - 187.1
-     - 200.5
-     - 214.3
+     - 8,718 flops
+     - 237.3
+     - 247.3
+     - 261.4
+     - 202.5
+     - 211.0
+     - 225.3
    * - ``core_clk``
      - SS
      - 5 SRAM pins
-     - 235.1
-     - 242.8
-     - 248.2
-     - 201.4
-     - 207.6
-     - 212.6
+     - 251.4
+     - 253.5
+     - 256.0
+     - 214.1
+     - 216.8
+     - 220.7
    * - ``core_clk``
      - FF
-     - 8,717 flops
-     - 122.5
-     - 134.2
-     - 143.9
-     - 105.4
-     - 115.4
-     - 123.1
+     - 8,718 flops
+     - 130.6
+     - 137.3
+     - 144.4
+     - 111.4
+     - 118.4
+     - 125.5
    * - ``core_clk``
      - FF
      - 5 SRAM pins
-     - 131.5
-     - 138.1
-     - 140.2
-     - 113.5
-     - 118.9
-     - 120.5
+     - 136.8
+     - 138.2
+     - 139.7
+     - 117.4
+     - 119.5
+     - 121.6
    * - ``fabric_clk``
      - SS
-     - 517 flops
-     - 144.1
-     - 149.0
-     - 153.2
-     - 120.8
-     - 124.9
-     - 128.5
+     - 518 flops
+     - 142.0
+     - 146.2
+     - 153.0
+     - 117.9
+     - 122.3
+     - 126.3
    * - ``fabric_clk``
      - SS
      - 1 SRAM pin
-     - 151.6
-     - 151.6
-     - 151.6
-     - 129.9
-     - 129.9
-     - 129.9
+     - 144.3
+     - 144.3
+     - 144.3
+     - 123.0
+     - 123.0
+     - 123.0
    * - ``fabric_clk``
      - FF
-     - 517 flops
+     - 518 flops
+     - 76.9
+     - 81.4
+     - 85.1
+     - 65.7
+     - 69.2
+     - 71.6
+   * - ``fabric_clk``
+     - FF
+     - 1 SRAM pin
      - 79.6
-     - 82.5
-     - 84.5
-     - 67.1
-     - 70.3
-     - 71.7
-   * - ``fabric_clk``
-     - FF
-     - 1 SRAM pin
-     - 84.0
-     - 84.0
-     - 84.0
-     - 72.9
-     - 72.9
-     - 72.9
+     - 79.6
+     - 79.6
+     - 68.8
+     - 68.8
+     - 68.8
 
-Late at SS, the clock reaches the estimate banks at 248.2 and 235.1 ps, the survivor banks at 244.2 and 242.5 ps, the
-FIFO's write port at 244.2 ps and its read port at 151.6 ps. The slew at the SRAM clock pins is 27.4 to 28.7 ps at SS. Over
-every flop and SRAM clock pin, the ``core_clk`` skew is 30.7 ps at SS, 23.4 ps at TT and 21.4 ps at FF against the
-specification's 40 ps, and the ``fabric_clk`` skew is 9.1 ps at SS against 75 ps. The 152 spare flops are on no clock.
+Late at SS, the clock reaches the estimate banks at 256.0 and 254.3 ps, the survivor banks at 252.8 and 251.4 ps, the
+FIFO's write port at 253.2 ps and its read port at 144.3 ps. The slew at the SRAM clock pins is 27.5 to 28.6 ps at SS. Over
+every flop and SRAM clock pin, the ``core_clk`` skew is 24.1 ps at SS, 16.4 ps at TT and 13.8 ps at FF against the
+specification's 40 ps, and the ``fabric_clk`` skew is 11.0 ps at SS against 75 ps. The 148 spare flops are on no clock.
 
 The timing views carry the insertion as clock tree path arcs, indexed by the transition at the clock pin. ``make check-views``
 prints them at zero transition. For a like comparison the trees of the same layout were measured again without the port
@@ -392,41 +392,41 @@ driver, by the same command with ``CHECK_SDC=build/views/constraints/zeravshan_r
      - SRAM pins, early
    * - ``core_clk``
      - SS
-     - 219.5
-     - 199.7 to 230.5
-     - 215.3 to 228.3
-     - 178.8
-     - 169.9 to 197.1
-     - 184.1 to 195.4
+     - 221.6
+     - 208.7 to 232.7
+     - 222.8 to 227.3
+     - 186.5
+     - 177.1 to 199.9
+     - 188.7 to 195.4
    * - ``core_clk``
      - FF
-     - 129.4
-     - 114.4 to 135.8
-     - 123.5 to 132.1
-     - 103.5
-     - 98.4 to 116.0
-     - 106.5 to 113.5
+     - 127.0
+     - 119.5 to 133.4
+     - 125.8 to 128.6
+     - 106.9
+     - 101.6 to 115.7
+     - 107.6 to 111.8
    * - ``fabric_clk``
      - SS
-     - 131.5
-     - 129.0 to 138.0
-     - 136.4
-     - 113.5
-     - 107.9 to 115.6
-     - 116.9
+     - 134.0
+     - 129.7 to 140.7
+     - 132.1
+     - 113.3
+     - 107.6 to 116.1
+     - 112.7
    * - ``fabric_clk``
      - FF
-     - 74.6
-     - 73.4 to 78.3
-     - 77.8
-     - 65.0
-     - 61.8 to 66.4
-     - 67.5
+     - 76.2
+     - 71.8 to 80.0
+     - 74.4
+     - 64.6
+     - 61.4 to 67.3
+     - 64.4
 
-The view arcs are those that sign-off run 22 printed, and the trees were measured on the same layout (run 21's, which
-run 22 rebuilt). Each arc falls within the range of the flops alone. An arc is a single value, so it does not carry the
-spread, which you take from the first table. The port driver adds about 20 ps to the mean late ``core_clk`` insertion at SS
-and 8 ps at FF, which the arcs give you for your own transition.
+The view arcs are those that sign-off run 25 printed, and the trees were measured on the same layout (run 24's, which
+run 25 rebuilt). Each arc falls within the range of the flops alone. An arc is a single value, so it does not carry the
+spread, which you take from the first table. The port driver adds about 29 ps to the mean late ``core_clk`` insertion at SS
+and 11 ps at FF, which the arcs give you for your own transition.
 
 Throughput and loop latency
 ---------------------------
@@ -443,11 +443,11 @@ sign-off's gate-level check runs the same testbench on the final netlist.
      - RTL
      - Final netlist
    * - Throughput
-     - 1 sample a cycle (sign-off run 22, bench run ``workload``)
-     - 1 sample a cycle (sign-off run 22, gate-level run ``workload`` from every start)
+     - 1 sample a cycle (sign-off run 25, bench run ``workload``)
+     - 1 sample a cycle (sign-off run 25, gate-level run ``workload`` from every start)
    * - Loop latency
-     - 18 cycles (sign-off run 22, bench runs ``workload``, ``bubbles`` and ``window``)
-     - 18 cycles (sign-off run 22, gate-level runs ``workload``, ``bubbles`` and ``window`` from every start)
+     - 18 cycles (sign-off run 25, bench runs ``workload``, ``bubbles`` and ``window``)
+     - 18 cycles (sign-off run 25, gate-level runs ``workload``, ``bubbles`` and ``window`` from every start)
 
 Configuration at start-up
 -------------------------
@@ -482,9 +482,9 @@ Ranging engine rules
 Scan
 ----
 
-The block has 16 scan chains, 14 on ``core_clk`` of 622 or 623 flops and 2 on ``fabric_clk`` of 258 and 259 flops, from
-``scan_in[i]`` to ``scan_out[i]``, as traced in the release 2.2 layout by the ``make check-scan`` of sign-off run 22. The
-chains were stitched anew on release 2.2's placement, so the order of the flops along them is not release 2.1's. The 152
+The block has 16 scan chains, 14 on ``core_clk`` of 622 or 623 flops and 2 on ``fabric_clk`` of 259 flops each, from
+``scan_in[i]`` to ``scan_out[i]``, as traced in the release 2.2 layout by the ``make check-scan`` of sign-off run 25. The
+chains were stitched anew on release 2.2's placement, so the order of the flops along them is not release 2.1's. The 148
 spare scan flops are on no chain. The ASAP7
 scan flop has only an inverted output, so a chain returns its pattern inverted or true depending on the number of inversions
 along it. ``scripts/scan_shift_sim`` lists the polarity of each chain. Shift at 200 MHz with ``scan_en`` high, and leave one
@@ -500,9 +500,9 @@ SRAMs at 1.2 mW (256 x 64), 0.8 mW (256 x 32) and 0.6 mW (64 x 64). The block's 
 in ``signoff/zeravshan_rx.toml``. The drop in your grid above the block adds to the block's own, so share the 3% between the two
 levels.
 
-In sign-off run 22, on the release 2.2 layout, the block's worst drop was 0.59% (4.15 mV) on VDD, at a ``core_clk`` leaf
-buffer at the east end of the south edge, and 0.61% (4.30 mV) on VSS, at a correlator feedthrough register at the west end
-of the south edge. That leaves 2.41% of the 3% on VDD and 2.39% on VSS to the package and your grid. Both figures are estimates, since the memories'
+In sign-off run 25, on the release 2.2 layout, the block's worst drop was 0.58% (4.07 mV) on VDD, at a ``core_clk`` leaf
+buffer at the east end of the south edge, and 0.60% (4.20 mV) on VSS, at a ``core_clk`` leaf buffer at the west end of the
+south edge. That leaves 2.42% of the 3% on VDD and 2.40% on VSS to the package and your grid. Both figures are estimates, since the memories'
 views are typical only and their power is the specification's and not their own views'.
 
 .. list-table::
@@ -511,12 +511,12 @@ views are typical only and their power is the specification's and not their own 
    * - Rail
      - Block's drop
      - Left to the levels above
-   * - VDD, sign-off run 22
-     - 0.59% (4.15 mV)
-     - 2.41% (16.9 mV)
-   * - VSS, sign-off run 22
-     - 0.61% (4.30 mV)
-     - 2.39% (16.7 mV)
+   * - VDD, sign-off run 25
+     - 0.58% (4.07 mV)
+     - 2.42% (16.9 mV)
+   * - VSS, sign-off run 25
+     - 0.60% (4.20 mV)
+     - 2.40% (16.8 mV)
 
 The power check runs the bench's ``workload`` run on the final netlist at the typical corner. Releases 2.1 and 2.2 draw about
 half of release 2.0's power, most of the saving in the memories.
@@ -527,11 +527,11 @@ half of release 2.0's power, most of the saving in the memories.
    * - Figure
      - Release 2.0 (sign-off run 16)
      - Release 2.1 (sign-off run 18)
-     - Release 2.2 (sign-off run 22)
+     - Release 2.2 (sign-off run 25)
    * - Standard cells
      - 21.14
      - 15.47
-     - 15.54
+     - 15.66
    * - Macros
      - 19.78
      - 5.90
@@ -539,7 +539,7 @@ half of release 2.0's power, most of the saving in the memories.
    * - Total
      - 40.91
      - 21.37
-     - 21.44
+     - 21.56
 
 Both macro figures include 4.60 mW, the specification's fixed macro powers for the IR analysis, which the power check adds to
 the macro figure. Most of the macros' saving is that of the fakeram Liberty model, which charges the clock pin's energy on
@@ -561,7 +561,7 @@ site and row grid, and where taps or earlier registers hold it the register goes
 core height from 22 um above the south edge, which clears the feedthrough band, to 7 um below the estimate banks. Widths are
 shares of the core width, so the array follows the outline. Each clock gate that drives slice registers is placed at the
 centre of the registers that it clocks, which puts the 65 row gates in a column through the middle of the delay line, each at
-the height of its row. The counts are those of the release 2.2 layout (sign-off run 22), with seven fingers, where 2,823
+the height of its row. The counts are those of the release 2.2 layout (sign-off run 25), with seven fingers, where 2,823
 registers and 65 clock gates are fixed on their scripted sites. The register counts are those of release 2.0.
 
 .. list-table::
@@ -622,9 +622,10 @@ site. ``make check-slices`` compares the registers and gates of the placed DEF w
 Release 2.2
 -----------
 
-Release 2.2 (commit 1a94f72) is the next tape-out of the same macro, with islands of spare cells for metal-only ECOs after
-tape-out, and with one fault of release 2.1's reset controller fixed (R29 in ``doc/design_review.rst``). What you receive
-against release 2.1:
+Release 2.2 (commit b5f9eb9) is the next tape-out of the same macro, with islands of spare cells for metal-only ECOs after
+tape-out, and with two faults of release 2.1's reset controller fixed, R30 in part (R29 and R30 in
+``doc/design_review.rst``). Its first release commit, 1a94f72, had R29's fix alone; take the views of b5f9eb9. What you
+receive against release 2.1:
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +639,7 @@ against release 2.1:
      - new ``views/zeravshan_rx_ss.lib`` and ``views/zeravshan_rx_ff.lib``, with the same ports and arcs
    * - Layout, netlist, parasitics
      - new ``zeravshan_rx.gds``, ``zeravshan_rx.v`` and ``zeravshan_rx.spef`` in ``build/views/`` from ``make views``,
-       with 1,477 spare cells in 76 islands
+       with 1,469 spare cells in 74 islands
    * - Constraints
      - unchanged
 
@@ -647,26 +648,37 @@ still open could make the reset controller acknowledge a request twice: the fabr
 entered it again, which cleared a register written in that cycle, the note of the core reset and the settling span, and
 an arm taken at the last edge of the hold armed a capture. From release 2.2 each domain's reset stays released once its
 handshake has ended. In every other cycle every output port carries what it carries in release 2.1 (``make lockstep``
-against release 2.1 with that fix applied, and ``make check-gating-proofs``). ``doc/interface.rst`` now also states what you
+against release 2.1 with that fix applied, over every bench case and random traffic with each domain's reset alone, and
+``make check-gating-proofs``). ``doc/interface.rst`` now also states what you
 see when the resets overlap, that ``CORE_RESETS`` reads 1 after power-on, and when ``fab_in_ready`` returns after a fabric
 reset alone: at ``fabric_clk`` edge ``floor(2 T_c / T_f) + 8`` to ``floor(3 T_c / T_f) + 8`` after the release, which
-release 2.1 also met. A second reset of a domain while a reset handshake is still open is not yet safe (R30, open): until
-it is fixed, assert each reset port at most once until both ``fab_in_ready`` and ``chest_ready`` have returned. One reset
-of each port, overlapping in any way, as at power-on, and resets apart are proved at the specified clocks (``make
-check-reset-proof``).
+release 2.1 also met.
+
+A reset port may also be asserted again before its domain's reset handshake has ended. Up to release 2.2's first RTL
+(commit 1a94f72) that was not safe (R30): the domain could take the acknowledge of its earlier request for the new one and
+leave reset before the other side had held for it. In release 2.2 each domain's request is four-phase, and a port reset
+that comes while the domain waits for the other side's acknowledge to drop keeps the domain in reset and raises the request
+again once the acknowledge has dropped, so the other side holds again and the domain leaves reset after that second
+handshake (``doc/interface.rst``, Fabric input stream). The arm outcomes are proved with free reset ports at the specified
+clocks, and with one reset of each port or resets apart at any clocks (``make check-reset-proof``). One case stays open:
+with clocks far from the specified ratio, a fabric clock fast against the core clock in the traces read, a port reset of
+one side inside the other's handshake can still let the other side leave reset before the first has held for it. At the
+specified clocks the proofs find no case that calls for a rule on how often you reset either domain; they judge the
+capture arm and ``fab_in_ready``, and the bench's overlap trials judge the output stream for one reset of each port.
 
 The spare cells change nothing at the ports. Each is an ordinary kit cell named ``spare_N_M`` (island ``N``), with every
 input tied to its island's tie-low cell ``spare_N_tie_low``, beside a tie-high cell ``spare_N_tie_high``, and every
-output open. The 152
+output open. The 148
 spare flops are scan flops on no clock and no chain, so your test tools see them as flops with a constant clock, which
 hold no state and need no pattern. The logic spares and tie cells are ``dont_touch`` in the block's database. Keep them in your netlist
 and layout: a later fix of the block may rewire them in the metal layers, and your top then takes new block views with
-the same base layers. Leakage rises by 0.011 mW at TT, and the standard cells draw 15.54 mW on the ``workload`` run
+the same base layers. Leakage rises by 0.011 mW at TT, and the standard cells draw 15.66 mW on the ``workload`` run
 against 15.47 mW in release 2.1.
 
 The clock insertion moved, so balance your tree to the new figures (Clock insertion delay). The mean late ``core_clk``
-insertion at the flops at SS is 235.5 ps against 243.4 ps in release 2.1, the latest 250.3 ps against 262.6 ps, and the
-SRAM clock pins are reached at 235.1 to 248.2 ps against 245.2 to 249.6 ps.
+insertion at the flops at SS is 247.3 ps against 243.4 ps in release 2.1, the latest 261.4 ps against 262.6 ps, and the
+SRAM clock pins are reached at 251.4 to 256.0 ps against 245.2 to 249.6 ps. Release 2.2's first release commit had 235.5,
+250.3 and 235.1 to 248.2 ps.
 
 Scan shift keeps its rules and its 16 chains of the same lengths, but the chains were stitched anew on the new placement,
 so take the order of the flops and each chain's polarity from the release 2.2 netlist.
@@ -760,17 +772,16 @@ Release 2.0 (commit a90b30a) stays buildable from its release commit with ``make
 State of sign-off
 -----------------
 
-Release 2.2 is commit 1a94f72 (``runs/release-2.2.rst``). Its ``make signoff`` from a clean checkout, sign-off run 22,
-ended SIGNOFF OPEN with 28 checks passing. Open were the mutants check, with 25 of 30 caught where 26 are needed, since its
-own proof of a survivor that changes no output did not end within its fixed CPU limit, and of the 9 own checks
-``check-mutant-proofs``, whose proof of mutant 22 fails with repeated resets inside a reset handshake, the open finding R30
-(Release 2.2, above). Both are listed in ``signoff/pending``, and neither touches the views, the timing or the layout that
-you receive, but with R30 open release 2.2 is not signed off. Sign-off run 21, the same command at commit 208d2ca, built the same layout and ended SIGNOFF PASS, with the
-mutants check passing at 26 of 30. The release bars on run 22's layout, sign-off run 23,
-ended SIGNOFF PASS with 30 checks passing, the mutants check among them (``runs/release-2.2.rst``).
+Release 2.2 is commit b5f9eb9 (``runs/release-2.2.rst``). Its ``make signoff`` from a clean checkout, sign-off run 25,
+ended SIGNOFF PASS with 29 checks and all 9 own checks passing, and the release bars on its layout, sign-off run 26, ended
+SIGNOFF PASS with 30 checks, the mutants check at 26 of 30. Two items stay in ``signoff/pending``: the mutants check's
+``tool:`` row, since its verdict turns on the check's fixed CPU limit (it passed in both runs), and ``check-reset-proof``,
+for the case of R30 that remains with free clocks and free reset ports (Release 2.2, above). Neither touches the views,
+the timing or the layout that you receive. The first release commit, 1a94f72, ended SIGNOFF OPEN on the mutants check in
+its release run (sign-off run 22) and passed the release bars (run 23), with R30 open.
 
-Run 22 has a worst setup slack of +25.6 ps at SS and a worst hold slack of +14.0 ps at FF (+23.4 ps at TT, +29.8 ps at
-SS). Scan shift has +702.9 ps of setup slack at SS.
+Run 25 has a worst setup slack of +28.8 ps at SS and a worst hold slack of +13.7 ps at FF (+23.5 ps at TT, +35.5 ps at
+SS). Scan shift has +676.5 ps of setup slack at SS.
 
 Release 2.1 is commit fd15493 (``runs/release-2.1.rst``). Sign-off run 18, ``make signoff SIGNOFF_ARGS=--record`` on the
 working tree of the release commit with the layout that the release rebuilds, ended SIGNOFF OPEN with 28 checks passing. Only

@@ -588,6 +588,15 @@ Known weaknesses
   reaches it. An earlier study on top of release 2.2 sent a note of each port reset to the other side and left the
   acknowledges alone in a port reset; two of its proofs did not end within 1,500 s, a power-on with the ports overlapping
   only for their minimum widths failed with free clocks, and it moved the release after power-on by a few cycles.
+* No bench case resets a port again inside its own domain's reset handshake, so the branches of ``zrx_reset_ctrl`` that
+  keep such a reset and raise the request again once the acknowledge has dropped are reached by the proofs alone
+  (``make check-reset-proof``), not by the bench or the mutation check.
+* In a fabric reset that comes as the core leaves its own reset and takes a copy, the core can take the held copy after
+  the fabric side has cleared its settings, so it applies the defaults a few cycles before the fabric reset's hold reaches
+  it, which then gives them again. The draw of the mutation check on the release 2.2 RTL has a survivor there, the held
+  settings never cleared (mutant 0 of that draw), with which the core would apply the settings from before the fabric
+  reset in those cycles. A proof of it with the crossing harness of ``make check-mutant-proofs`` finds that observable. No
+  bench case reaches the race.
 * Up to release 2.1 the model did not model a SOP that comes between the last pulse of a packet that ends with its PHR
   and its check's result, which the RTL takes as an abort of that packet, and in the SOP cycle of an abort it took a
   pulse of the old packet, which the RTL drops. Release 2.2 models both (Packets, and Where requests meet in
@@ -938,14 +947,14 @@ skew has about 10 ps left below the 40 ps limit.
      - 1,173
      - 124.3
    * - scan flops, two an island
-     - 152
-     - 55.4
+     - 148
+     - 53.9
    * - tie cells, one high and one low an island
-     - 152
-     - 6.6
+     - 148
+     - 6.4
    * - total, 2.2% of the standard cell area
-     - 1,477
-     - 186.4
+     - 1,469
+     - 184.7
 
 ``flow/spares.tcl`` lays the islands on a grid of 16.2 um over the core, with each island's cells in rows about its centre.
 A grid point that falls on a macro with its halo, or on a column of the slice array, moves by a quarter or half pitch north or
@@ -953,8 +962,9 @@ south, then east or west, to the first clear place that no other island holds, s
 macros. A second grid, offset by half a pitch, adds an island wherever at least 12 registers of the units where functional
 changes have landed lie within 8.1 um: the fabric interface and output FIFO, the receive control, PSDU output and PHR check,
 the configuration registers and crossing, and the loop path's carrier NCO with its phasor registers and the phase reference.
-That gives 76 islands, 12 of them on the second grid, and every register lies within 32 um of an island's centre
-(Manhattan distance).
+On the release 2.2 layout that gives 74 islands, 10 of them on the second grid (76 and 12 on the layout of the first
+release commit, 1a94f72, since the second grid follows the placed registers), and every register lies within 32 um of an
+island's centre (Manhattan distance), the farthest at 29.1 um (``runs/spares-2.2/islands.txt``).
 
 Every input of a spare is tied to its island's tie-low cell and every output is open. The gates and tie cells are
 ``dont_touch``. The spare flops are not, because the tree builder stops on a ``dont_touch`` flop, and their clock, data and

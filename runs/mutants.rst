@@ -421,3 +421,28 @@ fabric's hold, finds a counterexample at step 81 with its free reset ports, whic
 domain's handshake, the case of R30. The bench has no such case,
 so mutant 22 survives there, and the item is listed in ``signoff/pending`` with R30. ``make test-check-mutant-proofs``
 still refutes all five observable changes.
+
+Release 2.2 with R30's fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R30's fix changed ``zrx_reset_ctrl`` and ``zrx_config_cdc``, so the check drew anew on the release commit's RTL: 33 mutants
+over all modules and 21 in control logic (``mutants/mutants.csv`` of sign-off runs 24 and 25, the same RTL and draw). In
+run 24 it caught 26 of the 30 that it did not prove equivalent over all modules (3 proved: 3, 12 and 25) and all 20 in
+control logic (1 proved: 96), and passed. Run 25, the release run, gave every mutant the same verdict.
+
+The survivors are 0, 11, 21 and 22. Mutants 11, 21 and 22 are the changes of the own proofs 10, 20 and 21 of the release
+2.1 draw (row 6's write enable without pointer bit 6, a reset value of ``in_i``, the derotator's saturation), which
+``make check-mutant-proofs`` proves equal on this RTL. Mutant 0 is new: the held settings never cleared in a fabric reset.
+The core takes the defaults from the fabric reset's hold anyway, but in a fabric reset that comes as the core leaves its
+own reset and takes a copy, the core can take the held settings after the clear and apply them a few cycles before that
+hold reaches it. A proof with the crossing harness of ``make check-mutant-proofs`` (the patch ``if (fabric_rst)`` to
+``if (1'b0)`` on the held settings) found it observable at step 25, and no bench case reaches that race, so it is listed
+in Known weaknesses (``doc/plan.rst``) and not kept as a proof. Mutant 22 of the release 2.1 draw, the arm pending
+inverted in the fabric's hold, is not in this draw; its own proof holds again with the harness's reset ports at their
+minimum width and its clocks at two or three core rises a fabric period, as the specification gives them. With one-cycle
+reset pulses, which the specification excludes, it stays observable.
+
+Control mutant 103 of the first release 2.2 draw, the fabric domain released when its request drops, is kept in ``make
+test-mutant-103`` on the new line of that term (``fabric_rst <= fabric_request | fabric_again``), where the
+``fabric_reset`` run still fails at edge 6. ``make test-check-mutant-proofs`` still refutes all five observable changes
+beside the survivors of the own proofs.
