@@ -643,7 +643,7 @@ receive against release 2.1:
    * - Constraints
      - unchanged
 
-The function changes in one case only. Up to release 2.1, a core reset that came while a fabric reset's handshake was
+The function changes in two cases. Up to release 2.1, a core reset that came while a fabric reset's handshake was
 still open could make the reset controller acknowledge a request twice: the fabric domain left reset for one cycle and
 entered it again, which cleared a register written in that cycle, the note of the core reset and the settling span, and
 an arm taken at the last edge of the hold armed a capture. From release 2.2 each domain's reset stays released once its
@@ -654,7 +654,8 @@ see when the resets overlap, that ``CORE_RESETS`` reads 1 after power-on, and wh
 reset alone: at ``fabric_clk`` edge ``floor(2 T_c / T_f) + 8`` to ``floor(3 T_c / T_f) + 8`` after the release, which
 release 2.1 also met.
 
-A reset port may also be asserted again before its domain's reset handshake has ended. Up to release 2.2's first RTL
+The second case: a reset port may also be asserted again before its domain's reset handshake has ended. Up to release
+2.2's first RTL
 (commit 1a94f72) that was not safe (R30): the domain could take the acknowledge of its earlier request for the new one and
 leave reset before the other side had held for it. In release 2.2 each domain's request is four-phase, and a port reset
 that comes while the domain waits for the other side's acknowledge to drop keeps the domain in reset and raises the request
@@ -680,8 +681,9 @@ insertion at the flops at SS is 247.3 ps against 243.4 ps in release 2.1, the la
 SRAM clock pins are reached at 251.4 to 256.0 ps against 245.2 to 249.6 ps. Release 2.2's first release commit had 235.5,
 250.3 and 235.1 to 248.2 ps.
 
-Scan shift keeps its rules and its 16 chains of the same lengths, but the chains were stitched anew on the new placement,
-so take the order of the flops and each chain's polarity from the release 2.2 netlist.
+Scan shift keeps its rules and its 16 chains, each as long as in release 2.1 within one flop (R30's fix adds one flop on
+each clock), but the chains were stitched anew on the new placement, so take the order of the flops and each chain's
+polarity from the release 2.2 netlist.
 
 Release 2.1
 -----------
