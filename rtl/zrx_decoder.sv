@@ -41,6 +41,10 @@ module zrx_decoder (
   logic        burst_last;
   logic        bit_second;
   logic        decoder_clear;
+  logic        decoder_restart;
+  logic        acs_clear;
+  logic        jobs_clear;
+  logic        decode_hold;
   logic        psdu_last_valid;
   logic [13:0] psdu_last_step;
 
@@ -75,8 +79,12 @@ module zrx_decoder (
   logic [31:0] close_status;
   logic        no_set_valid;
   logic [31:0] no_set_status;
-  logic        capture_packet;
   logic        capture_hit;
+  logic        decode_capture;
+  logic        packet_stop;
+  logic        close_dropped;
+  logic        closing;
+  logic        tail_active;
   logic        status_taken;
   logic [7:0]  replaced_count;
   logic        frame_error_seen;
@@ -111,6 +119,9 @@ module zrx_decoder (
     .burst_last          (burst_last),
     .bit_second          (bit_second),
     .decoder_clear       (decoder_clear),
+    .decoder_restart     (decoder_restart),
+    .jobs_clear          (jobs_clear),
+    .decode_hold         (decode_hold),
     .psdu_last_valid     (psdu_last_valid),
     .psdu_last_step      (psdu_last_step),
     .phr_done            (phr_done),
@@ -122,8 +133,12 @@ module zrx_decoder (
     .close_status        (close_status),
     .no_set_valid        (no_set_valid),
     .no_set_status       (no_set_status),
-    .capture_packet      (capture_packet),
     .capture_hit         (capture_hit),
+    .decode_capture      (decode_capture),
+    .packet_stop         (packet_stop),
+    .close_dropped       (close_dropped),
+    .closing             (closing),
+    .tail_active         (tail_active),
     .status_taken        (status_taken),
     .replaced_count      (replaced_count),
     .frame_error_seen    (frame_error_seen)
@@ -148,12 +163,14 @@ module zrx_decoder (
     .step_soft1         (step_soft1)
   );
 
-  // Decode the trellis
+  // Decode the trellis, restarting at each packet's first pulse
+  assign acs_clear = decoder_clear | decoder_restart;
+
   zrx_viterbi_acs u_viterbi_acs (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .clear          (decoder_clear),
+    .clear          (acs_clear),
     .step_valid     (step_valid),
     .step_soft0     (step_soft0),
     .step_soft1     (step_soft1),
@@ -166,6 +183,10 @@ module zrx_decoder (
     .rst             (rst),
     .scan_en         (scan_en),
     .clear           (decoder_clear),
+    .restart         (decoder_restart),
+    .jobs_clear      (jobs_clear),
+    .phr_hold        (decode_hold),
+    .tail_open       (tail_active),
     .decision_valid  (decision_valid),
     .decision_word   (decision_word),
     .psdu_last_valid (psdu_last_valid),
@@ -228,6 +249,9 @@ module zrx_decoder (
     .rst              (rst),
     .scan_en          (scan_en),
     .packet_active    (packet_active),
+    .tail_active      (tail_active),
+    .packet_stop      (packet_stop),
+    .closing          (closing),
     .phr_valid        (phr_done),
     .phr_error        (phr_error),
     .phr_header       (phr_header),
@@ -238,7 +262,7 @@ module zrx_decoder (
     .close_status     (close_status),
     .no_set_valid     (no_set_valid),
     .no_set_status    (no_set_status),
-    .capture_packet   (capture_packet),
+    .decode_capture   (decode_capture),
     .capture_hit      (capture_hit),
     .carrier_phase    (carrier_phase),
     .timing_fraction  (timing_fraction),
@@ -248,6 +272,7 @@ module zrx_decoder (
     .comb_q           (comb_q),
     .replaced_count   (replaced_count),
     .frame_error_seen (frame_error_seen),
+    .close_dropped    (close_dropped),
     .status_taken     (status_taken),
     .fifo_level       (fifo_level),
     .fifo_flush       (fifo_flush),

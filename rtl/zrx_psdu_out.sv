@@ -5,6 +5,9 @@ module zrx_psdu_out (
   input  logic        rst,
   input  logic        scan_en,
   input  logic        packet_active,
+  input  logic        tail_active,
+  input  logic        packet_stop,
+  output logic        closing,
   input  logic        phr_valid,
   input  logic        phr_error,
   input  logic [12:0] phr_header,
@@ -15,7 +18,7 @@ module zrx_psdu_out (
   input  logic [31:0] close_status,
   input  logic        no_set_valid,
   input  logic [31:0] no_set_status,
-  input  logic        capture_packet,
+  input  logic        decode_capture,
   input  logic        capture_hit,
   // Records keep only the upper bits of the NCO registers
   /* verilator lint_off UNUSEDSIGNAL */
@@ -28,6 +31,7 @@ module zrx_psdu_out (
   input  logic [15:0] comb_q,
   input  logic [7:0]  replaced_count,
   input  logic        frame_error_seen,
+  input  logic        close_dropped,
   output logic        status_taken,
   input  logic [6:0]  fifo_level,
   input  logic        fifo_flush,
@@ -119,6 +123,7 @@ module zrx_psdu_out (
   logic        word_blocked;
   logic [31:0] status_extra;
   logic [1:0]  status_lost;
+  logic [2:0]  lost_words;
   logic [4:0]  lost_sum;
   logic [3:0]  lost_count;
   logic [3:0]  replaced_field;
@@ -149,10 +154,11 @@ module zrx_psdu_out (
   assign queue_empty = (queue_count == 3'd0);
   assign queue_full  = (queue_count == 3'(QUEUE_DEPTH));
 
-  // Start the capture at the trigger or once the FIFO has drained, then record every cycle
-  assign capture_stop     = close_valid | fifo_flush;
+  // Start the capture at the trigger or once the FIFO has drained and the previous packet has closed, then record every
+  // cycle until the packet stops being in progress
+  assign capture_stop     = packet_stop | fifo_flush;
   assign capture_begin    = (capture_hit | capture_wait) & fifo_empty & ~closing_valid & ~close_valid & queue_empty
-                          & ~no_set_held & ~word_valid & ~phr_pending & ~owner_drop & ~fifo_flush;
+                          & ~no_set_held & ~word_valid & ~phr_pending & ~owner_drop & ~fifo_flush & ~tail_active;
   assign record_now       = (capture_running | capture_begin) & ~capture_stop;
   assign record_count_now = capture_begin ? 6'd0 : record_count;
   assign stamp_now        = capture_hit ? 6'd0 : stamp;
@@ -242,12 +248,13 @@ module zrx_psdu_out (
   assign fifo_data  = data_q;
 
   // Take the PHR word and the octets of the packet, or discard them in a capture or a flushed packet
-  assign discard      = owner_drop | capture_packet;
+  assign discard      = owner_drop | decode_capture;
   assign phr_accept   = phr_valid & ~phr_error & ~close_valid & ~closing_valid & ~discard;
   assign octet_ready  = discard | (~close_valid & ~closing_valid & ~phr_pending & ~((pack_count == 2'd3) & word_valid));
   assign octet_accept = octet_valid & octet_ready & ~discard;
 
   // Close the packet once its last word has gone
+  assign closing      = closing_valid;
   assign closing_form  = closing_valid & ~word_valid & (pack_count == 2'd0) & ~phr_pending & ~fifo_flush;
   assign formed_status = closing_status | {5'd0, owner_octets, 11'd0, owner_overflow, 4'd0};
 
@@ -404,7 +411,7 @@ module zrx_psdu_out (
       if (lose_word & word_is_phr) begin
         owner_headless <= 1'b1;
       end
-      if (fifo_flush & (packet_active | closing_valid | close_valid | owner_open)) begin
+      if (fifo_flush & (packet_active | tail_active | closing_valid | close_valid | owner_open)) begin
         owner_drop <= 1'b1;
       end
     end
@@ -546,15 +553,17 @@ module zrx_psdu_out (
     assign queue[k] = slot_word;
   end
 
-  // Count the status words that find the queue full, for the next status word written
+  // Count the status words that find the queue full or the core's holding register taken, for the next status word
+  // written
   assign status_lost = {1'b0, close_lost} + {1'b0, no_set_lost};
-  assign lost_sum    = {1'b0, lost_count} + {3'd0, status_lost};
+  assign lost_words  = {1'b0, status_lost} + {2'd0, close_dropped};
+  assign lost_sum    = {1'b0, lost_count} + {2'd0, lost_words};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lost_count <= '0;
     end else if (status_taken) begin
-      lost_count <= {2'd0, status_lost};
+      lost_count <= {1'b0, lost_words};
     end else if (lost_sum > 5'd15) begin
       lost_count <= 4'd15;
     end else begin

@@ -29,6 +29,9 @@ module zrx_rx_ctrl (
   output logic        burst_last,
   output logic        bit_second,
   output logic        decoder_clear,
+  output logic        decoder_restart,
+  output logic        jobs_clear,
+  output logic        decode_hold,
   output logic        psdu_last_valid,
   output logic [13:0] psdu_last_step,
   input  logic        phr_done,
@@ -40,8 +43,12 @@ module zrx_rx_ctrl (
   output logic [31:0] close_status,
   output logic        no_set_valid,
   output logic [31:0] no_set_status,
-  output logic        capture_packet,
   output logic        capture_hit,
+  output logic        decode_capture,
+  output logic        packet_stop,
+  output logic        close_dropped,
+  input  logic        closing,
+  output logic        tail_active,
   input  logic        status_taken,
   output logic [7:0]  replaced_count,
   output logic        frame_error_seen
@@ -59,11 +66,28 @@ module zrx_rx_ctrl (
   logic [13:0] step;
   logic        last_pulse;
   logic        length_zero;
-  logic        packet_end;
+  logic        last_passed;
+  logic        phr_end;
+  logic        psdu_end;
+  logic        progress_end;
   logic        abort;
+  logic        packet_clear;
+  logic        packet_started;
+  logic        tail_capture;
+  logic [31:0] tail_status;
+  logic        tail_close;
+  logic        front_close;
+  logic [31:0] front_status;
+  logic        close_wait;
+  logic        front_now;
+  logic        front_hold;
+  logic        held_valid;
+  logic [31:0] held_status;
+  logic        held_release;
   logic [4:0]  packet_number;
   logic        corrected_seen;
   logic        capture_armed;
+  logic        capture_packet;
   logic [31:0] abort_status;
   logic [31:0] end_status;
   logic        trigger_start;
@@ -110,20 +134,42 @@ module zrx_rx_ctrl (
   // A packet tracks from the edge at which its SOP is accepted until loop tracking ends for it
   assign tracking = receiving | (rows_pending != 4'd0);
 
-  // End the packet on a PHR error, an empty PSDU or the last decoded octet
-  assign length_zero = (phr_length == 10'd0);
-  assign packet_end  = packet_active & ~sop_q & ((phr_done & (phr_error | length_zero)) | decode_done);
-  assign abort       = sop_accept & packet_active & ~packet_end;
+  // End the packet in progress on a PHR error, an empty PSDU or its last pulse.
+  // A PHR check that comes after the last pulse, behind the previous packet's decoding, ends it at once.
+  assign length_zero  = (phr_length == 10'd0);
+  assign last_passed  = psdu_last_valid & (step > psdu_last_step);
+  assign phr_end      = packet_active & ~sop_q & phr_done & (phr_error | length_zero);
+  assign psdu_end     = packet_active & ~sop_q & ((pulse_take & last_pulse) | last_passed);
+  assign progress_end = phr_end | psdu_end;
+  assign abort        = sop_accept & packet_active & ~progress_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      packet_active <= 1'b0;
-      receiving     <= 1'b0;
-      decoder_clear <= 1'b0;
+      packet_active  <= 1'b0;
+      receiving      <= 1'b0;
+      packet_clear   <= 1'b0;
+      packet_started <= 1'b0;
+      packet_stop    <= 1'b0;
     end else begin
-      packet_active <= sop_accept | (packet_active & ~packet_end);
-      receiving     <= ~sop_accept & ~packet_end & (own_row | receiving) & ~(pulse_take & last_pulse);
-      decoder_clear <= sop_accept | packet_end;
+      packet_active  <= sop_accept | (packet_active & ~progress_end);
+      receiving      <= ~sop_accept & ~progress_end & (own_row | receiving);
+      packet_clear   <= sop_accept;
+      packet_started <= ~sop_accept & (own_row | packet_started);
+      packet_stop    <= abort | progress_end;
+    end
+  end
+
+  // Restart the decoder front at the first pulse of a packet, and clear it when a started packet is aborted.
+  // The previous packet's last steps have left the despreader and the ACS by the first pulse, so its decoding goes on.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decoder_clear   <= 1'b0;
+      decoder_restart <= 1'b0;
+      jobs_clear      <= 1'b0;
+    end else begin
+      decoder_clear   <= abort & packet_started;
+      decoder_restart <= own_row;
+      jobs_clear      <= abort & packet_started & ~tail_active;
     end
   end
 
@@ -136,7 +182,7 @@ module zrx_rx_ctrl (
       step           <= '0;
     end else begin
       burst_end <= cfg_burst_length - 5'd1;
-      if (decoder_clear) begin
+      if (packet_clear) begin
         burst_position <= '0;
         half           <= 1'b0;
         step           <= '0;
@@ -155,7 +201,7 @@ module zrx_rx_ctrl (
   end
 
   // Take the PSDU length from the checked PHR, clocked only at a clear or a check result
-  assign length_enable = rst | decoder_clear | (phr_done & packet_active & ~sop_q);
+  assign length_enable = rst | packet_clear | (phr_done & packet_active & ~sop_q);
 
   zrx_clock_gate u_length_gate (
     .clk         (clk),
@@ -169,7 +215,7 @@ module zrx_rx_ctrl (
       psdu_last_valid <= 1'b0;
       psdu_last_step  <= '0;
       corrected_seen  <= 1'b0;
-    end else if (decoder_clear) begin
+    end else if (packet_clear) begin
       psdu_last_valid <= 1'b0;
       psdu_last_step  <= '0;
       corrected_seen  <= 1'b0;
@@ -195,10 +241,52 @@ module zrx_rx_ctrl (
     end
   end
 
-  // Close the packet with its status flags and number
+  // Form the status words of an abort and of a packet that ends with its PHR
   assign abort_status = {packet_number, 11'd0, 8'd0, 1'b0, capture_packet, 3'b000, 1'b1, 1'b0, corrected_seen};
   assign end_status   = {packet_number, 11'd0, 8'd0, 1'b0, capture_packet, 3'b000, 1'b0, phr_done & phr_error,
                          phr_done ? (phr_corrected & ~phr_error) : corrected_seen};
+
+  // Keep a packet with a PSDU as the decoding tail from its last pulse until its last octet has left
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_active  <= 1'b0;
+      tail_capture <= 1'b0;
+      tail_status  <= '0;
+    end else begin
+      tail_active <= psdu_end | (tail_active & ~decode_done);
+      if (psdu_end) begin
+        tail_capture <= capture_packet;
+        tail_status  <= end_status;
+      end
+    end
+  end
+
+  assign decode_capture = tail_active ? tail_capture : capture_packet;
+
+  // Close the tail first. A close of the packet in progress that comes while the tail or its close is still open waits
+  // in a holding register, so that status words leave in packet order. A second one in that time is dropped and counted.
+  assign tail_close   = tail_active & decode_done;
+  assign front_close  = abort | phr_end;
+  assign front_status = abort ? abort_status : end_status;
+  assign close_wait   = tail_active | close_valid | closing;
+  assign held_release = held_valid & ~close_wait;
+  assign front_now    = front_close & ~close_wait & ~held_valid;
+  assign front_hold   = front_close & ~front_now & (held_release | ~held_valid);
+  assign decode_hold  = close_wait | held_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid    <= 1'b0;
+      held_status   <= '0;
+      close_dropped <= 1'b0;
+    end else begin
+      held_valid    <= front_hold | (held_valid & ~held_release);
+      close_dropped <= front_close & ~front_now & ~front_hold;
+      if (front_hold) begin
+        held_status <= front_status;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -207,12 +295,14 @@ module zrx_rx_ctrl (
       no_set_valid  <= 1'b0;
       no_set_status <= '0;
     end else begin
-      close_valid   <= abort | packet_end;
+      close_valid   <= tail_close | front_now | held_release;
       no_set_valid  <= sop_skip;
-      if (abort) begin
-        close_status <= abort_status;
-      end else if (packet_end) begin
-        close_status <= end_status;
+      if (tail_close) begin
+        close_status <= tail_status;
+      end else if (front_now) begin
+        close_status <= front_status;
+      end else if (held_release) begin
+        close_status <= held_status;
       end
       if (sop_skip) begin
         no_set_status <= {packet_number, 11'd0, 8'd0, 4'b0000, 1'b1, 3'b000};
@@ -236,7 +326,7 @@ module zrx_rx_ctrl (
       trigger_counting <= 1'b0;
       sample_index     <= '0;
     end else begin
-      trigger_counting <= (trigger_start | trigger_counting) & ~trigger_match & ~packet_end & ~sop_accept;
+      trigger_counting <= (trigger_start | trigger_counting) & ~trigger_match & ~progress_end & ~sop_accept;
       if (in_valid) begin
         sample_index <= index_now + 16'd1;
       end

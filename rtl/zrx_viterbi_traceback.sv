@@ -5,6 +5,10 @@ module zrx_viterbi_traceback (
   input  logic        rst,
   input  logic        scan_en,
   input  logic        clear,
+  input  logic        restart,
+  input  logic        jobs_clear,
+  input  logic        phr_hold,
+  input  logic        tail_open,
   input  logic        decision_valid,
   input  logic [63:0] decision_word,
   input  logic        psdu_last_valid,
@@ -33,8 +37,26 @@ module zrx_viterbi_traceback (
   localparam logic [13:0] FIRST_WINDOW = 14'd280;
   localparam logic [13:0] WINDOW_STEP  = 14'd192;
 
+  logic         front_reset;
   logic [13:0]  write_step;
+  logic [8:0]   write_address;
+  logic [8:0]   base_address;
   logic [13:0]  periodic_step;
+  logic         last_valid;
+  logic         last_settling;
+  logic         last_settled;
+  logic [13:0]  last_step;
+  logic         last_enable;
+  logic         last_clock;
+  logic         final_seen;
+  logic         final_due;
+  logic [8:0]   final_address;
+  logic [8:0]   final_job_reads;
+  logic [5:0]   final_job_octets;
+  logic         final_enable;
+  logic         final_clock;
+  logic         base_enable;
+  logic         base_clock;
   logic         hit_phr;
   logic         hit_periodic;
   logic         hit_final;
@@ -86,48 +108,86 @@ module zrx_viterbi_traceback (
   logic         buffer_enable;
   logic         buffer_clock;
 
-  // Write each decision word at its step, ahead of any read of that bank
+  // Reset the packet's own steps and requests at its first pulse, or when it is aborted
+  assign front_reset = clear | restart;
+
+  // Write each decision word at its address, ahead of any read of that bank.
+  // A packet's steps start at address 0, or follow the previous packet's steps while that packet is still being decoded,
+  // so that its last traceback reads words that the new packet does not overwrite.
   assign bank_write_data = decision_word;
-  assign read_blocked    = decision_valid & (write_step[8] == read_address[8]);
+  assign read_blocked    = decision_valid & (write_address[8] == read_address[8]);
   assign read_issue      = reading & ~read_blocked;
 
-  assign bank0_write   = decision_valid & ~write_step[8];
-  assign bank1_write   = decision_valid & write_step[8];
+  assign bank0_write   = decision_valid & ~write_address[8];
+  assign bank1_write   = decision_valid & write_address[8];
   assign bank0_enable  = bank0_write | (read_issue & ~read_address[8]);
   assign bank1_enable  = bank1_write | (read_issue & read_address[8]);
-  assign bank0_address = bank0_write ? write_step[7:0] : read_address[7:0];
-  assign bank1_address = bank1_write ? write_step[7:0] : read_address[7:0];
+  assign bank0_address = bank0_write ? write_address[7:0] : read_address[7:0];
+  assign bank1_address = bank1_write ? write_address[7:0] : read_address[7:0];
 
-  // Detect the steps that start a traceback
+  // Detect the steps that start a traceback.
+  // The final traceback also starts when the PHR check comes after the last step has been written.
   assign hit_phr      = decision_valid & (write_step == PHR_LAST);
-  assign hit_final    = decision_valid & psdu_last_valid & (write_step == psdu_last_step);
+  assign hit_final    = decision_valid & last_settled & (write_step == last_step);
   assign hit_periodic = decision_valid & (write_step == periodic_step) & ~hit_final;
+  assign final_due    = last_settled & ~final_seen & (hit_final | (write_step > last_step));
 
-  // Start one traceback at a time, once the previous octets have left
+  // Start one traceback at a time, once the previous octets have left.
+  // A PHR traceback also waits until the previous packet has closed, so that packets leave in order.
   assign busy           = job_active | draining;
-  assign start_phr      = phr_request & ~busy;
-  assign start_periodic = periodic_request & ~busy & ~phr_request;
-  assign start_final    = final_request & ~busy & ~phr_request & ~periodic_request;
+  assign start_periodic = periodic_request & ~busy;
+  assign start_final    = final_request & ~busy & ~periodic_request;
+  assign start_phr      = phr_request & ~busy & ~periodic_request & ~final_request & ~phr_hold;
   assign start_any      = start_phr | start_periodic | start_final;
 
-  // Size the final traceback from the last step back to the first undecoded step.
-  // Both sizes settle in two cycles, far ahead of the last step, so they are registered.
+  // Keep the packet's last step from its PHR check on, also after the next SOP
   always_ff @(posedge clk) begin
-    if (rst | clear) begin
+    if (rst | front_reset) begin
+      last_valid    <= 1'b0;
+      last_settling <= 1'b0;
+      last_settled  <= 1'b0;
+    end else begin
+      last_valid    <= last_valid | psdu_last_valid;
+      last_settling <= last_valid;
+      last_settled  <= last_settling;
+    end
+  end
+
+  assign last_enable = rst | front_reset | (psdu_last_valid & ~last_valid);
+
+  zrx_clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (last_enable),
+    .test_enable (scan_en),
+    .gated_clk   (last_clock)
+  );
+
+  always_ff @(posedge last_clock) begin
+    if (rst | front_reset) begin
+      last_step <= '0;
+    end else begin
+      last_step <= psdu_last_step;
+    end
+  end
+
+  // Size the final traceback from the last step back to the first undecoded step.
+  // Both sizes settle in two cycles after the last step is known, ahead of its write, so they are registered.
+  always_ff @(posedge clk) begin
+    if (rst | front_reset) begin
       final_reads  <= '0;
       final_octets <= '0;
     end else begin
-      final_reads  <= psdu_last_step[8:0] + 9'd256 - periodic_step[8:0];
+      final_reads  <= last_step[8:0] + 9'd256 - periodic_step[8:0];
       final_octets <= 6'((final_reads - 9'd6) >> 3);
     end
   end
 
   // Request a traceback at its step
   always_ff @(posedge clk) begin
-    if (rst | clear) begin
+    if (rst | front_reset) begin
       phr_request      <= 1'b0;
       periodic_request <= 1'b0;
-      final_request    <= 1'b0;
+      final_seen       <= 1'b0;
     end else begin
       if (hit_phr) begin
         phr_request <= 1'b1;
@@ -139,16 +199,46 @@ module zrx_viterbi_traceback (
       end else if (start_periodic) begin
         periodic_request <= 1'b0;
       end
-      if (hit_final) begin
-        final_request <= 1'b1;
-      end else if (start_final) begin
-        final_request <= 1'b0;
-      end
+      final_seen <= final_seen | final_due;
     end
   end
 
-  // Clock the write step only on decision words
-  assign write_step_enable = rst | clear | decision_valid;
+  // Keep the final request through the next packet's first steps
+  always_ff @(posedge clk) begin
+    if (rst | jobs_clear) begin
+      final_request <= 1'b0;
+    end else if (final_due) begin
+      final_request <= 1'b1;
+    end else if (start_final) begin
+      final_request <= 1'b0;
+    end
+  end
+
+  // Clock the final traceback's start and sizes only when it is requested
+  assign final_enable = rst | jobs_clear | final_due;
+
+  zrx_clock_gate u_final_gate (
+    .clk         (clk),
+    .enable      (final_enable),
+    .test_enable (scan_en),
+    .gated_clk   (final_clock)
+  );
+
+  always_ff @(posedge final_clock) begin
+    if (rst | jobs_clear) begin
+      final_address    <= '0;
+      final_job_reads  <= '0;
+      final_job_octets <= '0;
+    end else begin
+      final_address    <= base_address + last_step[8:0];
+      final_job_reads  <= final_reads;
+      final_job_octets <= final_octets;
+    end
+  end
+
+  // Clock the write step only on decision words and resets.
+  // Behind a packet still being decoded the address runs on and holds in the reset cycle, so the first step takes it.
+  assign write_step_enable = rst | front_reset | decision_valid;
 
   zrx_clock_gate u_write_step_gate (
     .clk         (clk),
@@ -158,15 +248,40 @@ module zrx_viterbi_traceback (
   );
 
   always_ff @(posedge write_step_clock) begin
-    if (rst | clear) begin
+    if (rst) begin
+      write_step    <= '0;
+      write_address <= '0;
+    end else if (front_reset) begin
       write_step <= '0;
+      if (~tail_open) begin
+        write_address <= '0;
+      end
     end else begin
-      write_step <= write_step + 14'd1;
+      write_step    <= write_step + 14'd1;
+      write_address <= write_address + 9'd1;
+    end
+  end
+
+  // Take the address of the packet's first step at its reset
+  assign base_enable = rst | front_reset;
+
+  zrx_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (base_enable),
+    .test_enable (scan_en),
+    .gated_clk   (base_clock)
+  );
+
+  always_ff @(posedge base_clock) begin
+    if (rst) begin
+      base_address <= '0;
+    end else begin
+      base_address <= tail_open ? write_address : 9'd0;
     end
   end
 
   // Clock the periodic step only when a periodic traceback starts
-  assign periodic_enable = rst | clear | start_periodic;
+  assign periodic_enable = rst | front_reset | start_periodic;
 
   zrx_clock_gate u_periodic_gate (
     .clk         (clk),
@@ -176,7 +291,7 @@ module zrx_viterbi_traceback (
   );
 
   always_ff @(posedge periodic_clock) begin
-    if (rst | clear) begin
+    if (rst | front_reset) begin
       periodic_step <= FIRST_WINDOW;
     end else begin
       periodic_step <= periodic_step + WINDOW_STEP;
@@ -185,7 +300,7 @@ module zrx_viterbi_traceback (
 
   // Mark the running job
   always_ff @(posedge clk) begin
-    if (rst | clear) begin
+    if (rst | jobs_clear) begin
       job_active   <= 1'b0;
       read_pending <= 1'b0;
       read_bank    <= 1'b0;
@@ -201,7 +316,7 @@ module zrx_viterbi_traceback (
   end
 
   // Clock the job description only when a job starts
-  assign job_enable = rst | clear | start_any;
+  assign job_enable = rst | jobs_clear | start_any;
 
   zrx_clock_gate u_job_gate (
     .clk         (clk),
@@ -211,7 +326,7 @@ module zrx_viterbi_traceback (
   );
 
   always_ff @(posedge job_clock) begin
-    if (rst | clear) begin
+    if (rst | jobs_clear) begin
       job_kind   <= JOB_PHR;
       job_octets <= '0;
     end else if (start_phr) begin
@@ -222,12 +337,12 @@ module zrx_viterbi_traceback (
       job_octets <= 6'd24;
     end else begin
       job_kind   <= JOB_FINAL;
-      job_octets <= final_octets;
+      job_octets <= final_job_octets;
     end
   end
 
   // Issue the reads from the newest step backwards, clocked only at a start or a read
-  assign read_enable = rst | clear | start_any | read_issue;
+  assign read_enable = rst | jobs_clear | start_any | read_issue;
 
   zrx_clock_gate u_read_gate (
     .clk         (clk),
@@ -237,22 +352,22 @@ module zrx_viterbi_traceback (
   );
 
   always_ff @(posedge read_clock) begin
-    if (rst | clear) begin
+    if (rst | jobs_clear) begin
       reading      <= 1'b0;
       read_address <= '0;
       reads_left   <= '0;
     end else if (start_phr) begin
       reading      <= 1'b1;
-      read_address <= PHR_LAST[8:0];
+      read_address <= base_address + PHR_LAST[8:0];
       reads_left   <= 9'd25;
     end else if (start_periodic) begin
       reading      <= 1'b1;
-      read_address <= periodic_step[8:0];
+      read_address <= base_address + periodic_step[8:0];
       reads_left   <= 9'd256;
     end else if (start_final) begin
       reading      <= 1'b1;
-      read_address <= psdu_last_step[8:0];
-      reads_left   <= final_reads;
+      read_address <= final_address;
+      reads_left   <= final_job_reads;
     end else begin
       read_address <= read_address - 9'd1;
       reads_left   <= reads_left - 9'd1;
@@ -264,7 +379,7 @@ module zrx_viterbi_traceback (
 
   // Register the word read from the bank
   always_ff @(posedge clk) begin
-    if (rst | clear) begin
+    if (rst | jobs_clear) begin
       word_valid <= 1'b0;
     end else begin
       word_valid <= read_pending;
@@ -272,7 +387,7 @@ module zrx_viterbi_traceback (
   end
 
   // Clock the word only when a read returns
-  assign word_enable = rst | clear | read_pending;
+  assign word_enable = rst | jobs_clear | read_pending;
 
   zrx_clock_gate u_word_gate (
     .clk         (clk),
@@ -282,7 +397,7 @@ module zrx_viterbi_traceback (
   );
 
   always_ff @(posedge word_clock) begin
-    if (rst | clear) begin
+    if (rst | jobs_clear) begin
       word <= '0;
     end else begin
       word <= read_bank ? bank1_read_data : bank0_read_data;
@@ -290,7 +405,7 @@ module zrx_viterbi_traceback (
   end
 
   // Trace one step back per word, skipping the tail or the convergence steps, clocked only at a start or a word
-  assign trace_enable = rst | clear | start_any | word_valid;
+  assign trace_enable = rst | jobs_clear | start_any | word_valid;
 
   zrx_clock_gate u_trace_gate (
     .clk         (clk),
@@ -300,7 +415,7 @@ module zrx_viterbi_traceback (
   );
 
   always_ff @(posedge trace_clock) begin
-    if (rst | clear) begin
+    if (rst | jobs_clear) begin
       state     <= '0;
       emit_left <= '0;
       skip_left <= '0;
@@ -314,7 +429,7 @@ module zrx_viterbi_traceback (
       skip_left <= 7'd64;
     end else if (start_final) begin
       state     <= '0;
-      emit_left <= final_reads;
+      emit_left <= final_job_reads;
       skip_left <= 7'd6;
     end else begin
       state     <= {state[4:0], word[state]};
@@ -332,7 +447,7 @@ module zrx_viterbi_traceback (
   assign phr_bits    = buffer[18:0];
 
   // Clock the buffer only when a bit enters or an octet leaves
-  assign buffer_enable = rst | clear | (job_active & word_valid & (skip_left == 7'd0)) | octet_taken;
+  assign buffer_enable = rst | jobs_clear | (job_active & word_valid & (skip_left == 7'd0)) | octet_taken;
 
   zrx_clock_gate u_buffer_gate (
     .clk         (clk),
@@ -342,7 +457,7 @@ module zrx_viterbi_traceback (
   );
 
   always_ff @(posedge buffer_clock) begin
-    if (rst | clear) begin
+    if (rst | jobs_clear) begin
       buffer <= '0;
     end else if (job_active & word_valid & (skip_left == 7'd0)) begin
       buffer <= {buffer[254:0], state[5]};
@@ -353,7 +468,7 @@ module zrx_viterbi_traceback (
 
   // Release the octets in order
   always_ff @(posedge clk) begin
-    if (rst | clear) begin
+    if (rst | jobs_clear) begin
       draining    <= 1'b0;
       octets_left <= '0;
       phr_valid   <= 1'b0;
