@@ -42,9 +42,16 @@ CAPTURE_GAP = 1 + model.ARM_DELAY
 CAPTURE_TRIGGER = 20
 INSIDE_MARGIN = 100
 
-# Last capture of the capture_stall case, a one-octet packet whose records outlast its tracking
+# Length of the config case before the packets that follow a last pulse closely
+CONFIG_CYCLES = 68500
+
+# Cycles between a packet's last pulse and the next SOP below which the model's order of events within a cycle could
+# differ from the block's
+LAST_PULSE_MARGIN = 4
+
+# Last capture of the capture_stall case, a one-octet packet whose records stop at its last pulse
 TAIL_CAPTURE_GAP = 2200
-TAIL_RECORDS_AFTER = 16
+TAIL_RECORDS_BEFORE = 16
 
 # Early-path packets of the channel case
 # The case draws its noise for CHANNEL_CYCLES samples whatever its length, so that placing a packet moves no noise.
@@ -125,6 +132,7 @@ class CaseBuilder:
         self.config_late = []
         self.late_cycle = None
         self.late_cycles = []
+        self.late_groups = {}
         self.stall = np.zeros(cycles, dtype=bool)
         self.figures = []
 
@@ -194,6 +202,8 @@ class CaseBuilder:
             words[cycle] |= 1 << 18
         for cycle in ([self.late_cycle] if self.late_cycle is not None else []) + self.late_cycles:
             words[cycle] |= 1 << 21
+        for cycle, group in self.late_groups.items():
+            words[cycle] |= 1 << 21 | group << 22
         words[self.stall] |= 1 << 20
         self.peak = int(max(np.abs(sample_i).max(), np.abs(sample_q).max()))
         self.clipped = int(np.sum((np.abs(sample_i) >= 127) | (np.abs(sample_q) >= 127)))
@@ -269,9 +279,17 @@ def check_margins(builder, margin=400, inside=None):
                 raise model.ModelError("%s: counter event at cycle %d lies within %d cycles of a status word"
                                        % (builder.name, event, margin))
     for packet in receiver.packets:
+        # A packet with a PSDU stops being in progress at its last pulse, which the model times exactly, so the next SOP
+        # may follow it closely while its decoding goes on
+        boundary = packet.last_pulse_cycle if packet.last_pulse_cycle is not None else packet.end_cycle
         for other in receiver.packets:
             if other.sop_cycle > packet.sop_cycle and packet.end_cycle is not None:
                 if packet.flags & model.STATUS_ABORTED or (packet is inside and id(other) in exact):
+                    continue
+                if packet.last_pulse_cycle is not None:
+                    if other.sop_cycle < packet.last_pulse_cycle + LAST_PULSE_MARGIN:
+                        raise model.ModelError("%s: SOP at %d follows the last pulse at %d too closely"
+                                               % (builder.name, other.sop_cycle, packet.last_pulse_cycle))
                     continue
                 if other.sop_cycle < packet.end_cycle + margin and other.sop_cycle > packet.sop_cycle:
                     raise model.ModelError("%s: SOP at %d follows packet end %d too closely"
@@ -281,7 +299,7 @@ def check_margins(builder, margin=400, inside=None):
                 arrival = values[0]
                 if id(packet) in exact and inside.sop_cycle + INSIDE_MARGIN <= arrival <= result - INSIDE_MARGIN:
                     continue
-                if packet.end_cycle - margin < arrival < packet.end_cycle + margin or \
+                if boundary - margin < arrival < boundary + margin or \
                         packet.sop_cycle - margin < arrival < packet.sop_cycle:
                     raise model.ModelError("%s: configuration copy at %d lies close to packet %d"
                                            % (builder.name, arrival, packet.number))
@@ -658,8 +676,98 @@ def case_errors(seed=7):
     return builder
 
 
+# Packets that follow a packet with a PSDU soon after its last pulse
+# The next SOP comes TAIL_GAP valid samples after the previous packet's last pulse, the least that the integration notes
+# allow, while that packet's last traceback and octets are still on their way.
+TAIL_GAP = 68
+TAIL_LENGTHS = (10, 40, 100, 1023, 10)
+TAIL_SEED = 0x1234
+TAIL_TRIGGER = 1200
+
+
+def next_sop_after(builder, burst, length, burst_length=2):
+    last_pulse = burst.sop_sample + 2 * (2 * burst_length * (31 + 8 * length) - 1)
+    return builder.cycle_of(last_pulse + TAIL_GAP)
+
+
+def tail_packets(builder, first_sop, lengths, seeds):
+    bursts = []
+    sop = first_sop
+    for length, seed in zip(lengths, seeds):
+        burst = data_burst(builder, sop, length, noise=3.0, seed=seed, drift=0.0)
+        builder.burst_estimate(sop - 1000, burst)
+        bursts.append((sop, burst))
+        sop = next_sop_after(builder, burst, length)
+    return bursts, sop
+
+
+def tail_samples():
+    chains = (TAIL_LENGTHS, (40, 40, 10), (40, 10))
+    return sum(packet_samples(length) + TAIL_GAP for chain in chains for length in chain) + 3 * 1500
+
+
+def check_tail(builder, packets, bursts):
+    """Check that each packet's successor has its SOP after the packet's last pulse and before its status word."""
+    for packet, (sop, _) in zip(packets, bursts):
+        if packet.sop_cycle != sop:
+            raise model.ModelError("%s: packet %d has its SOP at %d, not %d" % (builder.name, packet.number,
+                                                                               packet.sop_cycle, sop))
+    for packet, later in zip(packets, packets[1:]):
+        if not packet.last_pulse_cycle < later.sop_cycle < packet.end_cycle:
+            raise model.ModelError("%s: the SOP of packet %d does not fall between the last pulse and the status word "
+                                   "of packet %d" % (builder.name, later.number, packet.number))
+        builder.figures.append(("sop_after_last_pulse_%d" % later.number, later.sop_cycle - packet.last_pulse_cycle))
+
+
+def config_tail(builder, start):
+    """Add the packets that follow a packet with a PSDU 68 valid samples after its last pulse, with three writes.
+
+    The packets take their draws from a generator of their own, so that the earlier packets keep theirs. Late groups
+    1 to 3 of config_late.hex change the scrambler seed, arm a capture with a trigger late enough for the FIFO to have
+    drained, and clear rx_enable, each during the packet before the one that it must reach.
+    """
+    shared = builder.rng
+    builder.rng = np.random.default_rng(TAIL_SEED)
+    builder.config_late += write_command(0x00, data_registers(seed=TAIL_SEED, trigger=0x66))
+    builder.config_late += write_command(0x00, data_registers(ctrl=0x3, seed=TAIL_SEED, trigger=TAIL_TRIGGER))
+    builder.config_late += write_command(0x00, [0x0])
+
+    # Packets of LEN 10, 40, 100, 1023 and 10 in a chain, the last one sent with the seed written during the one before
+    seeds = [0x1ACE] * (len(TAIL_LENGTHS) - 1) + [TAIL_SEED]
+    chain, after = tail_packets(builder, start, TAIL_LENGTHS, seeds)
+    builder.late_groups[chain[-2][0] + 600] = 1
+
+    # An arm written during a packet reaches the packet right after it
+    capture, after = tail_packets(builder, after + 1500, (40, 40, 10), [TAIL_SEED] * 3)
+    builder.late_groups[capture[0][0] + 600] = 2
+
+    # An rx_enable cleared during a packet makes the SOP right after it ignored
+    disable, _ = tail_packets(builder, after + 1500, (40, 10), [TAIL_SEED] * 2)
+    builder.late_groups[disable[0][0] + 600] = 3
+    builder.rng = shared
+    return chain, capture, disable
+
+
+def check_config_tail(builder, chain, capture, disable):
+    packets = builder.receiver.packets
+    first = next(index for index, packet in enumerate(packets) if packet.sop_cycle == chain[0][0])
+    chain_packets = packets[first:first + len(chain)]
+    capture_packets = packets[first + len(chain):first + len(chain) + len(capture)]
+    disable_packets = packets[first + len(chain) + len(capture):]
+    check_tail(builder, chain_packets, chain)
+    check_tail(builder, capture_packets, capture)
+    if [packet.capture for packet in capture_packets] != [False, True, False]:
+        raise model.ModelError("%s: the arm did not reach the packet right after the write" % builder.name)
+    if len(disable_packets) != 1 or disable_packets[0].sop_cycle != disable[0][0]:
+        raise model.ModelError("%s: the SOP after rx_enable was cleared was not ignored" % builder.name)
+    ignored = disable[1][0] - disable_packets[0].last_pulse_cycle
+    builder.figures.append(("ignored_sop_after_last_pulse", ignored))
+    return [burst.expected_psdu for _, burst in chain] + [capture[0][1].expected_psdu, None,
+                                                           capture[2][1].expected_psdu, disable[0][1].expected_psdu]
+
+
 def case_config(seed=8):
-    builder = CaseBuilder("config", 68500, seed)
+    builder = CaseBuilder("config", CONFIG_CYCLES + tail_samples(), seed, noise_draws=CONFIG_CYCLES)
 
     # Register writes, a malformed write, an unknown opcode and reads
     # The write to 0x84, an unused address that differs from LOOP_GAINS in bit 7 only, must leave the gains as they are.
@@ -712,9 +820,13 @@ def case_config(seed=8):
     last = data_burst(builder, last_sop, 20, noise=3.0, seed=0x1ACE)
     builder.burst_estimate(last_sop - 1000, last)
 
+    # Packets right after the last pulse of the one before
+    chain, capture, disable = config_tail(builder, CONFIG_CYCLES + 1500)
+
     builder.build()
+    tail_psdus = check_config_tail(builder, chain, capture, disable)
     check_clean(builder, [first.expected_psdu, second.expected_psdu, None, fourth.expected_psdu] +
-                [burst.expected_psdu for burst in stalled] + [last.expected_psdu])
+                [burst.expected_psdu for burst in stalled] + [last.expected_psdu] + tail_psdus)
     check_stall_many(builder, builder.receiver.packets[4:13])
     third_packet = builder.receiver.packets[2]
     if not third_packet.flags & model.STATUS_OVERFLOW:
@@ -785,9 +897,9 @@ def case_capture_stall(seed=9):
     stall_bursts, stall_skips, stall_end = event_sequences(builder, stall_start, 260)
     builder.stall[stall_start - 100:stall_end] = True
 
-    # A capture of a one-octet packet whose trigger comes after its last pulse, with no set staged behind it
-    # Its records run on after loop tracking has ended, so they show the carrier NCO stepping on its own. The burst
-    # takes no random draw, so that the noise of the earlier packets stays.
+    # A capture of a one-octet packet whose trigger comes 23 cycles before its last pulse, with no set staged behind it.
+    # Its records stop with the last pulse, 48 records being allowed. The burst takes no random draw, so that the noise of
+    # the earlier packets stays.
     tail_sop = stall_end + TAIL_CAPTURE_GAP
     tail = tx.Burst(builder.sample_at(tail_sop), tx.phr_bits(1), [0xA5], clean.taps, amplitude=38.0,
                     carrier_step=CARRIER_STEP, phase=2.0, drift=PPM_40)
@@ -1346,7 +1458,7 @@ def stall_many(builder, start):
 
 
 def check_tail_capture(builder, capture):
-    """Check that a capture keeps writing records after its packet's tracking has ended, with no set to follow.
+    """Check that a capture's records stop with its packet's last pulse, with no set to follow.
 
     Tracking ends with the row of the last pulse at the combiner output, timed here for a packet received at full rate.
     """
@@ -1356,12 +1468,12 @@ def check_tail_capture(builder, capture):
     tracking_end = capture.sop_cycle + 1 + model.COMBINER_DELAY + 2 * (capture.total_pulses - 1)
     records = [entry[1] for entry in receiver.fifo if entry[0] == "record" and entry[3] is capture]
     after = [cycle for cycle in records if cycle > tracking_end]
-    if len(after) < TAIL_RECORDS_AFTER:
-        raise model.ModelError("%s: %d records of the last capture come after its tracking ends"
-                               % (builder.name, len(after)))
+    if after or len(records) < TAIL_RECORDS_BEFORE or max(records) != tracking_end:
+        raise model.ModelError("%s: %d records of the last capture, %d of them after its last pulse at cycle %d"
+                               % (builder.name, len(records), len(after), tracking_end))
     if any(stage > capture.sop_cycle for _, stage in receiver.stage_cycles):
         raise model.ModelError("%s: a set is staged after the last capture's SOP" % builder.name)
-    builder.figures.append(("tail_records_after_tracking", len(after)))
+    builder.figures.append(("tail_records_to_last_pulse", len(records)))
 
 
 def check_stall_many(builder, packets):

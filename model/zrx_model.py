@@ -46,6 +46,10 @@ DRAIN_LIMIT = 16
 PHR_LATENCY = 120
 CHUNK_LATENCY = 400
 END_LATENCY = 300
+
+# Cycles from the last pulse of a packet with a PSDU within which its last traceback and octets have surely left the
+# decoder. A PHR traceback of the next packet that is requested earlier may wait for them, so its cycle is not exact.
+TAIL_LIMIT = 600
 CONFIG_LATENCY = 40
 DRAIN_LATENCY = 20
 FABRIC_PERIOD = 2.5
@@ -434,6 +438,7 @@ class Packet:
         self.flags = 0
         self.scrambler = config.scrambler_seed
         self.end_cycle = None
+        self.last_pulse_cycle = None
         self.words_written = 0
         self.lost_octets = 0
         self.chunks = []
@@ -456,8 +461,11 @@ class Packet:
         return not self.ended and pulse_index < self.pulse_limit()
 
     def active(self, cycle):
+        # A packet with a PSDU is in progress up to the cycle of its last pulse, while its decoding goes on
         if self.phr_timing is not None:
             return self.phr_timing.tracks(cycle)
+        if self.last_pulse_cycle is not None:
+            return cycle <= self.last_pulse_cycle
         return not self.ended or cycle < self.end_cycle
 
 
@@ -486,10 +494,15 @@ class Receiver:
         self.initial_config = CoreConfig(fabric.registers)
         self.initial_arms = fabric.arms
         self.late_updates = []
+        # Each late line sends one packet of config_late.hex, the one that bits 23:22 of the line name
         late_cycles = [cycle for cycle, word in enumerate(self.case.stimulus) if (word >> 21) & 1]
+        late_packets = split_packets(self.case.config_late)
         for cycle in late_cycles:
             arms_before = fabric.arms
-            for packet in split_packets(self.case.config_late):
+            group = (self.case.stimulus[cycle] >> 22) & 3
+            if group >= len(late_packets):
+                raise ModelError("late line at cycle %d names group %d of %d" % (cycle, group, len(late_packets)))
+            for packet in late_packets[group:group + 1]:
                 changed, response = fabric.take_packet(packet)
                 if response:
                     self.read_responses.append((cycle, response))
@@ -1018,9 +1031,24 @@ class Receiver:
         write_cycle = cycle + PHR_LATENCY
         value = sum(bit << index for index, bit in enumerate(header))
         packet.phr_value = value
+        phr_only = outcome == "error" or (value >> 2) & 0x3FF == 0
+
+        # The PHR traceback waits while the previous packet is still being decoded, and the PHR word follows that
+        # packet's status word. The model times the check exactly only where no such wait can come.
+        index = self.packets.index(packet)
+        previous = self.packets[index - 1] if index > 0 else None
+        if previous is not None and previous.last_pulse_cycle is not None and \
+                cycle + DECISION_DELAY < previous.last_pulse_cycle + TAIL_LIMIT:
+            if phr_only:
+                raise ModelError("the PHR check of packet %d at cycle %d may wait for the decoding of packet %d"
+                                 % (packet.number, cycle, previous.number))
+            steps_after = 8 * ((value >> 2) & 0x3FF) + 6
+            if cycle + 4 * packet.config.burst_length * steps_after < previous.last_pulse_cycle + TAIL_LIMIT + 100:
+                raise ModelError("the PHR check of packet %d may come after its last pulse" % packet.number)
+            write_cycle = max(write_cycle, previous.end_cycle + 1)
 
         # A packet that ends with its PHR ends at its check's result, which close_phr_only handles
-        if outcome == "error" or (value >> 2) & 0x3FF == 0:
+        if phr_only:
             packet.phr_timing = PhrTiming(cycle + DECISION_DELAY)
         if outcome == "error":
             return
@@ -1043,6 +1071,7 @@ class Receiver:
         written = packet.psdu_steps
         viterbi = packet.viterbi
         if written == total:
+            packet.last_pulse_cycle = cycle
             bits = viterbi.traceback(total - 1, packet.decoded_steps)
             bits = bits[:len(bits) - 6]
             self.release_bits(packet, bits, cycle + END_LATENCY, final=True)

@@ -144,6 +144,7 @@ module zeravshan_rx_tb;
   bit     cur_stall;
   bit     force_stall;
   int     late_requests;
+  int     late_groups [$];
   bit     noise_active;
   int     chest_ptr;
   int     chest_left;
@@ -392,7 +393,7 @@ module zeravshan_rx_tb;
     end
     stim_count = 0;
     while (stim_count < STIM_DEPTH && stimulus[stim_count] !== '1) begin
-      if (stimulus[stim_count][23:22] != 0 || stimulus[stim_count][19] != 0)
+      if (stimulus[stim_count][19] != 0)
         fail($sformatf("stimulus.hex line %0d has spare bits set", stim_count + 1));
       stim_count++;
     end
@@ -473,6 +474,7 @@ module zeravshan_rx_tb;
     cur_stall           = 1'b0;
     force_stall         = 1'b0;
     late_requests       = 0;
+    late_groups.delete();
     late_served         = 0;
     noise_active        = 1'b0;
     chest_ptr           = 0;
@@ -727,8 +729,10 @@ module zeravshan_rx_tb;
         word = stimulus[stim_line];
         if (stim_line == 0)
           stim_cycle0 = core_cycle;
-        if (word[21])
+        if (word[21]) begin
           late_requests++;
+          late_groups.push_back(int'(word[23:22]));
+        end
         cur_stall = word[20];
         if (word[18])
           chest_left += group_length(chest_ptr + chest_left);
@@ -892,14 +896,29 @@ module zeravshan_rx_tb;
     if (fab_in_valid && !edge_fab_in_ready && fab_in_accepted < trial_word_index)
       trial_waited = 1'b1;
 
-    // Queue the late configuration
+    // Queue the late configuration group that the stimulus line names, group g being the g-th packet of the file
     while (late_served < late_requests) begin
+      int group;
+      int first;
+      int words;
       if (late_count == 0)
         fail("the stimulus asks for config_late.hex, which is missing or empty");
-      for (int k = 0; k < late_count; k++)
+      group = late_groups.pop_front();
+      first = 0;
+      for (int g = 0; g < group; g++) begin
+        while (first < late_count && !late_words[first][32])
+          first++;
+        first++;
+      end
+      words = 0;
+      while (first + words < late_count && (words == 0 || !late_words[first + words - 1][32]))
+        words++;
+      if (words == 0 || !late_words[first + words - 1][32])
+        fail($sformatf("config_late.hex has no group %0d", group));
+      for (int k = first; k < first + words; k++)
         fab_queue.push_back(late_words[k][32:0]);
       late_served++;
-      note($sformatf("late configuration queued, %0d words", late_count));
+      note($sformatf("late configuration queued, %0d words of group %0d", words, group));
     end
 
     // Input stream
