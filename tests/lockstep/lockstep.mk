@@ -7,7 +7,9 @@ LOCKSTEP_REFERENCE ?= fd15493
 # Fixes of release 2.2 applied to the reference, so that the comparison holds every other cycle. Release 2.2 keeps each
 # domain's reset released once its handshake has ended (R29), which changes the ports only where a port reset meets the
 # other domain's handshake. Give LOCKSTEP_REFERENCE_PATCHES= to compare with release 2.1 itself and see those cycles.
-LOCKSTEP_REFERENCE_PATCHES ?= tests/lockstep/reference/reset-release.patch
+# Release 2.3 ends a packet with a PSDU at its last pulse and decodes its tail behind the next packet, which changes the
+# ports where a SOP, a configuration copy or a capture record comes between a last pulse and that packet's status word.
+LOCKSTEP_REFERENCE_PATCHES ?= tests/lockstep/reference/reset-release.patch tests/lockstep/reference/packet-end.patch
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_THREADS ?= 4
 LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
