@@ -470,7 +470,8 @@ Ranging engine rules
   the taps were measured. Leave ``CARRIER_FREQ`` at 0 unless your offset leaves out a known part.
 * From release 1.2 a strong path earlier than the latest kept one costs nothing at the start of the packet: the block
   follows the newest estimate's phase between packets, so the rows before the SOP carry it. Keep at least 68 valid
-  samples between the end of one packet and the next SOP, and do not send a newer estimate while an older staged set is
+  samples between the end of one packet (its last pulse, or the result of a PHR-only packet's check) and the next SOP,
+  and do not send a newer estimate while an older staged set is
   still to be used, since rows older than the start of following keep the old phase. Up to release 1.1 a spread of 27
   samples cost the first seven coded bits in the model, so with those releases keep the spread short or lower
   ``finger_count``.

@@ -507,8 +507,8 @@ holds four PSDU octets, the first in bits 7:0, and the last word is padded with 
    * - 11:8
      - finger sets replaced since the last status word (saturating at 15)
    * - 15:12
-     - status words lost since the last status word was written, for lack of room while the output was stalled (saturating
-       at 15)
+     - status words lost since the last status word was written, for lack of room while the output was stalled, or as a
+       second close that found the core's holding register taken (``doc/plan.rst``, Packets) (saturating at 15)
    * - 26:16
      - PSDU octets delivered in this packet
    * - 31:27
@@ -556,6 +556,10 @@ Where requests meet
        packet writes no PHR word, and its status word, without ``phr_corrected`` or ``phr_error`` and with 0 octets,
        is sent as a status packet. A SOP in the cycle of the result does not abort the packet, which ends with the
        check's outcome.
+   * - SOP with a staged set after the last pulse of a packet with a PSDU, before its status word
+     - the packet is no longer in progress and is not aborted. Its last octets and its status word are written as usual,
+       and the new packet's words follow that status word. A configuration copy that was waiting is applied before the SOP
+       (``doc/plan.rst``, Packets)
    * - SOP with no staged set
      - skipped, a status packet with ``no_set`` is written, and a packet in progress goes on
    * - estimate completes while a set is staged
@@ -568,7 +572,8 @@ Where requests meet
      - the bank is cleared. If the engine resumes with the remaining beats, they end with ``chest_last`` before the 128th
        beat and are dropped as a framing error, and the next estimate is taken whole
    * - configuration write during a packet
-     - the fabric register changes at once, and the core applies it at the next packet boundary
+     - the fabric register changes at once, and the core applies it in the first cycle after the packet stops being in
+       progress (at its last pulse, its PHR result or its abort) in which no SOP is accepted
    * - ``capture_arm`` with data queued in the FIFO
      - capture starts at the trigger or in the first later cycle in which the FIFO is empty, and the stamps show the delay
    * - ``fab_out_ready`` held low

@@ -311,16 +311,32 @@ combiner output register:
 * The check gives its result five cycles after the 25th read.
 
 At full rate with ``B`` 2 the reads lose three cycles to the writes of steps 25 to 27, so the result comes 46 cycles after
-the last PHR pulse and 23 more pulses are applied.
+the last PHR pulse and 23 more pulses are applied. This schedule holds when the previous packet has been decoded to its end
+by the packet's first pulse. Otherwise the PHR traceback starts only once that packet's status word has been written (see
+below), and the result comes later. If it comes only after the packet's last pulse has passed, which needs a SOP within a few
+hundred cycles of the previous packet's last pulse and a PSDU of a few octets, the packet stops being in progress in the
+cycle after the result, and its pulses up to then have been tracked.
 
 A SOP is accepted if ``sample_valid`` and ``sample_sop`` are high, the core is out of reset, ``rx_enable`` is set and a finger
 set is staged. The SOP row then takes the newest staged set, which is no longer staged. A SOP with ``rx_enable`` clear is
 ignored. A SOP with no staged set is skipped, the current packet (if any) goes on, and a status packet with the ``no_set`` flag
-is written. An accepted SOP in mid-packet ends the current packet with the ``aborted`` flag and starts the new one.
-A packet that ends with its PHR stays in progress after its last pulse until the cycle in which its check gives the
-result, so a SOP in between aborts it (``doc/interface.rst``, Where requests meet). The pulse in the combiner output
-register in the cycle of an accepted SOP is applied to neither loop and is not despread, because the loops clear at
-the next edge.
+is written. The pulse in the combiner output register in the cycle of an accepted SOP is applied to neither loop and is
+not despread, because the loops clear at the next edge.
+
+A packet is in progress from the edge at which its SOP is accepted up to and including the cycle in which its last pulse is
+in the combiner output register, or, for a packet that ends with its PHR, the cycle in which its check gives the result.
+An accepted SOP while a packet is in progress ends that packet with the ``aborted`` flag and starts the new one, so a SOP
+between the last pulse and the result of a packet that ends with its PHR aborts it. Capture records, the capture trigger
+and the application of configuration copies follow the same span.
+
+A packet with a PSDU is still being decoded after its last pulse: its last traceback, its last octets and its status word
+follow within 600 cycles, whatever SOP comes meanwhile. The next packet is received and despread from its own first
+pulse on, its decision words follow the previous packet's in the survivor memory, and its PHR traceback waits until the
+previous packet's status word has been written, so the next packet's words always follow that status word. A close of the
+next packet that comes before then (an abort, or the result of a packet that ends with its PHR) waits in a holding
+register of the receive control and is written right after it. A second such close while the first one waits is lost and
+counted in bits 15:12 of the next status word. That takes three accepted SOPs within those 600 cycles, the last two at
+least 400 cycles apart (Allocation of the fingers).
 
 Burst and polarity
 ~~~~~~~~~~~~~~~~~~
@@ -400,8 +416,11 @@ smaller candidate, and the decision bit is 1 when the ``p1`` candidate is smalle
 of the PHR and of the PSDU the metrics are 0 for state 0 and 200 for every other state.
 
 Sixteen add-compare-select units take four cycles for a step, and the 64 decision bits of a step are written as one word of the
-survivor memory, a circular buffer of 512 steps over two 256 x 64 banks (step ``k`` of a packet at address ``k mod 512``, bank
-``bit 8``). A write has priority over a traceback read of the same bank.
+survivor memory, a circular buffer of 512 steps over two 256 x 64 banks (bank ``bit 8`` of the address). Step ``k`` of a
+packet goes to address ``k mod 512``, or, when the previous packet is still being decoded at the packet's first pulse, to
+``(a + k) mod 512``, with ``a`` the address after that packet's last step, so that its last traceback, which reads at most
+256 steps back from its last step, finds its words. A write has priority over a traceback read of the same bank. Tracebacks
+run one at a time, a periodic one before a final one before a PHR one.
 
 Traceback starts from state 0. From state ``s`` at step ``k`` the decoded bit is ``s[5]`` and the previous state is
 ``((s << 1) & 63) | decision_k[s]``.
@@ -444,7 +463,9 @@ Capture mode
 A write of ``capture_arm`` arms the capture. The next accepted packet then writes capture records in place of its PSDU bytes.
 Capture starts in the cycle in which sample ``capture_trigger`` of the packet (the SOP sample is 0, counting valid samples) is in
 S0, or in the first later cycle in which the FIFO is empty. From then one record is written every cycle, 48 in all or until the
-packet ends. A record describes the cycle in which it is written:
+packet stops being in progress, the last one in the cycle of its last pulse, its PHR result or its abort. A trigger after
+that starts no capture. A capture of a packet whose previous packet is still being decoded waits until that packet's status
+word has been written and the FIFO is empty. A record describes the cycle in which it is written:
 
 .. list-table::
    :header-rows: 1
@@ -614,6 +635,16 @@ Known weaknesses
   returns after a fabric reset alone, and ``make test-mutant-103`` shows that the run fails on that mutant.
 * Release 2.1 holds its gated function to release 2.0's by per-unit proofs and by a lockstep run, which compares the ports
   in functional mode from a zero start. Scan mode, and differences before the first reset, are not compared.
+* The ``config`` run sends SOPs 68 valid samples after the last pulse of packets of ``LEN`` 10, 40, 100 and 1023, and
+  writes a scrambler seed, a capture arm and a cleared ``rx_enable`` during a packet for the packet right after it. No
+  bench case lets a PHR check wait long enough to come after its packet's last pulse, closes a packet by an abort or a PHR
+  result while the previous packet is still being decoded, or loses a second close in the holding register, so those
+  branches of ``zrx_rx_ctrl`` and ``zrx_viterbi_traceback`` are reached by no bench case. The model refuses a case in which
+  a PHR check could wait for the previous packet's decoding, since it does not time that wait.
+* The per-unit proofs of the receive control, the traceback, the PSDU output and the decoder compare with release 2.1's
+  units with the packet-end change of release 2.3 applied to them, its new traceback registers on plain enables, and the
+  lockstep run applies the same change to its reference. They hold every other gate and port to release 2.1's, and the
+  new gates to their enables, but the change itself rests on the bench and the model.
 * The spares are spread over the die at about 2% of the cell area, so a patch of release 1.2's size at one place uses up
   the islands beside it. On the release 2.2 layout ``make spare-binding`` binds every cell of the 1.1 and 1.2 patches to a
   spare of its function, at a median of 19 and 15 um from its registers but up to 121 um. By its estimate, one straight
