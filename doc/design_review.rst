@@ -8,7 +8,9 @@ release 2.0, and were fixed in its plan before the RTL changed. R21 to R24 came 
 and were fixed in its plan before the RTL changed. R25 to R28 came from the review of release 2.2's spare cells and bench
 cases, and were fixed in its plan before the layout changed. R29 and R30 were found by release 2.2's new bench cases and
 proof on release 2.1's RTL. R29 was fixed in release 2.2's RTL, and R30 is fixed in part: at the specified clocks, and at
-any clocks with one reset of each port or with resets apart; the case that remains is open. Every other fault below was shown with a
+any clocks with one reset of each port or with resets apart; the case that remains is open. R31 to R34 were found in release
+2.2 by cases worked through its documents, and were fixed in release 2.3's RTL, constraints views and bench. Every other fault
+below was shown with a
 failing case and fixed. The last column names the bench run (``tb/README.rst``) or the run record
 (``runs/``) that covers the fix.
 
@@ -293,3 +295,27 @@ failing case and fixed. The last column names the bench run (``tb/README.rst``) 
        release 2.2 RTL before the fix; ``arms`` and
        ``span`` (free clocks, free reset ports) are the known misses that must still fail; ``make check-mutant-proofs``
        proves mutant 22 equal
+   * - R31
+     - high
+     - Burst length 2, a packet of ``LEN`` 40 and the next SOP, with a staged set, 100 valid samples after its last pulse,
+       as the integration notes allow. The receive control kept the packet in progress until its last octet had been
+       decoded, up to 300 cycles after the last pulse, so the SOP aborted it, cleared the decoder and cut its last
+       traceback: 24 of its 40 octets and ``aborted``. From 68 valid samples after the last pulse every packet with a
+       PSDU was cut, up to 121 samples after at ``LEN`` 10 and 285 at ``LEN`` 100.
+     - A packet with a PSDU stops being in progress at its last pulse (``zrx_rx_ctrl``). Its last traceback, octets and
+       status word complete behind the next packet: the next packet restarts the despreader and the ACS at its first
+       pulse, writes its survivor words after the previous packet's, and starts its PHR traceback only once the previous
+       status word has been written (``zrx_viterbi_traceback``); a close that comes meanwhile waits in a holding register.
+     - bench run ``config``: SOPs 68 valid samples after the last pulse of packets of ``LEN`` 10, 40, 100 and 1023, which
+       release 2.2 fails at the first of them
+   * - R32
+     - high
+     - As in R31, with ``SCRAMBLER_SEED``, a ``capture_arm`` or a cleared ``rx_enable`` written during the first packet.
+       The core applied a copy only with no packet in progress, which the decoding of the first packet kept up to the next
+       SOP, so the next packet ran with the old seed, the capture went to the packet after it, and the SOP was accepted.
+       Capture records and the trigger count ran on after the last pulse for the same reason.
+     - The same end of progress at the last pulse, which the application of copies, the capture records and the trigger
+       count take from ``zrx_rx_ctrl``.
+     - bench run ``config``: the three writes, each reaching the packet right after the one it was written in; bench run
+       ``capture_stall``: the last capture's records stop at its last pulse
+
