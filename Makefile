@@ -273,19 +273,32 @@ signoff-slack: $(FINAL).gds
 
 # Hand-off views of the routed block: GDS, abstract, a timing view for each corner, netlist, parasitics and constraints
 VIEW_DIR = build/views
+VIEW_CONSTRAINTS = $(FLOW_DIR)/view_constraints
+VIEW_MODES = func shift
+VIEW_CORNERS = SS FF
 
-views: $(FINAL).gds flow/views.tcl
-	@mkdir -p $(VIEW_DIR)/constraints
+# The timing views are written from the flow's constraints without driving cells, kept out of the hand-off folder since
+# they need the helper. The hand-off constraints are written for each mode and corner with plain budgets.
+views: $(FINAL).gds flow/views.tcl flow/views_sdc.tcl $(wildcard flow/constraints/*.sdc)
+	@rm -rf $(VIEW_DIR)/constraints $(VIEW_DIR)/*.sdc
+	@mkdir -p $(VIEW_DIR) $(VIEW_CONSTRAINTS)
 	@for sdc in $(wildcard flow/constraints/*.sdc); do \
-	  sed '/set_driving_cell/d' $$sdc > $(VIEW_DIR)/constraints/$$(basename $$sdc); \
+	  sed '/set_driving_cell/d' $$sdc > $(VIEW_CONSTRAINTS)/$$(basename $$sdc); \
 	done
 	for corner in SS FF; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/constraints/zeravshan_rx_func.sdc \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_CONSTRAINTS)/zeravshan_rx_func.sdc \
 	    $(PNR) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    log=$(VIEW_DIR)/views_sdc_$${mode}_$$corner.log; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_DATABASE=$(FINAL).odb VIEW_SPEF=$(FINAL).spef \
+	      $(PNR) flow/views_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep "^views_sdc:" $$log; \
+	  done; \
 	done
 	cp $(FINAL).gds $(VIEW_DIR)/zeravshan_rx.gds
 	cp $(FINAL).spef $(VIEW_DIR)/zeravshan_rx.spef
-	cp $(SDC_FUNC) $(SDC_SHIFT) flow/constraints/zeravshan_rx_ports.sdc $(VIEW_DIR)/
 	@ls $(VIEW_DIR)
 
 # Abstract and timing views kept in views/, which sign-off compares with the ones just built

@@ -107,19 +107,27 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb flow/gds.py
 	@tail -1 $(ECO_DIR)/gds.log
 
 # Hand-off views of the ECO, one corner a session
-eco-views: $(ECO_FINAL).gds flow/views.tcl
-	@mkdir -p $(ECO_VIEW_DIR)/constraints
+eco-views: $(ECO_FINAL).gds flow/views.tcl flow/views_sdc.tcl
+	@rm -rf $(ECO_VIEW_DIR)/constraints $(ECO_VIEW_DIR)/*.sdc
+	@mkdir -p $(ECO_VIEW_DIR) $(ECO_DIR)/view_constraints
 	@for sdc in $(wildcard flow/constraints/*.sdc); do \
-	  sed '/set_driving_cell/d' $$sdc > $(ECO_VIEW_DIR)/constraints/$$(basename $$sdc); \
+	  sed '/set_driving_cell/d' $$sdc > $(ECO_DIR)/view_constraints/$$(basename $$sdc); \
 	done
 	for corner in SS FF; do \
 	  VIEW_CORNER=$$corner FLOW_DIR=$(ECO_DIR) VIEW_DIR=$(ECO_VIEW_DIR) \
-	    VIEW_SDC=$(ECO_VIEW_DIR)/constraints/zeravshan_rx_func.sdc \
+	    VIEW_SDC=$(ECO_DIR)/view_constraints/zeravshan_rx_func.sdc \
 	    $(PNR) flow/views.tcl > $(ECO_VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(ECO_VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    log=$(ECO_VIEW_DIR)/views_sdc_$${mode}_$$corner.log; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner FLOW_DIR=$(ECO_DIR) VIEW_DIR=$(ECO_VIEW_DIR) VIEW_DATABASE=$(ECO_FINAL).odb \
+	      VIEW_SPEF=$(ECO_FINAL).spef $(PNR) flow/views_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep "^views_sdc:" $$log; \
+	  done; \
 	done
 	cp $(ECO_FINAL).gds $(ECO_VIEW_DIR)/zeravshan_rx.gds
 	cp $(ECO_FINAL).spef $(ECO_VIEW_DIR)/zeravshan_rx.spef
-	cp $(SDC_FUNC) $(SDC_SHIFT) flow/constraints/zeravshan_rx_ports.sdc $(ECO_VIEW_DIR)/
 	@ls $(ECO_VIEW_DIR)
 
 # Frozen table and count goals of the ECO's sign-off configuration, written from the plan before the ECO runs
