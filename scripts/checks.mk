@@ -26,7 +26,8 @@ CHECK_RTL ?= $(filter-out rtl/fake%,$(wildcard rtl/*.sv))
 CHECK_SDC ?= flow/constraints/zeravshan_rx_func.sdc
 BENCH_FIGURES ?= build/signoff/zeravshan_rx/report.json
 
-OWN_CHECKS = check-scan check-xprop check-vt check-slices check-clocks check-utilization check-bench-figures check-views check-mutant-proofs
+OWN_CHECKS = check-scan check-xprop check-vt check-slices check-clocks check-utilization check-bench-figures check-views check-view-sdc \
+  check-mutant-proofs
 
 CHECK_TARGETS = own-checks test-own-checks $(OWN_CHECKS) try-check-clocks $(addprefix test-,$(OWN_CHECKS))
 
@@ -34,7 +35,7 @@ CHECK_TARGETS = own-checks test-own-checks $(OWN_CHECKS) try-check-clocks $(addp
 
 $(CHECK_TARGETS): export PYTHONUNBUFFERED = 1
 $(CHECK_TARGETS): export PYTHONDONTWRITEBYTECODE = 1
-check-clocks try-check-clocks check-views: PNR_THREADS = $(CHECK_THREADS)
+check-clocks try-check-clocks check-views test-check-view-sdc: PNR_THREADS = $(CHECK_THREADS)
 check-scan check-xprop: SIM_THREADS = $(CHECK_THREADS)
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -117,6 +118,19 @@ check-views:
 	  if ! grep -q "^check_views: $$corner PASS" $$log; then echo "check_views: $$corner FAIL, see $$log"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Hand-off constraints read by a plain timer without the helper, every mode and corner against the flow's own
+CHECK_VIEW_SDC_DIR ?= build/views
+CHECK_VIEW_SDC_NETLIST ?= $(CHECK_VIEW_SDC_DIR)/zeravshan_rx.v
+CHECK_VIEW_SDC_WIRES ?= --spef $(CHECK_VIEW_SDC_DIR)/zeravshan_rx.spef
+CHECK_VIEW_SDC_MODES ?= func shift
+CHECK_VIEW_SDC_CORNERS ?= SS FF
+PLAIN_TIMER = sta -no_init -no_splash -threads 1 -exit
+
+check-view-sdc:
+	python3 scripts/check_view_sdc.py --sdc-dir $(CHECK_VIEW_SDC_DIR) --netlist $(CHECK_VIEW_SDC_NETLIST) $(CHECK_VIEW_SDC_WIRES) \
+	  $(foreach mode,$(CHECK_VIEW_SDC_MODES),--reference $(mode)=flow/constraints/zeravshan_rx_$(mode).sdc) \
+	  --corners $(CHECK_VIEW_SDC_CORNERS) --timer "$(PLAIN_TIMER)" --jobs $(CHECK_THREADS) --out $(CHECK_OUT)/view_sdc
 
 # Equivalence proofs for the mutants that survive sign-off, each against its unit in build copies of the RTL
 MUTANT_PROOF_ARGS ?=
@@ -216,6 +230,29 @@ test-check-views:
 	@mkdir -p $(BAD)
 	python3 tests/views/drop_pin.py views/zeravshan_rx.lef $(BAD)/missing_pin.lef sample_valid
 	$(call expect_failure,check-views,a LEF without the pin of sample_valid,CHECK_VIEW_DIR=views CHECK_VIEW_LEF=$(BAD)/missing_pin.lef,port sample_valid of the RTL is missing from the LEF)
+
+# The flow's own constraints, which source the helper, and plain ones written from the clock tree stage, once with the
+# -max budget of chest_ready moved by 2 ps and once with chest_ready misspelt. Only functional mode at SS is timed, on
+# the stage's netlist without wires, since CI has no routed layout.
+VIEW_SDC_BAD = CHECK_VIEW_SDC_NETLIST=$(CHECK_SPARE_NETLIST) CHECK_VIEW_SDC_WIRES=--no-spef CHECK_VIEW_SDC_MODES=func \
+  CHECK_VIEW_SDC_CORNERS=SS
+
+test-check-view-sdc:
+	@mkdir -p $(BAD)/helper_sdc $(BAD)/plain_sdc $(BAD)/moved_budget $(BAD)/misspelt_port
+	cp flow/constraints/zeravshan_rx_ports.sdc $(BAD)/helper_sdc/
+	cp flow/constraints/zeravshan_rx_func.sdc $(BAD)/helper_sdc/zeravshan_rx_func_ss.sdc
+	$(call expect_failure,check-view-sdc,the flow's own constraints,$(VIEW_SDC_BAD) CHECK_VIEW_SDC_DIR=$(BAD)/helper_sdc,no such variable)
+	VIEW_MODE=func VIEW_CORNER=SS VIEW_DIR=$(BAD)/plain_sdc VIEW_DATABASE=$(CHECK_FLOW_DIR)/cts.odb VIEW_SPEF= \
+	  $(PNR) flow/views_sdc.tcl > $(BAD)/plain_sdc/views_sdc.log 2>&1 || { tail -20 $(BAD)/plain_sdc/views_sdc.log; exit 1; }
+	@grep "^views_sdc:" $(BAD)/plain_sdc/views_sdc.log
+	python3 tests/views/bad_sdc.py move $(BAD)/plain_sdc/zeravshan_rx_func_ss.sdc $(BAD)/moved_budget/zeravshan_rx_func_ss.sdc chest_ready 2
+	$(call expect_failure,check-view-sdc,a budget moved by 2 ps,$(VIEW_SDC_BAD) CHECK_VIEW_SDC_DIR=$(BAD)/moved_budget,budget of chest_ready differs)
+	@grep -q "FAIL with 1 fault$$" $(BAD)/check-view-sdc.log || \
+	  { echo "test-own-checks: check-view-sdc found more than the moved budget, so the written file itself is off"; exit 1; }
+	python3 tests/views/bad_sdc.py misspell $(BAD)/plain_sdc/zeravshan_rx_func_ss.sdc $(BAD)/misspelt_port/zeravshan_rx_func_ss.sdc chest_ready
+	$(call expect_failure,check-view-sdc,a misspelt port,$(VIEW_SDC_BAD) CHECK_VIEW_SDC_DIR=$(BAD)/misspelt_port,chest_readyx' not found)
+	@grep -q "port chest_ready is unconstrained" $(BAD)/check-view-sdc.log || \
+	  { echo "test-own-checks: check-view-sdc did not name chest_ready as unconstrained"; exit 1; }
 
 # An observable change beside each survivor, which every proof must refute with a counterexample
 OBSERVABLE_PATCHES = $(wildcard scripts/mutant_proofs/observable_*.patch)
