@@ -33,7 +33,8 @@ comment that names its generator, and sign-off checks that the kept copies equal
      - ``zeravshan_rx.spef``
      - no
    * - Constraints
-     - ``zeravshan_rx_func.sdc`` and ``zeravshan_rx_shift.sdc``
+     - ``zeravshan_rx_func_ss.sdc``, ``zeravshan_rx_func_ff.sdc``, ``zeravshan_rx_shift_ss.sdc`` and
+       ``zeravshan_rx_shift_ff.sdc``, one for each mode and corner
      - no
 
 The kit's SRAM views are typical only, and the Liberty views rest on them. Every arc of ``zeravshan_rx_ss.lib`` and
@@ -42,6 +43,30 @@ a whole. The block's timing stands in for the missing memory corners with a dera
 and late, which ``flow/constraints/zeravshan_rx_ports.sdc`` sets on top of the 5% on-chip variation of every cell and net. The
 Liberty views are written with both derates applied, so add none for the block at your top. The abstract, the layout and the
 netlist do not depend on the memories' timing.
+
+Constraints
+~~~~~~~~~~~
+
+Each constraints file is complete in itself and holds plain SDC with literal numbers, so any SDC reader takes it without a
+helper script or an environment variable. To time the block flat, read the kit's Liberty at the corner and the memories'
+Liberty, then ``zeravshan_rx.v``, the one file of the mode and corner and ``zeravshan_rx.spef``, and propagate both clocks.
+
+The budgets of ``doc/interface.rst`` count from the mean clock arrival at the port registers. The block's own timing counts
+each budget from the clock's arrival at the register nearest that mean, the late arrival for ``-max`` and the early one for
+``-min``, and each file carries that arrival inside its numbers, counted from the ideal edge at the clock port. An input
+delay is therefore the budget plus the arrival, and an output delay is the budget less the arrival, so every ``-min`` output
+delay is negative. The head of each file names the layout and the SPEF that it was generated from, and lists the reference
+register of each clock with its two arrivals. The numbers hold for that layout and corner only, so take new files with
+every new layout.
+
+``make views`` writes the files with ``flow/views_sdc.tcl``. It reads the flow's own constraints of the mode on the routed
+database and its SPEF, one corner a session, where a helper script of the sign-off installation picks each reference register,
+and writes each budget with that register's arrival. ``make check-view-sdc`` then reads every file in OpenSTA (``sta``) with no
+helper, and the flow's own constraints with the helper in a second session on the same netlist and SPEF. It fails if a file
+can't be read, a name in it matches nothing, a port has no delay or no timed path, a register other than a spare has no clock,
+or the setup or hold slack of any port differs by more than 1 ps between the two sessions. Common path credit is off in both
+sessions, since a budget at a reference register earns it and a plain budget can't. A whole sign-off runs the check among the
+project's own checks.
 
 Reading the views
 -----------------
@@ -65,8 +90,8 @@ The check fails, with a line that gives the reason, in any of these cases:
 The resets ``core_rst_n`` and ``fabric_rst_n`` are asynchronous and enter only their domains' reset synchronizers, which the
 block bounds to one core period. The views give each a setup arc from its clock, which the check lists but does not time.
 ``scan_en`` is held at 0 in the functional mode in which the views are written, so it has no arc. Time the shift mode from the
-netlist and parasitics with ``zeravshan_rx_shift.sdc``. The scan inputs and outputs are timed as in functional mode, at 500 ps
-against their chain's clock.
+netlist and parasitics with ``zeravshan_rx_shift_ss.sdc`` and ``zeravshan_rx_shift_ff.sdc`` (Constraints, above). The scan
+inputs and outputs are timed as in functional mode, at 500 ps against their chain's clock.
 
 The table gives the worst port slack of each interface, from the views of the release 2.2 layout as the ``make check-views``
 of sign-off run 25 printed them. Every one of the 244 outputs had a shorter clock-to-output time at FF than at SS.
@@ -376,8 +401,8 @@ specification's 40 ps, and the ``fabric_clk`` skew is 11.0 ps at SS against 75 p
 
 The timing views carry the insertion as clock tree path arcs, indexed by the transition at the clock pin. ``make check-views``
 prints them at zero transition. For a like comparison the trees of the same layout were measured again without the port
-driver, by the same command with ``CHECK_SDC=build/views/constraints/zeravshan_rx_func.sdc``, the functional constraints that
-``make views`` writes without driving cells.
+driver, by the same command with ``CHECK_SDC=build/flow/view_constraints/zeravshan_rx_func.sdc``, the functional constraints
+that ``make views`` writes without driving cells.
 
 .. list-table:: Insertion at zero transition, views and routed trees (ps)
    :header-rows: 1
