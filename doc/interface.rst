@@ -548,8 +548,8 @@ Where requests meet
    * - Case
      - Outcome
    * - SOP while a packet is in progress, with a staged set
-     - the current packet ends with ``aborted``. Octets already sent stay, and its status word counts them. Only whole
-       decoded blocks of 192 steps have been sent by then. The new packet starts.
+     - the current packet ends with ``aborted``. Octets already sent stay, and its status word counts them. An abort while a
+       decoded block is being written out keeps the octets written so far. The new packet starts.
    * - SOP with a staged set after the last pulse of a packet that ends with its PHR (``LEN`` 0 or ``phr_error``),
        before its check gives the result
      - the packet is still in progress and ends with ``aborted``. The decoder is cleared before the result, so the
