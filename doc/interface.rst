@@ -180,7 +180,8 @@ Sample port
 -----------
 
 A sample is taken in every cycle in which ``sample_valid`` is high. There is no back-pressure. ``sample_valid`` may be low for
-single cycles. ``sample_sop`` counts only with ``sample_valid``. While the core is in reset, samples are ignored.
+any number of cycles. ``sample_sop`` counts only with ``sample_valid``. While the core is in reset, samples are ignored. After
+a core reset, samples are taken from the cycle before ``chest_ready`` first rises.
 
 Channel-estimate port
 ---------------------
@@ -241,9 +242,9 @@ Configuration packets are 32-bit words with ``fab_in_last`` on the final word. T
      - first register address
 
 A write carries ``count`` data words after the command, one register each at consecutive addresses. A read is the command word
-alone, and the block answers with a read response packet. Writes take effect word by word, so a short write packet applies the
-words that it has. A packet whose length does not match
-its command, or with another opcode, counts in ``RX_ERRORS``. Its words past the expected length are dropped. Writes to
+alone, and the block answers with a read response packet. Addresses count modulo 256 in both. Writes take effect word by word,
+so a short write packet applies the words that it has. A packet whose length does not match its command, or with another
+opcode, counts in ``RX_ERRORS``. Its words past the expected length are dropped. Writes to
 read-only or unused addresses are ignored, and reads of unused addresses return 0.
 
 ``fab_in_ready`` is low in these cases, and writes, reads and ``capture_arm`` writes all wait while it is low.
@@ -259,7 +260,7 @@ read-only or unused addresses are ignored, and reads of unused addresses return 
      - from the end of the fabric side's hold for the core reset until the fabric side has seen the acknowledge of the
        first configuration copy after that reset (the settling span)
    * - read command
-     - while its read response is waiting to be sent
+     - until its response's last word is offered on ``fab_out_data``
 
 During a core reset ``fab_in_ready`` stays high in the fabric side's hold, which begins when the fabric side sees the
 core's reset request and ends when it sees that request drop, and a write taken then reaches the registers at once. The
@@ -324,6 +325,11 @@ after the request has dropped, while the domain waits for that acknowledge to dr
 request rises again once the acknowledge has dropped, so that the other side holds again for the latest reset. The domain
 then leaves reset at the end of that second handshake, and the edges above count from it.
 
+``CORE_RESETS`` counts the fabric side's holds for a core reset. A core port reset asserted again before the core's request
+has dropped falls in the same hold and counts once, and one asserted after the request has dropped gives a second hold and
+counts twice. Each hold sets the core flag of a reset report. The two holds give one report when the second begins before
+the output has started the report of the first, for instance while the output is stalled inside another packet.
+
 Registers
 ---------
 
@@ -365,7 +371,7 @@ All registers are 32 bits in the fabric domain. Fields not listed read as 0.
    * - 0x05
      - ``SCALING``
      - 3:0 ``combine_shift``, 11:8 ``soft_shift``, 20:16 ``burst_length``, 27:24 ``finger_count``
-     - 0x0702_0708
+     - 0x0N02_0708, with N = ``NUM_FINGERS``
      - ``burst_length`` 2 to 16, ``finger_count`` 1 to ``NUM_FINGERS``
    * - 0x06
      - ``SCRAMBLER_SEED``
@@ -405,9 +411,9 @@ All registers are 32 bits in the fabric domain. Fields not listed read as 0.
 
 After any write to 0x00 to 0x07, and after a core reset, the fabric domain copies registers 0x00 to 0x07 to the core. A write
 that arrives while a copy is in flight is sent in a further copy. The core applies a copy between packets (``doc/plan.rst``),
-so a write during a packet takes effect for the next packet. ``capture_arm`` travels as a toggle, so each arm write arms one
-capture. The core takes the first copy after its reset only as the reference for that toggle, so an arm that travels in it
-is lost. The outcome of an arm around a core reset is given under Where requests meet.
+so a write during a packet takes effect for the next packet. ``capture_arm`` travels as a toggle. Arms applied before the
+same accepted SOP arm one capture. The core takes the first copy after its reset only as the reference for that toggle, so
+an arm that travels in it is lost. The outcome of an arm around a core reset is given under Where requests meet.
 
 Output stream
 -------------
@@ -456,7 +462,10 @@ packet's status word is the packet's end or its abort, and the event of a ``no_s
 owns the output from the cycle in which it writes its first word into the FIFO (its PHR word or first capture record) until
 its status word is written. A ``no_set`` word that arises while a packet owns the output follows that packet's status word,
 because the packet's words are already in the FIFO and every status word ends a packet. Until the status words ahead of it have
-left, a packet that has not yet written a word holds back its PHR word and loses its capture records with ``overflow``. The order holds for SOPs one cycle apart.
+left, a packet that has not yet written a word holds back its PHR word, and its capture waits for an empty FIFO. A packet with
+a PSDU writes its PHR word in the cycle after its PHR check gives the result, unless it holds it back. The ``no_set`` word of a
+SOP skipped in the cycle of the result or earlier therefore goes ahead of the packet, and that of a SOP skipped later follows
+the packet's status word. The order holds for SOPs one cycle apart.
 
 .. list-table:: Order of status words
    :header-rows: 1
@@ -481,7 +490,8 @@ the abort (``doc/plan.rst``, Known weaknesses).
 
 Header bits 27:0 are the 13 corrected PHR bits (12:0) for a data packet, bit 0 set after a core reset and bit 1 set after a
 fabric reset for a reset report, and the address (7:0) and count (12:8) for a read response. They are 0 otherwise. A data word
-holds four PSDU octets, the first in bits 7:0, and the last word is padded with zeros.
+holds four PSDU octets, the first in bits 7:0, and the last word is padded with zeros. Each word of a read response carries
+its register's value when the word is loaded for the stream, so a counter can have moved since the command was taken.
 
 .. list-table:: Status word
    :header-rows: 1
@@ -503,9 +513,9 @@ holds four PSDU octets, the first in bits 7:0, and the last word is padded with 
    * - 6
      - ``capture``: the packet is a capture
    * - 7
-     - ``chest_framing``: an estimate framing error since the last status word
+     - ``chest_framing``: an estimate framing error since the last status word was written
    * - 11:8
-     - finger sets replaced since the last status word (saturating at 15)
+     - finger sets replaced since the last status word was written (saturating at 15)
    * - 15:12
      - status words lost since the last status word was written, for lack of room while the output was stalled (saturating
        at 15)
@@ -549,7 +559,9 @@ Where requests meet
      - Outcome
    * - SOP while a packet is in progress, with a staged set
      - the current packet ends with ``aborted``. Octets already sent stay, and its status word counts them. An abort while a
-       decoded block is being written out keeps the octets written so far. The new packet starts.
+       decoded block is being written out keeps the octets written so far. The new packet starts. A SOP in the cycle in
+       which the PHR check of a packet with a PSDU gives its result aborts that packet after its PHR word, so it ends as a
+       data packet with 0 octets.
    * - SOP with a staged set after the last pulse of a packet that ends with its PHR (``LEN`` 0 or ``phr_error``),
        before its check gives the result
      - the packet is still in progress and ends with ``aborted``. The decoder is cleared before the result, so the
@@ -574,15 +586,16 @@ Where requests meet
    * - ``fab_out_ready`` held low
      - the FIFO fills. A data word that finds 63 words in the FIFO is lost, the status word gets ``overflow``, and the octet
        count covers the words written. The last place is kept for the status word. With the output idle before the stall,
-       66 words are held: 64 in the FIFO, one in its read register and one in the stream output register. A packet whose PHR
-       word is lost loses all its words and ends as a status packet with ``overflow``. Status words that find the FIFO full
-       wait in the core, which holds five of them in event order. A packet's status word takes its place when the packet
-       ends or writes its first word, whichever comes first, and a ``no_set`` word when its SOP is skipped. A word that
-       finds all five places taken is lost, and the count of lost ones goes into the next status word that is written.
-       A packet that owns the output always has its place, which is one of the five. When a packet end and a skipped SOP
-       find one place, the packet's word takes it.
+       66 words are held: 64 in the FIFO, one in its read register and one in the stream output register. A PHR word that
+       finds 63 words in the FIFO is lost, even while it is held back. A packet whose PHR word is lost loses all its words
+       and ends as a status packet with ``overflow``. Status words that find the FIFO full wait in the core, which holds
+       five of them in event order. A packet's status word takes its place when the packet ends or writes its first word,
+       whichever comes first, and a ``no_set`` word when its SOP is skipped. A word that finds all five places taken is
+       lost, and the count of lost ones goes into the next status word that is written. A packet that owns the output
+       always has its place, which is one of the five. When a packet end and a skipped SOP find one place, the packet's
+       word takes it.
    * - read command while a response is waiting
-     - ``fab_in_ready`` is low until the response has been sent
+     - ``fab_in_ready`` is low until the response's last word is offered on ``fab_out_data``
    * - core reset in mid-traffic
      - see ``doc/plan.rst``, Resets. The output packet in progress is closed with ``flushed``, then a reset report is sent.
        The fabric side closes it at once, so a capture packet can end between the two words of a record. Read a
