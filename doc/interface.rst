@@ -415,6 +415,31 @@ so a write during a packet takes effect for the next packet. ``capture_arm`` tra
 same accepted SOP arm one capture. The core takes the first copy after its reset only as the reference for that toggle, so
 an arm that travels in it is lost. The outcome of an arm around a core reset is given under Where requests meet.
 
+Outside resets, the time from a write to the core's copy of it is bounded by the synchronizer depths. Counting
+``fabric_clk`` edges from the one that takes the word, at which the register changes, the steps are these. As for the
+settling span, the first edge after a change is taken as the one that passes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edges
+   * - the fabric side starts a copy that carries the word, when no copy is in flight
+     - by edge 2
+   * - otherwise the copy in flight, which started at edge 0 or before, completes first. The core's two-flop synchronizer
+       passes its request and the acknowledge flop follows, then the fabric's passes the acknowledge and the request drops
+     - by edge ``floor(3 T_c / T_f) + 3``
+   * - the same handshake for the drop, after which the fabric side starts the copy that carries the word
+     - by edge ``2 floor(3 T_c / T_f) + 6``
+   * - the core's two-flop synchronizer passes that copy's request, and the core takes the copy
+     - 3 ``core_clk`` edges after the copy starts
+
+The copy can be applied from the cycle that begins at that ``core_clk`` edge, which comes at most ``2 floor(3 T_c / T_f) +
+6`` ``fabric_clk`` edges and then 3 ``core_clk`` edges after the write, 8 and 3 edges or 23 ns at 1.0 ns and 2.5 ns. The
+core applies it in the first such cycle with no packet in progress and no SOP at the port, and every stage uses the new
+values from the next cycle on. A write therefore reaches a packet when its copy can be applied in a cycle before the
+packet's SOP.
+
 Output stream
 -------------
 
