@@ -280,10 +280,11 @@ are cleared at the clock edge at which the SOP sample enters S0, and errors of r
 From release 1.2 the timing loop waits until every finger reads rows from the SOP row on. A pulse's timing error is applied
 only if, in the cycle in which its row is in the combiner output register, the capture trigger's count of valid samples
 (the SOP sample is 0, see Capture mode) has reached 77 in the register that holds it, or the packet's PHR has been checked.
-At full rate the row is then 13 samples behind, so the errors of rows 0 to 63 (pulses 0 to 31) are held, and bubbles hold
-up to 12 rows more. The count wraps in a long packet, which the PHR check covers. The rows before the SOP lie on the timing
-NCO's previous grid, and an early path's mid-pulse rows there would otherwise pull ``F`` one way for 32 pulses. The carrier
-loop is not held.
+The register counts the packet's valid samples that have left S0, so it reads 77 from the cycle after sample 76 was in S0,
+whether S0 then holds sample 77 or a bubble. At full rate the row is then 13 samples behind, so the errors of rows 0 to 63
+(pulses 0 to 31) are held, and bubbles hold up to 12 rows more. The count wraps in a long packet, which the PHR check
+covers. The rows before the SOP lie on the timing NCO's previous grid, and an early path's mid-pulse rows there would
+otherwise pull ``F`` one way for 32 pulses. The carrier loop is not held.
 
 The loop latency is the number of cycles from the cycle in which the newest sample of a pulse (sample ``n`` of its row) is in S0
 to the first cycle in which the NCO control register holds the value computed from that pulse. It is 18 by the schedule above.
@@ -429,14 +430,18 @@ nothing after it. When an estimate completes, the allocator scans its bank:
 2. It places the 64-tap window at ``w = min(max(p - 16, 0), 192)``, so the window holds taps ``w .. w + 63``.
 3. It keeps the ``finger_count`` strongest taps of the window (the lower index first on a tie). A window with fewer nonzero
    taps than ``finger_count`` keeps zero taps too, and a kept zero tap can be the latest kept tap. Finger 0 gets the strongest, and
-   so on. Fingers above ``finger_count`` get a zero tap and delay 0.
+   so on. Fingers above ``finger_count`` get a zero tap and delay 0. The set keeps the ``finger_count`` in force when the
+   search ends, some cycles before the staging, so a ``finger_count`` that the core applies between an estimate's last beat
+   and its staging may or may not reach that set.
 4. With ``L`` the highest kept index, each kept finger's delay is ``L - i``, so the newest finger has delay 0. An assertion
    checks this at every allocation.
 
 The set is staged exactly 400 cycles after the cycle in which the estimate's last beat was accepted, or, if the allocator was
-still busy with the other bank, 400 cycles after that bank's set was staged. A SOP accepted at the port 400 or more cycles after that beat takes the
-set, and one accepted 399 cycles after it does not. A newly staged set replaces a staged set that no SOP has taken, and the
-replacement is counted in the next status word. The bank is free again once its set is staged.
+still busy with the other bank, 400 cycles after that bank's set was staged. A SOP accepted at the port 400 or more cycles
+after that beat takes the set, and one accepted 399 cycles after it does not. The allocator is busy up to and including the
+cycle before the other bank's set is staged, so an estimate whose last beat is accepted in that cycle finds the allocator
+busy, and its set is staged 401 cycles after that beat. A newly staged set replaces a staged set that no SOP has taken, and
+the replacement is counted in the next status word. The bank is free again once its set is staged.
 
 Capture mode
 ~~~~~~~~~~~~
@@ -489,7 +494,8 @@ Resets
 
 While either domain is in reset, and until both handshakes have completed, both sides of the FIFO and the configuration handshake
 are held empty. No port accepts a transfer while the logic behind it is in reset: ``chest_ready`` and ``fab_in_ready`` are low,
-``fab_out_valid`` is low, and samples are ignored.
+``fab_out_valid`` is low, and samples are ignored. Both clocks must run for a reset of either domain to end, power-on
+included, because a domain leaves reset only once the other domain has acknowledged its request.
 
 A core reset alone clears the core domain: the pipeline, the NCOs, the fingers, both estimate banks (marked free), the staged
 set, the decoder and the core side of the FIFO. The fabric side drops what the FIFO holds, closes an output packet in progress
