@@ -264,8 +264,8 @@ Clocks and resets
 Drive ``core_clk`` at 1.0 GHz and ``fabric_clk`` at 400 MHz, from unrelated sources if you wish. The port budgets count from the
 mean arrival of the clock at the block's port registers, as the Liberty views state, so your own clock tree should balance to
 the clock pin of the macro. Both resets are asynchronous and active low. Hold each for at least two cycles of its own clock.
-Either domain may be reset alone. The block then flushes the output path and reports the reset on the output stream
-(``doc/plan.rst``, Resets).
+Both clocks must run for a reset of either domain to end, power-on included. Either domain may be reset alone. The block then
+flushes the output path and reports the reset on the output stream (``doc/plan.rst``, Resets).
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -453,10 +453,104 @@ Configuration at start-up
 -------------------------
 
 After both resets, the output stream starts with a reset report (``0x40000003, 0, 0``). Write registers 0x01 to 0x07 with one
-write packet before the first estimate. The defaults track and decode a clean channel at two pulses per coded bit, but the
-timing frequency register should carry the drift that the ranging engine has measured, while the carrier offset comes with
-each estimate. A configuration written
-during a packet takes effect at the next packet.
+write packet before the first estimate. At the level of the bench's packets the defaults track and decode a clean channel at
+two pulses per coded bit, but the timing frequency register should carry the drift that the ranging engine has measured,
+while the carrier offset comes with each estimate. A configuration written during a packet takes effect at the next packet.
+
+Loop gains and ``combine_shift``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both detector errors grow with the combined amplitude, which doubles with each step down of ``combine_shift``, so each such
+step doubles the gain of both loops. The default ``LOOP_GAINS`` keep both loops tracking a whole packet while the strongest
+combined pulses (``comb_i``) peak between about 250 and 4,000. With the strongest path's pulses peaking at 38 in the 8-bit
+samples and taps scaled to a peak of 1,800, as in the bench's packets, that is ``combine_shift`` 6 to 9. With pulses
+peaking at 100 it is 7 to 11. Outside that range the timing loop loses the packet first.
+
+When you lower ``combine_shift`` by n, raise each of the four shifts of ``LOOP_GAINS`` by n, and raise ``soft_shift`` by n
+too. When you raise ``combine_shift``, lower them by the same amount. The loops and the soft bits then see the scale that
+they have at ``combine_shift`` 8, and in the runs below they tracked at every ``combine_shift`` from 3 to 12.
+
+The table comes from runs of the model (``model/zrx_model.py``) on one draw of a packet of ``LEN`` 103 at ``burst_length``
+5 and ``finger_count`` 5, over two paths 51 samples apart with the later one 12 dB weaker, the strong path's pulses
+peaking at 38, no drift, no carrier offset and no noise, and ``soft_shift`` set to 15 minus ``combine_shift``. The
+timing error is the largest distance of the timing fraction ``F`` from ``mu_init`` over the packet's pulses, in samples. A
+loop counts as tracking where every octet decodes and that error stays within 0.3 samples. The scaled shifts are those of
+``LOOP_GAINS`` raised by 8 minus ``combine_shift``. In every run of the table the carrier phase stayed within 11 degrees
+of its reference. The range for pulses peaking at 100 comes from the same runs at that level.
+
+.. list-table:: Tracking against ``combine_shift`` in the model
+   :header-rows: 1
+
+   * - ``combine_shift``
+     - Peak ``comb_i``
+     - Default shifts, timing error
+     - Default shifts, octets wrong
+     - Scaled shifts, timing error
+     - Scaled shifts, octets wrong
+   * - 3
+     - 29,808
+     - 0.50
+     - 99
+     - 0.15
+     - 0
+   * - 4
+     - 15,011
+     - 0.50
+     - 84
+     - 0.15
+     - 0
+   * - 5
+     - 6,740
+     - 0.42
+     - 0
+     - 0.15
+     - 0
+   * - 6
+     - 3,103
+     - 0.22
+     - 0
+     - 0.15
+     - 0
+   * - 7
+     - 1,521
+     - 0.15
+     - 0
+     - 0.15
+     - 0
+   * - 8
+     - 771
+     - 0.14
+     - 0
+     - 0.14
+     - 0
+   * - 9
+     - 396
+     - 0.19
+     - 0
+     - 0.15
+     - 0
+   * - 10
+     - 212
+     - 0.32
+     - 0
+     - 0.14
+     - 0
+   * - 11
+     - 117
+     - 0.50
+     - 92
+     - 0.14
+     - 0
+   * - 12
+     - 58
+     - 0.50
+     - 93
+     - 0.14
+     - 0
+
+With ``SCALING`` 0x05050706 (``combine_shift`` 6 and ``soft_shift`` 7) and the strong path's pulses at full scale (127),
+the combined pulses of the same channel peak near 9,000, and two draws of the packet came out with 60 and 100 of their 103
+octets wrong.
 
 Ranging engine rules
 --------------------
