@@ -495,7 +495,8 @@ When you lower ``combine_shift`` by n, raise each of the four shifts of ``LOOP_G
 too. When you raise ``combine_shift``, lower them by the same amount. The loops and the soft bits then see the scale that
 they have at ``combine_shift`` 8, and in the runs below they tracked at every ``combine_shift`` from 3 to 12.
 
-The table comes from runs of the model (``model/zrx_model.py``) on one draw of a packet of ``LEN`` 103 at ``burst_length``
+The table comes from runs of the model (``python3 runs/probes/loop_gain_probe.py default``, and ``scaled`` for the scaled
+shifts) on one draw of a packet of ``LEN`` 103 at ``burst_length``
 5 and ``finger_count`` 5, over two paths 51 samples apart with the later one 12 dB weaker, the strong path's pulses
 peaking at 38, no drift, no carrier offset and no noise, and ``soft_shift`` set to 15 minus ``combine_shift``. The
 timing error is the largest distance of the timing fraction ``F`` from ``mu_init`` over the packet's pulses, in samples. A
