@@ -595,8 +595,8 @@ Where requests meet
        check's outcome.
    * - SOP with a staged set after the last pulse of a packet with a PSDU, before its status word
      - the packet is no longer in progress and is not aborted. Its last octets and its status word are written as usual,
-       and the new packet's words follow that status word. A configuration copy that was waiting is applied before the SOP
-       (``doc/plan.rst``, Packets)
+       and the new packet's words follow that status word (``doc/plan.rst``, Packets). A configuration copy that can be
+       applied in a cycle after the last pulse and before the SOP reaches the new packet
    * - SOP with no staged set
      - skipped, a status packet with ``no_set`` is written, and a packet in progress goes on
    * - estimate completes while a set is staged
@@ -609,8 +609,8 @@ Where requests meet
      - the bank is cleared. If the engine resumes with the remaining beats, they end with ``chest_last`` before the 128th
        beat and are dropped as a framing error, and the next estimate is taken whole
    * - configuration write during a packet
-     - the fabric register changes at once, and the core applies it in the first cycle after the packet stops being in
-       progress (at its last pulse, its PHR result or its abort) in which no SOP is accepted
+     - the fabric register changes at once, and the core applies the copy as Registers gives it, once the packet is no longer
+       in progress (``doc/plan.rst``, Packets)
    * - ``capture_arm`` with data queued in the FIFO
      - capture starts at the trigger or in the first later cycle in which the FIFO is empty, and the stamps show the delay
    * - ``fab_out_ready`` held low
