@@ -36,6 +36,7 @@ module zeravshan_rx #(
   logic core_rst;
   logic core_hold;
   logic core_peer_reset;
+  logic core_reset_request;
   logic fabric_rst;
   logic fabric_hold;
   logic fabric_reset_acked;
@@ -143,6 +144,7 @@ module zeravshan_rx #(
     .core_rst          (core_rst),
     .core_hold         (core_hold),
     .core_peer_reset   (core_peer_reset),
+    .core_reset_request (core_reset_request),
     .fabric_rst        (fabric_rst),
     .fabric_hold       (fabric_hold),
     .fabric_reset_acked (fabric_reset_acked),
@@ -324,6 +326,7 @@ module zeravshan_rx #(
     .scan_en    (scan_en),
     .write_clk  (core_clk),
     .write_hold (core_hold),
+    .write_keep (core_reset_request),
     .fifo_write (fifo_write),
     .fifo_data  (fifo_data),
     .fifo_level (fifo_level),

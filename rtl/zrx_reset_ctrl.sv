@@ -8,6 +8,7 @@ module zrx_reset_ctrl (
   output logic core_rst,
   output logic core_hold,
   output logic core_peer_reset,
+  output logic core_reset_request,
   output logic fabric_rst,
   output logic fabric_hold,
   output logic fabric_reset_acked,
@@ -178,6 +179,10 @@ module zrx_reset_ctrl (
   assign core_peer_reset   = core_sees_fabric_request | core_ack;
   assign core_hold         = core_rst | core_peer_reset;
   assign fabric_hold       = fabric_rst | fabric_sees_core_request | fabric_ack;
+
+  // The core's request stands until the fabric side has held for it, which the
+  // FIFO's drop count waits for
+  assign core_reset_request = core_request;
 
   // The core has seen the fabric's reset request and holds its side of the
   // configuration handshake

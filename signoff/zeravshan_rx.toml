@@ -137,8 +137,9 @@ reason = "four-phase reset handshake between the domains, each level through a z
 scheme = "synchroniser"
 from = ["u_out_fifo.write_gray", "u_out_fifo.read_gray"]
 gated_by = ["u_reset_ctrl.core_rst", "u_reset_ctrl.core_ack", "u_reset_ctrl.u_fabric_request_sync.q",
-            "u_reset_ctrl.fabric_rst", "u_reset_ctrl.fabric_ack", "u_reset_ctrl.u_core_request_sync.q"]
-reason = "Gray-coded FIFO pointers, each through a zrx_sync that the domain's reset hold clears"
+            "u_reset_ctrl.fabric_rst", "u_reset_ctrl.fabric_ack", "u_reset_ctrl.u_core_request_sync.q",
+            "u_out_fifo.hold_seen"]
+reason = "Gray-coded FIFO pointers, each through a zrx_sync that the domain's reset hold clears, the write pointer's from the hold's second cycle so that the drop count reads the core's last pointer"
 
 [[crossing]]
 scheme = "synchroniser"
