@@ -926,6 +926,39 @@ def case_fabric_reset(seed=11):
     return builder
 
 
+def case_drop_count(seed=13):
+    builder = CaseBuilder("drop_count", 12200, seed)
+    builder.config = write_command(0x00, data_registers())
+
+    # Packet that the core_reset run's drop trials cut at a core reset
+    # Its 40 FIFO words (the PHR word, 38 data words and the status word) wait under a stall that lasts 700 cycles after
+    # the status word is written.
+    sop_cycle = 700
+    fifo_words = 40
+    quiet = 700
+    packet = data_burst(builder, sop_cycle, 150, noise=3.0)
+    builder.burst_estimate(0, packet)
+
+    # Find the status word's cycle, then stall the output from before the PHR word until well after it
+    builder.build()
+    words = [entry for entry in builder.receiver.fifo if entry[0] != "lost"]
+    status = [entry[1] for entry in words if entry[0] == "status"]
+    if len(words) != fifo_words or len(status) != 1 or words[-1][0] != "status" or words[0][0] != "phr":
+        raise model.ModelError("drop_count: the FIFO gets %d words, not the PHR word, %d data words and the status word"
+                               % (len(words), fifo_words - 2))
+    release = status[0] + quiet
+    if release >= builder.cycles - 500:
+        raise model.ModelError("drop_count: the stall ends at cycle %d, too close to the end" % release)
+    builder.stall[sop_cycle - 100:release] = True
+    builder.build()
+    if [entry[1] for entry in builder.receiver.fifo if entry[0] == "status"] != status:
+        raise model.ModelError("drop_count: the stall moves the status word")
+    check_clean(builder, [packet.expected_psdu])
+    check_margins(builder)
+    builder.figures = [("fifo_words", fifo_words), ("status_write", status[0]), ("stall_end", release)]
+    return builder
+
+
 class EarlyPlan:
     """One early-path packet of the channel case, its random content drawn before any packet is placed."""
 
@@ -1542,6 +1575,7 @@ CASES = {
     "capture_stall": case_capture_stall,
     "core_reset": case_core_reset,
     "fabric_reset": case_fabric_reset,
+    "drop_count": case_drop_count,
     "channel": case_channel,
 }
 

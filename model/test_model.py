@@ -195,7 +195,7 @@ def test_stage_and_lead_rule():
     assert builder.receiver.stage_cycles[0][1] - builder.receiver.stage_cycles[0][0] == 400
 
 
-@pytest.mark.parametrize("name", ["pairing", "window", "lead", "errors"])
+@pytest.mark.parametrize("name", ["pairing", "window", "lead", "errors", "drop_count"])
 def test_committed_case_matches_generator(name):
     folder = os.path.join(CASES_DIR, name)
     if not os.path.isdir(folder):
