@@ -46,6 +46,14 @@ module zeravshan_rx_tb;
   localparam int KIND_BOTH_RPT  = 6;
   localparam int KIND_READ      = 7;
 
+  // Drop trials: fabric_clk cycles from the end of the output stall to a core reset of DROP_RESET_CYCLES core_clk
+  // cycles, asserted DROP_PHASE ns after a fabric_clk edge, and the case that they play
+  localparam int    DROP_FIRST        = 0;
+  localparam int    DROP_LAST         = 40;
+  localparam int    DROP_RESET_CYCLES = 3;
+  localparam real   DROP_PHASE        = 0.20;
+  localparam string DROP_CASE         = "drop_count";
+
   // Fabric_clk cycles from a fabric reset to a core reset that ends the fabric reset inside the core reset's hold, and
   // from a core reset to a fabric reset whose hold the core reset ends in
   localparam int FABRIC_FIRST_LATEST   = 7;
@@ -247,6 +255,10 @@ module zeravshan_rx_tb;
   logic [31:0] readback_value;
   bit          trial_closing;
   int          trial_number;
+
+  // Drop trials
+  int          drop_trials;
+  real         watchdog_end;
 
   // Output checker
   bit     exact_on;
@@ -534,6 +546,8 @@ module zeravshan_rx_tb;
     trial_watch         = 1'b0;
     trial_header        = 0;
     overlaps            = 0;
+    drop_trials         = 0;
+    watchdog_end        = 0.0;
     watch_on            = 1'b0;
     watch_reports       = "";
     first_word_index    = -1;
@@ -1577,8 +1591,8 @@ module zeravshan_rx_tb;
     note($sformatf("%0d output words checked", words_seen));
   endtask
 
-  // Core reset pulse, two core cycles, at a given offset after a fabric edge
-  task automatic pulse_core_reset(input real phase, input bit stall);
+  // Core reset pulse, two core cycles unless told, at a given offset after a fabric edge
+  task automatic pulse_core_reset(input real phase, input bit stall, input int cycles = 2);
     @(posedge fabric_clk);
     #(phase);
     core_resets++;
@@ -1593,7 +1607,7 @@ module zeravshan_rx_tb;
     sop_on_ready     = 1'b0;
     core_reports_due++;
     note($sformatf("core reset %0d asserted %0.2f ns after a fabric_clk edge", core_resets, phase));
-    #(2.0 * core_period);
+    #(cycles * core_period);
     core_rst_n         = 1'b1;
     core_rst_low       = 1'b0;
     core_rise_edges    = core_edges;
@@ -2083,6 +2097,72 @@ module zeravshan_rx_tb;
     note($sformatf("%0d overlap trials ok", overlaps));
   endtask
 
+  // Drop trials
+
+  // One drop trial: the case's packet waits in the FIFO under its stall, and a core reset comes the given number of
+  // fabric_clk cycles after the first edge at which the output may be taken again. The words of the packet sent before
+  // the flushed trailer, or the whole packet, and the rise of DROP_WORDS in the reset report must add up to the words
+  // that the packet wrote into the FIFO.
+  task automatic drop_trial(input int delay);
+    string  what;
+    longint drop_before;
+    int     sent;
+    int     dropped;
+    int     packet_words;
+
+    drop_trials++;
+    what         = $sformatf("drop trial %0d (core reset %0d fabric_clk cycles after the stall)", drop_trials, delay);
+    packet_words = expected_count - expected_base;
+    drop_before  = drop_words_seen;
+    exp_idx      = expected_base;
+    exact_on     = 1'b1;
+    loose_on     = 1'b0;
+    start_stimulus();
+
+    // Wait for the stall and its end
+    wait (!fab_out_ready);
+    wait (fab_out_ready);
+    if (exp_idx != expected_base)
+      fail($sformatf("%s: %0d words left before the stall ended", what, exp_idx - expected_base));
+
+    // Reset the core from the given edge, counting the edge at which the first word is taken as 0
+    repeat (delay) @(posedge fabric_clk);
+    stim_active = 1'b0;
+    pulse_core_reset(DROP_PHASE, 1'b0, DROP_RESET_CYCLES);
+    wait_specials(what);
+
+    // Every word of the packet is either sent or counted
+    sent    = exp_idx - expected_base;
+    dropped = int'(drop_words_seen - drop_before);
+    if (sent + dropped != packet_words)
+      fail($sformatf("%s: %0d words sent and DROP_WORDS up by %0d, %0d in all, but the packet wrote %0d", what, sent,
+                     dropped, sent + dropped, packet_words));
+    note($sformatf("%s: %0d words sent, DROP_WORDS up by %0d", what, sent, dropped));
+
+    // Let the core take its settings again before the next packet
+    while (core_waiting)
+      @(core_tick);
+    wait_cycles(200);
+  endtask
+
+  // Drop trials on the packet of their own case, from a core reset that clears the packet numbers
+  task automatic run_drop_trials();
+    note("drop trials: core resets as a stalled packet drains");
+    case_dir = {case_root, "/", DROP_CASE};
+    load_case();
+    watchdog_end = $realtime + ((DROP_LAST - DROP_FIRST + 1) * (stim_count + 1000.0) + 120000.0) * core_period;
+    exact_on = 1'b0;
+    loose_on = 1'b1;
+    pulse_core_reset(0.90, 1'b0);
+    wait_specials("the reset before the drop trials");
+    while (core_waiting)
+      @(core_tick);
+    configure();
+    for (int delay = DROP_FIRST; delay <= DROP_LAST; delay++)
+      drop_trial(delay);
+    note($sformatf("%0d drop trials ok", drop_trials));
+  endtask
+
   task automatic release_stall(input int fabric_cycles);
     repeat (fabric_cycles) @(posedge fabric_clk);
     force_stall = 1'b0;
@@ -2172,6 +2252,7 @@ module zeravshan_rx_tb;
 
     run_arm_trials();
     run_fabric_in_core_hold();
+    run_drop_trials();
   endtask
 
   // Fabric reset in the middle of an output packet, then the case from the start
@@ -2227,14 +2308,14 @@ module zeravshan_rx_tb;
     run_core_in_fabric_hold();
   endtask
 
-  // Watchdog
+  // Watchdog, which the drop trials move on
   initial begin : watchdog
-    real limit;
     #1;
     wait (stim_count > 0);
-    limit = (8.0 * stim_count + 120000.0) * core_period;
-    #(limit);
-    fail($sformatf("watchdog: the run did not end within %0.0f ns", limit));
+    watchdog_end = (8.0 * stim_count + 120000.0) * core_period;
+    while ($realtime < watchdog_end)
+      #(watchdog_end - $realtime);
+    fail($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_end));
   end
 
   // Main sequence
