@@ -7,6 +7,10 @@ rm -rf "${FAULT_DIR}"
 mkdir -p "${FAULT_DIR}"
 status=0
 
+# Count the bench runs that design.json lists
+bench_runs=$(python3 -c "import json, sys; print(len(json.load(open(sys.argv[1]))['bench']['plusargs']))" design.json) || {
+  echo "fault-2.0: FAIL, design.json lists no bench runs"; exit 1; }
+
 # Run the bench of a copy and print the names of its failing runs
 bench_failures() {
   local copy="$1"
@@ -15,8 +19,8 @@ bench_failures() {
   signoff run "${copy}/signoff.toml" --only design,bench --out "${copy}/signoff" -j "${SIGNOFF_CORES}" \
     > "${copy}/signoff.log" 2>&1
   local logs=("${copy}"/signoff/bench/run.*.log)
-  if [ "${#logs[@]}" -ne 12 ] || ! grep -q "^PASS  design" "${copy}/signoff.log"; then
-    echo "fault-2.0: the bench of ${copy} did not run its twelve runs" >&2
+  if [ "${#logs[@]}" -ne "${bench_runs}" ] || ! grep -q "^PASS  design" "${copy}/signoff.log"; then
+    echo "fault-2.0: the bench of ${copy} ran ${#logs[@]} runs, not the ${bench_runs} of design.json" >&2
     return 1
   fi
   grep -h "FAIL at" "${logs[@]}" | sed 's/^/fault-2.0:   /' >&2
@@ -103,18 +107,22 @@ trim() {
   printf '%s' "${value%"${value##*[![:space:]]}"}"
 }
 
-# Read the cases added since the release whose streams carry only release 2.0's changes
+# Read the cases added since the release whose streams carry only release 2.0's changes. A case with a folder of its
+# own names it after its run, as RUN/FOLDER.
 new_runs=()
+new_folders=()
 new_markers=()
 new_outcomes=()
 new_texts=()
 while IFS='|' read -r run marker outcome text reason; do
   run=$(trim "${run}")
   case "${run}" in ''|'#'*) continue ;; esac
+  folder="${run#*/}"
+  run="${run%%/*}"
   marker=$(trim "${marker}")
   outcome=$(trim "${outcome}")
   text=$(trim "${text}")
-  if [ ! -d "tests/cases/${run}" ] || [ -z "$(trim "${reason}")" ]; then
+  if [ ! -d "tests/cases/${run}" ] || [ ! -d "tests/cases/${folder}" ] || [ -z "$(trim "${reason}")" ]; then
     echo "fault-2.0: FAIL, ${FAULT_NEW_CASES} names no run or no reason in: ${run} | ${marker} | ${outcome}"
     exit 1
   fi
@@ -124,6 +132,7 @@ while IFS='|' read -r run marker outcome text reason; do
     *) false ;;
   esac || { echo "fault-2.0: FAIL, ${FAULT_NEW_CASES} has an outcome that it cannot check for the ${run} run"; exit 1; }
   new_runs+=("${run}")
+  new_folders+=("${folder}")
   new_markers+=("${marker}")
   new_outcomes+=("${outcome}")
   new_texts+=("${text}")
@@ -131,13 +140,13 @@ done < "${FAULT_NEW_CASES}"
 new_list=$(printf '%s\n' "${new_runs[@]}" | sort -u | tr '\n' ' ')
 echo "fault-2.0: ${#new_runs[@]} cases added since ${FAULT_CASES_COMMIT}, in: ${new_list}"
 
-# Every run whose expected stream changed since then must hold a listed case
+# Every case folder whose expected stream changed since then, or is new, must hold a listed case
 for folder in tests/cases/*/; do
   case=$(basename "${folder}")
-  if ! git show "${FAULT_CASES_COMMIT}:tests/cases/${case}/expected.hex" | cmp -s - "${folder}expected.hex"; then
-    case " ${new_runs[*]} " in
+  if ! git show "${FAULT_CASES_COMMIT}:tests/cases/${case}/expected.hex" 2>/dev/null | cmp -s - "${folder}expected.hex"; then
+    case " ${new_folders[*]} " in
       *" ${case} "*) ;;
-      *) echo "fault-2.0: FAIL, the ${case} run's stream changed since ${FAULT_CASES_COMMIT}, with no case listed"
+      *) echo "fault-2.0: FAIL, the ${case} stream changed since ${FAULT_CASES_COMMIT}, with no case listed"
          status=1 ;;
     esac
   fi

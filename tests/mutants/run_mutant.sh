@@ -12,6 +12,10 @@ out="${MUTANT_DIR:-build/mutants}/${name}"
 config="${SIGNOFF_CONFIG:-signoff/zeravshan_rx.toml}"
 cores="${SIGNOFF_CORES:-4}"
 
+# Count the bench runs that design.json lists
+bench_runs=$(python3 -c "import json, sys; print(len(json.load(open(sys.argv[1]))['bench']['plusargs']))" design.json) || {
+  echo "${name}: FAIL, design.json lists no bench runs"; exit 1; }
+
 # Copy the RTL, bench and cases, and point a sign-off configuration at the copy
 make_copy() {
   local copy="$1"
@@ -23,14 +27,14 @@ make_copy() {
   sed "s|^design = .*|design = \"${copy}/design.json\"|" "${config}" > "${copy}/signoff.toml"
 }
 
-# Run the twelve runs of a copy and print the names of its failing runs
+# Run the bench runs of a copy and print the names of its failing runs
 bench_failures() {
   local copy="$1"
   signoff run "${copy}/signoff.toml" --only design,bench --out "${copy}/signoff" -j "${cores}" \
     > "${copy}/signoff.log" 2>&1
   local logs=("${copy}"/signoff/bench/run.*.log)
-  if [ "${#logs[@]}" -ne 12 ] || ! grep -q "^PASS  design" "${copy}/signoff.log"; then
-    echo "${name}: the bench of ${copy} did not run its twelve runs" >&2
+  if [ "${#logs[@]}" -ne "${bench_runs}" ] || ! grep -q "^PASS  design" "${copy}/signoff.log"; then
+    echo "${name}: the bench of ${copy} ran ${#logs[@]} runs, not the ${bench_runs} of design.json" >&2
     return 1
   fi
   grep -L "BENCH PASS" "${logs[@]}" | sed 's/.*run.test=\([a-z_]*\).*/\1/' | sort | tr '\n' ' '
