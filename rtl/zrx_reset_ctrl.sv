@@ -180,9 +180,10 @@ module zrx_reset_ctrl (
   assign core_hold         = core_rst | core_peer_reset;
   assign fabric_hold       = fabric_rst | fabric_sees_core_request | fabric_ack;
 
-  // The core's request stands until the fabric side has held for it, which the
-  // FIFO's drop count waits for
-  assign core_reset_request = core_request;
+  // Tell the FIFO that the core's request stands and its acknowledge has not
+  // yet been seen. The FIFO keeps its last write pointer on the crossing that
+  // long, for the drop count, and clears it with the request's drop.
+  assign core_reset_request = core_request & ~core_sees_fabric_ack;
 
   // The core has seen the fabric's reset request and holds its side of the
   // configuration handshake
