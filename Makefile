@@ -251,6 +251,9 @@ include scripts/power/power.mk
 # Lockstep of the working tree's RTL with release 2.0's
 include tests/lockstep/lockstep.mk
 
+# Drop count of the output FIFO at core resets
+include tests/drop/drop.mk
+
 # Spare cell islands and the binding of functional patches to them
 include scripts/spares/spares.mk
 

@@ -50,6 +50,8 @@ step mutant-93 make test-mutant-93
 step mutant-103 make test-mutant-103
 step lockstep make lockstep
 step lockstep-fault make lockstep-fault
+step drop-count make check-drop-count
+step drop-count-faults make test-drop-count
 step flow make ci-flow
 step spare-tests make test-spares
 step signoff-early make signoff-early
