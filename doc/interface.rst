@@ -381,7 +381,7 @@ All registers are 32 bits in the fabric domain. Fields not listed read as 0.
      - ``DROP_WORDS``
      - 31:0
      - 0
-     - FIFO words dropped by core resets (read only)
+     - FIFO words that core resets flushed unsent, words written just before a reset included (read only)
    * - 0x11
      - ``DROP_PACKETS``
      - 31:0

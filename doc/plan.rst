@@ -493,9 +493,11 @@ are held empty. No port accepts a transfer while the logic behind it is in reset
 
 A core reset alone clears the core domain: the pipeline, the NCOs, the fingers, both estimate banks (marked free), the staged
 set, the decoder and the core side of the FIFO. The fabric side drops what the FIFO holds, closes an output packet in progress
-with a trailer whose ``flushed`` flag is set, and then sends a reset report with the numbers of dropped words and packets. The
-drop counters live in the fabric domain, so a core reset does not clear them. After the core reset the fabric side sends the
-current configuration to the core again.
+with a trailer whose ``flushed`` flag is set, and then sends a reset report with the numbers of dropped words and packets.
+From the first cycle of its hold the fabric side takes no word from the FIFO, and the core keeps its last write pointer on
+the crossing until its request is acknowledged, so every word that the core wrote is either sent or counted once, those
+that had not yet crossed when the reset came included. The drop counters live in the fabric domain, so a core reset does
+not clear them. After the core reset the fabric side sends the current configuration to the core again.
 
 The fabric side keeps ``fab_in_ready`` high during its hold for a core reset, power-on included, and low from the end of
 that hold until it has seen the acknowledge of the first copy after the reset. One flop in ``zrx_config_cdc``, set when the
