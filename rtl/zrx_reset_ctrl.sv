@@ -8,6 +8,7 @@ module zrx_reset_ctrl (
   output logic core_rst,
   output logic core_hold,
   output logic core_peer_reset,
+  output logic core_reset_request,
   output logic fabric_rst,
   output logic fabric_hold,
   output logic fabric_reset_acked,
@@ -178,6 +179,11 @@ module zrx_reset_ctrl (
   assign core_peer_reset   = core_sees_fabric_request | core_ack;
   assign core_hold         = core_rst | core_peer_reset;
   assign fabric_hold       = fabric_rst | fabric_sees_core_request | fabric_ack;
+
+  // Tell the FIFO that the core's request stands and its acknowledge has not
+  // yet been seen. The FIFO keeps its last write pointer on the crossing that
+  // long, for the drop count, and clears it with the request's drop.
+  assign core_reset_request = core_request & ~core_sees_fabric_ack;
 
   // The core has seen the fabric's reset request and holds its side of the
   // configuration handshake
