@@ -318,4 +318,26 @@ failing case and fixed. The last column names the bench run (``tb/README.rst``) 
        count take from ``zrx_rx_ctrl``.
      - bench run ``config``: the three writes, each reaching the packet right after the one it was written in; bench run
        ``capture_stall``: the last capture's records stop at its last pulse
+   * - R33
+     - medium
+     - Burst length 2, a packet of ``LEN`` 150 decoded into the FIFO under a stall (40 words), the stall released, and a
+       core reset k ``fabric_clk`` cycles later. ``DROP_WORDS`` was taken from pointers a cycle old and frozen for the
+       hold, while the stream could still take the word in the read register in the hold's first cycle, so up to two
+       words were both sent and counted (42 for k up to 35, and the whole packet with 2 counted at k 36 and 37).
+     - The stream takes no word once the hold has begun, and the count is formed in the hold's second cycle from the
+       pointer of words taken and the core's last write pointer, which the core keeps on the crossing while its reset
+       request stands, so words written just before the reset are counted too (``zrx_out_fifo``, ``zrx_reset_ctrl``).
+     - bench run ``core_reset``: 41 drop trials from the ``drop_count`` case, each of which must send or count exactly 40
+       words, and which release 2.2 fails at the first; ``make check-drop-count``, 2,000 core resets at three clock ratios
+       with the core writing up to its reset, and ``make test-drop-count``, which finds release 2.2's count
+   * - R34
+     - medium
+     - The hand-off constraints of ``make views`` were the flow's own files, which source a helper of the sign-off command
+       through an environment variable and count every port budget from a clock arrival that only that helper computes. A
+       timer outside the sign-off installation stopped at ``read_sdc``, and in OpenSTA without the tree built the budgets
+       silently counted from the ideal edge.
+     - ``make views`` writes one constraints file for each mode and corner with plain budgets, counted from the routed
+       layout's clock arrival at the port registers (``flow/views_sdc.tcl``).
+     - own check ``make check-view-sdc``: each delivered file read in OpenSTA with no helper, every port budget within
+       1 ps of the flow's; ``make test-check-view-sdc``: the flow's own file, a moved budget and a misspelt port fail
 

@@ -9,7 +9,10 @@ LOCKSTEP_REFERENCE ?= fd15493
 # other domain's handshake. Give LOCKSTEP_REFERENCE_PATCHES= to compare with release 2.1 itself and see those cycles.
 # Release 2.3 ends a packet with a PSDU at its last pulse and decodes its tail behind the next packet, which changes the
 # ports where a SOP, a configuration copy or a capture record comes between a last pulse and that packet's status word.
-LOCKSTEP_REFERENCE_PATCHES ?= tests/lockstep/reference/reset-release.patch tests/lockstep/reference/packet-end.patch
+# It also counts in DROP_WORDS exactly the words that a core reset flushes, which changes the ports where a core reset meets
+# a word in flight (R33).
+LOCKSTEP_REFERENCE_PATCHES ?= tests/lockstep/reference/reset-release.patch tests/lockstep/reference/packet-end.patch \
+  tests/lockstep/reference/drop-count.patch
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_THREADS ?= 4
 LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
