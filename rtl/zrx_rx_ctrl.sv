@@ -84,6 +84,14 @@ module zrx_rx_ctrl (
   logic        held_valid;
   logic [31:0] held_status;
   logic        held_release;
+  logic        tail_enable;
+  logic        tail_clock;
+  logic        held_enable;
+  logic        held_clock;
+  logic        close_enable;
+  logic        close_clock;
+  logic        no_set_enable;
+  logic        no_set_clock;
   logic [4:0]  packet_number;
   logic        corrected_seen;
   logic        capture_armed;
@@ -249,15 +257,29 @@ module zrx_rx_ctrl (
   // Keep a packet with a PSDU as the decoding tail from its last pulse until its last octet has left
   always_ff @(posedge clk) begin
     if (rst) begin
-      tail_active  <= 1'b0;
+      tail_active <= 1'b0;
+    end else begin
+      tail_active <= psdu_end | (tail_active & ~decode_done);
+    end
+  end
+
+  // Clock the tail's status only when a packet becomes the tail
+  assign tail_enable = rst | psdu_end;
+
+  zrx_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clock)
+  );
+
+  always_ff @(posedge tail_clock) begin
+    if (rst) begin
       tail_capture <= 1'b0;
       tail_status  <= '0;
     end else begin
-      tail_active <= psdu_end | (tail_active & ~decode_done);
-      if (psdu_end) begin
-        tail_capture <= capture_packet;
-        tail_status  <= end_status;
-      end
+      tail_capture <= capture_packet;
+      tail_status  <= end_status;
     end
   end
 
@@ -277,36 +299,72 @@ module zrx_rx_ctrl (
   always_ff @(posedge clk) begin
     if (rst) begin
       held_valid    <= 1'b0;
-      held_status   <= '0;
       close_dropped <= 1'b0;
+      close_valid   <= 1'b0;
+      no_set_valid  <= 1'b0;
     end else begin
       held_valid    <= front_hold | (held_valid & ~held_release);
       close_dropped <= front_close & ~front_now & ~front_hold;
-      if (front_hold) begin
-        held_status <= front_status;
-      end
+      close_valid   <= tail_close | front_now | held_release;
+      no_set_valid  <= sop_skip;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the held close only when a close is held
+  assign held_enable = rst | front_hold;
+
+  zrx_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
     if (rst) begin
-      close_valid   <= 1'b0;
-      close_status  <= '0;
-      no_set_valid  <= 1'b0;
+      held_status <= '0;
+    end else begin
+      held_status <= front_status;
+    end
+  end
+
+  // Clock the close status only when a close goes out
+  assign close_enable = rst | tail_close | front_now | held_release;
+
+  zrx_clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (close_enable),
+    .test_enable (scan_en),
+    .gated_clk   (close_clock)
+  );
+
+  always_ff @(posedge close_clock) begin
+    if (rst) begin
+      close_status <= '0;
+    end else if (tail_close) begin
+      close_status <= tail_status;
+    end else if (front_now) begin
+      close_status <= front_status;
+    end else begin
+      close_status <= held_status;
+    end
+  end
+
+  // Clock the no_set status only at a skipped SOP
+  assign no_set_enable = rst | sop_skip;
+
+  zrx_clock_gate u_no_set_gate (
+    .clk         (clk),
+    .enable      (no_set_enable),
+    .test_enable (scan_en),
+    .gated_clk   (no_set_clock)
+  );
+
+  always_ff @(posedge no_set_clock) begin
+    if (rst) begin
       no_set_status <= '0;
     end else begin
-      close_valid   <= tail_close | front_now | held_release;
-      no_set_valid  <= sop_skip;
-      if (tail_close) begin
-        close_status <= tail_status;
-      end else if (front_now) begin
-        close_status <= front_status;
-      end else if (held_release) begin
-        close_status <= held_status;
-      end
-      if (sop_skip) begin
-        no_set_status <= {packet_number, 11'd0, 8'd0, 4'b0000, 1'b1, 3'b000};
-      end
+      no_set_status <= {packet_number, 11'd0, 8'd0, 4'b0000, 1'b1, 3'b000};
     end
   end
 
