@@ -282,6 +282,9 @@ VIEW_CORNERS = SS FF
 
 # The timing views are written from the flow's constraints without driving cells, kept out of the hand-off folder since
 # they need the helper. The hand-off constraints are written for each mode and corner with plain budgets.
+# The hand-off constraints are written in the sign-off's static timer, whose helper picks the reference registers.
+VIEW_TIMER = sta -no_init -no_splash -threads 1 -exit
+
 views: $(FINAL).gds flow/views.tcl flow/views_sdc.tcl $(wildcard flow/constraints/*.sdc)
 	@rm -rf $(VIEW_DIR)/constraints $(VIEW_DIR)/*.sdc
 	@mkdir -p $(VIEW_DIR) $(VIEW_CONSTRAINTS)
@@ -295,8 +298,8 @@ views: $(FINAL).gds flow/views.tcl flow/views_sdc.tcl $(wildcard flow/constraint
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
 	    log=$(VIEW_DIR)/views_sdc_$${mode}_$$corner.log; \
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_DATABASE=$(FINAL).odb VIEW_SPEF=$(FINAL).spef \
-	      $(PNR) flow/views_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_NETLIST=$(FINAL).v VIEW_SPEF=$(FINAL).spef \
+	      $(VIEW_TIMER) flow/views_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep "^views_sdc:" $$log; \
 	  done; \
 	done

@@ -121,8 +121,8 @@ eco-views: $(ECO_FINAL).gds flow/views.tcl flow/views_sdc.tcl
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
 	    log=$(ECO_VIEW_DIR)/views_sdc_$${mode}_$$corner.log; \
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner FLOW_DIR=$(ECO_DIR) VIEW_DIR=$(ECO_VIEW_DIR) VIEW_DATABASE=$(ECO_FINAL).odb \
-	      VIEW_SPEF=$(ECO_FINAL).spef $(PNR) flow/views_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner FLOW_DIR=$(ECO_DIR) VIEW_DIR=$(ECO_VIEW_DIR) VIEW_NETLIST=$(ECO_FINAL).v \
+	      VIEW_SPEF=$(ECO_FINAL).spef $(VIEW_TIMER) flow/views_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep "^views_sdc:" $$log; \
 	  done; \
 	done

@@ -242,8 +242,8 @@ test-check-view-sdc:
 	cp flow/constraints/zeravshan_rx_ports.sdc $(BAD)/helper_sdc/
 	cp flow/constraints/zeravshan_rx_func.sdc $(BAD)/helper_sdc/zeravshan_rx_func_ss.sdc
 	$(call expect_failure,check-view-sdc,the flow's own constraints,$(VIEW_SDC_BAD) CHECK_VIEW_SDC_DIR=$(BAD)/helper_sdc,no such variable)
-	VIEW_MODE=func VIEW_CORNER=SS VIEW_DIR=$(BAD)/plain_sdc VIEW_DATABASE=$(CHECK_FLOW_DIR)/cts.odb VIEW_SPEF= \
-	  $(PNR) flow/views_sdc.tcl > $(BAD)/plain_sdc/views_sdc.log 2>&1 || { tail -20 $(BAD)/plain_sdc/views_sdc.log; exit 1; }
+	VIEW_MODE=func VIEW_CORNER=SS VIEW_DIR=$(BAD)/plain_sdc VIEW_NETLIST=$(CHECK_SPARE_NETLIST) VIEW_SPEF= \
+	  $(PLAIN_TIMER) flow/views_sdc.tcl > $(BAD)/plain_sdc/views_sdc.log 2>&1 || { tail -20 $(BAD)/plain_sdc/views_sdc.log; exit 1; }
 	@grep "^views_sdc:" $(BAD)/plain_sdc/views_sdc.log
 	python3 tests/views/bad_sdc.py move $(BAD)/plain_sdc/zeravshan_rx_func_ss.sdc $(BAD)/moved_budget/zeravshan_rx_func_ss.sdc chest_ready 2
 	$(call expect_failure,check-view-sdc,a budget moved by 2 ps,$(VIEW_SDC_BAD) CHECK_VIEW_SDC_DIR=$(BAD)/moved_budget,budget of chest_ready differs)
