@@ -370,6 +370,36 @@ area without taps or macros, in um2.
      - 0
      - 56,031
      - 8,363
+   * - Release 2.3, sign-off run 27 (``--only`` the layout checks)
+     - b7138e1
+     - GDS in a work tree, 23 checks (FAIL: goals, standard-cell power 16.04 mW)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Release 2.3, sign-off run 29 (``--record``)
+     - 3a77068
+     - GDS from a clean checkout, whole sign-off (OPEN: mutants 25 of 30, pending row), own checks 9 of 10
+     - +24.6
+     - 0
+     - +14.1 (FF)
+     - 
+     - 0
+     - 56,993
+     - 8,470
+   * - Release 2.3, release bars, sign-off run 30
+     - 3a77068
+     - whole sign-off of run 29's layout with ``--release`` (PASS, 30 checks)
+     - +24.6
+     - 0
+     - +14.1 (FF)
+     - 
+     - 0
+     - 56,993
+     - 8,470
 
 Setup in the sign-off rows is the worst of the ``func`` corners on extracted wires, and the cell count is sign-off's
 ``placed_cells`` (taps excluded). Overflow is that of global routing after its second pass. DRC counts the markers that
@@ -381,9 +411,9 @@ design) ``signoff-run6.rst`` (runs 4 to 6 on the fixed design), ``closure.rst`` 
 (run 8 and the release bars), ``eco-status-order.rst`` (the release 1.1 ECO, runs 9 and 10), ``release-1.1.rst`` (runs 10
 and 11), ``eco-follow-phase.rst`` (the release 1.2 ECO, runs 12 and 13), ``release-1.2.rst`` (run 13), ``release-2.0.rst``
 (runs 14 to 17), ``power-2.0.rst`` (release 2.0's power and register enables, before the gating), ``release-2.1.rst``
-(runs 18 to 20 and the power trials) and ``release-2.2.rst`` (runs 21 to 26, R30's fix, the spare cells and the layout
-trials), with the spare reports of the release layout in ``spares-2.2/``. ``signoff.csv`` holds the figures of sign-off run
-25 for release 2.2 (``zeravshan_rx``), which the
+(runs 18 to 20 and the power trials) ``release-2.2.rst`` (runs 21 to 26, R30's fix, the spare cells and the layout
+trials) and ``release-2.3.rst`` (runs 27 to 30, R31 to R34), with the spare reports of the release layout in ``spares-2.2/``. ``signoff.csv`` holds the figures of sign-off run
+29 for release 2.3 (``zeravshan_rx``), which the
 sign-off's record check compares later runs with, and those of run 9 for release 1.1 (``zeravshan_rx_eco1``) and of run 12
 for release 1.2 (``zeravshan_rx_eco2``), whose configurations now live only at their release commits. The ECO's rows have no overflow, since its
 global routing was incremental. ``probes/drc_windows.py`` maps the windows that the drc check judged.
