@@ -44,7 +44,6 @@ module zrx_decoder (
   logic        decoder_restart;
   logic        acs_clear;
   logic        jobs_clear;
-  logic        decode_hold;
   logic        psdu_last_valid;
   logic [13:0] psdu_last_step;
 
@@ -80,7 +79,11 @@ module zrx_decoder (
   logic        no_set_valid;
   logic [31:0] no_set_status;
   logic        capture_hit;
-  logic        decode_capture;
+  logic        close_drop;
+  logic        decode_discard;
+  logic        phr_discard;
+  logic        phr_order_wait;
+  logic        octet_hold;
   logic        packet_stop;
   logic        close_dropped;
   logic        closing;
@@ -121,7 +124,6 @@ module zrx_decoder (
     .decoder_clear       (decoder_clear),
     .decoder_restart     (decoder_restart),
     .jobs_clear          (jobs_clear),
-    .decode_hold         (decode_hold),
     .psdu_last_valid     (psdu_last_valid),
     .psdu_last_step      (psdu_last_step),
     .phr_done            (phr_done),
@@ -134,10 +136,15 @@ module zrx_decoder (
     .no_set_valid        (no_set_valid),
     .no_set_status       (no_set_status),
     .capture_hit         (capture_hit),
-    .decode_capture      (decode_capture),
+    .close_drop          (close_drop),
+    .decode_discard      (decode_discard),
+    .phr_discard         (phr_discard),
+    .phr_order_wait      (phr_order_wait),
+    .octet_hold          (octet_hold),
     .packet_stop         (packet_stop),
     .close_dropped       (close_dropped),
     .closing             (closing),
+    .fifo_flush          (fifo_flush),
     .tail_active         (tail_active),
     .status_taken        (status_taken),
     .replaced_count      (replaced_count),
@@ -185,7 +192,6 @@ module zrx_decoder (
     .clear           (decoder_clear),
     .restart         (decoder_restart),
     .jobs_clear      (jobs_clear),
-    .phr_hold        (decode_hold),
     .tail_open       (tail_active),
     .decision_valid  (decision_valid),
     .decision_word   (decision_word),
@@ -262,7 +268,11 @@ module zrx_decoder (
     .close_status     (close_status),
     .no_set_valid     (no_set_valid),
     .no_set_status    (no_set_status),
-    .decode_capture   (decode_capture),
+    .close_drop       (close_drop),
+    .decode_discard   (decode_discard),
+    .phr_discard      (phr_discard),
+    .phr_order_wait   (phr_order_wait),
+    .octet_hold       (octet_hold),
     .capture_hit      (capture_hit),
     .carrier_phase    (carrier_phase),
     .timing_fraction  (timing_fraction),

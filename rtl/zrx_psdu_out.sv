@@ -16,9 +16,13 @@ module zrx_psdu_out (
   output logic        octet_ready,
   input  logic        close_valid,
   input  logic [31:0] close_status,
+  input  logic        close_drop,
   input  logic        no_set_valid,
   input  logic [31:0] no_set_status,
-  input  logic        decode_capture,
+  input  logic        decode_discard,
+  input  logic        phr_discard,
+  input  logic        phr_order_wait,
+  input  logic        octet_hold,
   input  logic        capture_hit,
   // Records keep only the upper bits of the NCO registers
   /* verilator lint_off UNUSEDSIGNAL */
@@ -60,9 +64,11 @@ module zrx_psdu_out (
   logic        owner_headless;
   logic        discard;
 
+  logic        phr_behind;
+  logic        phr_take;
+  logic        phr_wait;
   logic        phr_pending;
   logic [12:0] phr_held;
-  logic        phr_accept;
 
   logic        word_valid;
   logic        word_is_phr;
@@ -158,7 +164,8 @@ module zrx_psdu_out (
   // cycle until the packet stops being in progress
   assign capture_stop     = packet_stop | fifo_flush;
   assign capture_begin    = (capture_hit | capture_wait) & fifo_empty & ~closing_valid & ~close_valid & queue_empty
-                          & ~no_set_held & ~word_valid & ~phr_pending & ~owner_drop & ~fifo_flush & ~tail_active;
+                          & ~no_set_held & ~word_valid & ~phr_wait & ~phr_pending & ~owner_drop & ~fifo_flush
+                          & ~tail_active;
   assign record_now       = (capture_running | capture_begin) & ~capture_stop;
   assign record_count_now = capture_begin ? 6'd0 : record_count;
   assign stamp_now        = capture_hit ? 6'd0 : stamp;
@@ -247,10 +254,14 @@ module zrx_psdu_out (
   assign fifo_write = write_q & ~fifo_flush;
   assign fifo_data  = data_q;
 
-  // Take the PHR word and the octets of the packet, or discard them in a capture or a flushed packet
-  assign discard      = owner_drop | decode_capture;
-  assign phr_accept   = phr_valid & ~phr_error & ~close_valid & ~closing_valid & ~discard;
-  assign octet_ready  = discard | (~close_valid & ~closing_valid & ~phr_pending & ~((pack_count == 2'd3) & word_valid));
+  // Take the PHR word and the octets of the packet, or discard them in a capture or a flushed packet.
+  // A PHR word that comes while an earlier packet is still decoding or closing waits until that packet has closed, and
+  // so do the octets of a tail behind a held close.
+  assign discard      = owner_drop | decode_discard;
+  assign phr_behind   = phr_order_wait | close_valid | closing_valid;
+  assign phr_take     = phr_valid & ~phr_error & ~phr_discard;
+  assign octet_ready  = discard | (~octet_hold & ~close_valid & ~closing_valid & ~phr_pending
+                                   & ~((pack_count == 2'd3) & word_valid));
   assign octet_accept = octet_valid & octet_ready & ~discard;
 
   // Close the packet once its last word has gone
@@ -260,18 +271,25 @@ module zrx_psdu_out (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      phr_wait      <= 1'b0;
       phr_pending   <= 1'b0;
       word_valid    <= 1'b0;
       closing_valid <= 1'b0;
     end else if (fifo_flush) begin
+      phr_wait    <= 1'b0;
       phr_pending <= 1'b0;
       word_valid  <= 1'b0;
       if (close_valid) begin
         closing_valid <= 1'b1;
       end
     end else begin
-      // Hold the PHR word until the word register is free
-      if (phr_accept) begin
+      // Hold the PHR word behind an earlier packet, then until the word register is free
+      if (phr_take & phr_behind) begin
+        phr_wait <= 1'b1;
+      end else if (~phr_behind) begin
+        phr_wait <= 1'b0;
+      end
+      if ((phr_take | phr_wait) & ~phr_behind) begin
         phr_pending <= 1'b1;
       end else if (phr_pending & ~word_valid) begin
         phr_pending <= 1'b0;
@@ -294,7 +312,7 @@ module zrx_psdu_out (
   end
 
   // Clock the held PHR word only when a PHR is accepted
-  assign phr_enable = rst | (phr_accept & ~fifo_flush);
+  assign phr_enable = rst | (phr_take & ~fifo_flush);
 
   zrx_clock_gate u_phr_gate (
     .clk         (clk),
@@ -411,7 +429,8 @@ module zrx_psdu_out (
       if (lose_word & word_is_phr) begin
         owner_headless <= 1'b1;
       end
-      if (fifo_flush & (packet_active | tail_active | closing_valid | close_valid | owner_open)) begin
+      if ((fifo_flush & (packet_active | tail_active | closing_valid | close_valid | owner_open))
+          | (close_valid & close_drop)) begin
         owner_drop <= 1'b1;
       end
     end
@@ -437,7 +456,7 @@ module zrx_psdu_out (
 
   // Reserve the place of a packet's status word when the packet ends or writes its first word
   // A close whose place was lost, or whose packet the flush drops, reserves none when its packet writes later.
-  assign reserve_close = ~close_reserved & ~owner_drop & ~fifo_flush
+  assign reserve_close = ~close_reserved & ~owner_drop & ~fifo_flush & ~(close_valid & close_drop)
                        & (close_valid | (~owner_open & ~closing_valid & (send_word | send_record)));
   assign close_kept    = reserve_close & (no_set_kept ? (queue_count < 3'(QUEUE_DEPTH - 1)) : ~queue_full);
   assign close_lost    = reserve_close & ~close_kept;

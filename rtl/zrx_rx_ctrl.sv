@@ -31,7 +31,6 @@ module zrx_rx_ctrl (
   output logic        decoder_clear,
   output logic        decoder_restart,
   output logic        jobs_clear,
-  output logic        decode_hold,
   output logic        psdu_last_valid,
   output logic [13:0] psdu_last_step,
   input  logic        phr_done,
@@ -43,11 +42,16 @@ module zrx_rx_ctrl (
   output logic [31:0] close_status,
   output logic        no_set_valid,
   output logic [31:0] no_set_status,
+  output logic        close_drop,
   output logic        capture_hit,
-  output logic        decode_capture,
+  output logic        decode_discard,
+  output logic        phr_discard,
+  output logic        phr_order_wait,
+  output logic        octet_hold,
   output logic        packet_stop,
   output logic        close_dropped,
   input  logic        closing,
+  input  logic        fifo_flush,
   output logic        tail_active,
   input  logic        status_taken,
   output logic [7:0]  replaced_count,
@@ -66,22 +70,44 @@ module zrx_rx_ctrl (
   logic [13:0] step;
   logic        last_pulse;
   logic        length_zero;
-  logic        last_passed;
   logic        phr_end;
   logic        psdu_end;
   logic        progress_end;
   logic        abort;
   logic        packet_clear;
   logic        packet_started;
+  logic        out_free;
+  logic [1:0]  tail_count;
+  logic        tail_done;
   logic        tail_capture;
+  logic        tail_flushed;
   logic [31:0] tail_status;
   logic        tail_close;
+  logic        tail_take;
+  logic        tail_load;
+  logic        second_active;
+  logic        second_done;
+  logic        second_take;
+  logic        second_capture;
+  logic        second_flushed;
+  logic [31:0] second_status;
+  logic        second_enable;
+  logic        second_clock;
+  logic        done_first;
+  logic        done_second;
+  logic        held_ahead;
+  logic [1:0]  held_tails;
+  logic        close_issue;
+  logic [1:0]  order_ahead;
+  logic        phr_result;
+  logic [1:0]  phr_ahead;
   logic        front_close;
   logic [31:0] front_status;
   logic        close_wait;
   logic        front_now;
   logic        front_hold;
   logic        held_valid;
+  logic        held_flushed;
   logic [31:0] held_status;
   logic        held_release;
   logic        tail_enable;
@@ -96,6 +122,7 @@ module zrx_rx_ctrl (
   logic        corrected_seen;
   logic        capture_armed;
   logic        capture_packet;
+  logic        front_flushed;
   logic [31:0] abort_status;
   logic [31:0] end_status;
   logic        trigger_start;
@@ -142,12 +169,10 @@ module zrx_rx_ctrl (
   // A packet tracks from the edge at which its SOP is accepted until loop tracking ends for it
   assign tracking = receiving | (rows_pending != 4'd0);
 
-  // End the packet in progress on a PHR error, an empty PSDU or its last pulse.
-  // A PHR check that comes after the last pulse, behind the previous packet's decoding, ends it at once.
+  // End the packet in progress on a PHR error, an empty PSDU or its last pulse
   assign length_zero  = (phr_length == 10'd0);
-  assign last_passed  = psdu_last_valid & (step > psdu_last_step);
   assign phr_end      = packet_active & ~sop_q & phr_done & (phr_error | length_zero);
-  assign psdu_end     = packet_active & ~sop_q & ((pulse_take & last_pulse) | last_passed);
+  assign psdu_end     = packet_active & ~sop_q & pulse_take & last_pulse;
   assign progress_end = phr_end | psdu_end;
   assign abort        = sop_accept & packet_active & ~progress_end;
 
@@ -254,17 +279,60 @@ module zrx_rx_ctrl (
   assign end_status   = {packet_number, 11'd0, 8'd0, 1'b0, capture_packet, 3'b000, 1'b0, phr_done & phr_error,
                          phr_done ? (phr_corrected & ~phr_error) : corrected_seen};
 
-  // Keep a packet with a PSDU as the decoding tail from its last pulse until its last octet has left
+  // Order the closes of ended packets: up to two decoding tails and one held close, in packet order.
+  // A tail closes within 600 cycles of its last pulse, and a later packet's last pulse comes at least 377 cycles after
+  // the previous one, so a third tail never forms.
+  assign out_free     = ~close_valid & ~closing;
+  assign tail_count   = {1'b0, tail_active} + {1'b0, second_active};
+  assign done_first   = decode_done & tail_active & ~tail_done;
+  assign done_second  = decode_done & tail_done & second_active;
+  assign held_ahead   = held_valid & (held_tails == 2'd0);
+  assign tail_close   = tail_active & (tail_done | done_first) & ~held_ahead & out_free;
+  assign held_release = held_valid & (held_tails == 2'd0) & out_free;
+  assign close_issue  = tail_close | held_release;
+  assign front_close  = abort | phr_end;
+  assign front_status = abort ? abort_status : end_status;
+  assign close_wait   = tail_active | ~out_free;
+  assign front_now    = front_close & ~close_wait & ~held_valid;
+  assign front_hold   = front_close & ~front_now & (held_release | ~held_valid);
+  assign octet_hold   = held_ahead;
+
+  // Take a packet that reaches its last pulse as the first tail, or as the second behind a tail that stays
+  assign tail_take   = psdu_end & (~tail_active | (tail_close & ~second_active));
+  assign second_take = psdu_end & ~tail_take;
+  assign tail_load   = tail_take | (tail_close & second_active);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      tail_active <= 1'b0;
+      tail_active   <= 1'b0;
+      tail_done     <= 1'b0;
+      second_active <= 1'b0;
+      second_done   <= 1'b0;
+      held_tails    <= '0;
     end else begin
-      tail_active <= psdu_end | (tail_active & ~decode_done);
+      tail_active   <= tail_take | (tail_close ? second_active : tail_active);
+      second_active <= second_take | (second_active & ~tail_close);
+      if (tail_close) begin
+        tail_done <= second_active & (second_done | done_second);
+      end else begin
+        tail_done <= tail_done | done_first;
+      end
+      if (second_take | tail_close) begin
+        second_done <= 1'b0;
+      end else begin
+        second_done <= second_done | done_second;
+      end
+      if (front_hold) begin
+        held_tails <= tail_count - {1'b0, tail_close};
+      end else if (tail_close & (held_tails != 2'd0)) begin
+        held_tails <= held_tails - 2'd1;
+      end
     end
   end
 
-  // Clock the tail's status only when a packet becomes the tail
-  assign tail_enable = rst | psdu_end;
+  // Clock each tail's status only when a packet enters it
+  assign tail_enable   = rst | tail_load;
+  assign second_enable = rst | second_take;
 
   zrx_clock_gate u_tail_gate (
     .clk         (clk),
@@ -277,25 +345,87 @@ module zrx_rx_ctrl (
     if (rst) begin
       tail_capture <= 1'b0;
       tail_status  <= '0;
-    end else begin
+    end else if (tail_take) begin
       tail_capture <= capture_packet;
       tail_status  <= end_status;
+    end else begin
+      tail_capture <= second_capture;
+      tail_status  <= second_status;
     end
   end
 
-  assign decode_capture = tail_active ? tail_capture : capture_packet;
+  zrx_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_enable),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
 
-  // Close the tail first. A close of the packet in progress that comes while the tail or its close is still open waits
-  // in a holding register, so that status words leave in packet order. A second one in that time is dropped and counted.
-  assign tail_close   = tail_active & decode_done;
-  assign front_close  = abort | phr_end;
-  assign front_status = abort ? abort_status : end_status;
-  assign close_wait   = tail_active | close_valid | closing;
-  assign held_release = held_valid & ~close_wait;
-  assign front_now    = front_close & ~close_wait & ~held_valid;
-  assign front_hold   = front_close & ~front_now & (held_release | ~held_valid);
-  assign decode_hold  = close_wait | held_valid;
+  always_ff @(posedge second_clock) begin
+    if (rst) begin
+      second_capture <= 1'b0;
+      second_status  <= '0;
+    end else begin
+      second_capture <= capture_packet;
+      second_status  <= end_status;
+    end
+  end
 
+  // Mark each packet that a FIFO flush finds in progress, decoding or waiting to close, so that it writes nothing more.
+  // A packet whose SOP is accepted in the flush cycle is not marked.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      front_flushed  <= 1'b0;
+      tail_flushed   <= 1'b0;
+      second_flushed <= 1'b0;
+      held_flushed   <= 1'b0;
+    end else begin
+      if (sop_accept) begin
+        front_flushed <= 1'b0;
+      end else if (fifo_flush & packet_active) begin
+        front_flushed <= 1'b1;
+      end
+      if (tail_load) begin
+        tail_flushed <= (tail_take ? front_flushed : second_flushed) | fifo_flush;
+      end else if (fifo_flush & tail_active) begin
+        tail_flushed <= 1'b1;
+      end
+      if (second_take) begin
+        second_flushed <= front_flushed | fifo_flush;
+      end else if (fifo_flush & second_active) begin
+        second_flushed <= 1'b1;
+      end
+      if (front_hold) begin
+        held_flushed <= front_flushed | fifo_flush;
+      end else if (fifo_flush & held_valid) begin
+        held_flushed <= 1'b1;
+      end
+    end
+  end
+
+  // Discard the octets of a capture or a flushed packet, and its PHR word, as well as the PHR word of an aborted packet
+  assign phr_result     = phr_done & packet_active & ~sop_q;
+  assign decode_discard = (tail_active & ~tail_done) ? (tail_capture | tail_flushed)
+                        : second_active ? (second_capture | second_flushed)
+                        : (capture_packet | front_flushed);
+  assign phr_discard    = capture_packet | front_flushed | ~phr_result;
+
+  // Count the closes that must go out before the PHR word of the packet in progress, from its check on
+  assign order_ahead = tail_count + {1'b0, held_valid};
+  assign phr_order_wait = phr_result ? (order_ahead != {1'b0, close_issue}) : (phr_ahead != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phr_ahead <= '0;
+    end else if (phr_result) begin
+      phr_ahead <= order_ahead - {1'b0, close_issue};
+    end else if (close_issue & (phr_ahead != 2'd0)) begin
+      phr_ahead <= phr_ahead - 2'd1;
+    end
+  end
+
+  // Issue a close when its turn comes. A close of the packet in progress that comes while an earlier one is open waits
+  // in a holding register. A second one in that time is dropped and counted.
   always_ff @(posedge clk) begin
     if (rst) begin
       held_valid    <= 1'b0;
@@ -304,8 +434,8 @@ module zrx_rx_ctrl (
       no_set_valid  <= 1'b0;
     end else begin
       held_valid    <= front_hold | (held_valid & ~held_release);
-      close_dropped <= front_close & ~front_now & ~front_hold;
-      close_valid   <= tail_close | front_now | held_release;
+      close_dropped <= front_close & ~front_now & ~front_hold & ~front_flushed & ~fifo_flush;
+      close_valid   <= close_issue | front_now;
       no_set_valid  <= sop_skip;
     end
   end
@@ -341,12 +471,16 @@ module zrx_rx_ctrl (
   always_ff @(posedge close_clock) begin
     if (rst) begin
       close_status <= '0;
+      close_drop   <= 1'b0;
     end else if (tail_close) begin
       close_status <= tail_status;
+      close_drop   <= tail_flushed | fifo_flush;
     end else if (front_now) begin
       close_status <= front_status;
+      close_drop   <= front_flushed | fifo_flush;
     end else begin
       close_status <= held_status;
+      close_drop   <= held_flushed | fifo_flush;
     end
   end
 
@@ -372,7 +506,7 @@ module zrx_rx_ctrl (
   assign trigger_start = sop_q & in_valid & in_sop;
   assign index_now     = trigger_start ? 16'd0 : sample_index;
   assign trigger_match = in_valid & (trigger_start | trigger_counting) & (index_now == cfg_capture_trigger);
-  assign capture_hit   = trigger_match & capture_packet;
+  assign capture_hit   = trigger_match & capture_packet & ~front_flushed & ~fifo_flush;
 
   // Open the timing loop once 77 valid samples from the SOP sample on have entered S0 when a pulse row is at the
   // combiner output (row 64 at full rate, 13 cycles behind S0), so that every finger reads rows from the SOP row on.

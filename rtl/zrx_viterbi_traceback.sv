@@ -7,7 +7,6 @@ module zrx_viterbi_traceback (
   input  logic        clear,
   input  logic        restart,
   input  logic        jobs_clear,
-  input  logic        phr_hold,
   input  logic        tail_open,
   input  logic        decision_valid,
   input  logic [63:0] decision_word,
@@ -30,9 +29,6 @@ module zrx_viterbi_traceback (
   output logic        decode_done
 );
 
-  localparam logic [1:0]  JOB_PHR      = 2'd0;
-  localparam logic [1:0]  JOB_PERIODIC = 2'd1;
-  localparam logic [1:0]  JOB_FINAL    = 2'd2;
   localparam logic [13:0] PHR_LAST     = 14'd24;
   localparam logic [13:0] FIRST_WINDOW = 14'd280;
   localparam logic [13:0] WINDOW_STEP  = 14'd192;
@@ -55,6 +51,15 @@ module zrx_viterbi_traceback (
   logic [5:0]   final_job_octets;
   logic         final_enable;
   logic         final_clock;
+  logic         final_next;
+  logic         final_first;
+  logic         final_second;
+  logic         queued_request;
+  logic [8:0]   queued_address;
+  logic [8:0]   queued_reads;
+  logic [5:0]   queued_octets;
+  logic         queued_enable;
+  logic         queued_clock;
   logic         base_enable;
   logic         base_clock;
   logic         hit_phr;
@@ -65,7 +70,6 @@ module zrx_viterbi_traceback (
   logic         final_request;
 
   logic         busy;
-  logic         start_phr;
   logic         start_periodic;
   logic         start_final;
   logic         start_any;
@@ -73,7 +77,7 @@ module zrx_viterbi_traceback (
   logic [5:0]   final_octets;
 
   logic         job_active;
-  logic [1:0]   job_kind;
+  logic         job_final;
   logic [5:0]   job_octets;
   logic         reading;
   logic [8:0]   read_address;
@@ -82,11 +86,23 @@ module zrx_viterbi_traceback (
   logic         read_issue;
   logic         read_pending;
   logic         read_bank;
+  logic         read_phr;
   logic         word_valid;
+  logic         word_phr;
+  logic         job_word;
   logic [63:0]  word;
   logic [5:0]   state;
   logic [8:0]   emit_left;
   logic [6:0]   skip_left;
+
+  logic         phr_reading;
+  logic         phr_issue;
+  logic [8:0]   phr_address;
+  logic [4:0]   phr_reads_left;
+  logic         phr_word;
+  logic [5:0]   phr_state;
+  logic [4:0]   phr_emit_left;
+  logic [18:0]  phr_shift;
 
   logic [255:0] buffer;
   logic         draining;
@@ -107,6 +123,10 @@ module zrx_viterbi_traceback (
   logic         trace_clock;
   logic         buffer_enable;
   logic         buffer_clock;
+  logic         phr_read_enable;
+  logic         phr_read_clock;
+  logic         phr_trace_enable;
+  logic         phr_trace_clock;
 
   // Reset the packet's own steps and requests at its first pulse, or when it is aborted
   assign front_reset = clear | restart;
@@ -114,16 +134,19 @@ module zrx_viterbi_traceback (
   // Write each decision word at its address, ahead of any read of that bank.
   // A packet's steps start at address 0, or follow the previous packet's steps while that packet is still being decoded,
   // so that its last traceback reads words that the new packet does not overwrite.
+  // The PHR traceback reads ahead of the other jobs, so that its result keeps its schedule behind such a packet.
   assign bank_write_data = decision_word;
+  assign phr_reading     = (phr_reads_left != 5'd0);
+  assign phr_issue       = phr_reading & ~(decision_valid & (write_address[8] == phr_address[8]));
   assign read_blocked    = decision_valid & (write_address[8] == read_address[8]);
-  assign read_issue      = reading & ~read_blocked;
+  assign read_issue      = reading & ~read_blocked & ~phr_reading;
 
   assign bank0_write   = decision_valid & ~write_address[8];
   assign bank1_write   = decision_valid & write_address[8];
-  assign bank0_enable  = bank0_write | (read_issue & ~read_address[8]);
-  assign bank1_enable  = bank1_write | (read_issue & read_address[8]);
-  assign bank0_address = bank0_write ? write_address[7:0] : read_address[7:0];
-  assign bank1_address = bank1_write ? write_address[7:0] : read_address[7:0];
+  assign bank0_enable  = bank0_write | (phr_issue & ~phr_address[8]) | (read_issue & ~read_address[8]);
+  assign bank1_enable  = bank1_write | (phr_issue & phr_address[8]) | (read_issue & read_address[8]);
+  assign bank0_address = bank0_write ? write_address[7:0] : phr_reading ? phr_address[7:0] : read_address[7:0];
+  assign bank1_address = bank1_write ? write_address[7:0] : phr_reading ? phr_address[7:0] : read_address[7:0];
 
   // Detect the steps that start a traceback.
   // The final traceback also starts when the PHR check comes after the last step has been written.
@@ -132,13 +155,11 @@ module zrx_viterbi_traceback (
   assign hit_periodic = decision_valid & (write_step == periodic_step) & ~hit_final;
   assign final_due    = last_settled & ~final_seen & (hit_final | (write_step > last_step));
 
-  // Start one traceback at a time, once the previous octets have left.
-  // A PHR traceback also waits until the previous packet has closed, so that packets leave in order.
+  // Start one periodic or final traceback at a time, once the previous octets have left
   assign busy           = job_active | draining;
   assign start_periodic = periodic_request & ~busy;
   assign start_final    = final_request & ~busy & ~periodic_request;
-  assign start_phr      = phr_request & ~busy & ~periodic_request & ~final_request & ~phr_hold;
-  assign start_any      = start_phr | start_periodic | start_final;
+  assign start_any      = start_periodic | start_final;
 
   // Keep the packet's last step from its PHR check on, also after the next SOP
   always_ff @(posedge clk) begin
@@ -189,11 +210,7 @@ module zrx_viterbi_traceback (
       periodic_request <= 1'b0;
       final_seen       <= 1'b0;
     end else begin
-      if (hit_phr) begin
-        phr_request <= 1'b1;
-      end else if (start_phr) begin
-        phr_request <= 1'b0;
-      end
+      phr_request <= hit_phr;
       if (hit_periodic) begin
         periodic_request <= 1'b1;
       end else if (start_periodic) begin
@@ -203,19 +220,44 @@ module zrx_viterbi_traceback (
     end
   end
 
-  // Keep the final request through the next packet's first steps
+  // Queue the final requests of up to two packets, kept through the next packet's first steps.
+  // A request that finds the first place taken and not leaving waits in the second.
+  assign final_next   = final_request & ~start_final;
+  assign final_second = final_due & (final_next | (start_final & queued_request));
+  assign final_first  = (final_due & ~final_second) | (start_final & queued_request);
+
   always_ff @(posedge clk) begin
     if (rst | jobs_clear) begin
-      final_request <= 1'b0;
-    end else if (final_due) begin
-      final_request <= 1'b1;
-    end else if (start_final) begin
-      final_request <= 1'b0;
+      final_request  <= 1'b0;
+      queued_request <= 1'b0;
+    end else begin
+      final_request  <= final_first | final_next;
+      queued_request <= final_second | (queued_request & ~start_final);
     end
   end
 
-  // Clock the final traceback's start and sizes only when it is requested
-  assign final_enable = rst | jobs_clear | final_due;
+  // Clock the final traceback's start and sizes only when a request takes a place
+  assign final_enable  = rst | jobs_clear | final_first;
+  assign queued_enable = rst | jobs_clear | final_second;
+
+  zrx_clock_gate u_queued_gate (
+    .clk         (clk),
+    .enable      (queued_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queued_clock)
+  );
+
+  always_ff @(posedge queued_clock) begin
+    if (rst | jobs_clear) begin
+      queued_address <= '0;
+      queued_reads   <= '0;
+      queued_octets  <= '0;
+    end else begin
+      queued_address <= base_address + last_step[8:0];
+      queued_reads   <= final_reads;
+      queued_octets  <= final_octets;
+    end
+  end
 
   zrx_clock_gate u_final_gate (
     .clk         (clk),
@@ -229,6 +271,10 @@ module zrx_viterbi_traceback (
       final_address    <= '0;
       final_job_reads  <= '0;
       final_job_octets <= '0;
+    end else if (start_final & queued_request) begin
+      final_address    <= queued_address;
+      final_job_reads  <= queued_reads;
+      final_job_octets <= queued_octets;
     end else begin
       final_address    <= base_address + last_step[8:0];
       final_job_reads  <= final_reads;
@@ -304,12 +350,14 @@ module zrx_viterbi_traceback (
       job_active   <= 1'b0;
       read_pending <= 1'b0;
       read_bank    <= 1'b0;
+      read_phr     <= 1'b0;
     end else begin
-      read_pending <= read_issue;
-      read_bank    <= read_address[8];
+      read_pending <= phr_issue | read_issue;
+      read_bank    <= phr_reading ? phr_address[8] : read_address[8];
+      read_phr     <= phr_issue;
       if (start_any) begin
         job_active <= 1'b1;
-      end else if (word_valid & (emit_left == 9'd1)) begin
+      end else if (job_word & (emit_left == 9'd1)) begin
         job_active <= 1'b0;
       end
     end
@@ -327,16 +375,13 @@ module zrx_viterbi_traceback (
 
   always_ff @(posedge job_clock) begin
     if (rst | jobs_clear) begin
-      job_kind   <= JOB_PHR;
-      job_octets <= '0;
-    end else if (start_phr) begin
-      job_kind   <= JOB_PHR;
+      job_final  <= 1'b0;
       job_octets <= '0;
     end else if (start_periodic) begin
-      job_kind   <= JOB_PERIODIC;
+      job_final  <= 1'b0;
       job_octets <= 6'd24;
     end else begin
-      job_kind   <= JOB_FINAL;
+      job_final  <= 1'b1;
       job_octets <= final_job_octets;
     end
   end
@@ -356,10 +401,6 @@ module zrx_viterbi_traceback (
       reading      <= 1'b0;
       read_address <= '0;
       reads_left   <= '0;
-    end else if (start_phr) begin
-      reading      <= 1'b1;
-      read_address <= base_address + PHR_LAST[8:0];
-      reads_left   <= 9'd25;
     end else if (start_periodic) begin
       reading      <= 1'b1;
       read_address <= base_address + periodic_step[8:0];
@@ -377,14 +418,18 @@ module zrx_viterbi_traceback (
     end
   end
 
-  // Register the word read from the bank
+  // Register the word read from the bank, marked as the PHR traceback's or the job's
   always_ff @(posedge clk) begin
     if (rst | jobs_clear) begin
       word_valid <= 1'b0;
+      word_phr   <= 1'b0;
     end else begin
       word_valid <= read_pending;
+      word_phr   <= read_phr;
     end
   end
+
+  assign job_word = word_valid & ~word_phr;
 
   // Clock the word only when a read returns
   assign word_enable = rst | jobs_clear | read_pending;
@@ -405,7 +450,7 @@ module zrx_viterbi_traceback (
   end
 
   // Trace one step back per word, skipping the tail or the convergence steps, clocked only at a start or a word
-  assign trace_enable = rst | jobs_clear | start_any | word_valid;
+  assign trace_enable = rst | jobs_clear | start_any | job_word;
 
   zrx_clock_gate u_trace_gate (
     .clk         (clk),
@@ -419,10 +464,6 @@ module zrx_viterbi_traceback (
       state     <= '0;
       emit_left <= '0;
       skip_left <= '0;
-    end else if (start_phr) begin
-      state     <= '0;
-      emit_left <= 9'd25;
-      skip_left <= 7'd6;
     end else if (start_periodic) begin
       state     <= '0;
       emit_left <= 9'd256;
@@ -444,10 +485,9 @@ module zrx_viterbi_traceback (
   assign octet_valid = draining;
   assign octet       = buffer[7:0];
   assign octet_taken = draining & octet_ready;
-  assign phr_bits    = buffer[18:0];
 
   // Clock the buffer only when a bit enters or an octet leaves
-  assign buffer_enable = rst | jobs_clear | (job_active & word_valid & (skip_left == 7'd0)) | octet_taken;
+  assign buffer_enable = rst | jobs_clear | (job_active & job_word & (skip_left == 7'd0)) | octet_taken;
 
   zrx_clock_gate u_buffer_gate (
     .clk         (clk),
@@ -459,7 +499,7 @@ module zrx_viterbi_traceback (
   always_ff @(posedge buffer_clock) begin
     if (rst | jobs_clear) begin
       buffer <= '0;
-    end else if (job_active & word_valid & (skip_left == 7'd0)) begin
+    end else if (job_active & job_word & (skip_left == 7'd0)) begin
       buffer <= {buffer[254:0], state[5]};
     end else begin
       buffer <= {8'd0, buffer[255:8]};
@@ -471,16 +511,12 @@ module zrx_viterbi_traceback (
     if (rst | jobs_clear) begin
       draining    <= 1'b0;
       octets_left <= '0;
-      phr_valid   <= 1'b0;
       decode_done <= 1'b0;
     end else begin
-      phr_valid   <= 1'b0;
       decode_done <= 1'b0;
-      if (job_active & word_valid & (emit_left == 9'd1)) begin
-        if (job_kind == JOB_PHR) begin
-          phr_valid <= 1'b1;
-        end else if (job_octets == 6'd0) begin
-          decode_done <= (job_kind == JOB_FINAL);
+      if (job_active & job_word & (emit_left == 9'd1)) begin
+        if (job_octets == 6'd0) begin
+          decode_done <= job_final;
         end else begin
           draining    <= 1'b1;
           octets_left <= job_octets;
@@ -489,9 +525,68 @@ module zrx_viterbi_traceback (
         octets_left <= octets_left - 6'd1;
         if (octets_left == 6'd1) begin
           draining    <= 1'b0;
-          decode_done <= (job_kind == JOB_FINAL);
+          decode_done <= job_final;
         end
       end
+    end
+  end
+
+  // Read the PHR's steps from step 24 down, clocked only at its start and its reads
+  assign phr_read_enable = rst | front_reset | phr_request | phr_issue;
+
+  zrx_clock_gate u_phr_read_gate (
+    .clk         (clk),
+    .enable      (phr_read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (phr_read_clock)
+  );
+
+  always_ff @(posedge phr_read_clock) begin
+    if (rst | front_reset) begin
+      phr_address    <= '0;
+      phr_reads_left <= '0;
+    end else if (phr_request) begin
+      phr_address    <= base_address + PHR_LAST[8:0];
+      phr_reads_left <= 5'd25;
+    end else begin
+      phr_address    <= phr_address - 9'd1;
+      phr_reads_left <= phr_reads_left - 5'd1;
+    end
+  end
+
+  // Trace the PHR back from state 0. The first six words are its tail, whose bits the 19 later ones push out.
+  assign phr_word         = word_valid & word_phr & (phr_emit_left != 5'd0);
+  assign phr_trace_enable = rst | front_reset | phr_request | phr_word;
+  assign phr_bits         = phr_shift;
+
+  zrx_clock_gate u_phr_trace_gate (
+    .clk         (clk),
+    .enable      (phr_trace_enable),
+    .test_enable (scan_en),
+    .gated_clk   (phr_trace_clock)
+  );
+
+  always_ff @(posedge phr_trace_clock) begin
+    if (rst | front_reset) begin
+      phr_state     <= '0;
+      phr_emit_left <= '0;
+      phr_shift     <= '0;
+    end else if (phr_request) begin
+      phr_state     <= '0;
+      phr_emit_left <= 5'd25;
+    end else begin
+      phr_state     <= {phr_state[4:0], word[phr_state]};
+      phr_emit_left <= phr_emit_left - 5'd1;
+      phr_shift     <= {phr_shift[17:0], phr_state[5]};
+    end
+  end
+
+  // Mark the PHR bits complete after the last word
+  always_ff @(posedge clk) begin
+    if (rst | front_reset) begin
+      phr_valid <= 1'b0;
+    end else begin
+      phr_valid <= phr_word & (phr_emit_left == 5'd1);
     end
   end
 
