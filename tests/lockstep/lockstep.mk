@@ -10,9 +10,11 @@ LOCKSTEP_REFERENCE ?= fd15493
 # Release 2.3 ends a packet with a PSDU at its last pulse and decodes its tail behind the next packet, which changes the
 # ports where a SOP, a configuration copy or a capture record comes between a last pulse and that packet's status word.
 # It also counts in DROP_WORDS exactly the words that a core reset flushes, which changes the ports where a core reset meets
-# a word in flight (R33).
+# a word in flight (R33). Release 2.4 keeps the PHR check on its schedule behind a decoding packet, orders up to two
+# decoding packets and a held close, and stops every packet that a fabric reset's flush finds (R35, R36), which changes
+# the ports where a packet's PHR check or last pulse, or a fabric reset, comes while an earlier packet is still decoding.
 LOCKSTEP_REFERENCE_PATCHES ?= tests/lockstep/reference/reset-release.patch tests/lockstep/reference/packet-end.patch \
-  tests/lockstep/reference/drop-count.patch
+  tests/lockstep/reference/drop-count.patch tests/lockstep/reference/packet-order.patch
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_THREADS ?= 4
 LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
