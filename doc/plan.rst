@@ -308,15 +308,13 @@ combiner output register:
 * The decision word of trellis step 24 is written 12 cycles later, and so is that of every later step after its last
   pulse.
 * The PHR traceback reads the words of steps 24 down to 0, one a cycle, from the second cycle after the write of step 24.
-  A cycle in which a later step's word is written carries no read, since the write goes first.
+  A cycle in which a later step's word is written carries no read, since the write goes first. The PHR traceback has the
+  read port ahead of the other tracebacks, so a previous packet that is still being decoded does not delay it.
 * The check gives its result five cycles after the 25th read.
 
 At full rate with ``B`` 2 the reads lose three cycles to the writes of steps 25 to 27, so the result comes 46 cycles after
-the last PHR pulse and 23 more pulses are applied. This schedule holds when the previous packet has been decoded to its end
-by the packet's first pulse. Otherwise the PHR traceback starts only once that packet's status word has been written (see
-below), and the result comes later. If it comes only after the packet's last pulse has passed, which needs a SOP within a few
-hundred cycles of the previous packet's last pulse and a PSDU of a few octets, the packet stops being in progress in the
-cycle after the result, and its pulses up to then have been tracked.
+the last PHR pulse and 23 more pulses are applied. The writes block at most one read in eight cycles, so the result always
+comes before the last pulse of a packet with a PSDU, whose first PSDU step alone takes ``2 * B`` pulses.
 
 A SOP is accepted if ``sample_valid`` and ``sample_sop`` are high, the core is out of reset, ``rx_enable`` is set and a finger
 set is staged. The SOP row then takes the newest staged set, which is no longer staged. A SOP with ``rx_enable`` clear is
@@ -331,13 +329,19 @@ between the last pulse and the result of a packet that ends with its PHR aborts 
 and the application of configuration copies follow the same span.
 
 A packet with a PSDU is still being decoded after its last pulse: its last traceback, its last octets and its status word
-follow within 600 cycles, whatever SOP comes meanwhile. The next packet is received and despread from its own first
-pulse on, its decision words follow the previous packet's in the survivor memory, and its PHR traceback waits until the
-previous packet's status word has been written, so the next packet's words always follow that status word. A close of the
-next packet that comes before then (an abort, or the result of a packet that ends with its PHR) waits in a holding
-register of the receive control and is written right after it. A second such close while the first one waits is lost and
-counted in bits 15:12 of the next status word. That takes three accepted SOPs within those 600 cycles, the last two at
-least 400 cycles apart (Allocation of the fingers).
+follow within 600 cycles, whatever SOP comes meanwhile. The next packet is received, despread and decoded from its own
+first pulse on, and its decision words follow the previous packet's in the survivor memory. Its PHR check keeps the
+schedule above, and its last pulse can come while the previous packet is still being decoded. Up to two packets are then
+decoded behind the packet in progress, the later one's last traceback after the earlier one's. A third never forms, since
+a packet's last pulse comes at least 377 cycles after the previous packet's (68 valid samples, the 100 PHR pulses and the
+PSDU's first steps, two samples a pulse) and its decoding ends within 600 cycles of it.
+
+Words leave in packet order whatever the decoder's timing. A PHR word waits until every earlier packet's status word has
+been written, and so do the octets of a packet behind an earlier close. A close that comes while an earlier packet is
+still open (an abort, or the result of a packet that ends with its PHR) waits in a holding register of the receive control
+and is written in its turn. A second such close while the first one waits is lost and counted in bits 15:12 of the next
+status word. That takes three accepted SOPs within those 600 cycles, the last two at least 400 cycles apart (Allocation of
+the fingers).
 
 Burst and polarity
 ~~~~~~~~~~~~~~~~~~
@@ -549,9 +553,11 @@ The RTL differs from a plain reading of this rule in three details, and the rule
 A fabric reset alone clears the fabric domain: the registers return to their defaults, the counters clear, and the stream ports
 drop any packet in progress. An output packet that the reset cuts ends without ``fab_out_last`` and without a trailer, and
 the receiver of the stream discards it when it sees the reset report. The core side of the FIFO is flushed with it, and the
-core writes nothing more of the packet in progress, neither its later words nor its status word, so the rest of a PSDU never
-appears as a new packet. The core takes the default configuration at the next packet boundary. After the reset the fabric side
-sends a reset report.
+core writes nothing more of any packet whose SOP it accepted before the flush: neither the packet in progress, nor a packet
+still being decoded behind it, nor a close waiting in the holding register writes a later word or its status word, so the
+rest of a PSDU never appears as a new packet. A packet whose SOP is accepted in the cycle of the flush or later is written as
+usual. The core takes the default configuration at the next packet boundary. After the reset the fabric side sends a reset
+report.
 
 Feedthrough
 ~~~~~~~~~~~
