@@ -411,8 +411,9 @@ module zrx_rx_ctrl (
   assign phr_discard    = capture_packet | front_flushed | ~phr_result;
 
   // Count the closes that must go out before the PHR word of the packet in progress, from its check on
+  // A close issued in the cycle of the result still holds the word, since the output sees it a cycle later.
   assign order_ahead = tail_count + {1'b0, held_valid};
-  assign phr_order_wait = phr_result ? (order_ahead != {1'b0, close_issue}) : (phr_ahead != 2'd0);
+  assign phr_order_wait = phr_result ? (order_ahead != 2'd0) : (phr_ahead != 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
