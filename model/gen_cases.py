@@ -107,10 +107,11 @@ def data_registers(ctrl=0x1, gains=DATA_GAINS, scaling=DATA_SCALING, carrier_fre
 class CaseBuilder:
     """Collects the bursts, estimates and port events of one case and writes its folder."""
 
-    def __init__(self, name, cycles, seed, bubble_rate=0.0, forced_bubbles=(), noise_draws=None):
+    def __init__(self, name, cycles, seed, bubble_rate=0.0, forced_bubbles=(), noise_draws=None, noise_split=None):
         self.name = name
         self.cycles = cycles
         self.noise_draws = noise_draws
+        self.noise_split = noise_split
         self.rng = np.random.default_rng(seed)
         valid = np.ones(cycles, dtype=bool)
         if bubble_rate > 0:
@@ -133,6 +134,7 @@ class CaseBuilder:
         self.late_cycle = None
         self.late_cycles = []
         self.late_groups = {}
+        self.fabric_resets = {}
         self.stall = np.zeros(cycles, dtype=bool)
         self.figures = []
 
@@ -183,14 +185,22 @@ class CaseBuilder:
 
     def stimulus(self):
         # Draw a fixed count when asked, so that the noise of a sample does not depend on the length of the case
-        # Samples beyond that count draw theirs afterwards.
-        draws = self.noise_draws or self.samples
-        noise_i = self.rng.standard_normal(draws)[:self.samples]
-        noise_q = self.rng.standard_normal(draws)[:self.samples]
-        extra = self.samples - len(noise_i)
+        # Samples beyond that count draw theirs afterwards, and those from the split cycle on from a generator of their
+        # own, so that adding them changes no earlier sample.
+        split = self.samples
+        if self.noise_split is not None:
+            split = self.sample_at(self.noise_split[0])
+        draws = self.noise_draws or split
+        noise_i = self.rng.standard_normal(draws)[:split]
+        noise_q = self.rng.standard_normal(draws)[:split]
+        extra = split - len(noise_i)
         if extra > 0:
             noise_i = np.concatenate([noise_i, self.rng.standard_normal(extra)])
             noise_q = np.concatenate([noise_q, self.rng.standard_normal(extra)])
+        if split < self.samples:
+            later = np.random.default_rng(self.noise_split[1])
+            noise_i = np.concatenate([noise_i, later.standard_normal(self.samples - split)])
+            noise_q = np.concatenate([noise_q, later.standard_normal(self.samples - split)])
         noise = self.noise * (noise_i + 1j * noise_q)
         sample_i, sample_q = tx.quantize(self.signal + noise)
         words = np.zeros(self.cycles, dtype=np.int64)
@@ -205,6 +215,8 @@ class CaseBuilder:
         for cycle, group in self.late_groups.items():
             words[cycle] |= 1 << 21 | group << 22
         words[self.stall] |= 1 << 20
+        for cycle, length in self.fabric_resets.items():
+            words[cycle] |= 1 << model.FABRIC_RESET_BIT | length << model.FABRIC_RESET_LENGTH_SHIFT
         self.peak = int(max(np.abs(sample_i).max(), np.abs(sample_q).max()))
         self.clipped = int(np.sum((np.abs(sample_i) >= 127) | (np.abs(sample_q) >= 127)))
         return [int(word) for word in words]
@@ -224,7 +236,9 @@ class CaseBuilder:
             if os.path.exists(path):
                 os.remove(path)
         write_lines(os.path.join(folder, "config.hex"), ["%09x" % ((last << 32) | data) for last, data in self.config])
-        write_lines(os.path.join(folder, "stimulus.hex"), ["%06x" % word for word in self.case.stimulus])
+        # Widen the lines only for a case with fabric resets, whose lengths take bits 26:24
+        width = 7 if max(self.case.stimulus) >> 24 else 6
+        write_lines(os.path.join(folder, "stimulus.hex"), ["%0*x" % (width, word) for word in self.case.stimulus])
         write_lines(os.path.join(folder, "chest.hex"), ["%017x" % ((last << 64) | data) for last, data in self.chest])
         if self.config_late:
             write_lines(os.path.join(folder, "config_late.hex"),
@@ -258,11 +272,13 @@ def check_clean(builder, expected_psdus):
                                    % (builder.name, packet.number, errors, packet.flags))
 
 
-def check_margins(builder, margin=400, inside=None):
+def check_margins(builder, margin=400, inside=None, tails=()):
     """Check that no event depends on an estimated latency.
 
     `inside` is a packet that ends with its PHR, whose end the model times exactly. A configuration copy that arrives
-    well inside it is applied in the cycle after its check, and the next SOP may follow that cycle.
+    well inside it is applied in the cycle after its check, and the next SOP may follow that cycle. `tails` are packets
+    that end with their PHR while the packet before them is still being decoded, whose check's result is exact though
+    their words wait, so the next SOP only has to follow that result.
     """
     receiver = builder.receiver
     exact = set()
@@ -271,6 +287,16 @@ def check_margins(builder, margin=400, inside=None):
         following = [packet for packet in receiver.packets if packet.sop_cycle > inside.sop_cycle][:1]
         exact = {id(inside)} | {id(packet) for packet in following if packet.sop_cycle > result}
     status_cycles = [entry[1] for entry in receiver.fifo if entry[0] == "status"]
+
+    # The default copy of a fabric reset leaves the fabric side with its handshake, so keep every packet boundary clear
+    # of that span. A boundary before the reset line meets no copy of it.
+    for kind, *values in receiver.margins:
+        if kind == "reset_config":
+            for packet in receiver.packets:
+                for cycle in (packet.sop_cycle, packet.stop_cycle):
+                    if cycle is not None and values[0] <= cycle < values[0] + margin:
+                        raise model.ModelError("%s: packet %d starts or stops at cycle %d, close to the fabric reset "
+                                               "at cycle %d" % (builder.name, packet.number, cycle, values[0]))
     for kind, *values in receiver.margins:
         if kind == "event-status":
             event, status = values
@@ -285,6 +311,8 @@ def check_margins(builder, margin=400, inside=None):
         for other in receiver.packets:
             if other.sop_cycle > packet.sop_cycle and packet.end_cycle is not None:
                 if packet.flags & model.STATUS_ABORTED or (packet is inside and id(other) in exact):
+                    continue
+                if packet in tails and other.sop_cycle >= packet.phr_timing.result + LAST_PULSE_MARGIN:
                     continue
                 if packet.last_pulse_cycle is not None:
                     if other.sop_cycle < packet.last_pulse_cycle + LAST_PULSE_MARGIN:
@@ -576,7 +604,8 @@ def case_wraps(seed=6):
 
 
 def case_errors(seed=7):
-    builder = CaseBuilder("errors", ERRORS_CYCLES, seed, noise_draws=ERRORS_DRAWS)
+    builder = CaseBuilder("errors", ERRORS_CYCLES + tail_phr_cycles(), seed, noise_draws=ERRORS_DRAWS,
+                          noise_split=(ERRORS_CYCLES, [seed, 4]))
     builder.config = write_command(0x00, data_registers())
     psdus = []
 
@@ -652,15 +681,21 @@ def case_errors(seed=7):
     empty, aborting = abort_before_check(builder, ABORT_CHECK_SOP, np.random.default_rng([seed, 1]), two.taps)
     psdus.append(aborting.expected_psdu)
 
+    # PHR-only packets whose checks give their results while the packet before them is still being decoded
+    trials = tail_phr_trials(builder, ERRORS_CYCLES + TAIL_PHR_START, np.random.default_rng([seed, 3]))
+
     builder.build()
-    check_clean(builder, [psdus[0], None, None, psdus[1], psdus[2], psdus[3], None, None, None, None, psdus[4]])
-    check_margins(builder, inside=builder.receiver.packets[7])
+    tail_psdus = [psdu for first, _, after in trials for psdu in (first.expected_psdu, None, after.expected_psdu)]
+    check_clean(builder, [psdus[0], None, None, psdus[1], psdus[2], psdus[3], None, None, None, None, psdus[4]] +
+                tail_psdus)
+    tail_packets = builder.receiver.packets[11:]
+    check_margins(builder, inside=builder.receiver.packets[7], tails=tail_packets[1::3])
     framing = [cycle for cycle, kind in builder.receiver.status_events if kind == "framing"]
-    if len(framing) != 2 or len(builder.receiver.stage_cycles) != 11:
+    if len(framing) != 2 or len(builder.receiver.stage_cycles) != 11 + 3 * len(trials):
         raise model.ModelError("errors: framing events %s, stages %s" % (framing, builder.receiver.stage_cycles))
     flags = [packet.flags for packet in builder.receiver.packets]
     wanted = [model.STATUS_PHR_CORRECTED, model.STATUS_PHR_ERROR, model.STATUS_ABORTED, 0, 0, 0, 0,
-              model.STATUS_PHR_ERROR, model.STATUS_CAPTURE, model.STATUS_ABORTED, 0]
+              model.STATUS_PHR_ERROR, model.STATUS_CAPTURE, model.STATUS_ABORTED, 0] + [0] * (3 * len(trials))
     if flags != wanted:
         raise model.ModelError("errors: packet flags %s, expected %s" % (flags, wanted))
     timing = check_phr_only(builder, builder.receiver.packets[7], builder.receiver.packets[8])
@@ -673,6 +708,7 @@ def case_errors(seed=7):
                        ("capture_sop", capture_sop), ("capture_gap", capture_sop - timing.result),
                        ("capture_trigger_cycle", capture_sop + 1 + CAPTURE_TRIGGER)]
     builder.figures += check_abort_before_check(builder, builder.receiver.packets[9], builder.receiver.packets[10])
+    builder.figures += check_tail_phr(builder, tail_packets, trials)
     return builder
 
 
@@ -1069,6 +1105,136 @@ def case_drop_count(seed=13):
     check_margins(builder)
     builder.figures = [("fifo_words", fifo_words), ("status_write", status[0]), ("stall_end", release)]
     return builder
+
+
+# Fabric resets while a packet's last traceback runs, a case folder that the fabric_reset run plays after its trials
+# Each trial sends packet A of FLUSH_FIRST_LENGTH octets, whose last pulse is at the combiner output in cycle L, and
+# packet B of FLUSH_SECOND_LENGTH octets from cycle L + FLUSH_SECOND_SOP. In the second form packet C, whose set is
+# staged after B's SOP, aborts B during its PHR. A fabric reset follows while A's last traceback runs or, in the second
+# form, soon after C's SOP. fab_out_stall is set from FLUSH_STALL_LEAD cycles after A's SOP to FLUSH_STALL_TAIL cycles
+# after the reset, so that the flush empties the FIFO. Late group 0 restores the registers FLUSH_RESTORE cycles after
+# the reset, and packet D, FLUSH_LATER_GAP cycles after the last pulse of B or C, must come whole.
+FLUSH_FIRST_LENGTH = 47
+FLUSH_SECOND_LENGTH = 30
+FLUSH_THIRD_LENGTH = 20
+FLUSH_LATER_LENGTH = 10
+FLUSH_SECOND_SOP = 68
+FLUSH_THIRD_LEAD = 450
+FLUSH_STALL_LEAD = 100
+FLUSH_STALL_TAIL = 300
+FLUSH_RESTORE = 600
+FLUSH_LATER_GAP = 700
+FLUSH_NEXT_GAP = 800
+FLUSH_START = 1500
+FLUSH_END = 2000
+
+# Reset length in fabric_clk cycles, reset line and SOP of C (None in the first form), both in cycles after L
+FLUSH_TRIALS = ((2, 113, None), (3, 230, None), (4, 75, None), (5, 170, None), (6, 140, None), (7, 200, None),
+                (7, 155, 150), (2, 230, 150), (5, 200, 172), (3, 214, 194), (6, 226, 216), (4, 325, 260))
+
+
+def last_pulse_offset(length):
+    """Cycles from a SOP to the packet's last pulse at the combiner output, at full rate with burst_length 2."""
+    return 1 + model.COMBINER_DELAY + packet_samples(length) - 2
+
+
+def flush_span(reset_length, reset, third):
+    """Cycles from the SOP of A to that of the next trial's A."""
+    if third is None:
+        last = FLUSH_SECOND_SOP + last_pulse_offset(FLUSH_SECOND_LENGTH)
+    else:
+        last = third + last_pulse_offset(FLUSH_THIRD_LENGTH)
+    return last_pulse_offset(FLUSH_FIRST_LENGTH) + last + FLUSH_LATER_GAP + last_pulse_offset(FLUSH_LATER_LENGTH) + \
+        FLUSH_NEXT_GAP
+
+
+def case_fabric_flush(seed=14):
+    cycles = FLUSH_START + sum(flush_span(*trial) for trial in FLUSH_TRIALS) + FLUSH_END
+    builder = CaseBuilder("fabric_flush", cycles, seed)
+    builder.config = write_command(0x00, data_registers())
+    builder.config_late = write_command(0x00, data_registers())
+
+    sop = FLUSH_START
+    trials = []
+    for reset_length, reset, third in FLUSH_TRIALS:
+        first = data_burst(builder, sop, FLUSH_FIRST_LENGTH, noise=3.0, drift=0.0)
+        builder.burst_estimate(sop - 1254, first)
+        last = sop + last_pulse_offset(FLUSH_FIRST_LENGTH)
+
+        # B right after A's last pulse, and C, whose SOP aborts B, in the second form
+        second_sop = last + FLUSH_SECOND_SOP
+        second = data_burst(builder, second_sop, FLUSH_SECOND_LENGTH, noise=3.0, drift=0.0)
+        builder.burst_estimate(second_sop - 1254, second)
+        bursts = [first, second]
+        if third is None:
+            end = second_sop + last_pulse_offset(FLUSH_SECOND_LENGTH)
+        else:
+            third_sop = last + third
+            bursts.append(data_burst(builder, third_sop, FLUSH_THIRD_LENGTH, noise=3.0, drift=0.0))
+            builder.burst_estimate(third_sop - FLUSH_THIRD_LEAD - 254, bursts[-1])
+            end = third_sop + last_pulse_offset(FLUSH_THIRD_LENGTH)
+
+        # The reset under a stall from before A's first word, and the registers restored after it
+        builder.fabric_resets[last + reset] = reset_length
+        builder.stall[sop + FLUSH_STALL_LEAD:last + reset + FLUSH_STALL_TAIL] = True
+        builder.late_groups[last + reset + FLUSH_RESTORE] = 0
+
+        # D after the packets that the reset drops
+        later_sop = end + FLUSH_LATER_GAP
+        later = data_burst(builder, later_sop, FLUSH_LATER_LENGTH, noise=3.0, drift=0.0)
+        builder.burst_estimate(later_sop - 1254, later)
+        trials.append((bursts, later))
+        sop = later_sop + last_pulse_offset(FLUSH_LATER_LENGTH) + FLUSH_NEXT_GAP
+
+    builder.build()
+    check_clean(builder, [psdu for bursts, later in trials for psdu in [None] * len(bursts) + [later.expected_psdu]])
+    check_margins(builder)
+    builder.figures = check_flush(builder, trials)
+    return builder
+
+
+def check_flush(builder, trials):
+    """Check that each reset drops every word of A, B and C, and that its report is followed by D whole."""
+    receiver = builder.receiver
+    packets = list(receiver.packets)
+    stream_packets = []
+    for last, data in receiver.stream:
+        if not stream_packets or stream_packets[-1][-1][0]:
+            stream_packets.append([])
+        stream_packets[-1].append((last, data))
+    headers = [words[0][1] for words in stream_packets[1:]]
+    figures = []
+    for index, ((bursts, later), (reset_length, reset, third)) in enumerate(zip(trials, FLUSH_TRIALS)):
+        dropped = packets[:len(bursts)]
+        kept = packets[len(bursts)]
+        del packets[:len(bursts) + 1]
+        failures = []
+        last = dropped[0].last_pulse_cycle
+        cycle, length = receiver.fabric_resets[index]
+        if (cycle - last, length) != (reset, reset_length) or dropped[1].sop_cycle - last != FLUSH_SECOND_SOP:
+            failures.append("A's last pulse at %d, B's SOP at %d, the reset at %d" % (last, dropped[1].sop_cycle,
+                                                                                     cycle))
+        if not all(packet.cut for packet in dropped) or kept.cut:
+            failures.append("the reset cuts packets %s" % [packet.number for packet in packets if packet.cut])
+        if third is not None and (dropped[1].flags != model.STATUS_ABORTED or dropped[2].sop_cycle - last != third or
+                                  not dropped[1].sop_cycle < dropped[2].sop_cycle < cycle):
+            failures.append("C at %d does not abort B before the reset" % dropped[2].sop_cycle)
+        staged = [stage for _, stage in receiver.stage_cycles if dropped[1].sop_cycle < stage <= dropped[-1].sop_cycle]
+        if third is not None and len(staged) != 1:
+            failures.append("C's set is not staged between the SOPs of B and C")
+        expected = [model.FABRIC_RESET_REPORT, 0x10000000 | (FLUSH_LATER_LENGTH << 2)]
+        if headers[2 * index:2 * index + 2] != expected or kept.flags or kept.length != FLUSH_LATER_LENGTH:
+            failures.append("the stream holds %s after the reset" % ["%08x" % word for word in
+                                                                       headers[2 * index:2 * index + 2]])
+        if failures:
+            raise model.ModelError("%s: trial %d: %s" % (builder.name, index + 1, "; ".join(failures)))
+        figures.append(("flush_%d" % (index + 1), "reset=%d length=%d a_last_pulse=%d b_sop=L%+d c_sop=%s reset=L%+d "
+                        "d_sop=%d" % (cycle, length, last, dropped[1].sop_cycle - last,
+                                      "-" if third is None else "L%+d" % third, reset, kept.sop_cycle)))
+    if len(headers) != 2 * len(trials) or packets:
+        raise model.ModelError("%s: %d packets after the power-on report, not %d" % (builder.name, len(headers),
+                                                                                    2 * len(trials)))
+    return figures
 
 
 class EarlyPlan:
@@ -1617,6 +1783,110 @@ ABORT_CHECK_LENGTH = 20
 ABORT_ESTIMATE_LEAD = 300
 
 
+# PHR-only packets behind a decoding packet, after the abort before a check in the errors case
+# Each trial sends packet A of one length from TAIL_PHR_LENGTHS, so that its last step falls at every point of the
+# traceback period, then packet B with LEN 0 over one path 68 valid samples after A's last pulse, and packet C of
+# TAIL_PHR_NEXT_LENGTH octets TAIL_PHR_AFTER cycles after B's check gives its result. A is still being decoded when B's
+# check comes. B's estimate ends TAIL_PHR_LEAD cycles before its SOP, and C's while the allocator still scans B's, so
+# that C's set is staged 400 cycles after B's, and no estimate is sent while a staged set waits.
+TAIL_PHR_LENGTHS = tuple(range(33, 57))
+TAIL_PHR_START = 1000
+TAIL_PHR_LEAD = 550
+TAIL_PHR_NEXT_LEAD = 60
+TAIL_PHR_AFTER = 75
+TAIL_PHR_NEXT_LENGTH = 10
+TAIL_PHR_GAP = 700
+TAIL_PHR_END = 1500
+
+
+def tail_phr_span(length, after=TAIL_PHR_AFTER):
+    """Cycles from the SOP of packet A to that of the next trial's A, at full rate."""
+    empty_sop = packet_samples(length) - 2 + TAIL_GAP
+    return empty_sop + phr_check_cycle(0) + after + packet_samples(TAIL_PHR_NEXT_LENGTH) + TAIL_PHR_GAP
+
+
+def tail_phr_cycles():
+    return TAIL_PHR_START + sum(tail_phr_span(length) for length in TAIL_PHR_LENGTHS) + TAIL_PHR_END
+
+
+def tail_phr_trials(builder, start, rng, lengths=TAIL_PHR_LENGTHS, after=TAIL_PHR_AFTER):
+    """Add the trials from the SOP of the first packet A at cycle `start`, drawing their content from `rng`.
+
+    C's SOP comes `after` cycles after B's check gives its result.
+    """
+    shared = builder.rng
+    builder.rng = rng
+    trials = []
+    sop = start
+    for length in lengths:
+        first = data_burst(builder, sop, length, noise=3.0, drift=0.0)
+        builder.burst_estimate(sop - 1254, first)
+
+        # B over one path, its estimate ending well before its SOP
+        empty_sop = next_sop_after(builder, first, length)
+        empty = tx.Burst(builder.sample_at(empty_sop), tx.phr_bits(0), [], data_channel(rng, spread=(0,)),
+                         amplitude=38.0, carrier_step=CARRIER_STEP, phase=rng.uniform(0, 2 * math.pi), drift=0.0)
+        builder.add_burst(empty, 8, noise=3.0)
+        empty_last = builder.burst_estimate(empty_sop - TAIL_PHR_LEAD - 254, empty)
+
+        # C after B's check, its estimate ending while the allocator scans B's
+        next_sop = phr_check_cycle(empty_sop) + after
+        following = data_burst(builder, next_sop, TAIL_PHR_NEXT_LENGTH, noise=3.0, drift=0.0)
+        builder.burst_estimate(empty_last + TAIL_PHR_NEXT_LEAD, following)
+        trials.append((first, empty, following))
+        sop = sop + tail_phr_span(length, after)
+    builder.rng = shared
+    return trials
+
+
+def check_tail_phr(builder, packets, trials, lengths=TAIL_PHR_LENGTHS):
+    """Check that each B ends by its check on the schedule while A may still be decoded, with its words after A's."""
+    receiver = builder.receiver
+    order = {id(entry): index for index, entry in enumerate(receiver.fifo)}
+    stages = dict(receiver.stage_cycles)
+    figures = []
+    for index, (first, empty, after) in enumerate(trials):
+        a, b, c = packets[3 * index:3 * index + 3]
+        failures = []
+        last = a.last_pulse_cycle
+        if a.length != lengths[index]:
+            failures.append("packet A has LEN %s" % a.length)
+        if b.sop_cycle - last != TAIL_GAP - 1 - model.COMBINER_DELAY:
+            failures.append("B's SOP comes %d cycles after A's last pulse" % (b.sop_cycle - last))
+        result = b.phr_timing.result if b.phr_timing is not None else None
+        if result != phr_check_cycle(b.sop_cycle) or result >= last + model.TAIL_LIMIT:
+            failures.append("B's check gives its result at %s, off its schedule or after A's decoding" % result)
+        if b.flags or b.length != 0 or c.sop_cycle != (result or 0) + TAIL_PHR_AFTER:
+            failures.append("B ends with flags 0x%02x and LEN %s, C starts at %d" % (b.flags, b.length, c.sop_cycle))
+
+        # B's PHR word and status word follow A's status word, and C's words follow them
+        words = [[order[id(entry)] for entry in receiver.fifo if len(entry) > 3 and entry[3] is packet and
+                  entry[0] != "lost"] for packet in (a, b, c)]
+        kinds = [entry[0] for entry in receiver.fifo if len(entry) > 3 and entry[3] is b]
+        if kinds != ["phr", "status"] or not max(words[0]) < min(words[1]) <= max(words[1]) < min(words[2]):
+            failures.append("B writes %s out of packet order" % kinds)
+
+        # C's set is staged 400 cycles after B's, and each set before the SOP that takes it
+        b_stage = stages.get(empty_estimate_end(receiver, b))
+        c_stage = [stage for _, stage in receiver.stage_cycles if b.sop_cycle < stage < c.sop_cycle]
+        if b_stage is None or c_stage != [b_stage + model.STAGE_DELAY]:
+            failures.append("C's set is staged at %s, B's at %s" % (c_stage, b_stage))
+        if failures:
+            raise model.ModelError("%s: trial %d (A with LEN %d): %s" % (builder.name, index + 1, lengths[index],
+                                                                         "; ".join(failures)))
+        figures.append(("tail_phr_%d" % lengths[index],
+                        "a_sop=%d a_last_pulse=%d b_sop=L%+d b_result=L%+d c_sop=L%+d b_stage=L%+d c_stage=L%+d"
+                        % (a.sop_cycle, last, b.sop_cycle - last, result - last, c.sop_cycle - last, b_stage - last,
+                           c_stage[0] - last)))
+    return figures
+
+
+def empty_estimate_end(receiver, packet):
+    """Cycle of the last beat of the estimate whose set a packet's SOP takes, the latest staged before it."""
+    staged = [(stage, beat) for beat, stage in receiver.stage_cycles if stage <= packet.sop_cycle]
+    return max(staged)[1]
+
+
 def abort_before_check(builder, sop, rng, taps, before_result=1):
     """Send a packet with LEN 0 from cycle `sop` and a data packet whose SOP comes `before_result` cycles before the
     first packet's PHR result."""
@@ -1688,6 +1958,7 @@ CASES = {
     "core_reset": case_core_reset,
     "fabric_reset": case_fabric_reset,
     "drop_count": case_drop_count,
+    "fabric_flush": case_fabric_flush,
     "channel": case_channel,
 }
 

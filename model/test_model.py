@@ -195,7 +195,7 @@ def test_stage_and_lead_rule():
     assert builder.receiver.stage_cycles[0][1] - builder.receiver.stage_cycles[0][0] == 400
 
 
-@pytest.mark.parametrize("name", ["pairing", "window", "lead", "errors", "drop_count"])
+@pytest.mark.parametrize("name", ["pairing", "window", "lead", "errors", "drop_count", "fabric_flush"])
 def test_committed_case_matches_generator(name):
     folder = os.path.join(CASES_DIR, name)
     if not os.path.isdir(folder):
@@ -433,3 +433,108 @@ def test_kept_phase_lags_turn_the_old_phase_half_a_turn():
     # The untuned run has its steps elsewhere and its records equal to themselves
     with pytest.raises(model.ModelError, match="phase steps by"):
         gen_cases.check_kept_phase(first, kept, first.receiver)
+
+
+# Packets that end with their PHR behind a packet still being decoded
+
+def tail_phr_case(length, after=gen_cases.TAIL_PHR_AFTER, seed=35):
+    builder = gen_cases.CaseBuilder("tail_phr", 9000, seed)
+    builder.config = gen_cases.write_command(0x00, gen_cases.data_registers())
+    trial, = gen_cases.tail_phr_trials(builder, 1500, np.random.default_rng(seed), lengths=(length,), after=after)
+    builder.build()
+    return builder, trial
+
+
+def test_phr_check_behind_a_decoding_packet_keeps_its_schedule():
+    builder, trial = tail_phr_case(56)
+    first, empty, after = builder.receiver.packets
+    assert empty.phr_timing.result == gen_cases.phr_check_cycle(empty.sop_cycle) == first.last_pulse_cycle + 312
+    assert empty.flags == 0 and after.flags == 0
+    gen_cases.check_tail_phr(builder, builder.receiver.packets, [trial], lengths=(56,))
+    gen_cases.check_margins(builder, tails=[empty])
+
+    # The PHR word and the status word of B follow A's status word
+    kinds = [(entry[0], entry[3].number) for entry in builder.receiver.fifo if entry[0] != "data"]
+    assert kinds == [("phr", 1), ("status", 1), ("phr", 2), ("status", 2), ("phr", 3), ("status", 3)]
+    assert (0x10000000, (2 << 27)) in status_packets(builder.receiver.stream)
+
+
+def test_sop_before_the_result_behind_a_decoding_packet_still_aborts():
+    builder, trial = tail_phr_case(40, after=-1)
+    first, empty, after = builder.receiver.packets
+    assert after.sop_cycle == empty.phr_timing.aborted == gen_cases.phr_check_cycle(empty.sop_cycle) - 1
+    assert empty.flags == model.STATUS_ABORTED and empty.stop_cycle == after.sop_cycle
+    assert [entry[3].number for entry in builder.receiver.fifo if entry[0] == "status"] == [1, 2, 3]
+    with pytest.raises(model.ModelError, match="trial 1"):
+        gen_cases.check_tail_phr(builder, builder.receiver.packets, [trial], lengths=(40,))
+
+
+def test_abort_behind_a_decoding_packet_waits_for_its_status_word():
+    # C aborts B during its PHR, 150 cycles after A's last pulse
+    builder = gen_cases.CaseBuilder("abort_tail", 9000, 37)
+    builder.config = gen_cases.write_command(0x00, gen_cases.data_registers())
+    first = gen_cases.data_burst(builder, 1500, 40, noise=3.0, drift=0.0)
+    builder.burst_estimate(1500 - 1254, first)
+    last = 1500 + gen_cases.last_pulse_offset(40)
+    for sop, length, lead in ((last + 68, 30, 1000), (last + 150, 20, 450)):
+        burst = gen_cases.data_burst(builder, sop, length, noise=3.0, drift=0.0)
+        builder.burst_estimate(sop - lead - 254, burst)
+    builder.build()
+    first, second, third = builder.receiver.packets
+    assert first.last_pulse_cycle == last and second.phr_timing is None and second.flags == model.STATUS_ABORTED
+    assert second.close_waited and second.end_cycle == first.end_cycle + 1 > second.stop_cycle == third.sop_cycle
+    assert [entry[3].number for entry in builder.receiver.fifo if entry[0] == "status"] == [1, 2, 3]
+
+
+def test_final_words_follow_a_periodic_block_started_just_before():
+    builder, trial = tail_phr_case(56)
+    first = builder.receiver.packets[0]
+    words = [entry[2] for entry in builder.receiver.fifo if entry[0] == "data" and entry[3] is first]
+    octets = [(word >> (8 * index)) & 0xFF for word in words for index in range(4)][:56]
+    assert octets == trial[0].expected_psdu
+
+
+# Fabric resets that the stimulus places
+
+def flush_case(stall=True, second_offset=gen_cases.FLUSH_SECOND_SOP, reset=113, seed=36):
+    builder = gen_cases.CaseBuilder("flush", 9000, seed)
+    builder.config = gen_cases.write_command(0x00, gen_cases.data_registers())
+    builder.config_late = gen_cases.write_command(0x00, gen_cases.data_registers())
+    sop = 1500
+    first = gen_cases.data_burst(builder, sop, gen_cases.FLUSH_FIRST_LENGTH, noise=3.0, drift=0.0)
+    builder.burst_estimate(sop - 1254, first)
+    last = sop + gen_cases.last_pulse_offset(gen_cases.FLUSH_FIRST_LENGTH)
+    second = gen_cases.data_burst(builder, last + second_offset, gen_cases.FLUSH_SECOND_LENGTH, noise=3.0, drift=0.0)
+    builder.burst_estimate(last - 1000, second)
+    builder.fabric_resets[last + reset] = 2
+    if stall:
+        builder.stall[sop + gen_cases.FLUSH_STALL_LEAD:last + reset + gen_cases.FLUSH_STALL_TAIL] = True
+    builder.late_groups[last + reset + gen_cases.FLUSH_RESTORE] = 0
+    builder.build()
+    return builder
+
+
+def test_fabric_reset_drops_every_packet_accepted_before_it():
+    builder = flush_case()
+    first, second = builder.receiver.packets
+    assert first.cut and second.cut
+    assert builder.receiver.stream == [(0, 0x40000003), (0, 0), (1, 0), (0, 0x40000002), (0, 0), (1, 0)]
+    assert builder.receiver.fabric_resets == [(first.last_pulse_cycle + 113, 2)]
+    assert int(builder.stimulus()[first.last_pulse_cycle + 113]) >> 24 == 2
+
+
+def test_fabric_reset_without_a_stall_is_refused():
+    with pytest.raises(model.ModelError, match="without fab_out_stall"):
+        flush_case(stall=False)
+
+
+def test_sop_at_the_fabric_reset_is_refused():
+    with pytest.raises(model.ModelError, match="meets the fabric reset"):
+        flush_case(second_offset=113 + 20)
+
+
+def test_fabric_reset_shorter_than_two_cycles_is_refused():
+    stimulus = [0] * 10
+    stimulus[5] = 1 << model.FABRIC_RESET_BIT | 1 << model.FABRIC_RESET_LENGTH_SHIFT
+    with pytest.raises(model.ModelError, match="fewer than 2"):
+        model.fabric_resets(stimulus)

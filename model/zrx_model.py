@@ -48,7 +48,7 @@ CHUNK_LATENCY = 400
 END_LATENCY = 300
 
 # Cycles from the last pulse of a packet with a PSDU within which its last traceback and octets have surely left the
-# decoder. A PHR traceback of the next packet that is requested earlier may wait for them, so its cycle is not exact.
+# decoder. The next packet's words follow its status word, whose cycle is therefore not exact.
 TAIL_LIMIT = 600
 CONFIG_LATENCY = 40
 DRAIN_LATENCY = 20
@@ -68,6 +68,20 @@ STATUS_OVERFLOW = 1 << 4
 STATUS_FLUSHED = 1 << 5
 STATUS_CAPTURE = 1 << 6
 STATUS_CHEST_FRAMING = 1 << 7
+
+# Stimulus bits of a fabric reset: bit 19 starts it at its line, and bits 26:24 give its length in fabric_clk cycles
+FABRIC_RESET_BIT = 19
+FABRIC_RESET_LENGTH_SHIFT = 24
+FABRIC_RESET_REPORT = 0x40000002
+
+# Cycles from the reset line within which the core side of the FIFO has surely been flushed and the fabric side is out
+# of reset: one fabric_clk cycle to the edge, the reset itself and at most 11 more edges of the handshake
+FLUSH_EDGES = 12
+# Cycles that keep a SOP, a configuration line and the stall's ends clear of a fabric reset. A SOP accepted FLUSH_SOP
+# cycles before the reset line is surely accepted before the flush.
+FLUSH_SOP = 5
+FLUSH_MARGIN = 100
+FLUSH_DRAINED = 300
 
 
 class ModelError(Exception):
@@ -446,6 +460,9 @@ class Packet:
         self.phr_timing = None
         self.phr_cycle = None
         self.phr_value = None
+        self.stop_cycle = None
+        self.close_waited = False
+        self.cut = False
 
     def delivered_octets(self):
         return len(self.octets) - self.lost_octets
@@ -481,6 +498,8 @@ class Receiver:
         self.packets = []
         self.config_applied = []
         self.longest_delay = 0
+        self.fabric_resets = []
+        self.waiting_closes = {}
 
     # Configuration timeline
 
@@ -497,7 +516,19 @@ class Receiver:
         # Each late line sends one packet of config_late.hex, the one that bits 23:22 of the line name
         late_cycles = [cycle for cycle, word in enumerate(self.case.stimulus) if (word >> 21) & 1]
         late_packets = split_packets(self.case.config_late)
+        self.fabric_resets = fabric_resets(self.case.stimulus)
+        resets = list(self.fabric_resets)
         for cycle in late_cycles:
+            # A fabric reset returns the registers to their defaults, which the core takes as a copy
+            while resets and resets[0][0] < cycle:
+                reset_cycle, length = resets.pop(0)
+                if cycle <= flush_end(reset_cycle, length) + FLUSH_MARGIN:
+                    raise ModelError("late line at cycle %d meets the fabric reset at cycle %d" % (cycle, reset_cycle))
+                fabric = FabricRegisters()
+                self.late_updates.append((reset_cycle + CONFIG_LATENCY, CoreConfig(fabric.registers), 0, reset_cycle))
+            if resets and resets[0][0] - FLUSH_MARGIN <= cycle:
+                raise ModelError("late line at cycle %d comes just before the fabric reset at cycle %d"
+                                 % (cycle, resets[0][0]))
             arms_before = fabric.arms
             group = (self.case.stimulus[cycle] >> 22) & 3
             if group >= len(late_packets):
@@ -506,7 +537,11 @@ class Receiver:
                 changed, response = fabric.take_packet(packet)
                 if response:
                     self.read_responses.append((cycle, response))
-            self.late_updates.append((cycle + CONFIG_LATENCY, CoreConfig(fabric.registers), fabric.arms - arms_before))
+            self.late_updates.append((cycle + CONFIG_LATENCY, CoreConfig(fabric.registers), fabric.arms - arms_before,
+                                      None))
+        for reset_cycle, length in resets:
+            fabric = FabricRegisters()
+            self.late_updates.append((reset_cycle + CONFIG_LATENCY, CoreConfig(fabric.registers), 0, reset_cycle))
 
     # Main cycle loop
 
@@ -868,7 +903,10 @@ class Receiver:
             # Apply a configuration copy between packets
             if late_updates and late_updates[0][0] <= cycle:
                 pending_config = late_updates.pop(0)
-                self.margins.append(("config", pending_config[0]))
+                if pending_config[3] is None:
+                    self.margins.append(("config", pending_config[0]))
+                else:
+                    self.margins.append(("reset_config", pending_config[3]))
             in_packet = packet is not None and packet.active(cycle)
             if pending_config is not None and not in_packet and not sop_accepted:
                 config = pending_config[1]
@@ -894,7 +932,8 @@ class Receiver:
                     elif packet.phr_cycle is not None and cycle < packet.phr_cycle + PHR_LATENCY:
                         raise ModelError("abort at cycle %d before the PHR word of packet %d is written"
                                          % (cycle, packet.number))
-                    self.end_packet(packet, cycle, STATUS_ABORTED)
+                    packet.stop_cycle = cycle
+                    self.end_packet(packet, self.close_after_tail(packet, cycle), STATUS_ABORTED)
                     self.margins.append(("abort", cycle))
                 packet = Packet(accepted_sops, CorePacketConfig(config, allocate(taps, config.finger_count)),
                                 cycle, armed)
@@ -985,7 +1024,7 @@ class Receiver:
         # The status word of a packet that ended with its PHR is written in a known cycle. If it is the only word for
         # 600 cycles and the output runs, it has drained after DRAIN_LIMIT cycles.
         packet = last[3]
-        if last[0] != "status" or packet is None or packet.phr_timing is None:
+        if last[0] != "status" or packet is None or packet.phr_timing is None or packet.close_waited:
             return False
         start = max(last[1] - 600, 0)
         if any(entry[1] > start for entry in self.fifo if entry is not last) or any(self.stall[start:cycle]):
@@ -1033,19 +1072,9 @@ class Receiver:
         packet.phr_value = value
         phr_only = outcome == "error" or (value >> 2) & 0x3FF == 0
 
-        # The PHR traceback waits while the previous packet is still being decoded, and the PHR word follows that
-        # packet's status word. The model times the check exactly only where no such wait can come.
-        index = self.packets.index(packet)
-        previous = self.packets[index - 1] if index > 0 else None
-        if previous is not None and previous.last_pulse_cycle is not None and \
-                cycle + DECISION_DELAY < previous.last_pulse_cycle + TAIL_LIMIT:
-            if phr_only:
-                raise ModelError("the PHR check of packet %d at cycle %d may wait for the decoding of packet %d"
-                                 % (packet.number, cycle, previous.number))
-            steps_after = 8 * ((value >> 2) & 0x3FF) + 6
-            if cycle + 4 * packet.config.burst_length * steps_after < previous.last_pulse_cycle + TAIL_LIMIT + 100:
-                raise ModelError("the PHR check of packet %d may come after its last pulse" % packet.number)
-            write_cycle = max(write_cycle, previous.end_cycle + 1)
+        # The check keeps its schedule while the previous packet is still being decoded, but the PHR word follows
+        # that packet's status word
+        write_cycle = max(write_cycle, self.earlier_end(packet) + 1)
 
         # A packet that ends with its PHR ends at its check's result, which close_phr_only handles
         if phr_only:
@@ -1072,11 +1101,15 @@ class Receiver:
         viterbi = packet.viterbi
         if written == total:
             packet.last_pulse_cycle = cycle
+            packet.stop_cycle = cycle
             bits = viterbi.traceback(total - 1, packet.decoded_steps)
             bits = bits[:len(bits) - 6]
-            self.release_bits(packet, bits, cycle + END_LATENCY, final=True)
+
+            # The final traceback runs after a periodic one that was started just before it
+            end_cycle = max([cycle + END_LATENCY] + [write + 1 for write, _ in packet.chunks])
+            self.release_bits(packet, bits, end_cycle, final=True)
             packet.decoded_steps = total
-            self.end_packet(packet, cycle + END_LATENCY, 0)
+            self.end_packet(packet, end_cycle, 0)
         elif written == packet.decoded_steps + 256:
             start = packet.decoded_steps
             bits = viterbi.traceback(start + 255, start)[:192]
@@ -1111,8 +1144,10 @@ class Receiver:
         self.fifo.append(["status", cycle, None, packet, packet.flags, packet.number])
 
     def close_phr_only(self, packet, cycle):
-        # End a packet with its PHR check's result, its PHR word and status word following in fixed cycles
-        status_cycle = cycle + STATUS_WRITE_DELAY
+        # End a packet with its PHR check's result, its PHR word and status word following in fixed cycles, or behind
+        # the status word of the packet before it while that one is still being decoded
+        packet.stop_cycle = cycle
+        status_cycle = self.close_after_tail(packet, cycle + STATUS_WRITE_DELAY - 1) + 1
         if packet.phr_outcome == "error":
             self.end_packet(packet, status_cycle, STATUS_PHR_ERROR)
             return
@@ -1121,6 +1156,27 @@ class Receiver:
         if not packet.capture:
             self.fifo.append(["phr", status_cycle - 1, packet.phr_value, packet])
         self.end_packet(packet, status_cycle, 0)
+
+    def earlier_end(self, packet):
+        """Cycle of the last status word of the packets accepted before `packet`, -1 if there is none."""
+        ends = [other.end_cycle for other in self.packets[:self.packets.index(packet)] if other.end_cycle is not None]
+        return max(ends, default=-1)
+
+    def close_after_tail(self, packet, cycle):
+        """Cycle from which a close at `cycle` can be written, behind the status word of an earlier packet.
+
+        The close waits in the receive control's holding register, which holds one. A second close behind the same
+        status word would be lost and counted, which the model does not follow.
+        """
+        end = self.earlier_end(packet)
+        if end < cycle:
+            return cycle
+        if self.waiting_closes.get(end) not in (None, packet.number):
+            raise ModelError("packets %d and %d both close behind the status word at cycle %d"
+                             % (self.waiting_closes[end], packet.number, end))
+        self.waiting_closes[end] = packet.number
+        packet.close_waited = True
+        return end + 1
 
     def write_status(self, cycle, flags, number, inside=None):
         entry = ["status", cycle, None, None, flags, number]
@@ -1134,6 +1190,7 @@ class Receiver:
         # A packet's status word goes before a no_set word of the same cycle
         self.fifo.sort(key=lambda entry: (entry[1], entry[0] == "status" and entry[3] is None))
         stall = [(word >> 20) & 1 for word in self.case.stimulus]
+        self.apply_resets(stall)
         self.apply_overflow(stall)
         events = sorted(self.status_events)
         stream = [(0, 0x40000003), (0, 0), (1, 0)]
@@ -1145,7 +1202,7 @@ class Receiver:
         # Assign counter events to the next status word
         event_index = 0
         for entry in self.fifo:
-            if entry[0] != "status":
+            if entry[0] != "status" or id(entry) in self.flushed:
                 continue
             cycle = entry[1]
             replaced = 0
@@ -1174,9 +1231,14 @@ class Receiver:
         current = []
         start_cycle = None
         for entry in self.fifo:
-            if entry[0] == "lost":
+            if entry[0] == "lost" or id(entry) in self.flushed:
                 continue
             kind, cycle = entry[0], entry[1]
+            if kind == "report":
+                if current:
+                    raise ModelError("fabric reset report inside an open packet")
+                packet_words.append((cycle, cycle, [FABRIC_RESET_REPORT, 0, 0]))
+                continue
             if not current:
                 start_cycle = cycle
                 if kind == "phr":
@@ -1211,12 +1273,71 @@ class Receiver:
         self.stream = stream
         return stream
 
+    def apply_resets(self, stall):
+        """Flush the words of the packets that a fabric reset meets, and place its report.
+
+        Every packet whose SOP was accepted before the reset loses each word that has not left: the tail still being
+        decoded, a close held behind it and the packet in progress. The case must hold fab_out_stall from before the
+        first word of those packets until after the flush, with every earlier word drained before the stall, so that
+        the stream does not depend on drain timing.
+        """
+        self.flushed = set()
+        for cycle, length in self.fabric_resets:
+            end = flush_end(cycle, length)
+            start = cycle
+            while start > 0 and stall[start - 1]:
+                start -= 1
+            if not all(stall[cycle:end + FLUSH_MARGIN]):
+                raise ModelError("fabric reset at cycle %d without fab_out_stall until %d" % (cycle, end + FLUSH_MARGIN))
+
+            # Keep SOPs clear of the flush, so that each is surely before or after it
+            for packet in self.packets:
+                if cycle - FLUSH_SOP < packet.sop_cycle <= end + FLUSH_MARGIN:
+                    raise ModelError("SOP at cycle %d meets the fabric reset at cycle %d" % (packet.sop_cycle, cycle))
+            for kind, *values in self.margins:
+                if kind == "no_set" and start - FLUSH_DRAINED <= values[0] <= end + FLUSH_MARGIN:
+                    raise ModelError("skipped SOP at cycle %d meets the fabric reset at cycle %d" % (values[0], cycle))
+
+            # Drop the packets with words still to come, none of which may have left before the stall
+            for packet in self.packets:
+                if packet.sop_cycle >= cycle:
+                    continue
+                words = [entry for entry in self.fifo if len(entry) > 3 and entry[3] is packet]
+                if packet.ended and all(entry[1] < start - FLUSH_DRAINED for entry in words):
+                    continue
+                early = [entry[1] for entry in words if entry[1] < min(start + FLUSH_MARGIN, cycle)]
+                if early:
+                    raise ModelError("packet %d writes a word at cycle %d, which may leave before the fabric reset at "
+                                     "cycle %d" % (packet.number, early[0], cycle))
+                packet.cut = True
+                self.flushed.update(id(entry) for entry in words)
+                for entry in words:
+                    if entry[1] >= cycle:
+                        entry[0] = "dropped"
+            kept = [entry[1] for entry in self.fifo if id(entry) not in self.flushed and
+                    start - FLUSH_DRAINED <= entry[1] <= end + FLUSH_MARGIN]
+            if kept:
+                raise ModelError("a word written at cycle %d is neither out nor flushed at the fabric reset at cycle %d"
+                                 % (kept[0], cycle))
+
+            # The next status word written takes the counts of replaced sets and framing errors, unless the flush
+            # drops it
+            before = [entry[1] for entry in self.fifo if entry[0] == "status" and id(entry) not in self.flushed and
+                      entry[1] < cycle]
+            after = [entry[1] for entry in self.fifo if id(entry) in self.flushed] + [end]
+            for event, kind in self.status_events:
+                if max(before, default=-1) < event <= max(after) + FLUSH_DRAINED:
+                    raise ModelError("%s event at cycle %d meets the fabric reset at cycle %d" % (kind, event, cycle))
+            self.fifo.append(["report", cycle, None, None])
+        self.fifo.sort(key=lambda entry: (entry[1], entry[0] == "status" and entry[3] is None))
+
     def apply_overflow(self, stall):
         # Follow the words held on the fabric side while fab_out_ready is low
         held = []
         waiting = []
         drain_time = 0.0
         headless = set()
+        self.packet_of = {}
         self.lost_statuses = {}
         self.status_waited = set()
 
@@ -1227,7 +1348,7 @@ class Receiver:
         def advance(until):
             nonlocal drain_time
             while held and drain_time <= until:
-                held_cycle, words = held[0]
+                held_cycle, words = held[0][:2]
                 ready_cycle = max(drain_time, held_cycle + DRAIN_LATENCY)
                 ready_cycle = next_unstalled(stall, ready_cycle)
                 if ready_cycle > until:
@@ -1236,8 +1357,7 @@ class Receiver:
                 drain_time = ready_cycle + words * FABRIC_PERIOD
                 # Status words held in the core for lack of room go first when a place frees
                 while waiting and level() < FIFO_DEPTH:
-                    waiting.pop(0)
-                    held.append((ready_cycle, 2))
+                    held.append((ready_cycle, 2, id(waiting.pop(0))))
 
         # A no_set word that arises while a packet owns the output follows that packet's status word
         owners = set()
@@ -1249,6 +1369,16 @@ class Receiver:
             cycle = entry[1]
             advance(cycle)
             kind = entry[0]
+            if kind == "dropped":
+                continue
+            if kind == "report":
+                # The flush empties the FIFO, which must hold only words of the packets that the reset drops
+                if waiting or any(held_entry[2] not in self.flushed for held_entry in held):
+                    raise ModelError("the fabric reset at cycle %d flushes words that should leave" % cycle)
+                held.clear()
+                owners = {owner for owner in owners if not self.packet_of[owner].cut}
+                order.append(entry)
+                continue
             inside = self.no_set_inside.get(id(entry))
             if inside is not None and id(inside) in owners:
                 deferred.setdefault(id(inside), []).append(entry)
@@ -1256,6 +1386,7 @@ class Receiver:
             order.append(entry)
             if kind in ("phr", "data", "record"):
                 packet = entry[3]
+                self.packet_of[id(packet)] = packet
                 if waiting or level() >= FIFO_DEPTH - 1 or (kind == "data" and id(packet) in headless):
                     entry[0] = "lost"
                     packet.flags |= STATUS_OVERFLOW
@@ -1264,7 +1395,7 @@ class Receiver:
                         headless.add(id(packet))
                     self.margins.append(("overflow", cycle))
                     continue
-                held.append((cycle, 1 if kind != "record" else 2))
+                held.append((cycle, 1 if kind != "record" else 2, id(entry)))
                 owners.add(id(packet))
                 continue
             if entry[3] is not None:
@@ -1283,7 +1414,7 @@ class Receiver:
                     self.lost_statuses[first] = self.lost_statuses.get(first, 0) + 1
                 self.margins.append(("overflow", cycle))
                 continue
-            held.append((cycle, 2))
+            held.append((cycle, 2, id(entry)))
         advance(float("inf"))
         self.fifo = order
         if waiting or deferred:
@@ -1301,6 +1432,25 @@ def next_unstalled(stall, cycle):
     while 0 <= index < len(stall) and stall[index]:
         index += 1
     return max(cycle, index)
+
+
+def fabric_resets(stimulus):
+    """Cycles and lengths, in fabric_clk cycles, of the fabric resets that the stimulus starts."""
+    resets = []
+    for cycle, word in enumerate(stimulus):
+        length = (word >> FABRIC_RESET_LENGTH_SHIFT) & 7
+        if not (word >> FABRIC_RESET_BIT) & 1:
+            if length:
+                raise ModelError("stimulus line %d has a fabric reset length without its start bit" % cycle)
+            continue
+        if length < 2:
+            raise ModelError("fabric reset at cycle %d lasts %d fabric_clk cycles, fewer than 2" % (cycle, length))
+        resets.append((cycle, length))
+    return resets
+
+
+def flush_end(cycle, length):
+    return cycle + int(math.ceil((length + FLUSH_EDGES) * FABRIC_PERIOD))
 
 
 def words_with_last(words):
