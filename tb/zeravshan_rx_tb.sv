@@ -61,6 +61,11 @@ module zeravshan_rx_tb;
   localparam int CORE_FIRST_LATEST     = 6;
   localparam int CORE_FIRST_EARLIEST   = 2;
 
+  // Case of the fabric resets that its stimulus places, bit 19 of a line starting one of bits 26:24 fabric_clk cycles
+  // at FLUSH_PHASE ns after the next fabric_clk edge
+  localparam string FLUSH_CASE  = "fabric_flush";
+  localparam real   FLUSH_PHASE = 0.90;
+
   // Ports
   logic         core_clk;
   logic         core_rst_n;
@@ -126,7 +131,7 @@ module zeravshan_rx_tb;
   bit    measure_runs;
 
   // Case data
-  logic [23:0] stimulus     [STIM_DEPTH];
+  logic [27:0] stimulus     [STIM_DEPTH];
   logic [67:0] chest_beats  [CHEST_DEPTH];
   logic [35:0] config_words [CONFIG_DEPTH];
   logic [35:0] late_words   [CONFIG_DEPTH];
@@ -405,8 +410,10 @@ module zeravshan_rx_tb;
     end
     stim_count = 0;
     while (stim_count < STIM_DEPTH && stimulus[stim_count] !== '1) begin
-      if (stimulus[stim_count][19] != 0)
+      if (stimulus[stim_count][27] != 0 || (!stimulus[stim_count][19] && stimulus[stim_count][26:24] != 0))
         fail($sformatf("stimulus.hex line %0d has spare bits set", stim_count + 1));
+      if (stimulus[stim_count][19] && stimulus[stim_count][26:24] < 2)
+        fail($sformatf("stimulus.hex line %0d has a fabric reset of fewer than two cycles", stim_count + 1));
       stim_count++;
     end
     chest_count = 0;
@@ -711,7 +718,7 @@ module zeravshan_rx_tb;
   endfunction
 
   task automatic core_drive();
-    logic [23:0] word;
+    logic [27:0] word;
 
     core_cycle++;
 
@@ -748,6 +755,10 @@ module zeravshan_rx_tb;
           late_groups.push_back(int'(word[23:22]));
         end
         cur_stall = word[20];
+        if (word[19])
+          fork
+            pulse_fabric_reset(FLUSH_PHASE, int'(word[26:24]), 1'b1);
+          join_none
         if (word[18])
           chest_left += group_length(chest_ptr + chest_left);
         sample_valid = word[17];
@@ -1099,7 +1110,8 @@ module zeravshan_rx_tb;
         note($sformatf("capture arm written during core reset %0d is lost: the next packet is a data packet",
                        core_resets));
     end
-    if (kind == KIND_EXACT)
+    // A fabric reset that the stimulus places has its report in expected.hex
+    if (kind == KIND_EXACT || (kind == KIND_FAB_RPT && exact_on))
       compare_exact({last, data}, 1'b0);
   endfunction
 
@@ -1189,6 +1201,8 @@ module zeravshan_rx_tb;
           compare_exact(word, last && frame_type <= 3);
       end
       KIND_CORE_RPT, KIND_FAB_RPT, KIND_BOTH_RPT: begin
+        if (frame_kind == KIND_FAB_RPT && exact_on)
+          compare_exact(word, 1'b0);
         if (frame_words == 2) begin
           if (frame_kind == KIND_FAB_RPT && data != 0)
             fail($sformatf("fabric reset report DROP_WORDS is %0d, expected 0", data));
@@ -1333,7 +1347,8 @@ module zeravshan_rx_tb;
     order_lost += int'(status[15:12]);
   endfunction
 
-  // Count the status words of expected.hex with their lost fields, and compare with those seen
+  // Count the status words of expected.hex with their lost fields after its last reset report, and compare with those
+  // seen since the last report
   function automatic void check_status_count();
     logic [31:0] header;
     bit          open;
@@ -1348,6 +1363,10 @@ module zeravshan_rx_tb;
       if (!open)
         header = expected[k][31:0];
       open = !expected[k][32];
+      if (!expected[k][32] && header[31:28] == 4) begin
+        words = 0;
+        lost  = 0;
+      end
       if (expected[k][32] && header[31:28] >= 1 && header[31:28] <= 3) begin
         words++;
         lost += int'(expected[k][15:12]);
@@ -2182,6 +2201,35 @@ module zeravshan_rx_tb;
     note($sformatf("%0d drop trials ok", drop_trials));
   endtask
 
+  // Fabric resets that the stimulus of their own case places, each flushing the packets of a FIFO held by a stall.
+  // A core reset first clears the packet numbers, and the bench sends the folder's config.hex. The stream must match
+  // expected.hex, which holds each reset's report.
+  task automatic run_flush_trials();
+    int resets_before;
+
+    note("flush trials: fabric resets while the last traceback of a packet runs");
+    case_dir = {case_root, "/", FLUSH_CASE};
+    load_case();
+    watchdog_end = $realtime + (8.0 * stim_count + 120000.0) * core_period;
+    exact_on   = 1'b0;
+    loose_on   = 1'b1;
+    pn_relaxed = 1'b0;
+    pulse_core_reset(0.90, 1'b0);
+    wait_specials("the reset before the flush trials");
+    while (core_waiting)
+      @(core_tick);
+    configure();
+    exp_idx       = expected_base;
+    exact_on      = 1'b1;
+    loose_on      = 1'b0;
+    resets_before = fabric_resets;
+    start_stimulus();
+    wait_stimulus();
+    finish_output();
+    check_status_count();
+    note($sformatf("%0d flush trials ok", fabric_resets - resets_before));
+  endtask
+
   task automatic release_stall(input int fabric_cycles);
     repeat (fabric_cycles) @(posedge fabric_clk);
     force_stall = 1'b0;
@@ -2325,6 +2373,7 @@ module zeravshan_rx_tb;
     wait_stimulus();
     finish_output();
     run_core_in_fabric_hold();
+    run_flush_trials();
   endtask
 
   // Watchdog, which the drop trials move on
