@@ -604,8 +604,8 @@ def case_wraps(seed=6):
 
 
 def case_errors(seed=7):
-    builder = CaseBuilder("errors", ERRORS_CYCLES + tail_phr_cycles(), seed, noise_draws=ERRORS_DRAWS,
-                          noise_split=(ERRORS_CYCLES, [seed, 4]))
+    builder = CaseBuilder("errors", ERRORS_CYCLES + tail_phr_cycles() + tail_short_cycles() + tail_held_cycles(), seed,
+                          noise_draws=ERRORS_DRAWS, noise_split=(ERRORS_CYCLES, [seed, 4]))
     builder.config = write_command(0x00, data_registers())
     psdus = []
 
@@ -684,18 +684,29 @@ def case_errors(seed=7):
     # PHR-only packets whose checks give their results while the packet before them is still being decoded
     trials = tail_phr_trials(builder, ERRORS_CYCLES + TAIL_PHR_START, np.random.default_rng([seed, 3]))
 
+    # Short data packets whose last pulse can come while the packet before them is still being decoded
+    shorts = tail_short_trials(builder, ERRORS_CYCLES + tail_phr_cycles(), np.random.default_rng([seed, 5]))
+
+    # An abort right after the last pulse and a short packet behind it, whose octets wait for the abort's status word
+    helds = tail_held_trials(builder, ERRORS_CYCLES + tail_phr_cycles() + tail_short_cycles(),
+                             np.random.default_rng([seed, 6]))
+
     builder.build()
     tail_psdus = [psdu for first, _, after in trials for psdu in (first.expected_psdu, None, after.expected_psdu)]
+    short_psdus = [burst.expected_psdu for pair in shorts for burst in pair]
+    held_psdus = [psdu for first, _, short in helds for psdu in (first.expected_psdu, None, short.expected_psdu)]
     check_clean(builder, [psdus[0], None, None, psdus[1], psdus[2], psdus[3], None, None, None, None, psdus[4]] +
-                tail_psdus)
-    tail_packets = builder.receiver.packets[11:]
+                tail_psdus + short_psdus + held_psdus)
+    tail_packets = builder.receiver.packets[11:11 + 3 * len(trials)]
     check_margins(builder, inside=builder.receiver.packets[7], tails=tail_packets[1::3])
     framing = [cycle for cycle, kind in builder.receiver.status_events if kind == "framing"]
-    if len(framing) != 2 or len(builder.receiver.stage_cycles) != 11 + 3 * len(trials):
+    if len(framing) != 2 or len(builder.receiver.stage_cycles) != 11 + 3 * len(trials) + 2 * len(shorts) + \
+            3 * len(helds):
         raise model.ModelError("errors: framing events %s, stages %s" % (framing, builder.receiver.stage_cycles))
     flags = [packet.flags for packet in builder.receiver.packets]
     wanted = [model.STATUS_PHR_CORRECTED, model.STATUS_PHR_ERROR, model.STATUS_ABORTED, 0, 0, 0, 0,
-              model.STATUS_PHR_ERROR, model.STATUS_CAPTURE, model.STATUS_ABORTED, 0] + [0] * (3 * len(trials))
+              model.STATUS_PHR_ERROR, model.STATUS_CAPTURE, model.STATUS_ABORTED, 0] + [0] * (3 * len(trials)) + \
+        [0] * (2 * len(shorts)) + [0, model.STATUS_ABORTED, 0] * len(helds)
     if flags != wanted:
         raise model.ModelError("errors: packet flags %s, expected %s" % (flags, wanted))
     timing = check_phr_only(builder, builder.receiver.packets[7], builder.receiver.packets[8])
@@ -1807,6 +1818,82 @@ def tail_phr_span(length, after=TAIL_PHR_AFTER):
 
 def tail_phr_cycles():
     return TAIL_PHR_START + sum(tail_phr_span(length) for length in TAIL_PHR_LENGTHS) + TAIL_PHR_END
+
+
+# Packets of TAIL_SHORT_LENGTH octets 68 valid samples after the last pulse of packets of LEN 33 to 56, whose last pulse
+# comes while the packet before may still be decoded
+TAIL_SHORT_LENGTH = 1
+TAIL_SHORT_GAP = 1500
+
+
+def tail_short_span(length):
+    """Cycles from the SOP of the first packet to that of the next trial's, at full rate."""
+    return packet_samples(length) - 2 + TAIL_GAP + packet_samples(TAIL_SHORT_LENGTH) + TAIL_SHORT_GAP
+
+
+def tail_short_cycles():
+    return sum(tail_short_span(length) for length in TAIL_PHR_LENGTHS) + TAIL_PHR_END
+
+
+def tail_short_trials(builder, start, rng, lengths=TAIL_PHR_LENGTHS):
+    """Add pairs of a packet of each length and a short packet 68 valid samples after its last pulse."""
+    shared = builder.rng
+    builder.rng = rng
+    pairs = []
+    sop = start
+    for length in lengths:
+        first = data_burst(builder, sop, length, noise=3.0, drift=0.0)
+        builder.burst_estimate(sop - 1254, first)
+        short_sop = next_sop_after(builder, first, length)
+        short = data_burst(builder, short_sop, TAIL_SHORT_LENGTH, noise=3.0, drift=0.0)
+        builder.burst_estimate(short_sop - TAIL_PHR_LEAD - 254, short)
+        pairs.append((first, short))
+        sop = sop + tail_short_span(length)
+    builder.rng = shared
+    return pairs
+
+
+# A packet B whose SOP comes TAIL_HELD_SOP cycles after the last pulse of a packet A of LEN 50 to 56, aborted before its
+# first pulse by packet C, TAIL_HELD_ABORT cycles later, whose set is staged between the two SOPs
+TAIL_HELD_LENGTHS = tuple(range(50, 57))
+TAIL_HELD_SOP = 10
+TAIL_HELD_ABORT = 5
+TAIL_HELD_LENGTH = 30
+
+
+def tail_held_span(length):
+    """Cycles from the SOP of packet A to that of the next trial's A, at full rate."""
+    return packet_samples(length) - 2 + TAIL_HELD_SOP + TAIL_HELD_ABORT + packet_samples(TAIL_SHORT_LENGTH) + \
+        TAIL_SHORT_GAP
+
+
+def tail_held_cycles():
+    return sum(tail_held_span(length) for length in TAIL_HELD_LENGTHS) + TAIL_PHR_END
+
+
+def tail_held_trials(builder, start, rng, lengths=TAIL_HELD_LENGTHS):
+    """Add the trials from the SOP of the first packet A at cycle `start`, drawing their content from `rng`."""
+    shared = builder.rng
+    builder.rng = rng
+    trials = []
+    sop = start
+    for length in lengths:
+        first = data_burst(builder, sop, length, noise=3.0, drift=0.0)
+        builder.burst_estimate(sop - 1254, first)
+        last = sop + 1 + model.COMBINER_DELAY + packet_samples(length) - 2
+
+        # B's set staged just before its SOP, and C's, whose estimate ends while the allocator works on B's, after it
+        aborted_sop = last + TAIL_HELD_SOP
+        aborted = data_burst(builder, aborted_sop, TAIL_HELD_LENGTH, noise=3.0, drift=0.0)
+        aborted_start = aborted_sop + TAIL_HELD_ABORT - 2 - 2 * model.STAGE_DELAY - 254
+        builder.burst_estimate(aborted_start, aborted)
+        short_sop = aborted_sop + TAIL_HELD_ABORT
+        short = data_burst(builder, short_sop, TAIL_SHORT_LENGTH, noise=3.0, drift=0.0)
+        builder.burst_estimate(aborted_start + 264, short)
+        trials.append((first, aborted, short))
+        sop = sop + tail_held_span(length)
+    builder.rng = shared
+    return trials
 
 
 def tail_phr_trials(builder, start, rng, lengths=TAIL_PHR_LENGTHS, after=TAIL_PHR_AFTER):

@@ -5,8 +5,8 @@
 module zeravshan_rx_tb;
 
   // Sizes
-  localparam int STIM_DEPTH     = 1 << 18;
-  localparam int CHEST_DEPTH    = 1 << 14;
+  localparam int STIM_DEPTH     = 1 << 19;
+  localparam int CHEST_DEPTH    = 1 << 15;
   localparam int CONFIG_DEPTH   = 1 << 10;
   localparam int EXPECTED_DEPTH = 1 << 17;
   localparam int HIST_DEPTH     = 1 << 19;

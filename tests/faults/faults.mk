@@ -13,12 +13,10 @@ FAULT_RTL_COMMIT = a90b30a
 FAULT_CASES_COMMIT = fd15493
 FAULT_NEW_CASES = tests/faults/new-cases.txt
 
-# Runs that fail on the working tree's RTL, each with its failure. The flush trials of the fabric_reset run expect a
-# fabric reset to drop the words of every packet accepted before it, which release 2.3 does not do for a packet whose
-# SOP follows that of the packet being written, so B's PHR word follows the first trial's report. The packets with LEN 0 behind a
-# packet still being decoded fail the errors run at output word 655 too, but that run changes with the tracking end
-# and cannot be listed here. The overlap trial of core_reset that failed on release 2.1 passes since the fix of R29.
-FAULT_KNOWN_MISSES = fabric_reset:"output word 6 (data packet, word 1): expected 0_10000028, seen 0_10000078"
+# Runs that fail on the working tree's RTL, each with its failure, listed as open findings in doc/design_review.rst. None
+# is open: the overlap trial of core_reset that failed on release 2.1 passes since the fix of R29, and the trials of the
+# errors and fabric_reset runs that release 2.3 fails pass since the fixes of R35 and R36.
+FAULT_KNOWN_MISSES =
 
 # Runs whose expected streams stay as in release 1.2 but whose bench checks the capture-arm fix, each with the failure
 # that the release 1.2 RTL must give

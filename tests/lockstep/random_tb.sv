@@ -5,8 +5,8 @@
 module lockstep_random_tb;
 
   // Sizes
-  localparam int STIM_DEPTH     = 1 << 18;
-  localparam int CHEST_DEPTH    = 1 << 14;
+  localparam int STIM_DEPTH     = 1 << 19;
+  localparam int CHEST_DEPTH    = 1 << 15;
   localparam int CONFIG_DEPTH   = 1 << 10;
   localparam int NUM_FINGERS    = 7;
   localparam int ESTIMATE_BEATS = 128;
