@@ -9,7 +9,8 @@ and were fixed in its plan before the RTL changed. R25 to R28 came from the revi
 cases, and were fixed in its plan before the layout changed. R29 and R30 were found by release 2.2's new bench cases and
 proof on release 2.1's RTL. R29 was fixed in release 2.2's RTL, and R30 is fixed in part: at the specified clocks, and at
 any clocks with one reset of each port or with resets apart; the case that remains is open. R31 to R34 were found in release
-2.2 by cases worked through its documents, and were fixed in release 2.3's RTL, constraints views and bench. Every other fault
+2.2 by cases worked through its documents, and were fixed in release 2.3's RTL, constraints views and bench. R35 and R36
+were found in release 2.3 the same way, and were fixed in release 2.4's RTL and bench. Every other fault
 below was shown with a
 failing case and fixed. The last column names the bench run (``tb/README.rst``) or the run record
 (``runs/``) that covers the fix.
@@ -340,4 +341,29 @@ failing case and fixed. The last column names the bench run (``tb/README.rst``) 
        layout's clock arrival at the port registers (``flow/views_sdc.tcl``).
      - own check ``make check-view-sdc``: each delivered file read in OpenSTA with no helper, every port budget within
        1 ps of the flow's; ``make test-check-view-sdc``: the flow's own file, a moved budget and a misspelt port fail
+   * - R35
+     - high
+     - Burst length 2, a packet A of ``LEN`` 56, a packet B with ``LEN`` 0 whose SOP comes 68 valid samples after A's last
+       pulse, and a packet C 75 cycles after B's check's result, whose schedule puts it 312 cycles after that pulse. B's
+       PHR traceback waited until A's last traceback and status word were done, about 49 cycles past the schedule, so
+       C's SOP found B still in progress and aborted it (0 octets, no PHR word). A short PSDU behind A stayed in
+       progress past its last pulse in the same way.
+     - The PHR traceback reads ahead of the other tracebacks, so its result keeps its schedule
+       (``zrx_viterbi_traceback``). A packet can then reach its last pulse while the previous one is still decoded: the
+       receive control keeps two decoding tails and a held close in packet order, the traceback queues two final
+       tracebacks, and the output holds a PHR word, and a tail's octets behind a held close, until every earlier packet
+       has closed (``zrx_rx_ctrl``, ``zrx_psdu_out``).
+     - bench run ``errors``: B behind A of ``LEN`` 33 to 56, which release 2.3 fails at output word 655 (``LEN`` 56); short
+       packets behind A of ``LEN`` 33 to 56 and aborts right after a last pulse with a short packet behind them
+   * - R36
+     - medium
+     - A packet of ``LEN`` 47, the next packet's SOP 68 cycles after its last pulse, and a fabric reset 75 to 230 cycles
+       after that pulse, while the first packet's last traceback runs. The flush marked only the packet that owned the
+       output, whose close cleared the mark, so the next packet came out whole after the reset report. With a third
+       packet aborting the second before the reset, the second's status word and the third packet came out.
+     - The receive control marks every packet that a flush finds in progress, decoding or waiting to close. Each of them
+       discards its PHR word and octets and drops its status word, and a capture trigger of a marked packet starts no
+       records (``zrx_rx_ctrl``, ``zrx_psdu_out``).
+     - bench run ``fabric_reset``: 12 flush trials of ``tests/cases/fabric_flush``, with and without the third packet,
+       which release 2.3 fails at the first trial, at output word 6 of that folder's stream
 

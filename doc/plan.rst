@@ -333,8 +333,8 @@ follow within 600 cycles, whatever SOP comes meanwhile. The next packet is recei
 first pulse on, and its decision words follow the previous packet's in the survivor memory. Its PHR check keeps the
 schedule above, and its last pulse can come while the previous packet is still being decoded. Up to two packets are then
 decoded behind the packet in progress, the later one's last traceback after the earlier one's. A third never forms, since
-a packet's last pulse comes at least 377 cycles after the previous packet's (68 valid samples, the 100 PHR pulses and the
-PSDU's first steps, two samples a pulse) and its decoding ends within 600 cycles of it.
+a packet's last pulse comes at least 324 cycles after the previous packet's (13 cycles from its SOP to its first pulse,
+and at least 156 pulses of two samples each) and a packet's decoding ends within 600 cycles of its last pulse.
 
 Words leave in packet order whatever the decoder's timing. A PHR word waits until every earlier packet's status word has
 been written, and so do the octets of a packet behind an earlier close. A close that comes while an earlier packet is
@@ -650,15 +650,21 @@ Known weaknesses
 * Release 2.1 holds its gated function to release 2.0's by per-unit proofs and by a lockstep run, which compares the ports
   in functional mode from a zero start. Scan mode, and differences before the first reset, are not compared.
 * The ``config`` run sends SOPs 68 valid samples after the last pulse of packets of ``LEN`` 10, 40, 100 and 1023, and
-  writes a scrambler seed, a capture arm and a cleared ``rx_enable`` during a packet for the packet right after it. No
-  bench case lets a PHR check wait long enough to come after its packet's last pulse, closes a packet by an abort or a PHR
-  result while the previous packet is still being decoded, or loses a second close in the holding register, so those
-  branches of ``zrx_rx_ctrl`` and ``zrx_viterbi_traceback`` are reached by no bench case. The model refuses a case in which
-  a PHR check could wait for the previous packet's decoding, since it does not time that wait.
+  writes a scrambler seed, a capture arm and a cleared ``rx_enable`` during a packet for the packet right after it. The
+  ``errors`` run places packets with ``LEN`` 0 and with ``LEN`` 1 behind packets of ``LEN`` 33 to 56, and aborts right
+  after a last pulse with a short packet behind them, so PHR words wait behind one and two closes, a second tail forms
+  (in 4 trials, behind ``LEN`` 54 to 56, where the first packet's decoding runs longest) and a
+  held close waits ahead of a tail. No bench case loses a second close in the holding register, lets a tail's final
+  traceback end with no octets while its close waits, or forms a third tail, which the timing above rules out, so those
+  branches of ``zrx_rx_ctrl`` and ``zrx_viterbi_traceback`` are reached by no bench case.
+* The ``fabric_reset`` run plays ``tests/cases/fabric_flush`` after its own trials: 12 fabric resets while a packet's
+  last traceback runs, with the next packet in progress and in six of them a third packet that has aborted it. No bench
+  case flushes a packet whose close waits behind two tails, or a packet that becomes a tail in the cycle of the flush.
 * The per-unit proofs of the receive control, the traceback, the PSDU output and the decoder compare with release 2.1's
-  units with the packet-end change of release 2.3 applied to them, its new traceback registers on plain enables, and the
-  lockstep run applies the same change to its reference. They hold every other gate and port to release 2.1's, and the
-  new gates to their enables, but the change itself rests on the bench and the model.
+  units with the packet-end change of release 2.3 and the packet-order change of release 2.4 applied to them, their new
+  registers on plain enables, and the lockstep run applies the same changes to its reference. They hold every other gate
+  and port to release 2.1's, and the new gates to their enables, but the changes themselves rest on the bench and the
+  model.
 * The spares are spread over the die at about 2% of the cell area, so a patch of release 1.2's size at one place uses up
   the islands beside it. On the release 2.2 layout ``make spare-binding`` binds every cell of the 1.1 and 1.2 patches to a
   spare of its function, at a median of 19 and 15 um from its registers but up to 121 um. By its estimate, one straight

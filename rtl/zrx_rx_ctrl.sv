@@ -280,7 +280,7 @@ module zrx_rx_ctrl (
                          phr_done ? (phr_corrected & ~phr_error) : corrected_seen};
 
   // Order the closes of ended packets: up to two decoding tails and one held close, in packet order.
-  // A tail closes within 600 cycles of its last pulse, and a later packet's last pulse comes at least 377 cycles after
+  // A tail closes within 600 cycles of its last pulse, and a later packet's last pulse comes at least 324 cycles after
   // the previous one, so a third tail never forms.
   assign out_free     = ~close_valid & ~closing;
   assign tail_count   = {1'b0, tail_active} + {1'b0, second_active};
