@@ -764,10 +764,11 @@ only on an edge that the gate passes, so a clear left out of an enable would lea
 group that are assigned under only part of the enable keep their own condition. Every enable comes from registers through a few
 gates, or from an input port whose budget leaves the gate its setup, and the gate's setup is timed at SS against its clock pin,
 which the clock reaches before the registers below it. Registers that load in every cycle, and groups whose enable would come
-from the sample port's SOP (the fingers' staged sets, the loop filters, the packet frequency), stay ungated.
+from the sample port's SOP (the loop filters, the packet frequency), stay ungated. The fingers' staged sets are the exception
+from release 2.4: their 210 bits load only at an accepted SOP, and their gates take that enable straight from the port.
 
 Each gate is listed below with the registers behind it in the synthesized netlist, its enable and its duty, the share of clock
-cycles in which it passes the edge over the bench's ``workload`` run (``make gate-duty`` on the RTL of commit fd15493).
+cycles in which it passes the edge over the bench's ``workload`` run (``make gate-duty`` on the RTL of commit fd15493; the gates added later are not measured).
 
 .. list-table::
    :header-rows: 1
@@ -833,6 +834,16 @@ cycles in which it passes the edge over the bench's ``workload`` run (``make gat
      - 64, 22, 19
      - decoder clear, read returned; job starts, word valid; job starts, read issue
      - 0.099
+   * - ``u_decoder.u_viterbi_traceback.u_phr_read_gate``, ``u_phr_trace_gate``, ``u_queued_gate``
+     - PHR traceback reads, PHR trace state and bits, second final request
+     - 14, 30, 24
+     - decoder clear or restart, PHR request, PHR read or word; a final request behind another
+     - not measured
+   * - ``u_decoder.u_rx_ctrl.u_second_gate``
+     - second tail's status
+     - 33
+     - a packet's last pulse behind a tail
+     - not measured
    * - ``u_decoder.u_viterbi_traceback.u_write_step_gate``, ``u_periodic_gate``, ``u_job_gate``
      - write step, periodic step, job
      - 14, 14, 8
@@ -863,6 +874,11 @@ cycles in which it passes the edge over the bench's ``workload`` run (``make gat
      - 32, 32, 5 x 32
      - close, ``no_set``, the place's reserve or fill
      - 0.002
+   * - ``u_loop_path.g_finger[0..6].u_finger.u_stage_gate``
+     - each finger's staged delay and taps
+     - 7 x 30
+     - accepted SOP
+     - not measured
    * - ``u_loop_path.g_finger[0..6].u_finger.u_apply_gate``
      - each finger's applied delay and taps
      - 7 x 30

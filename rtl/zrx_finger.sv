@@ -45,14 +45,25 @@ module zrx_finger (
   logic signed [17:0] partial_q_low;
   logic               apply_enable;
   logic               apply_clock;
+  logic               stage_enable;
+  logic               stage_clock;
 
-  // Latch the staged set when its SOP is accepted
-  always_ff @(posedge clk) begin
+  // Latch the staged set when its SOP is accepted, clocked only then and in reset
+  assign stage_enable = rst | sop_accept;
+
+  zrx_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
     if (rst) begin
       staged_delay <= '0;
       staged_tap_i <= '0;
       staged_tap_q <= '0;
-    end else if (sop_accept) begin
+    end else begin
       staged_delay <= set_delay;
       staged_tap_i <= set_tap_i;
       staged_tap_q <= set_tap_q;
