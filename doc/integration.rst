@@ -740,6 +740,56 @@ site. ``make check-slices`` compares the registers and gates of the placed DEF w
 1,300 delay-line registers and their 65 row gates among them. Sign-off holds the frozen outline as goals on die area
 (21,641 um2), width (184.7 um) and height (117.2 um), so a larger die misses them.
 
+Release 2.4
+-----------
+
+Release 2.4 (commit @COMMIT@) is the next tape-out of the same macro. It fixes six faults of releases 2.2 and 2.3 in the
+receive control, the output FIFO and the hand-off constraints (R31 to R36 in ``doc/design_review.rst``), and release 2.3 was
+not taped out, so this section compares with release 2.2. What you receive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.4
+   * - Abstract
+     - unchanged. ``views/zeravshan_rx.lef`` equals that of release 1.0
+   * - Timing, SS and FF
+     - new ``views/zeravshan_rx_ss.lib`` and ``views/zeravshan_rx_ff.lib``, with the same ports and arcs
+   * - Layout, netlist, parasitics
+     - new ``zeravshan_rx.gds``, ``zeravshan_rx.v`` and ``zeravshan_rx.spef`` from ``make views``, with the spare islands
+       placed anew
+   * - Constraints
+     - new: ``zeravshan_rx_func_ss.sdc``, ``zeravshan_rx_func_ff.sdc``, ``zeravshan_rx_shift_ss.sdc`` and
+       ``zeravshan_rx_shift_ff.sdc``, plain SDC with the budgets counted from this layout's clock arrival (Constraints,
+       above). Release 2.2 delivered the flow's own files, which need a helper of the sign-off installation
+
+The function changes where packets follow each other closely, and in the drop count:
+
+* A packet with a PSDU stops being in progress at its last pulse. A SOP after it no longer aborts it, a configuration
+  written during it reaches the next packet, and its capture records and trigger count stop there. Its last octets and
+  status word follow within 600 cycles, behind the next packet. Up to release 2.2 a SOP up to about 300 cycles after a
+  last pulse cut the packet and marked it ``aborted``.
+* A PHR check gives its result on the schedule of ``doc/plan.rst`` (46 cycles after the last PHR pulse at full rate with
+  ``B`` 2) whatever the previous packet's decoding, so a packet that ends with its PHR ends there and the rule of Ranging
+  engine rules can be kept from that schedule.
+* Words leave in packet order. A PHR word, and the octets of a packet behind a held close, wait until every earlier
+  packet's status word has been written, so they can come later against the packet's pulses than in release 2.2.
+* A fabric reset stops every packet whose SOP was accepted before it, those still decoding and a close waiting in its
+  turn included (``doc/interface.rst``, Where requests meet).
+* ``DROP_WORDS`` counts exactly the words that a core reset flushes. Release 2.2 could count up to two words that had
+  also been sent.
+
+Every other cycle of every output port is as in release 2.2 (``make lockstep`` against release 2.1 with the fixes of
+releases 2.2 to 2.4 applied to the reference, and ``make check-gating-proofs``). Ports, pins, outline, abstract, clock
+structure, scan modes and loop latency are release 2.2's. The fingers' staged sets now pass a clock gate of their own,
+enabled by the accepted SOP, and the decoder has four new gates.
+
+The clock insertion moved, so balance your tree to the new figures (Clock insertion delay). @CLOCKS@
+
+Scan shift keeps its rules and its 16 chains. The chains were stitched anew on the new placement, so take the order of
+the flops and each chain's polarity from the release 2.4 netlist.
+
 Release 2.2
 -----------
 
