@@ -298,12 +298,12 @@ Clock insertion delay
 Your tree must reach the macro's clock pins early by the block's own insertion delay, so that your leaves and the block's flops
 see the same edge. Take the mean arrival at the flops as that delay, and the spread around it as skew that your top has to
 allow for. The SRAM clock pins hang on the same tree, each behind its port's clock gate and a tree buffer below the gate, and
-are reached within the spread of the flops. At SS the latest SRAM pin is reached 5.4 ps before the latest flop with the late
-derate and 4.6 ps before it with the early one.
+are reached within the spread of the flops. At SS the latest SRAM pin is reached 14.1 ps before the latest flop with the late
+derate and 11.0 ps before it with the early one.
 
 The table gives the arrival at the flops and at the SRAM clock pins of the routed trees. Late arrivals carry the 5% late derate
 and early ones the 5% early derate, with the specification's driver (``BUFx4_ASAP7_75t_R``) at the clock port. The figures come
-from the release 2.2 layout, as the own ``make check-clocks`` of sign-off run 25 measured them on the routed database
+from the release 2.4 layout, as the own ``make check-clocks`` of sign-off run 32 measured them on the routed database
 (``make check-clocks CHECK_CLOCK_DESIGN=build/flow/final/zeravshan_rx.odb``). The check extracts the wires itself and reads
 each corner in a session of its own. The figures are the lines that begin ``clocks:`` and name the insertion in
 ``build/checks/clocks/SS.log`` and ``FF.log``. The ``core_clk`` SRAM clock pins are the clocks of the four single-port
@@ -323,81 +323,81 @@ memories and the write clock of the output FIFO, and the ``fabric_clk`` one is t
      - Early max
    * - ``core_clk``
      - SS
-     - 8,718 flops
-     - 237.3
-     - 247.3
-     - 261.4
-     - 202.5
-     - 211.0
-     - 225.3
+     - 8,967 flops
+     - 229.2
+     - 243.9
+     - 266.5
+     - 195.0
+     - 207.8
+     - 228.3
    * - ``core_clk``
      - SS
      - 5 SRAM pins
-     - 251.4
-     - 253.5
-     - 256.0
-     - 214.1
-     - 216.8
-     - 220.7
+     - 249.4
+     - 251.2
+     - 252.4
+     - 215.2
+     - 216.2
+     - 217.3
    * - ``core_clk``
      - FF
-     - 8,718 flops
-     - 130.6
-     - 137.3
-     - 144.4
-     - 111.4
-     - 118.4
-     - 125.5
+     - 8,967 flops
+     - 126.5
+     - 136.1
+     - 148.5
+     - 109.3
+     - 117.1
+     - 128.0
    * - ``core_clk``
      - FF
      - 5 SRAM pins
-     - 136.8
-     - 138.2
-     - 139.7
-     - 117.4
-     - 119.5
+     - 135.2
+     - 137.5
+     - 141.1
+     - 117.6
+     - 119.4
      - 121.6
    * - ``fabric_clk``
      - SS
-     - 518 flops
-     - 142.0
-     - 146.2
-     - 153.0
-     - 117.9
-     - 122.3
-     - 126.3
+     - 520 flops
+     - 148.9
+     - 153.4
+     - 159.3
+     - 125.3
+     - 129.5
+     - 135.2
    * - ``fabric_clk``
      - SS
      - 1 SRAM pin
-     - 144.3
-     - 144.3
-     - 144.3
-     - 123.0
-     - 123.0
-     - 123.0
+     - 158.7
+     - 158.7
+     - 158.7
+     - 135.9
+     - 135.9
+     - 135.9
    * - ``fabric_clk``
      - FF
-     - 518 flops
-     - 76.9
-     - 81.4
-     - 85.1
-     - 65.7
-     - 69.2
-     - 71.6
+     - 520 flops
+     - 81.7
+     - 85.8
+     - 90.0
+     - 69.8
+     - 73.5
+     - 77.6
    * - ``fabric_clk``
      - FF
      - 1 SRAM pin
-     - 79.6
-     - 79.6
-     - 79.6
-     - 68.8
-     - 68.8
-     - 68.8
+     - 89.4
+     - 89.4
+     - 89.4
+     - 77.4
+     - 77.4
+     - 77.4
 
-Late at SS, the clock reaches the estimate banks at 256.0 and 254.3 ps, the survivor banks at 252.8 and 251.4 ps, the
-FIFO's write port at 253.2 ps and its read port at 144.3 ps. The slew at the SRAM clock pins is 27.5 to 28.6 ps at SS. Over
-every flop and SRAM clock pin, the ``core_clk`` skew is 24.1 ps at SS, 16.4 ps at TT and 13.8 ps at FF against the
-specification's 40 ps, and the ``fabric_clk`` skew is 11.0 ps at SS against 75 ps. The 148 spare flops are on no clock.
+Late at SS, the clock reaches the estimate banks at 252.4 and 250.8 ps, the survivor banks at 251.7 and 249.4 ps, the
+FIFO's write port at 251.5 ps and its read port at 158.7 ps. The slew at the SRAM clock pins is 27.4 to 28.3 ps at SS. The
+``core_clk`` skew by sign-off's clocks check is 34.5 ps at SS against the specification's 40 ps, and the port-register skew
+is 18.4 ps in ``func`` and 21.3 ps in ``shift`` at SS. The 152 spare flops are on no clock.
 
 The timing views carry the insertion as clock tree path arcs, indexed by the transition at the clock pin. ``make check-views``
 prints them at zero transition. For a like comparison the trees of the same layout were measured again without the port
@@ -743,7 +743,7 @@ site. ``make check-slices`` compares the registers and gates of the placed DEF w
 Release 2.4
 -----------
 
-Release 2.4 (commit @COMMIT@) is the next tape-out of the same macro. It fixes six faults of releases 2.2 and 2.3 in the
+Release 2.4 (commit 37970d1) is the next tape-out of the same macro. It fixes six faults of releases 2.2 and 2.3 in the
 receive control, the output FIFO and the hand-off constraints (R31 to R36 in ``doc/design_review.rst``), and release 2.3 was
 not taped out, so this section compares with release 2.2. What you receive:
 
@@ -785,7 +785,9 @@ releases 2.2 to 2.4 applied to the reference, and ``make check-gating-proofs``).
 structure, scan modes and loop latency are release 2.2's. The fingers' staged sets now pass a clock gate of their own,
 enabled by the accepted SOP, and the decoder has four new gates.
 
-The clock insertion moved, so balance your tree to the new figures (Clock insertion delay). @CLOCKS@
+The clock insertion moved, so balance your tree to the new figures (Clock insertion delay). The mean late ``core_clk``
+insertion at the flops at SS is 243.9 ps against 247.3 ps in release 2.2, the latest 266.5 ps against 261.4 ps, and the
+SRAM clock pins are reached at 249.4 to 252.4 ps against 251.4 to 256.0 ps.
 
 Scan shift keeps its rules and its 16 chains. The chains were stitched anew on the new placement, so take the order of
 the flops and each chain's polarity from the release 2.4 netlist.
@@ -944,6 +946,15 @@ Release 2.0 (commit a90b30a) stays buildable from its release commit with ``make
 
 State of sign-off
 -----------------
+
+Release 2.4 is commit 37970d1 (``runs/release-2.4.rst``). Its ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout,
+sign-off run 32, ended SIGNOFF OPEN with 28 checks passing, the lock, rebuilt and both power goals among them, and all 10
+own checks. Open is the mutants check alone, 24 of 30 caught where 26 are needed, under its ``tool:`` row in
+``signoff/pending``: its survivors are those of earlier draws, which the own proofs or the known weaknesses cover, and two
+that its proofs left undecided within their CPU limit. ``check-reset-proof`` stays pending for the case of R30. No release
+bars run was made on this layout. Run 32 has a worst setup slack of +16.0 ps at SS (+169.5 ps at TT, +250.2 ps at FF) and
+a worst hold slack of +14.5 ps at FF (+23.0 ps at TT, +34.8 ps at SS). Scan shift has +651.0 ps of setup slack at SS. The
+standard cells draw 15.36 mW and the block 21.26 mW on the ``workload`` run.
 
 Release 2.2 is commit b5f9eb9 (``runs/release-2.2.rst``). Its ``make signoff`` from a clean checkout, sign-off run 25,
 ended SIGNOFF PASS with 29 checks and all 9 own checks passing, and the release bars on its layout, sign-off run 26, ended

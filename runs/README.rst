@@ -400,6 +400,27 @@ area without taps or macros, in um2.
      - 0
      - 56,993
      - 8,470
+   * - Release 2.4, sign-off run 31 (``--record``)
+     - 2585d4c
+     - GDS from a clean checkout, whole sign-off (FAIL: rebuilt, goals at 15.948 mW; mutants 24 of 30 open), own checks
+       10 of 10
+     - +43.5
+     - 0
+     - +13.7 (FF)
+     - 
+     - 0
+     - 
+     - 
+   * - Release 2.4, sign-off run 32 (``--record``)
+     - 37970d1
+     - GDS from a clean checkout, whole sign-off (OPEN: mutants 24 of 30, pending row), own checks 10 of 10
+     - +16.0
+     - 0
+     - +14.5 (FF)
+     - 
+     - 0
+     - 59,134
+     - 8,728
 
 Setup in the sign-off rows is the worst of the ``func`` corners on extracted wires, and the cell count is sign-off's
 ``placed_cells`` (taps excluded). Overflow is that of global routing after its second pass. DRC counts the markers that
@@ -412,8 +433,8 @@ design) ``signoff-run6.rst`` (runs 4 to 6 on the fixed design), ``closure.rst`` 
 and 11), ``eco-follow-phase.rst`` (the release 1.2 ECO, runs 12 and 13), ``release-1.2.rst`` (run 13), ``release-2.0.rst``
 (runs 14 to 17), ``power-2.0.rst`` (release 2.0's power and register enables, before the gating), ``release-2.1.rst``
 (runs 18 to 20 and the power trials) ``release-2.2.rst`` (runs 21 to 26, R30's fix, the spare cells and the layout
-trials) and ``release-2.3.rst`` (runs 27 to 30, R31 to R34), with the spare reports of the release layout in ``spares-2.2/``. ``signoff.csv`` holds the figures of sign-off run
-29 for release 2.3 (``zeravshan_rx``), which the
+trials), ``release-2.3.rst`` (runs 27 to 30, R31 to R34) and ``release-2.4.rst`` (runs 31 and 32, R35 and R36), with the spare reports of the release layout in ``spares-2.2/``. ``signoff.csv`` holds the figures of sign-off run
+32 for release 2.4 (``zeravshan_rx``), which the
 sign-off's record check compares later runs with, and those of run 9 for release 1.1 (``zeravshan_rx_eco1``) and of run 12
 for release 1.2 (``zeravshan_rx_eco2``), whose configurations now live only at their release commits. The ECO's rows have no overflow, since its
 global routing was incremental. ``probes/drc_windows.py`` maps the windows that the drc check judged.

@@ -446,3 +446,13 @@ Control mutant 103 of the first release 2.2 draw, the fabric domain released whe
 test-mutant-103`` on the new line of that term (``fabric_rst <= fabric_request | fabric_again``), where the
 ``fabric_reset`` run still fails at edge 6. ``make test-check-mutant-proofs`` still refutes all five observable changes
 beside the survivors of the own proofs.
+
+Release 2.4
+-----------
+
+The release 2.4 RTL draws the same mutants as release 2.3's (sign-off run 32, ``mutants/mutants.csv``). The check caught
+24 of the 30 over all modules that it did not prove equivalent (3 and 12 proved) and all in control logic. The survivors
+are 0, 11, 21, 22, 25 and 28: 11, 21, 22 and 25 are the changes of the own proofs, which ``make check-mutant-proofs``
+proves equal on this RTL, 0 is the race listed in Known weaknesses and 28 is equivalent by the reasoning of
+``runs/release-2.3.rst``. The CI run of 2585d4c proved 11 as well and caught 25 of 30. No survivor lies in the logic
+that release 2.4 changed.

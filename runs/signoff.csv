@@ -2,20 +2,20 @@ name,figure,value
 zeravshan_rx,bench_cycles,29284
 zeravshan_rx,bench_loop_latency_cycles,18
 zeravshan_rx,bench_samples_per_cycle,1
-zeravshan_rx,cell_area_um2,8469.9
+zeravshan_rx,cell_area_um2,8728.27
 zeravshan_rx,core_area_um2,20355.4
 zeravshan_rx,die_area_um2,21640.8
 zeravshan_rx,excepted_endpoints,596
 zeravshan_rx,exceptions,9
-zeravshan_rx,hold_slack_ns,0.014106
+zeravshan_rx,hold_slack_ns,0.014475
 zeravshan_rx,max_delays_ns,1
 zeravshan_rx,period_ns,1
-zeravshan_rx,power_mw,21.3911
-zeravshan_rx,setup_slack_ns,0.024585
-zeravshan_rx,standard_cell_power_mw,15.4902
-zeravshan_rx,synth_cells,45824
-zeravshan_rx,timed_endpoints,48207
-zeravshan_rx,wire_length_um,353041
+zeravshan_rx,power_mw,21.264
+zeravshan_rx,setup_slack_ns,0.015976
+zeravshan_rx,standard_cell_power_mw,15.3631
+zeravshan_rx,synth_cells,46752
+zeravshan_rx,timed_endpoints,48820
+zeravshan_rx,wire_length_um,355830
 zeravshan_rx_eco1,bench_cycles,29274
 zeravshan_rx_eco1,bench_loop_latency_cycles,18
 zeravshan_rx_eco1,bench_samples_per_cycle,1
