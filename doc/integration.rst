@@ -776,7 +776,7 @@ The function changes where packets follow each other closely, and in the drop co
 * Words leave in packet order. A PHR word, and the octets of a packet behind a held close, wait until every earlier
   packet's status word has been written, so they can come later against the packet's pulses than in release 2.2.
 * A fabric reset stops every packet whose SOP was accepted before it, those still decoding and a close waiting in its
-  turn included (``doc/interface.rst``, Where requests meet).
+  turn included. ``doc/plan.rst``, Resets, says which status packets waiting in the core still follow the reset report.
 * ``DROP_WORDS`` counts exactly the words that a core reset flushes. Release 2.2 could count up to two words that had
   also been sent.
 

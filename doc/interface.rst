@@ -632,8 +632,9 @@ Where requests meet
        flushed capture's records only up to its last whole one.
    * - fabric reset in mid-traffic
      - the output packet is cut without ``fab_out_last`` or a trailer, and you should discard it when the reset report
-       follows. The FIFO is flushed on both sides, and the core writes nothing more of any packet that it had accepted,
-       the packets still being decoded and a close waiting in its turn included. The input packet in progress is dropped.
+       follows. The FIFO is flushed on both sides, and the core writes nothing more of a packet that it had accepted, the
+       packets still being decoded and a close waiting in its turn included, but status packets already waiting in its
+       five places follow the reset report (``doc/plan.rst``, Resets). The input packet in progress is dropped.
    * - first cycle after a reset ends
      - a port that is ready in that cycle takes the transfer. A sample with ``sample_sop`` in the first cycle after a core reset
        finds no staged set.

@@ -555,9 +555,11 @@ drop any packet in progress. An output packet that the reset cuts ends without `
 the receiver of the stream discards it when it sees the reset report. The core side of the FIFO is flushed with it, and the
 core writes nothing more of any packet whose SOP it accepted before the flush: neither the packet in progress, nor a packet
 still being decoded behind it, nor a close waiting in the holding register writes a later word or its status word, so the
-rest of a PSDU never appears as a new packet. A packet whose SOP is accepted in the cycle of the flush or later is written as
-usual. The core takes the default configuration at the next packet boundary. After the reset the fabric side sends a reset
-report.
+rest of a PSDU never appears as a new packet. Status packets that already wait in the core's five places at the flush (a
+``no_set`` word, or the status word of a packet that has written no other word) are written after the reset report, in
+event order, while the place of the packet that owns the output is dropped. A packet whose SOP is accepted in the cycle of
+the flush or later is written as usual. The core takes the default configuration at the next packet boundary. After the
+reset the fabric side sends a reset report.
 
 Feedthrough
 ~~~~~~~~~~~
