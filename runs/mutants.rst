@@ -456,3 +456,8 @@ are 0, 11, 21, 22, 25 and 28: 11, 21, 22 and 25 are the changes of the own proof
 proves equal on this RTL, 0 is the race listed in Known weaknesses and 28 is equivalent by the reasoning of
 ``runs/release-2.3.rst``. The CI run of 2585d4c proved 11 as well and caught 25 of 30. No survivor lies in the logic
 that release 2.4 changed.
+
+A run of the mutants check alone on the same RTL (checkout 1d73646, ``--only mutants``, 8 jobs, 8 min 27 s) gave the
+same verdicts: 24 of 30 caught, 3 and 12 proved, the survivors 0, 11, 21, 22, 25 and 28 with 11 and 25 left undecided.
+Its proof commands (``mutants/proofs/proof11.log.cmd``, ``proof25.log.cmd``) still run under a CPU limit of 20 s, which
+is what the pending row's reason states, so the row stays.
